@@ -1,0 +1,515 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``ntff_top`` and of the hardened partition
+``ntff_part``, and the registers behind the APB port. It is the reference for the testbench and the
+reference model. The design itself is described in the plan (``spec.rst``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``clk``
+     - Core clock, 100 MHz. Everything but the APB side of the bridge runs on it.
+   * - ``pclk``
+     - APB clock, 50 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low. Asserted asynchronously, released through a synchronizer. Minimum
+       length 100 ns (10 ``clk`` cycles), with both clocks running.
+   * - ``presetn``
+     - APB reset, active low, same rules. Minimum length 100 ns (5 ``pclk`` cycles).
+
+Both resets may be asserted alone or together, in any order. The minimum lengths cover the two-stage
+synchronizers of both sides and the four-phase handshake of the bridge.
+
+A core reset (``rst_n`` alone) returns every register in the ``clk`` domain to its reset value, stops a
+run, empties every pipeline and FIFO and drops queued readouts. The SRAM contents are kept, but a sum
+whose update was in flight holds an unknown value. ``fs_ready``, ``rd_req_ready`` and ``rd_valid`` are
+low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which time every partition has
+left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
+``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
+``apb_slverr``; a write in it may or may not have taken effect before the reset cleared it.
+
+An APB reset (``presetn`` alone) clears only the APB side of the bridge. The core keeps running and its
+registers keep their values. An access that the core side had already started is finished there (a write
+takes effect), but its completion is dropped. The APB side then holds off the next access, with
+``apb_ready`` low, until the core side has finished, so no access is lost or repeated.
+
+Face-sample port
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Function
+   * - ``fs_valid``
+     - in
+     - 1
+     - A beat is offered.
+   * - ``fs_ready``
+     - out
+     - 1
+     - The beat is taken at the rising edge of ``clk`` where both are high.
+   * - ``fs_data``
+     - in
+     - 64
+     - Four signed 16-bit samples of one sample point: E_u in [15:0], E_v in [31:16], H_u in [47:32],
+       H_v in [63:48].
+   * - ``fs_face``
+     - in
+     - 3
+     - Face number 0 to 5, read on the first beat of a face.
+   * - ``fs_sof``
+     - in
+     - 1
+     - First beat of a face.
+
+Each time step the field-update array sends the six faces of the box, in any order, each face exactly
+once. A face of ``C`` columns and ``R`` rows of samples (``GEOM`` register of that face) is sent row by
+row, ``C`` beats a row, ``C x R`` beats in all, the first with ``fs_sof`` high. ``fs_ready`` is high only
+while a run is in progress and the block can take the beat. It may fall at any time, for example while
+the point FIFO is full.
+
+A beat with ``fs_sof`` while a face is still open, or a beat without ``fs_sof`` while no face is open,
+sets ``ERROR.FRAMING``. In the first case the open face is abandoned and the new one starts; in the
+second the beat is dropped. A face number above 5 is taken as its value modulo 8 and refused the same way
+(``ERROR.FRAMING``, all its beats dropped).
+
+Averaging. Each component is averaged over the four samples around a point: a point at row ``r`` and
+column ``c`` (0 <= r < R-1, 0 <= c < C-1) takes samples (r, c), (r, c+1), (r+1, c) and (r+1, c+1), and
+its value is ``floor((a + b + c + d + 2) / 4)``. A face gives ``(C-1) x (R-1)`` points, numbered row by
+row: ``p = r x (C-1) + c``.
+
+Expansion. Points are taken in pairs of the same face: pair ``k`` holds points 2k and 2k+1, and the last
+pair of a face with an odd point count holds one point. With ``F`` active frequencies (``NFREQ_ACT``),
+each pair gives ``F`` issue cycles, one for each frequency ``f`` from 0 to F-1 in order. In each of them
+every point of the pair gives four updates, one for each component, in slot ``s = 4 x q + component``,
+where ``q`` is the point's place in the pair (0 or 1) and the components are numbered E_u 0, E_v 1, H_u
+2, H_v 3. Slot ``s`` goes to bank ``MAP[face].slot[s]``, at index
+
+    ``index = BASE[face] + k x F + f``
+
+Updates of E components use the E phasor of frequency ``f`` and those of H components its H phasor.
+
+A step ends when the sixth face's last beat has been taken and all its updates have been issued. The
+step marker then follows, and step done is raised once the last update of the step has been written
+(``IRQ_STATUS.STEP_DONE``).
+
+Readout port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Function
+   * - ``rd_req_valid``
+     - in
+     - 1
+     - A readout request is offered.
+   * - ``rd_req_ready``
+     - out
+     - 1
+     - The request is taken at the edge where both are high.
+   * - ``rd_req_addr``
+     - in
+     - 13
+     - Sum address ``{bank[2:0], index[9:0]}``.
+   * - ``rd_req_clear``
+     - in
+     - 1
+     - Read and clear: the sum is returned and set to zero.
+   * - ``rd_valid``
+     - out
+     - 1
+     - A response is offered.
+   * - ``rd_ready``
+     - in
+     - 1
+     - The response is taken at the edge where both are high.
+   * - ``rd_data``
+     - out
+     - 64
+     - The sum: real part in [31:0], imaginary part in [63:32], both signed.
+   * - ``rd_addr``
+     - out
+     - 13
+     - The address of the request that this response answers.
+
+Responses come back in the order of the requests. With no updates in flight and the response FIFO empty, the
+response to a request taken at edge 0 is offered (``rd_valid`` high) just after edge 8 and can be taken at
+edge 9: the readout latency is 9 cycles, counted between the two handshakes' edges. While updates are running, a request waits for a cycle in which its bank has no update in
+the same pipeline slot, with ``rd_req_ready`` low meanwhile. At most 16 requests are outstanding;
+``rd_req_ready`` is low when the response FIFO could not take all their responses.
+
+``rd_req_ready`` is also low during a clear sweep, in memory BIST mode and in and just after a core reset.
+
+APB port
+--------
+
+APB3 on ``pclk``: ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]`` (byte address, word
+aligned; bits [1:0] are ignored), ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
+``apb_slverr``. Every register lives in the ``clk`` domain, so every access has wait states: about 2
+``pclk`` and 3 ``clk`` cycles. ``apb_slverr`` marks a refused access: a write that is refused leaves
+every register as it was. A read of an unmapped address, or of a write-only register, returns zero; a
+write to an unmapped address is refused.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E54_4601
+     - Block identifier.
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0
+     - Commands, each on writing 1: [0] ``START``, [1] ``STOP``, [2] ``CLEAR`` (clear sweep), [3]
+       ``ARM`` (arm the seeds).
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``RUNNING``, [1] ``SWEEP`` (clear sweep in progress), [2] ``ARMED``, [3] ``STOPPING``.
+   * - 0x00C
+     - ``STEP``
+     - RO
+     - 0
+     - Steps completed since the last start.
+   * - 0x010
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [0] ``START_RANGE``, [1] ``START_UNARMED``, [2] ``RESEED_UNARMED``, [3] ``FRAMING``.
+   * - 0x014
+     - ``OVERFLOW``
+     - RW1C
+     - 0
+     - [7:0] sticky overflow flag of each bank.
+   * - 0x018
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``STEP_DONE``, [1] ``OVERFLOW``, [2] ``ERROR``.
+   * - 0x01C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [2:0], one enable for each bit of ``IRQ_STATUS``.
+   * - 0x020
+     - ``NFREQ_ACT``
+     - RW
+     - 1
+     - [4:0] active frequencies ``F``, 1 to ``NFREQ``.
+   * - 0x024
+     - ``SCALE``
+     - RW
+     - 0
+     - [4:0] right shift of each product.
+   * - 0x028
+     - ``CONFIG``
+     - RO
+     - ``NFREQ``
+     - [4:0] frequencies held, the design parameter ``NFREQ``.
+   * - 0x040 + 4f
+     - ``GEOM[f]``
+     - RW
+     - 0x0002_0002
+     - Face f (0 to 5): [8:0] columns ``C``, [24:16] rows ``R``, each 2 to 256 samples.
+   * - 0x060 + 4f
+     - ``BASE[f]``
+     - RW
+     - 0
+     - Face f: [9:0] first sum index.
+   * - 0x080 + 4f
+     - ``MAP[f]``
+     - RW
+     - 0x00FA_C688
+     - Face f: [3s+2:3s] bank of slot s, s = 0 to 7. Reset is the identity.
+   * - 0x100 + 8k
+     - ``STEP_RE[k]``
+     - WO
+     - 0
+     - Frequency k: [17:0] real part of the step phasor, signed Q2.16.
+   * - 0x104 + 8k
+     - ``STEP_IM[k]``
+     - WO
+     - 0
+     - Imaginary part.
+   * - 0x200 + 16k
+     - ``SEED_E_RE[k]``
+     - WO
+     - 0
+     - Frequency k: [17:0] E seed, real part.
+   * - 0x204 + 16k
+     - ``SEED_E_IM[k]``
+     - WO
+     - 0
+     - E seed, imaginary part.
+   * - 0x208 + 16k
+     - ``SEED_H_RE[k]``
+     - WO
+     - 0
+     - H seed, real part.
+   * - 0x20C + 16k
+     - ``SEED_H_IM[k]``
+     - WO
+     - 0
+     - H seed, imaginary part.
+
+Write rules. ``NFREQ_ACT``, ``SCALE``, ``GEOM``, ``BASE``, ``MAP`` and ``STEP_*`` are written only while
+``RUNNING`` and ``SWEEP`` are both low; a write at another time is refused. A ``NFREQ_ACT`` outside 1 to
+``NFREQ``, a ``GEOM`` field outside 2 to 256, and a ``MAP`` whose eight fields are not a permutation of
+the banks 0 to 7 are refused. ``STEP_*`` and ``SEED_*`` of a frequency ``k >= NFREQ`` are refused.
+``SEED_*`` writes are refused while ``ARMED`` is high. Bits above a field's width are ignored.
+
+Commands. A write to ``CTRL`` with more than one bit set is refused.
+
+- ``START``, taken only while ``RUNNING`` and ``SWEEP`` are low (else refused). It is refused, with
+  ``ERROR.START_RANGE`` set, when for any face ``BASE + ceil((C-1)(R-1)/2) x F - 1 > 1023``, and with
+  ``ERROR.START_UNARMED`` set when ``ARMED`` is low. Otherwise it loads the armed seeds into the current
+  phasors of every frequency, clears ``ARMED`` and ``STEP``, and sets ``RUNNING``. ``fs_ready`` rises
+  once the next phasors have been computed, within 200 cycles. Sums are not cleared by a start.
+- ``STOP``, taken only while ``RUNNING`` is high. If no beat of the current step has been taken, the run
+  stops at once; otherwise ``STOPPING`` is set, the current step is finished, and the run stops after its
+  step marker. ``fs_ready`` is low while stopping once the step's last beat has been taken.
+- ``CLEAR``, taken only while ``RUNNING`` and ``SWEEP`` are low. It waits until every readout already
+  taken has been answered, then sets every sum of every bank to zero in 1,024 cycles, with ``SWEEP``
+  high. Overflow flags are not changed.
+- ``ARM``, always taken. It sets ``ARMED``.
+
+Phasors and reseeding. The steps are numbered from 0 at each start. At the end of step ``n``, each
+frequency's current phasors (E and H) are replaced by the next ones, ``next = current x STEP``. When
+``n + 1`` is a multiple of 1,024, the armed seeds are loaded instead and ``ARMED`` clears; if ``ARMED``
+is low then, the phasors rotate as usual and ``ERROR.RESEED_UNARMED`` is set. The host thus writes the
+exact phasors of steps 1,024, 2,048 and so on as seeds, and arms them, during the 1,024 steps before.
+H seeds are those of the time half a step later than E, so both rotate by the same step phasor.
+
+Interrupt. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``STEP_DONE`` is set when
+the last update of a step has been written, ``OVERFLOW`` when a bank's overflow flag goes from 0 to 1,
+``ERROR`` when any ``ERROR`` bit goes from 0 to 1.
+
+Arithmetic
+----------
+
+All values are two's complement. Phasors are 18-bit Q2.16 (1.0 is 65,536), range -131,072 to 131,071.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - product
+     - ``P = sample x phasor``, exact (34 bits), separately for the real and imaginary parts.
+   * - scaled product
+     - ``floor((P + h) / 2^SCALE)``, with ``h = 2^(SCALE-1)`` for ``SCALE > 0`` and 0 otherwise, clamped
+       to the 32-bit range. A clamp sets the bank's overflow flag.
+   * - sum
+     - ``sum + scaled``, clamped to the 32-bit range (-2^31 to 2^31-1). A clamp sets the flag.
+   * - rotation
+     - ``re = floor((a c - b d + 2^15) / 2^16)``, ``im = floor((a d + b c + 2^15) / 2^16)`` for current
+       ``a + jb`` and step ``c + jd``, each clamped to the 18-bit range.
+
+The real and imaginary parts of one update are clamped separately; either sets the flag.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two updates of one sum
+     - Applied in issue order (pair, then frequency, then face order of arrival), each on the result of
+       the one before, whatever their distance in cycles. With saturation the order matters, and it is
+       this one.
+   * - Readout and update of one sum
+     - The readout returns the sum with exactly the updates issued to that bank before it entered the
+       bank's pipeline. Which updates those are is not visible at the ports, so it is defined only while
+       no update is in flight (between steps after step done, or while stopped).
+   * - Read and clear and update of one sum
+     - As a readout, and the updates after it add to zero. No update is lost or counted twice.
+   * - Clear sweep and readout
+     - Readouts taken before ``CLEAR`` are answered first, with the old sums. No readout is taken
+       during the sweep.
+   * - Seed writes and reseed
+     - A reseed uses the armed seeds of every frequency at once. Seeds cannot change while armed, so
+       a reseed never mixes old and new values.
+   * - Configuration write and run
+     - Refused while running, so a run always uses one configuration.
+   * - APB access and either reset
+     - As under Clocks and resets.
+   * - Two faces with overlapping index ranges
+     - Their sums add, in the order above. The start check does not look for overlap.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Function
+   * - ``test_mode``
+     - in
+     - Static, high in scan modes. Opens the clock gates and bypasses reset synchronizers.
+   * - ``scan_en``
+     - in
+     - Scan shift enable.
+   * - ``scan_in[29:0]``, ``scan_out[29:0]``
+     - in, out
+     - Scan chains: 0 to 23 through the partitions (six each, ``u_part0`` first), 24 to 28 on the top's
+       ``clk`` flops, 29 on the ``pclk`` flops. Tied off in the RTL and stitched by the flow.
+   * - ``mbist_en``
+     - in
+     - Static. Selects memory BIST mode: the face and readout ports are idle, and the SRAMs are driven
+       from their BIST ports.
+   * - ``mbist_start``
+     - in
+     - In BIST mode, a high level for at least one ``clk`` cycle starts a March C- test of all 18 SRAMs.
+       It destroys their contents.
+   * - ``mbist_done``
+     - out
+     - High once every SRAM has been tested, until the next start or until ``mbist_en`` falls.
+   * - ``mbist_fail``
+     - out
+     - Valid with ``mbist_done``: high if any SRAM failed.
+
+``test_mode`` and ``scan_en`` are low in functional and BIST modes. In BIST mode the APB port works as
+usual.
+
+Partition ports
+---------------
+
+``ntff_part`` holds two banks. Local bank 0 is on the partition's outer half and local bank 1 on its inner
+half, so ``u_partP`` holds global banks 2P and 2P+1. Per-bank buses are packed, local bank 0 in the low
+part. All of them are registered on both sides, except that ``rdq_*`` goes straight into the lane's SRAM
+address register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock, and the raw core reset (synchronized inside).
+   * - ``scan_en``, ``test_mode``, ``mbist_en``
+     - in
+     - 1
+     - Static test controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - Own scan chains.
+   * - ``ft_scan_in``, ``ft_scan_out``
+     - in, out
+     - 6
+     - Plain wires carrying the outer partition's chains through an inner one.
+   * - ``upd_valid``
+     - in
+     - 2
+     - An update for the bank, at pipeline edge 1 (captured at edge 2).
+   * - ``upd_h``
+     - in
+     - 2
+     - The update is of an H component.
+   * - ``upd_freq``
+     - in
+     - 2 x 4
+     - Frequency.
+   * - ``upd_index``
+     - in
+     - 2 x 10
+     - Sum index.
+   * - ``upd_sample``
+     - in
+     - 2 x 16
+     - Averaged sample.
+   * - ``step_cmd``
+     - in
+     - 2
+     - Step marker: 01 rotate the phasors, 10 load the seeds. It travels with the updates, so it acts
+       between the last update of a step and the first of the next.
+   * - ``rdq_valid``, ``rdq_clear``, ``rdq_silent``
+     - in
+     - 2 each
+     - Readout for the bank; clear the sum; return no response (clear sweep).
+   * - ``rdq_index``
+     - in
+     - 2 x 10
+     - Sum index of the readout.
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 7, 18
+     - Phasor table write: ``cfg_addr = {table[2:0], frequency[3:0]}`` with tables step real,
+       step imaginary, E seed real, E seed imaginary, H seed real, H seed imaginary (0 to 5).
+   * - ``scale``
+     - in
+     - 5
+     - The ``SCALE`` register.
+   * - ``bist_start``
+     - in
+     - 1
+     - Start the partition's memory BIST.
+   * - ``rsp_valid``
+     - out
+     - 2
+     - A readout response for the bank, from the partition output register.
+   * - ``rsp_data``
+     - out
+     - 2 x 64
+     - The sum, ``{imaginary, real}``.
+   * - ``ovf``
+     - out
+     - 2
+     - A clamp in the bank (a one-cycle pulse for each clamped update).
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1 each
+     - Partition BIST result.
+   * - ``ft_`` + each input above from ``upd_valid`` to ``bist_start``
+     - in
+     - as above
+     - The outer partition's links, on the inner edge.
+   * - ``far_`` + each input above from ``upd_valid`` to ``bist_start``
+     - out
+     - as above
+     - The same, one register later, on the outer edge.
+   * - ``far_rsp_valid``, ``far_rsp_data``, ``far_ovf``, ``far_bist_done``, ``far_bist_fail``
+     - in
+     - as above
+     - The outer partition's results, on the outer edge.
+   * - ``ft_rsp_valid``, ``ft_rsp_data``, ``ft_ovf``, ``ft_bist_done``, ``ft_bist_fail``
+     - out
+     - as above
+     - The same, one register later, on the inner edge.
+
+The top's crossbar output register is edge 0 of the update pipeline. The top drives the inner
+partitions' ``upd_*`` from a balance register (edge 1), and their ``ft_upd_*`` straight from the
+crossbar register, so that the outer partitions' ``upd_*`` come from the inner partitions' ``far_``
+register, also at edge 1. Responses are balanced the same way on the way back.

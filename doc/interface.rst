@@ -3,7 +3,7 @@ Interface
 
 This page gives everything that can be seen at the ports of ``ntff_top`` and of the hardened partition
 ``ntff_part``, and the registers behind the APB port. It is the reference for the testbench and the
-reference model. The design itself is described in the plan (``spec.rst``).
+reference model. The design itself is described in the Specification.
 
 Clocks and resets
 -----------------

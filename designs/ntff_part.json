@@ -2,20 +2,82 @@
   "top": "ntff_part",
   "files": [
     "rtl/ntff_pkg.sv",
+    "rtl/ntff_sync.sv",
+    "rtl/ntff_reset_sync.sv",
+    "rtl/ntff_clock_gate.sv",
+    "rtl/ntff_sram_2p.sv",
+    "rtl/ntff_march.sv",
+    "rtl/ntff_phasor.sv",
+    "rtl/ntff_lane.sv",
+    "rtl/ntff_feedthrough.sv",
     "rtl/ntff_part.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "ntff_tb", "files": ["rtl/ntff_top.sv", "tb/ntff_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "instance": "dut.u_part1", "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ntff_tb",
+    "files": [
+      "rtl/ntff_range_check.sv",
+      "rtl/ntff_regs.sv",
+      "rtl/ntff_apb_bridge.sv",
+      "rtl/ntff_readout.sv",
+      "rtl/ntff_mbist_ctrl.sv",
+      "rtl/ntff_link_balance.sv",
+      "rtl/ntff_face_avg.sv",
+      "rtl/ntff_point_fifo.sv",
+      "rtl/ntff_expander.sv",
+      "rtl/ntff_crossbar.sv",
+      "rtl/ntff_step_ctrl.sv",
+      "rtl/ntff_front.sv",
+      "rtl/ntff_top.sv",
+      "tb/ntff_sb_pkg.sv",
+      "tb/ntff_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=readout +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=tiny +seed=6",
+      "+test=saturation +seed=7",
+      "+test=errors +seed=8",
+      "+test=reseed +seed=9",
+      "+test=bist +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ],
+    "instance": "dut.u_part1"
+  },
   "spec": "doc/spec.rst",
   "model": "model/ntff_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ntff_part/config.mk", "sdc": ["constraints/ntff_part_func.sdc"]},
+  "flow": {
+    "config": "flow/ntff_part/config.mk",
+    "sdc": [
+      "constraints/ntff_part_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

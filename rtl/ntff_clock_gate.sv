@@ -1,0 +1,16 @@
+// Integrated clock gate
+module ntff_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .GCLK(gated_clk),
+    .GATE(enable),
+    .CLK (clk),
+    .SCE (test_en)
+  );
+
+endmodule

@@ -1,0 +1,264 @@
+// Readout controller. A request is taken into a holding register and sent on to its bank in the
+// first cycle in which it cannot meet an update in the lane, so responses return in request
+// order after a fixed latency. Each request reserves an entry of the response queue when it is
+// taken. The entry holds its address at once and its sum when the bank answers, so we never
+// take more requests than the queue can answer. The clear sweep runs through the same holding
+// register, with all eight banks at once and no response.
+module ntff_readout
+  import ntff_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      ports_enable,
+
+  // readout port
+  input  logic                      rd_req_valid,
+  output logic                      rd_req_ready,
+  input  logic [12:0]               rd_req_addr,
+  input  logic                      rd_req_clear,
+  output logic                      rd_valid,
+  input  logic                      rd_ready,
+  output logic [63:0]               rd_data,
+  output logic [12:0]               rd_addr,
+
+  // clear sweep
+  input  logic                      clear,
+  output logic                      sweep,
+
+  // banks with an update in the crossbar register
+  input  logic [BANKS-1:0]          xb_valid,
+
+  // readout towards the link registers
+  output logic [BANKS-1:0]          rdq_valid,
+  output logic                      rdq_clear,
+  output logic                      rdq_silent,
+  output logic [INDEX_W-1:0]        rdq_index,
+
+  // responses out of the link registers
+  input  logic [BANKS-1:0]          rsp_valid,
+  input  logic [BANKS*2*SUM_W-1:0]  rsp_data
+);
+
+  localparam int DEPTH = 16;
+  localparam int PTR_W = $clog2(DEPTH) + 1;
+
+  // An update in the crossbar register at edge t is in the link register at t+1, in the
+  // partition input register at t+2 and in the lane's SRAM address register at t+8. A readout
+  // that leaves the holding register at edge u goes from the link register straight into the
+  // address register at u+1. They would meet there when t = u-7, so a readout may leave at u
+  // only if its bank had no update at edge u-7. That update is in update_history[5] during
+  // the cycle before u.
+  localparam int HISTORY = 6;
+
+  logic [BANKS-1:0] update_history [HISTORY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < HISTORY; k++) begin
+        update_history[k] <= '0;
+      end
+    end else begin
+      update_history[0] <= xb_valid;
+      for (int k = 1; k < HISTORY; k++) begin
+        update_history[k] <= update_history[k-1];
+      end
+    end
+  end
+
+  // holding register
+
+  logic               hold_valid;
+  logic [BANKS-1:0]   hold_banks;
+  logic [INDEX_W-1:0] hold_index;
+  logic               hold_clear;
+  logic               hold_silent;
+  logic               hold_go;
+
+  assign hold_go = hold_valid && !(|(hold_banks & update_history[HISTORY-1]));
+
+  assign rdq_valid = hold_go ? hold_banks : '0;
+  assign rdq_clear = hold_clear;
+  assign rdq_silent = hold_silent;
+  assign rdq_index = hold_index;
+
+  // response queue pointers, reserved at request, filled by the bank and emptied by the host
+
+  logic [PTR_W-1:0] alloc_ptr;
+  logic [PTR_W-1:0] fill_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic             queue_full;
+  logic             take;
+  logic             rsp_any;
+  logic             pop;
+
+  assign queue_full = alloc_ptr == {~read_ptr[PTR_W-1], read_ptr[PTR_W-2:0]};
+
+  assign rd_req_ready = ports_enable && !sweep && !queue_full && (!hold_valid || hold_go);
+  assign take = rd_req_valid && rd_req_ready;
+
+  assign rsp_any = |rsp_valid;
+  assign rd_valid = ports_enable && read_ptr != fill_ptr;
+  assign pop = rd_valid && rd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_ptr <= '0;
+      fill_ptr <= '0;
+      read_ptr <= '0;
+    end else begin
+      if (take) begin
+        alloc_ptr <= alloc_ptr + 1'b1;
+      end
+      if (rsp_any) begin
+        fill_ptr <= fill_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  // clear sweep
+
+  typedef enum logic [1:0] {
+    SWEEP_IDLE,
+    SWEEP_WAIT,
+    SWEEP_RUN,
+    SWEEP_DRAIN
+  } sweep_state_e;
+
+  sweep_state_e       sweep_state;
+  logic [INDEX_W-1:0] sweep_index;
+  logic               sweep_load;
+
+  assign sweep = sweep_state != SWEEP_IDLE;
+  assign sweep_load = sweep_state == SWEEP_RUN && (!hold_valid || hold_go);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_state <= SWEEP_IDLE;
+      sweep_index <= '0;
+    end else begin
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          if (clear) begin
+            sweep_state <= SWEEP_WAIT;
+          end
+        end
+
+        // every readout taken so far must have its sum back first
+        SWEEP_WAIT: begin
+          sweep_index <= '0;
+          if (fill_ptr == alloc_ptr) begin
+            sweep_state <= SWEEP_RUN;
+          end
+        end
+
+        SWEEP_RUN: begin
+          if (sweep_load) begin
+            sweep_index <= sweep_index + 1'b1;
+            if (&sweep_index) begin
+              sweep_state <= SWEEP_DRAIN;
+            end
+          end
+        end
+
+        SWEEP_DRAIN: begin
+          if (!hold_valid || hold_go) begin
+            sweep_state <= SWEEP_IDLE;
+          end
+        end
+
+        default: begin
+          sweep_state <= SWEEP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_banks <= '0;
+      hold_index <= '0;
+      hold_clear <= 1'b0;
+      hold_silent <= 1'b0;
+    end else if (take) begin
+      hold_valid <= 1'b1;
+      hold_banks <= BANKS'(1) << rd_req_addr[12:10];
+      hold_index <= rd_req_addr[9:0];
+      hold_clear <= rd_req_clear;
+      hold_silent <= 1'b0;
+    end else if (sweep_load) begin
+      hold_valid <= 1'b1;
+      hold_banks <= '1;
+      hold_index <= sweep_index;
+      hold_clear <= 1'b1;
+      hold_silent <= 1'b1;
+    end else if (hold_go) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  // response queue storage, one clock gate per entry and field
+
+  logic [2*SUM_W-1:0] rsp_word;
+
+  always_comb begin
+    rsp_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (rsp_valid[b]) begin
+        rsp_word = rsp_word | rsp_data[2*SUM_W*b +: 2*SUM_W];
+      end
+    end
+  end
+
+  logic [12:0]        entry_addr [DEPTH];
+  logic [2*SUM_W-1:0] entry_data [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic addr_clk;
+    logic data_clk;
+
+    ntff_clock_gate u_addr_gate (
+      .clk       (clk),
+      .enable    (take && alloc_ptr[PTR_W-2:0] == (PTR_W-1)'(i)),
+      .test_en   (test_mode),
+      .gated_clk (addr_clk)
+    );
+
+    ntff_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (rsp_any && fill_ptr[PTR_W-2:0] == (PTR_W-1)'(i)),
+      .test_en   (test_mode),
+      .gated_clk (data_clk)
+    );
+
+    logic [12:0]        addr_q;
+    logic [2*SUM_W-1:0] data_q;
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr_q <= '0;
+      end else begin
+        addr_q <= rd_req_addr;
+      end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= rsp_word;
+      end
+    end
+
+    assign entry_addr[i] = addr_q;
+    assign entry_data[i] = data_q;
+  end
+
+  assign rd_data = entry_data[read_ptr[PTR_W-2:0]];
+  assign rd_addr = entry_addr[read_ptr[PTR_W-2:0]];
+
+endmodule

@@ -33,6 +33,8 @@ low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which ti
 left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
 ``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
 ``apb_slverr``; a write in it may or may not have taken effect before the reset cleared it.
+An access that starts within 5 ``pclk`` cycles after ``rst_n`` rises may also complete with
+``apb_slverr``, while the APB side still sees the core in reset.
 
 An APB reset (``presetn`` alone) clears only the APB side of the bridge. The core keeps running and its
 registers keep their values. An access that the core side had already started is finished there (a write
@@ -161,7 +163,9 @@ aligned; bits [1:0] are ignored), ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``ap
 ``apb_slverr``. Every register lives in the ``clk`` domain, so every access has wait states: about 2
 ``pclk`` and 3 ``clk`` cycles. ``apb_slverr`` marks a refused access: a write that is refused leaves
 every register as it was. A read of an unmapped address, or of a write-only register, returns zero; a
-write to an unmapped address is refused.
+write to an unmapped address, or to a read-only register, is refused. A write to ``CTRL`` within
+100 ``clk`` cycles of a write to ``GEOM``, ``BASE`` or ``NFREQ_ACT`` can take up to 100 more ``clk``
+cycles, because the start range check is recomputed serially after such a write.
 
 Registers
 ---------

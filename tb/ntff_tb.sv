@@ -1,0 +1,2367 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of ntff_top, checked against the reference model in ntff_sb_pkg
+module ntff_tb;
+  import ntff_pkg::*;
+  import ntff_sb_pkg::*;
+
+  // Outputs are sampled PRE ns before each rising edge and inputs change DRIVE ns after it.
+  localparam real PRE = 0.2;
+  localparam real DRIVE = 1.0;
+  localparam real PCLK_OFFSET = 3.7;
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real APB_RESET_NS = 100.0;
+  localparam int READOUT_LATENCY = 9;
+  localparam int MAX_OUTSTANDING = 16;
+
+  real period = 10.0;
+  bit started = 1'b0;
+  bit trace_apb = 1'b0;
+  real pclk_period = 20.0;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  realtime apb_refusal_max = 0;
+  int print_limit = 40;
+  longint cycle = 0;
+  event clk_pre;
+  event pclk_pre;
+
+  // ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic fs_valid = 1'b0;
+  logic fs_ready;
+  logic [63:0] fs_data = '0;
+  logic [2:0] fs_face = '0;
+  logic fs_sof = 1'b0;
+  logic rd_req_valid = 1'b0;
+  logic rd_req_ready;
+  logic [12:0] rd_req_addr = '0;
+  logic rd_req_clear = 1'b0;
+  logic rd_valid;
+  logic rd_ready = 1'b1;
+  logic [63:0] rd_data;
+  logic [12:0] rd_addr;
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic mbist_en = 1'b0;
+  logic mbist_start = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
+
+  ntff_top dut (.*);
+
+  ntff_model model;
+
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= print_limit)
+      $display("check failed at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (apb_refusal_max > 0)
+      $display("APB refused up to %0.1f ns after the core reset ended", apb_refusal_max);
+    if (latency_count > 0)
+      $display("FIGURE readout_latency %0d", latency_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks", errors);
+    $finish;
+  endtask
+
+  // clocks
+
+  task automatic run_clk();
+    forever begin
+      #(period / 2.0 - PRE);
+      -> clk_pre;
+      #(PRE);
+      clk = 1'b1;
+      #(period / 2.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(PCLK_OFFSET - PRE);
+    forever begin
+      -> pclk_pre;
+      #(PRE);
+      pclk = 1'b1;
+      #(pclk_period / 2.0);
+      pclk = 1'b0;
+      #(pclk_period / 2.0 - PRE);
+    end
+  endtask
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  realtime reset_end = 0;
+
+  realtime reset_start = 0;
+
+  always @(posedge rst_n)
+    reset_end = $realtime;
+
+  always @(negedge rst_n)
+    reset_start = $realtime;
+
+  task automatic clk_wait(int count);
+    repeat (count) @(posedge clk);
+    #(DRIVE);
+  endtask
+
+  // random helpers
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic int random_sample(int bits);
+    return int'($urandom) >>> (32 - bits);
+  endfunction
+
+  function automatic logic [63:0] random_beat(int bits);
+    logic [63:0] beat;
+    for (int comp = 0; comp < 4; comp++)
+      beat[16*comp +: 16] = 16'(random_sample(bits));
+    return beat;
+  endfunction
+
+  function automatic logic [23:0] random_map();
+    int order[8];
+    logic [23:0] map;
+    for (int s = 0; s < 8; s++)
+      order[s] = s;
+    for (int s = 7; s > 0; s--) begin
+      int j;
+      int t;
+      j = random_range(0, s);
+      t = order[s];
+      order[s] = order[j];
+      order[j] = t;
+    end
+    for (int s = 0; s < 8; s++)
+      map[3*s +: 3] = 3'(order[s]);
+    return map;
+  endfunction
+
+  function automatic void random_order(output int order[FACE_COUNT]);
+    for (int f = 0; f < FACE_COUNT; f++)
+      order[f] = f;
+    for (int f = FACE_COUNT - 1; f > 0; f--) begin
+      int j;
+      int t;
+      j = random_range(0, f);
+      t = order[f];
+      order[f] = order[j];
+      order[j] = t;
+    end
+  endfunction
+
+  function automatic int round_real(real value);
+    if (value >= 0.0)
+      return $rtoi(value + 0.5);
+    return -$rtoi(-value + 0.5);
+  endfunction
+
+  function automatic int clamp_phasor(int value);
+    if (value > 131071)
+      return 131071;
+    if (value < -131072)
+      return -131072;
+    return value;
+  endfunction
+
+  // Junk above a field's width, which the registers must ignore.
+  bit junk_bits = 1'b1;
+
+  function automatic logic [31:0] with_junk(logic [31:0] value, int width);
+    logic [31:0] mask;
+    if (!junk_bits || width >= 32 || $urandom_range(1) == 0)
+      return value;
+    mask = 32'hFFFF_FFFF << width;
+    return value | ($urandom & mask);
+  endfunction
+
+  // monitor state
+
+  typedef struct {
+    logic [12:0] address;
+    bit clear;
+    bit check;
+    bit is_known;
+    logic [63:0] value;
+    longint request_cycle;
+    bit measure;
+    int tag;
+  } readout_t;
+
+  readout_t pending[$];
+  logic [63:0] tagged_value[int];
+  longint request_cycle[int];
+  logic [12:0] request_address[int];
+  bit request_check = 1'b1;
+  int request_tag = -1;
+  bit measure_latency = 1'b0;
+  int latency_max = 0;
+  int latency_count = 0;
+  int responses = 0;
+  int rd_ready_mode = 0;
+  bit checks_on = 1'b0;
+  bit fs_allowed = 1'b0;
+  bit traffic_abort = 1'b0;
+  int since_reset = 0;
+  int since_mbist = 100;
+  logic mbist_previous = 1'b0;
+  bit hold_valid = 1'b0;
+  logic [63:0] hold_data;
+  logic [12:0] hold_addr;
+  logic irq_previous = 1'b0;
+  longint irq_rise[$];
+  longint step_first[$];
+  bit step_start = 1'b0;
+  longint last_beat_cycle = 0;
+  int beat_gap = 0;
+
+  always @(clk_pre) begin
+    readout_t entry;
+    int latency;
+
+    if (!rst_n) begin
+      since_reset = 0;
+      pending.delete();
+      hold_valid = 1'b0;
+    end
+    else if (since_reset < 1000000)
+      since_reset++;
+    if (mbist_en != mbist_previous)
+      since_mbist = 0;
+    else if (since_mbist < 100)
+      since_mbist++;
+    mbist_previous = mbist_en;
+
+    if (checks_on) begin
+      // A reset edge in this very time step has not reached the outputs yet, so that sample is skipped.
+      if (!rst_n || since_reset <= 4) begin
+        if ((rst_n || $realtime > reset_start) && (fs_ready !== 1'b0 || rd_req_ready !== 1'b0 || rd_valid !== 1'b0))
+          fail($sformatf("ready or valid high %0d cycles after a core reset from %0.1f to %0.1f ns (fs_ready %b, rd_req_ready %b, rd_valid %b)",
+                         since_reset, reset_start, reset_end, fs_ready, rd_req_ready, rd_valid));
+      end
+      else begin
+        if (fs_ready !== 1'b0 && !fs_allowed)
+          fail("fs_ready high while no beat may be taken");
+        if (mbist_en && since_mbist > 2 && (fs_ready !== 1'b0 || rd_req_ready !== 1'b0))
+          fail("face or readout port ready in memory BIST mode");
+        if (!mbist_en && since_mbist > 2 && mbist_done !== 1'b0)
+          fail("mbist_done high outside memory BIST mode");
+
+        // response stays put while stalled
+        if (hold_valid && (rd_valid !== 1'b1 || rd_data !== hold_data || rd_addr !== hold_addr))
+          fail("response changed or withdrawn while rd_ready was low");
+
+        if (rd_valid === 1'b1 && rd_ready) begin
+          responses++;
+          if (pending.size() == 0)
+            fail($sformatf("response for %04x without a request", rd_addr));
+          else begin
+            entry = pending.pop_front();
+            latency = int'(cycle - entry.request_cycle);
+            if (rd_addr !== entry.address)
+              fail($sformatf("response for %04x, expected %04x (order)", rd_addr, entry.address));
+            else if (entry.check && entry.is_known && rd_data !== entry.value)
+              fail($sformatf("sum %04x (bank %0d, index %0d) read %016x, expected %016x",
+                             entry.address, entry.address[12:10], entry.address[9:0], rd_data, entry.value));
+            if (entry.tag >= 0)
+              tagged_value[entry.tag] = rd_data;
+            if (entry.measure) begin
+              latency_count++;
+              if (latency > latency_max)
+                latency_max = latency;
+              if (latency != READOUT_LATENCY)
+                fail($sformatf("idle readout latency %0d cycles, expected %0d", latency, READOUT_LATENCY));
+            end
+          end
+        end
+        hold_valid = rd_valid === 1'b1 && !rd_ready;
+        hold_data = rd_data;
+        hold_addr = rd_addr;
+
+        if (rd_req_valid && rd_req_ready === 1'b1) begin
+          if (pending.size() >= MAX_OUTSTANDING)
+            fail("more than 16 readouts outstanding");
+          entry.address = rd_req_addr;
+          entry.clear = rd_req_clear;
+          entry.check = request_check;
+          entry.value = model.read_sum(rd_req_addr, rd_req_clear, entry.is_known);
+          entry.request_cycle = cycle;
+          entry.measure = measure_latency && pending.size() == 0 && rd_ready_mode == 0;
+          entry.tag = request_tag;
+          pending.push_back(entry);
+          if (request_tag >= 0) begin
+            request_cycle[request_tag] = cycle;
+            request_address[request_tag] = rd_req_addr;
+          end
+        end
+
+        if (irq === 1'b1 && irq_previous !== 1'b1)
+          irq_rise.push_back(cycle);
+      end
+    end
+    irq_previous = irq;
+  end
+
+  // rd_ready always high (0), with random stalls (1) or held low (2)
+  always @(posedge clk) begin
+    #(DRIVE);
+    case (rd_ready_mode)
+      0: rd_ready = 1'b1;
+      1: rd_ready = $urandom_range(2) != 0;
+      default: rd_ready = 1'b0;
+    endcase
+  end
+
+  // APB master
+
+  logic [31:0] apb_last_rdata;
+  bit apb_last_slverr;
+  bit apb_last_aborted;
+  int apb_last_waits;
+  realtime apb_done_time;
+  bit apb_busy = 1'b0;
+
+  task automatic apb_idle();
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'($urandom);
+    apb_addr = 12'($urandom);
+    apb_wdata = $urandom;
+  endtask
+
+  // Transfers and register accesses are each run by one process, so that their code exists once
+  // in the compiled bench however many tests call them.
+  bit apb_go = 1'b0;
+  bit apb_go_write;
+  logic [11:0] apb_go_addr;
+  logic [31:0] apb_go_data;
+  bit apb_go_now;
+
+  initial forever begin
+    wait (apb_go);
+    if (!apb_go_now) begin
+      @(posedge pclk);
+      #(DRIVE);
+    end
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = apb_go_write;
+    apb_addr = apb_go_addr;
+    apb_wdata = apb_go_write ? apb_go_data : $urandom;
+    @(posedge pclk);
+    #(DRIVE);
+    apb_last_aborted = 1'b0;
+    apb_last_waits = 0;
+    if (!presetn)
+      apb_last_aborted = 1'b1;
+    else begin
+      apb_enable = 1'b1;
+      forever begin
+        @(pclk_pre);
+        if (!presetn) begin
+          apb_last_aborted = 1'b1;
+          break;
+        end
+        if (apb_ready === 1'b1)
+          break;
+        apb_last_waits++;
+        if (apb_last_waits > 2000) begin
+          fail($sformatf("APB access to %03x never completed", apb_go_addr));
+          break;
+        end
+      end
+    end
+    apb_last_rdata = apb_rdata;
+    apb_last_slverr = apb_slverr;
+    apb_done_time = $realtime;
+    if (trace_apb)
+      $display("apb %0.1f ns: %s %03x %08x -> %08x slverr %b waits %0d aborted %b", $realtime,
+               apb_go_write ? "write" : "read", apb_go_addr, apb_go_data, apb_last_rdata, apb_last_slverr,
+               apb_last_waits, apb_last_aborted);
+    if (!apb_last_aborted) begin
+      @(posedge pclk);
+      #(DRIVE);
+    end
+    apb_idle();
+    apb_go = 1'b0;
+  end
+
+  // One transfer. With now set, the setup phase is driven at once instead of after the next edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit now = 1'b0);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    apb_go_write = write;
+    apb_go_addr = address;
+    apb_go_data = data;
+    apb_go_now = now;
+    apb_go = 1'b1;
+    wait (!apb_go);
+    apb_busy = 1'b0;
+  endtask
+
+  typedef enum {REG_WRITE, REG_READ, REG_COMPARE} reg_kind_e;
+
+  bit reg_go = 1'b0;
+  reg_kind_e reg_go_kind;
+  logic [11:0] reg_go_addr;
+  logic [31:0] reg_go_data;
+  int reg_go_expect;
+  logic [31:0] reg_result;
+
+  initial forever begin
+    bit refused;
+    logic [31:0] expected;
+    wait (reg_go);
+    if (reg_go_kind == REG_WRITE) begin
+      refused = model.write_reg(reg_go_addr, reg_go_data);
+      if (reg_go_expect >= 0 && refused != reg_go_expect[0])
+        fail($sformatf("bench model: write %03x = %08x refused %0d, intended %0d", reg_go_addr, reg_go_data,
+                       refused, reg_go_expect));
+      apb_access(1'b1, reg_go_addr, reg_go_data);
+      if (apb_last_slverr !== refused)
+        fail($sformatf("write %03x = %08x: slverr %b, expected %b", reg_go_addr, reg_go_data, apb_last_slverr,
+                       refused));
+    end
+    else begin
+      apb_access(1'b0, reg_go_addr, '0);
+      reg_result = apb_last_rdata;
+      if (apb_last_slverr !== 1'b0)
+        fail($sformatf("read %03x: slverr", reg_go_addr));
+      expected = model.read_reg(reg_go_addr);
+      if (reg_go_kind == REG_COMPARE && reg_result !== expected)
+        fail($sformatf("register %03x read %08x, expected %08x", reg_go_addr, reg_result, expected));
+    end
+    if (apb_last_waits == 0)
+      fail($sformatf("access to %03x completed without a wait state", reg_go_addr));
+    reg_go = 1'b0;
+  end
+
+  task automatic register_access(input reg_kind_e kind, input logic [11:0] address, input logic [31:0] data,
+                                 input int expect_refused);
+    while (reg_go)
+      @(posedge pclk);
+    reg_go_kind = kind;
+    reg_go_addr = address;
+    reg_go_data = data;
+    reg_go_expect = expect_refused;
+    reg_go = 1'b1;
+    wait (!reg_go);
+  endtask
+
+  // Register write, checked against the model's verdict and, unless -1, the intended one (1 refused).
+  task automatic wr(input logic [11:0] address, input logic [31:0] data, input int expect_refused = -1);
+    register_access(REG_WRITE, address, data, expect_refused);
+  endtask
+
+  task automatic rd(input logic [11:0] address, output logic [31:0] data);
+    register_access(REG_READ, address, '0, -1);
+    data = reg_result;
+  endtask
+
+  task automatic rd_check(input logic [11:0] address);
+    register_access(REG_COMPARE, address, '0, -1);
+  endtask
+
+  task automatic check_regs();
+    for (logic [11:0] a = 12'h000; a <= 12'h028; a += 4)
+      rd_check(a);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      rd_check(REG_GEOM + 12'(4 * f));
+      rd_check(REG_BASE + 12'(4 * f));
+      rd_check(REG_MAP + 12'(4 * f));
+    end
+    rd_check(12'h02C);
+    rd_check(12'h058);
+    rd_check(REG_STEP_RE + 12'(8 * random_range(0, 31)));
+    rd_check(REG_SEED + 12'(4 * random_range(0, 127)));
+    rd_check(12'h400 + 12'(4 * random_range(0, 767)));
+    if (irq !== model.irq())
+      fail($sformatf("irq %b, expected %b", irq, model.irq()));
+  endtask
+
+  // readout port
+
+  task automatic request_idle();
+    rd_req_valid = 1'b0;
+    rd_req_addr = 13'($urandom);
+    rd_req_clear = 1'($urandom);
+  endtask
+
+  // Offers one request and returns after the edge that took it; gives up when traffic_abort is set.
+  task automatic request(input logic [12:0] address, input bit clear);
+    rd_req_valid = 1'b1;
+    rd_req_addr = address;
+    rd_req_clear = clear;
+    forever begin
+      @(clk_pre);
+      if (traffic_abort) begin
+        request_idle();
+        return;
+      end
+      if (rd_req_ready === 1'b1)
+        break;
+    end
+    @(posedge clk);
+    #(DRIVE);
+  endtask
+
+  task automatic read_list(input logic [12:0] list[$], input int clear_mode, input int gap_max);
+    int gap;
+    foreach (list[i]) begin
+      request(list[i], clear_mode == 2 ? 1'($urandom) : 1'(clear_mode));
+      if (traffic_abort)
+        return;
+      gap = gap_max > 0 ? random_range(0, gap_max) : 0;
+      if (gap > 0) begin
+        request_idle();
+        clk_wait(gap);
+      end
+    end
+    request_idle();
+  endtask
+
+  task automatic wait_responses(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (pending.size() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(DRIVE);
+    if (pending.size() > 0)
+      fail($sformatf("%0d readouts never answered", pending.size()));
+  endtask
+
+  function automatic void used_sums(output logic [12:0] list[$]);
+    list = {};
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int i = 0; i < DEPTH; i++)
+        if (model.used[b][i] && model.known[b][i])
+          list.push_back({3'(b), 10'(i)});
+  endfunction
+
+  function automatic void random_sums(int count, output logic [12:0] list[$]);
+    list = {};
+    repeat (count)
+      list.push_back(13'($urandom));
+  endfunction
+
+  // Sums that no face of the current configuration updates, whose value the model knows.
+  function automatic void quiet_sums(int count, output logic [12:0] list[$]);
+    logic [12:0] candidates[$];
+    logic [12:0] spare[$];
+    bit busy[DEPTH];
+    list = {};
+    for (int i = 0; i < DEPTH; i++)
+      busy[i] = 1'b0;
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int i = model.base[f]; i < model.base[f] + pair_count(model.cols[f], model.rows[f]) * model.nfreq_act
+           && i < DEPTH; i++)
+        busy[i] = 1'b1;
+    for (int b = 0; b < BANK_COUNT; b++)
+      for (int i = 0; i < DEPTH; i++)
+        if (model.known[b][i] && !busy[i]) begin
+          if (model.used[b][i])
+            candidates.push_back({3'(b), 10'(i)});
+          else if (spare.size() < 64)
+            spare.push_back({3'(b), 10'(i)});
+        end
+    if (candidates.size() == 0)
+      candidates = spare;
+    if (candidates.size() == 0)
+      return;
+    repeat (count)
+      list.push_back(candidates[random_range(0, candidates.size() - 1)]);
+  endfunction
+
+  // Reads every sum in use; the first request of the burst also gives an idle latency.
+  task automatic read_used(int clear_mode, int gap_max = 0);
+    logic [12:0] list[$];
+    used_sums(list);
+    measure_latency = 1'b1;
+    read_list(list, clear_mode, gap_max);
+    measure_latency = 1'b0;
+    wait_responses();
+  endtask
+
+  // face port
+
+  task automatic face_idle();
+    fs_valid = 1'b0;
+    fs_data = {$urandom, $urandom};
+    fs_face = 3'($urandom);
+    fs_sof = 1'($urandom);
+  endtask
+
+  task automatic send_beat(input logic [63:0] data, input logic [2:0] face, input bit sof);
+    fs_valid = 1'b1;
+    fs_data = data;
+    fs_face = face;
+    fs_sof = sof;
+    forever begin
+      @(clk_pre);
+      if (traffic_abort) begin
+        face_idle();
+        return;
+      end
+      if (fs_ready === 1'b1)
+        break;
+    end
+    last_beat_cycle = cycle;
+    model.beat_taken = 1;
+    if (step_start) begin
+      step_first.push_back(cycle);
+      step_start = 1'b0;
+    end
+    @(posedge clk);
+    #(DRIVE);
+    if (beat_gap > 0 && $urandom_range(3) == 0) begin
+      face_idle();
+      clk_wait(random_range(1, beat_gap));
+    end
+  endtask
+
+  function automatic beat_q_t make_face(int face, int bits);
+    beat_q_t beats;
+    beats = {};
+    for (int i = 0; i < model.cols[face] * model.rows[face]; i++)
+      beats.push_back(random_beat(bits));
+    return beats;
+  endfunction
+
+  task automatic send_face(input int face, input beat_q_t beats);
+    for (int i = 0; i < beats.size(); i++) begin
+      send_beat(beats[i], 3'(face), i == 0);
+      if (traffic_abort)
+        return;
+    end
+    model.apply_face(face, beats);
+  endtask
+
+  task automatic send_step(int bits);
+    int order[FACE_COUNT];
+    random_order(order);
+    step_start = 1'b1;
+    for (int i = 0; i < FACE_COUNT; i++) begin
+      send_face(order[i], make_face(order[i], bits));
+      if (traffic_abort)
+        return;
+    end
+    model.end_step();
+  endtask
+
+  task automatic send_steps(int count, int bits);
+    for (int n = 0; n < count && !traffic_abort; n++)
+      send_step(bits);
+    face_idle();
+  endtask
+
+  // run control
+
+  task automatic wait_steps(int count, int limit = 20000);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    forever begin
+      rd(REG_STEP, data);
+      if (int'(data) >= count || waited > limit)
+        break;
+      clk_wait(8);
+      waited += 20;
+    end
+    if (int'(data) != count)
+      fail($sformatf("STEP %0d, expected %0d", data, count));
+    // step done follows the count by at most the update latency
+    clk_wait(2 * UPDATE_LATENCY);
+  endtask
+
+  task automatic start_run(int expect_refused = 0);
+    int waited;
+    fs_allowed = 1'b1;
+    wr(REG_CTRL, {28'd0, CMD_START}, expect_refused);
+    if (expect_refused) begin
+      fs_allowed = model.running;
+      return;
+    end
+    waited = 0;
+    forever begin
+      @(clk_pre);
+      if (fs_ready === 1'b1 || waited > 200)
+        break;
+      waited++;
+    end
+    if (waited > 200)
+      fail("fs_ready not up within 200 cycles of START");
+    @(posedge clk);
+    #(DRIVE);
+  endtask
+
+  // Stop at a step boundary, which takes effect at once.
+  task automatic stop_run();
+    wr(REG_CTRL, {28'd0, CMD_STOP}, 0);
+    clk_wait(2);
+    fs_allowed = 1'b0;
+    rd_check(REG_STATUS);
+  endtask
+
+  task automatic clear_sums();
+    logic [31:0] data;
+    int waited;
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    waited = 0;
+    forever begin
+      rd(REG_STATUS, data);
+      if (!data[1] || waited > 40)
+        break;
+      waited++;
+      clk_wait(40);
+    end
+    if (data[1])
+      fail("clear sweep never ended");
+    model.sweep = 0;
+  endtask
+
+  // configuration
+
+  task automatic set_geometry(int face, int cols, int rows);
+    wr(REG_GEOM + 12'(4 * face), {7'd0, 9'(rows), 7'd0, 9'(cols)} | (with_junk(0, 32) & 32'hFE00_FE00), 0);
+  endtask
+
+  task automatic set_base(int face, int base);
+    wr(REG_BASE + 12'(4 * face), with_junk(32'(base), 10), 0);
+  endtask
+
+  task automatic set_map(int face, logic [23:0] map);
+    wr(REG_MAP + 12'(4 * face), with_junk({8'd0, map}, 24), 0);
+  endtask
+
+  task automatic set_phasor(logic [11:0] address, int value);
+    wr(address, with_junk(32'(value) & 32'h3FFFF, 18));
+  endtask
+
+  // Step phasor exp(-2 pi j / period), E seed at a random angle, H seed half a step later.
+  task automatic set_frequency(int k, real period_steps, real magnitude);
+    real angle;
+    real step_angle;
+    step_angle = -2.0 * 3.14159265358979 / period_steps;
+    angle = 6.28318530717959 * real'($urandom_range(9999)) / 10000.0;
+    set_phasor(REG_STEP_RE + 12'(8 * k), round_real(65536.0 * $cos(step_angle)));
+    set_phasor(REG_STEP_RE + 12'(8 * k + 4), round_real(65536.0 * $sin(step_angle)));
+    set_seed(k, clamp_phasor(round_real(65536.0 * magnitude * $cos(angle))),
+             clamp_phasor(round_real(65536.0 * magnitude * $sin(angle))),
+             clamp_phasor(round_real(65536.0 * magnitude * $cos(angle + step_angle / 2.0))),
+             clamp_phasor(round_real(65536.0 * magnitude * $sin(angle + step_angle / 2.0))));
+  endtask
+
+  task automatic set_seed(int k, int e_re, int e_im, int h_re, int h_im);
+    set_phasor(REG_SEED + 12'(16 * k), e_re);
+    set_phasor(REG_SEED + 12'(16 * k + 4), e_im);
+    set_phasor(REG_SEED + 12'(16 * k + 8), h_re);
+    set_phasor(REG_SEED + 12'(16 * k + 12), h_im);
+  endtask
+
+  task automatic set_frequencies(int count, real magnitude = 1.0);
+    for (int k = 0; k < count; k++)
+      set_frequency(k, real'(random_range(40, 900)) + 0.5, magnitude);
+  endtask
+
+  // Random box within the 1,024 sums of a bank, with bases packed or overlapping.
+  task automatic set_random_box(int max_side, int freq_count, bit overlap);
+    int cols[FACE_COUNT];
+    int rows[FACE_COUNT];
+    int next;
+    int span;
+    next = 0;
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      cols[f] = random_range(2, max_side);
+      rows[f] = random_range(2, max_side);
+      span = pair_count(cols[f], rows[f]) * freq_count;
+      while (next + span > DEPTH && (cols[f] > 2 || rows[f] > 2)) begin
+        cols[f] = cols[f] > 2 ? cols[f] - 1 : cols[f];
+        rows[f] = rows[f] > 2 ? rows[f] - 1 : rows[f];
+        span = pair_count(cols[f], rows[f]) * freq_count;
+      end
+      set_geometry(f, cols[f], rows[f]);
+      if (overlap)
+        set_base(f, random_range(0, DEPTH - span));
+      else begin
+        set_base(f, next);
+        next += span;
+      end
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, with_junk(32'(freq_count), 5), 0);
+  endtask
+
+  task automatic arm_and_start(int freq_count, real magnitude = 1.0);
+    set_frequencies(freq_count, magnitude);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+  endtask
+
+  task automatic run_checked_steps(int count, int bits);
+    send_steps(count, bits);
+    wait_steps(model.steps);
+  endtask
+
+  // resets
+
+  task automatic power_on();
+    logic [31:0] data;
+    // Reset synchronizers start at zero in a two-state simulation, so the first assertion would
+    // give no edge. We run a few cycles out of reset first.
+    #(45.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(150.0);
+    checks_on = 1'b1;
+    #(50.0);
+    rst_n = 1'b1;
+    #(7.3);
+    presetn = 1'b1;
+    clk_wait(8);
+    rd(REG_CONFIG, data);
+    if (data != NFREQ)
+      fail($sformatf("CONFIG %0d, expected NFREQ %0d", data, NFREQ));
+    model.nfreq = NFREQ;
+  endtask
+
+  task automatic core_reset_start();
+    rst_n = 1'b0;
+    fs_allowed = 1'b0;
+    model.reset_core();
+  endtask
+
+  // Sums that a run of the current configuration may be updating.
+  function automatic void forget_config_sums();
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int i = model.base[f]; i < model.base[f] + pair_count(model.cols[f], model.rows[f]) * model.nfreq_act
+           && i < DEPTH; i++)
+        for (int b = 0; b < BANK_COUNT; b++)
+          model.known[b][i] = 0;
+  endfunction
+
+  // After a core reset the APB side refuses accesses until it has seen the core leave reset.
+
+  task automatic await_core_apb(realtime released);
+    forever begin
+      apb_access(1'b0, REG_ID, '0);
+      if (apb_last_slverr !== 1'b1) begin
+        if (apb_last_rdata !== ID_VALUE)
+          fail($sformatf("ID read %08x after a core reset", apb_last_rdata));
+        break;
+      end
+      if (apb_last_rdata !== '0)
+        fail($sformatf("refused read returned %08x", apb_last_rdata));
+      if (apb_done_time - released > apb_refusal_max)
+        apb_refusal_max = apb_done_time - released;
+      if ($realtime - released > 1000.0) begin
+        fail("APB still refused 1 us after the core reset ended");
+        break;
+      end
+    end
+  endtask
+
+  // figures
+
+  task automatic require_latency();
+    if (latency_count == 0)
+      fail("no idle readout was measured");
+  endtask
+
+  task automatic idle_readouts(int count);
+    logic [12:0] list[$];
+    measure_latency = 1'b1;
+    random_sums(count, list);
+    foreach (list[i]) begin
+      request(list[i], 1'b0);
+      request_idle();
+      clk_wait(random_range(READOUT_LATENCY + 2, READOUT_LATENCY + 12));
+    end
+    wait_responses();
+    measure_latency = 1'b0;
+  endtask
+
+  // stimulus with fixed components, for the saturation run
+  bit hot[FACE_COUNT][4];
+  int hot_value[FACE_COUNT][4];
+
+  function automatic beat_q_t make_hot_face(int face, int bits);
+    beat_q_t beats;
+    logic [63:0] beat;
+    beats = {};
+    for (int i = 0; i < model.cols[face] * model.rows[face]; i++) begin
+      beat = random_beat(bits);
+      for (int comp = 0; comp < 4; comp++)
+        if (hot[face][comp])
+          beat[16*comp +: 16] = 16'(hot_value[face][comp]);
+      beats.push_back(beat);
+    end
+    return beats;
+  endfunction
+
+  task automatic send_hot_step(int bits);
+    int order[FACE_COUNT];
+    random_order(order);
+    step_start = 1'b1;
+    for (int i = 0; i < FACE_COUNT; i++)
+      send_face(order[i], make_hot_face(order[i], bits));
+    model.end_step();
+    face_idle();
+  endtask
+
+  task automatic wait_irq(int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (irq_rise.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(DRIVE);
+    if (irq_rise.size() < count)
+      fail($sformatf("irq rise %0d never came", count));
+  endtask
+
+  task automatic set_box(int cols, int rows);
+    for (int f = 0; f < FACE_COUNT; f++)
+      set_geometry(f, cols, rows);
+  endtask
+
+  // A short run from a cleared state with every used sum read back.
+  task automatic normal_run();
+    clear_sums();
+    wr(REG_SCALE, with_junk(32'(random_range(4, 7)), 5), 0);
+    set_random_box(6, random_range(1, 4), 1'($urandom));
+    arm_and_start(model.nfreq_act);
+    run_checked_steps(2, 16);
+    stop_run();
+    rd_ready_mode = 1;
+    read_used(2, 1);
+    rd_ready_mode = 0;
+    check_regs();
+  endtask
+
+  // first access after a reset: correct, or refused with zero data while the core is still in reset
+  task automatic first_read(input logic [11:0] address, input bit now);
+    logic [31:0] expected;
+    expected = model.read_reg(address);
+    apb_access(1'b0, address, '0, now);
+    if (apb_last_slverr === 1'b1) begin
+      if (apb_last_rdata !== '0)
+        fail($sformatf("refused read %03x returned %08x", address, apb_last_rdata));
+    end
+    else if (apb_last_rdata !== expected)
+      fail($sformatf("first read %03x after reset returned %08x, expected %08x", address, apb_last_rdata,
+                     expected));
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    int order[FACE_COUNT];
+    int worst;
+    logic [12:0] list[$];
+    power_on();
+    clear_sums();
+    random_order(order);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 9, 9);
+      set_base(f, 160 * order[f]);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 5, 0);
+    wr(REG_SCALE, 4, 0);
+    wr(REG_IRQ_ENABLE, 1 << IRQ_STEP_DONE, 0);
+    arm_and_start(NFREQ);
+    irq_rise.delete();
+    step_first.delete();
+
+    // step 0 alone, read back to show that START loaded the seeds
+    send_steps(1, 16);
+    wait_irq(1);
+    wr(REG_IRQ_STATUS, 1 << IRQ_STEP_DONE, 0);
+    wait_steps(1);
+    read_used(0);
+    idle_readouts(8);
+
+    // three steps back to back, with readouts of unused sums in the gaps
+    for (int i = 0; i < 24; i++)
+      list.push_back({3'($urandom), 10'(960 + random_range(0, 63))});
+    fork
+      send_steps(3, 16);
+      begin
+        for (int n = 2; n <= 4; n++) begin
+          wait_irq(n);
+          wr(REG_IRQ_STATUS, 1 << IRQ_STEP_DONE, 0);
+        end
+      end
+      read_list(list, 0, 40);
+    join
+    wait_steps(4);
+    wait_responses();
+    worst = 0;
+    for (int n = 0; n < 4; n++)
+      if (int'(irq_rise[n] - step_first[n]) > worst)
+        worst = int'(irq_rise[n] - step_first[n]);
+    $display("FIGURE step_cycles %0d", worst);
+    stop_run();
+    check_regs();
+
+    read_used(1);
+    random_sums(200, list);
+    read_list(list, 0, 0);
+    wait_responses();
+    require_latency();
+  endtask
+
+  // readout
+
+  task automatic outstanding_limit();
+    logic [12:0] list[$];
+    int taken;
+    random_sums(24, list);
+    rd_ready_mode = 2;
+    clk_wait(2);
+    fork
+      read_list(list, 0, 0);
+      begin
+        clk_wait(80);
+        taken = pending.size();
+        if (taken != MAX_OUTSTANDING)
+          fail($sformatf("%0d readouts taken with rd_ready low, expected %0d", taken, MAX_OUTSTANDING));
+        rd_ready_mode = 0;
+      end
+    join
+    wait_responses();
+  endtask
+
+  // Read (and clear) one sum of a face of the tiny box at a sweep of delays after that face's last
+  // beat, so the request meets the face's update a few issue slots before or after it.
+  longint face_end_cycle;
+  int race_early = 0;
+  int race_late = 0;
+  int face_end_count = 0;
+
+  task automatic race_step(int delay, bit clear, int tag);
+    int order[FACE_COUNT];
+    int target;
+    logic [12:0] address;
+    int bank;
+    int index;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] got;
+    logic [63:0] later;
+    bit is_known;
+
+    random_order(order);
+    target = order[random_range(0, FACE_COUNT - 1)];
+    bank = model.map[target][2:0];
+    index = model.base[target];
+    address = {3'(bank), 10'(index)};
+    old_value = {model.sum_im[bank][index], model.sum_re[bank][index]};
+    request_check = 1'b0;
+    step_start = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < FACE_COUNT; i++) begin
+          beat_q_t beats;
+          beats = make_face(order[i], 14);
+          send_face(order[i], beats);
+          if (order[i] == target) begin
+            new_value = {model.sum_im[bank][index], model.sum_re[bank][index]};
+            face_end_cycle = last_beat_cycle;
+            face_end_count++;
+          end
+        end
+        model.end_step();
+        face_idle();
+      end
+      begin
+        int seen;
+        seen = face_end_count;
+        while (face_end_count == seen)
+          @(posedge clk);
+        #(DRIVE);
+        if (delay > 0)
+          clk_wait(delay);
+        request_tag = tag;
+        request(address, clear);
+        request_tag = -1;
+        request_idle();
+      end
+    join
+    request_check = 1'b1;
+    wait_steps(model.steps);
+    wait_responses();
+    got = tagged_value[tag];
+
+    // the later readout sees whatever the first one left
+    request_check = 1'b0;
+    request_tag = tag + 1;
+    request(address, 1'b0);
+    request_tag = -1;
+    request_idle();
+    request_check = 1'b1;
+    wait_responses();
+    later = tagged_value[tag + 1];
+
+    if (got === old_value)
+      race_early++;
+    if (got === new_value)
+      race_late++;
+    if (got !== old_value && got !== new_value)
+      fail($sformatf("delay %0d: readout of %04x returned %016x, expected %016x or %016x", delay, address, got,
+                     old_value, new_value));
+    if (clear) begin
+      if (32'(got[31:0] + later[31:0]) !== new_value[31:0] || 32'(got[63:32] + later[63:32]) !== new_value[63:32])
+        fail($sformatf("delay %0d: read and clear of %04x returned %016x and left %016x, total %016x", delay,
+                       address, got, later, new_value));
+    end
+    else if (later !== new_value)
+      fail($sformatf("delay %0d: plain readout of %04x changed the sum to %016x, expected %016x", delay, address,
+                     later, new_value));
+    model.sum_re[bank][index] = int'(later[31:0]);
+    model.sum_im[bank][index] = int'(later[63:32]);
+    model.known[bank][index] = 1;
+  endtask
+
+  task automatic clear_race();
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 2, 2);
+      set_base(f, 100 + 10 * f);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 1, 0);
+    arm_and_start(1);
+    run_checked_steps(1, 14);
+    for (int delay = 0; delay < 24; delay++)
+      race_step(delay, delay % 4 != 3, 2 * delay);
+    $display("readouts met their update %0d times before it and %0d times after it", race_early, race_late);
+    if (race_early == 0 || race_late == 0)
+      fail("the readout sweep never crossed the update");
+    stop_run();
+    read_used(0);
+  endtask
+
+  // Readouts taken before CLEAR return the old sums; none is taken during the sweep.
+  task automatic sweep_order();
+    logic [12:0] list[$];
+    logic [31:0] data;
+    longint written;
+    longint done;
+    logic [63:0] old_sum[logic [12:0]];
+    int tag;
+    bit stop_requests;
+
+    used_sums(list);
+    while (list.size() > MAX_OUTSTANDING)
+      list.delete(random_range(0, list.size() - 1));
+    rd_ready_mode = 2;
+    clk_wait(2);
+    read_list(list, 0, 0);
+    written = cycle;
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    clk_wait(30);
+    rd_ready_mode = 0;
+    rd(REG_STATUS, data);
+    if (!data[1])
+      fail("STATUS.SWEEP low during the clear sweep");
+    wr(REG_SCALE, 5, 1);
+    wr(REG_CTRL, {28'd0, CMD_START}, 1);
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 1);
+    request({3'($urandom), 10'($urandom)}, 1'b0);
+    request_idle();
+    if (cycle - written < 1024)
+      fail($sformatf("readout taken %0d cycles after CLEAR, inside the sweep", cycle - written));
+    clear_sums_wait();
+    wait_responses();
+
+    // again with requests streaming while CLEAR is written
+    arm_and_start(model.nfreq_act);
+    run_checked_steps(1, 14);
+    stop_run();
+    used_sums(list);
+    foreach (list[i])
+      old_sum[list[i]] = {model.sum_im[list[i][12:10]][list[i][9:0]], model.sum_re[list[i][12:10]][list[i][9:0]]};
+    request_check = 1'b0;
+    tagged_value.delete();
+    tag = 1000;
+    stop_requests = 1'b0;
+    fork
+      begin
+        while (!stop_requests) begin
+          request_tag = tag;
+          request(list[random_range(0, list.size() - 1)], 1'b0);
+          tag++;
+        end
+        request_tag = -1;
+        request_idle();
+      end
+      begin
+        clk_wait(20);
+        written = cycle;
+        wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+        done = cycle;
+        clk_wait(1200);
+        stop_requests = 1'b1;
+      end
+    join
+    wait_responses();
+    request_check = 1'b1;
+    for (int t = 1000; t < tag; t++) begin
+      logic [63:0] old;
+      old = old_sum.exists(request_address[t]) ? old_sum[request_address[t]] : 64'd0;
+      if (request_cycle[t] < written) begin
+        if (tagged_value[t] !== old)
+          fail($sformatf("readout of %04x before CLEAR returned %016x, expected %016x", request_address[t],
+                         tagged_value[t], old));
+      end
+      else if (request_cycle[t] <= done) begin
+        if (tagged_value[t] !== old && tagged_value[t] !== 64'd0)
+          fail($sformatf("readout of %04x during the CLEAR write returned %016x", request_address[t],
+                         tagged_value[t]));
+      end
+      else begin
+        if (tagged_value[t] !== 64'd0)
+          fail($sformatf("readout of %04x after the sweep returned %016x", request_address[t], tagged_value[t]));
+        if (request_cycle[t] - written < 1024)
+          fail($sformatf("readout taken %0d cycles after CLEAR, inside the sweep", request_cycle[t] - written));
+      end
+    end
+    clear_sums_wait();
+    random_sums(100, list);
+    read_list(list, 0, 0);
+    wait_responses();
+  endtask
+
+  task automatic clear_sums_wait();
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    forever begin
+      rd(REG_STATUS, data);
+      if (!data[1] || waited > 40)
+        break;
+      waited++;
+      clk_wait(40);
+    end
+    if (data[1])
+      fail("clear sweep never ended");
+    model.sweep = 0;
+  endtask
+
+  task automatic test_readout();
+    logic [12:0] list[$];
+    logic [12:0] used[$];
+    power_on();
+    clear_sums();
+    wr(REG_SCALE, 4, 0);
+    set_random_box(7, 4, 1'b0);
+    arm_and_start(4);
+    run_checked_steps(2, 16);
+    stop_run();
+
+    idle_readouts(40);
+
+    used_sums(used);
+    list = {};
+    repeat (150)
+      list.push_back(used[random_range(0, used.size() - 1)]);
+    read_list(list, 0, 0);
+    wait_responses();
+
+    rd_ready_mode = 1;
+    random_sums(100, list);
+    repeat (100)
+      list.push_back(used[random_range(0, used.size() - 1)]);
+    read_list(list, 2, 3);
+    wait_responses();
+    rd_ready_mode = 0;
+
+    outstanding_limit();
+    clear_race();
+    sweep_order();
+    check_regs();
+    require_latency();
+  endtask
+
+  // core reset
+
+  // A reset of minimum length at a random time while beats flow and readouts wait.
+  task automatic mid_traffic_reset();
+    realtime released;
+    logic [12:0] quiet[$];
+    logic [12:0] list[$];
+    quiet_sums(1, quiet);
+    random_sums(10, list);
+    rd_ready_mode = 2;
+    request_check = 1'b0;
+    fork
+      send_steps(1000, 16);
+      read_list(list, 0, 3);
+      begin
+        clk_wait(random_range(150, 400));
+        #(real'($urandom_range(99)) / 10.0);
+        traffic_abort = 1'b1;
+        forget_config_sums();
+        core_reset_start();
+        #(CORE_RESET_NS);
+      end
+    join
+    rd_ready_mode = 0;
+    request_check = 1'b1;
+    rst_n = 1'b1;
+    released = $realtime;
+    traffic_abort = 1'b0;
+
+    // accesses offered in the first cycle after the reset
+    fork
+      begin
+        if (quiet.size() > 0) begin
+          request(quiet[0], 1'b0);
+          request_idle();
+        end
+      end
+      first_read(REG_ID, 1'b1);
+      begin
+        fs_valid = 1'b1;
+        fs_sof = 1'b1;
+        fs_face = 3'(random_range(0, 5));
+        clk_wait(30);
+        face_idle();
+      end
+    join
+    wait_responses();
+    await_core_apb(released);
+    check_regs();
+  endtask
+
+  // Keeps a reset edge clear of the APB sampling point, whose outcome would be a race.
+  function automatic real clear_of_pclk(real offset);
+    real phase;
+    phase = DRIVE + offset;
+    while (phase >= pclk_period)
+      phase -= pclk_period;
+    if (phase > pclk_period - 0.6 || phase < 0.2)
+      return offset + 0.9;
+    return offset;
+  endfunction
+
+  task automatic apb_core_reset_sweep(bit write);
+    realtime reset_time;
+    realtime released;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit refused;
+    logic [31:0] got;
+    bit got_slverr;
+    bit got_aborted;
+    realtime got_time;
+    real offset;
+    logic [31:0] enable;
+
+    for (int n = 0; n < 60; n++) begin
+      offset = clear_of_pclk(n * 3.3);
+      wr(REG_SCALE, 9, 0);
+      wr(REG_IRQ_ENABLE, 3, 0);
+      if (write) begin
+        address = (n % 2) ? REG_MAP + 4 : REG_BASE + 4;
+        data = (n % 2) ? {8'd0, 21'd0, 3'd1} : 32'(random_range(1, 1023));
+      end
+      else begin
+        address = REG_SCALE;
+        data = '0;
+      end
+      refused = write ? model.write_reg(address, data) : 1'b0;
+      fork
+        begin
+          apb_access(write, address, data);
+          got = apb_last_rdata;
+          got_slverr = apb_last_slverr;
+          got_time = apb_done_time;
+        end
+        begin
+          @(posedge pclk);
+          #(DRIVE + offset);
+          reset_time = $realtime;
+          core_reset_start();
+          #(CORE_RESET_NS);
+          rst_n = 1'b1;
+          if (trace_apb)
+            $display("core reset %0.1f to %0.1f ns", reset_time, $realtime);
+          while (apb_busy)
+            #(0.1);
+          released = $realtime;
+          if (n % 2)
+            first_read(REG_SCALE, 1'b1);
+          else begin
+            enable = 32'(random_range(4, 7));
+            apb_access(1'b1, REG_IRQ_ENABLE, enable, 1'b1);
+            if (!apb_last_slverr)
+              model.irq_enable = enable[2:0];
+          end
+        end
+      join
+      await_core_apb(released);
+
+      if (got_time < reset_time) begin
+        if (got_slverr !== refused)
+          fail($sformatf("access %03x completed before the core reset with slverr %b, expected %b", address,
+                         got_slverr, refused));
+        if (!write && got !== 32'd9)
+          fail($sformatf("read of SCALE before the core reset returned %08x", got));
+      end
+      else begin
+        if (got_slverr !== 1'b1)
+          fail($sformatf("access %03x cut by a core reset %0.1f ns in completed without slverr", address, offset));
+        if (!write && got !== '0)
+          fail($sformatf("read cut by a core reset returned %08x", got));
+      end
+      rd_check(REG_IRQ_ENABLE);
+      rd_check(REG_SCALE);
+      rd_check(address);
+      rd_check(REG_STATUS);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    power_on();
+    clear_sums();
+
+    // known sums below index 512, which the runs under reset leave alone
+    wr(REG_SCALE, 5, 0);
+    set_random_box(5, 2, 1'b0);
+    arm_and_start(2);
+    run_checked_steps(2, 16);
+    stop_run();
+
+    for (int n = 0; n < 3; n++) begin
+      wr(REG_SCALE, 6, 0);
+      for (int f = 0; f < FACE_COUNT; f++) begin
+        set_geometry(f, random_range(2, 5), random_range(2, 5));
+        set_base(f, 512 + 48 * f);
+        set_map(f, random_map());
+      end
+      wr(REG_NFREQ_ACT, 3, 0);
+      arm_and_start(3);
+      mid_traffic_reset();
+    end
+
+    apb_core_reset_sweep(1'b1);
+    apb_core_reset_sweep(1'b0);
+    normal_run();
+  endtask
+
+  // APB reset
+
+  bit traffic_stop = 1'b0;
+  bit driver_busy = 1'b0;
+
+  task automatic background_steps(int bits);
+    driver_busy = 1'b1;
+    while (!traffic_stop && !traffic_abort)
+      send_step(bits);
+    face_idle();
+    driver_busy = 1'b0;
+  endtask
+
+  function automatic logic [11:0] stable_register();
+    case (random_range(0, 4))
+      0: return REG_ID;
+      1: return REG_GEOM + 12'(4 * random_range(0, 5));
+      2: return REG_BASE + 12'(4 * random_range(0, 5));
+      3: return REG_MAP + 12'(4 * random_range(0, 5));
+      default: return REG_NFREQ_ACT;
+    endcase
+  endfunction
+
+  // Access A is cut by presetn at the given offset; access B follows in the first cycle after it.
+  task automatic apb_reset_case(int kind, real offset);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit refused;
+    logic [31:0] old_enable;
+    logic [31:0] got;
+    bit got_slverr;
+    bit got_aborted;
+    int second;
+    logic [11:0] second_address;
+    logic [31:0] second_data;
+    logic [31:0] enable;
+
+    old_enable = model.irq_enable;
+    case (kind)
+      0: begin
+        address = stable_register();
+        data = '0;
+      end
+      1: begin
+        address = REG_IRQ_ENABLE;
+        data = 32'(random_range(0, 7));
+      end
+      default: begin
+        address = (random_range(0, 1) == 0) ? REG_NFREQ_ACT : 12'h030;
+        data = 32'd0;
+      end
+    endcase
+    expected = model.read_reg(address);
+    refused = (kind == 0) ? 1'b0 : model.write_reg(address, data);
+    if (kind == 1)
+      model.irq_enable = old_enable[2:0];
+    second = random_range(0, 2);
+
+    fork
+      begin
+        apb_access(kind != 0, address, data);
+        got = apb_last_rdata;
+        got_slverr = apb_last_slverr;
+        got_aborted = apb_last_aborted;
+      end
+      begin
+        @(posedge pclk);
+        #(DRIVE + clear_of_pclk(offset));
+        presetn = 1'b0;
+        #(APB_RESET_NS);
+        presetn = 1'b1;
+        while (apb_busy)
+          #(0.1);
+        case (second)
+          0: begin
+            second_address = stable_register();
+            apb_access(1'b0, second_address, '0, 1'b1);
+            if (apb_last_slverr !== 1'b0 || apb_last_rdata !== model.read_reg(second_address))
+              fail($sformatf("first read %03x after presetn: %08x slverr %b, expected %08x", second_address,
+                             apb_last_rdata, apb_last_slverr, model.read_reg(second_address)));
+          end
+          1: begin
+            enable = 32'(random_range(0, 7));
+            apb_access(1'b1, REG_IRQ_ENABLE, enable, 1'b1);
+            if (apb_last_slverr !== 1'b0)
+              fail("first write after presetn refused");
+          end
+          default: begin
+            apb_access(1'b1, REG_GEOM + 12'(4 * random_range(0, 5)), 32'h0001_0001, 1'b1);
+            if (apb_last_slverr !== 1'b1)
+              fail("GEOM of one sample taken after presetn");
+          end
+        endcase
+        if (apb_last_waits == 0)
+          fail("first access after presetn completed without a wait state");
+      end
+    join
+
+    if (!got_aborted) begin
+      if (got_slverr !== refused)
+        fail($sformatf("access %03x before presetn: slverr %b, expected %b", address, got_slverr, refused));
+      if (kind == 0 && got !== expected)
+        fail($sformatf("read %03x before presetn returned %08x, expected %08x", address, got, expected));
+      if (kind == 1)
+        model.irq_enable = data[2:0];
+    end
+
+    // a write cut by presetn may have been done by the core, but never after the next access
+    rd(REG_IRQ_ENABLE, got);
+    if (second == 1) begin
+      if (got !== enable)
+        fail($sformatf("IRQ_ENABLE %08x after the first write of %08x", got, enable));
+    end
+    else if (kind == 1 && got_aborted) begin
+      if (got !== {29'd0, old_enable[2:0]} && got !== {29'd0, data[2:0]})
+        fail($sformatf("IRQ_ENABLE %08x, expected %08x or %08x", got, old_enable, data));
+    end
+    else if (got !== {29'd0, model.irq_enable})
+      fail($sformatf("IRQ_ENABLE %08x, expected %08x", got, model.irq_enable));
+    model.irq_enable = got[2:0];
+  endtask
+
+  task automatic test_reset_apb();
+    power_on();
+    clear_sums();
+    wr(REG_SCALE, 8, 0);
+    set_random_box(6, 3, 1'b0);
+    arm_and_start(3);
+    traffic_stop = 1'b0;
+    fork
+      background_steps(16);
+    join_none
+    for (int kind = 0; kind < 3; kind++)
+      for (int n = 0; n < 50; n++)
+        apb_reset_case(kind, n * 3.3);
+
+    // idle core as well
+    traffic_stop = 1'b1;
+    while (driver_busy)
+      clk_wait(1);
+    wait_steps(model.steps);
+    stop_run();
+    read_used(0);
+    for (int n = 0; n < 20; n++)
+      apb_reset_case(random_range(0, 2), real'($urandom_range(1600)) / 10.0);
+    check_regs();
+  endtask
+
+  // both resets
+
+  task automatic test_reset_both();
+    realtime released;
+    logic [12:0] quiet[$];
+    logic [12:0] list[$];
+    power_on();
+    clear_sums();
+    for (int n = 0; n < 4; n++) begin
+      wr(REG_SCALE, with_junk(32'(random_range(4, 8)), 5), 0);
+      set_random_box(6, random_range(1, 4), 1'($urandom));
+      wr(REG_IRQ_ENABLE, 32'(random_range(0, 7)), 0);
+      arm_and_start(model.nfreq_act);
+      quiet_sums(1, quiet);
+      random_sums(12, list);
+      rd_ready_mode = 1;
+      request_check = 1'b0;
+      traffic_stop = 1'b0;
+      fork
+        send_steps(1000, 16);
+        read_list(list, 0, 4);
+        begin
+          while (!traffic_abort) begin
+            apb_access(1'b0, stable_register(), '0);
+            clk_wait(random_range(0, 10));
+          end
+        end
+        begin
+          clk_wait(random_range(100, 600));
+          #(real'($urandom_range(199)) / 10.0);
+          traffic_abort = 1'b1;
+          forget_config_sums();
+          core_reset_start();
+          presetn = 1'b0;
+          #(CORE_RESET_NS);
+          if ($urandom_range(1)) begin
+            rst_n = 1'b1;
+            #(real'($urandom_range(150)) / 10.0);
+            presetn = 1'b1;
+          end
+          else begin
+            presetn = 1'b1;
+            #(real'($urandom_range(150)) / 10.0);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      released = $realtime;
+      rd_ready_mode = 0;
+      request_check = 1'b1;
+      traffic_abort = 1'b0;
+      fork
+        first_read(REG_ID, 1'b1);
+        begin
+          if (quiet.size() > 0 && model.known[quiet[0][12:10]][quiet[0][9:0]]) begin
+            request(quiet[0], 1'b0);
+            request_idle();
+          end
+        end
+      join
+      wait_responses();
+      await_core_apb(released);
+      check_regs();
+    end
+    normal_run();
+  endtask
+
+  // tiny box
+
+  task automatic test_tiny();
+    int freq_count[4] = '{1, 2, 4, 2};
+    int base;
+    logic [12:0] quiet[$];
+    power_on();
+    clear_sums();
+    wr(REG_SCALE, 6, 0);
+    for (int segment = 0; segment < 4; segment++) begin
+      base = 200 * segment + random_range(0, 50);
+      for (int f = 0; f < FACE_COUNT; f++) begin
+        set_geometry(f, 2, 2);
+        set_base(f, base);
+        set_map(f, random_map());
+      end
+      wr(REG_NFREQ_ACT, freq_count[segment], 0);
+      set_frequencies(freq_count[segment]);
+
+      // period of 257 steps, whose step phasor has a magnitude just above one
+      if (segment == 3) begin
+        set_phasor(REG_STEP_RE, round_real(65536.0 * $cos(2.0 * 3.14159265358979 / 257.0)));
+        set_phasor(REG_STEP_RE + 4, round_real(-65536.0 * $sin(2.0 * 3.14159265358979 / 257.0)));
+        set_seed(0, 65536, 0, round_real(65536.0 * $cos(3.14159265358979 / 257.0)),
+                 round_real(-65536.0 * $sin(3.14159265358979 / 257.0)));
+      end
+      wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+      start_run();
+      for (int chunk = 0; chunk < (segment == 3 ? 7 : 2); chunk++) begin
+        quiet_sums(16, quiet);
+        fork
+          send_steps(10, 14);
+          read_list(quiet, 0, 8);
+        join
+        wait_steps(model.steps);
+        wait_responses();
+        read_used(segment == 3 ? 1 : 2);
+      end
+      stop_run();
+    end
+    check_regs();
+    idle_readouts(10);
+    require_latency();
+  endtask
+
+  // saturation
+
+  task automatic saturation_step();
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+    send_hot_step(8);
+    wait_steps(1);
+    stop_run();
+  endtask
+
+  task automatic test_saturation();
+    int order[FACE_COUNT];
+    int extremes[4] = '{32767, -32768, 32767, -32768};
+    power_on();
+    clear_sums();
+    wr(REG_IRQ_ENABLE, 1 << IRQ_OVERFLOW, 0);
+
+    // scale 0 with samples and phasors at full scale
+    wr(REG_SCALE, 0, 0);
+    random_order(order);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 3, 3);
+      set_base(f, 8 * order[f]);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 2, 0);
+    set_seed(0, 131071, -131072, -131072, 131071);
+    set_phasor(REG_STEP_RE, 65536);
+    set_phasor(REG_STEP_RE + 4, 0);
+    set_frequency(1, 77.5, 1.95);
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int comp = 0; comp < 4; comp++) begin
+        hot[f][comp] = $urandom_range(3) == 0;
+        hot_value[f][comp] = extremes[random_range(0, 3)];
+      end
+    saturation_step();
+    if (model.overflow == 8'h00 || model.overflow == 8'hFF)
+      $display("note: overflow pattern %02x does not split the banks", model.overflow);
+    rd_check(REG_OVERFLOW);
+    rd_check(REG_IRQ_STATUS);
+    if (irq !== 1'b1)
+      fail("irq low after an overflow with IRQ_ENABLE.OVERFLOW");
+    read_used(0);
+
+    // clamps in banks whose flag is still set raise no interrupt
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+    saturation_step();
+    rd_check(REG_OVERFLOW);
+    rd_check(REG_IRQ_STATUS);
+    read_used(0);
+
+    // clear some flags, then overflow again
+    wr(REG_OVERFLOW, with_junk(32'($urandom_range(255)), 8), 0);
+    rd_check(REG_OVERFLOW);
+    wr(REG_IRQ_STATUS, 1 << IRQ_OVERFLOW, 0);
+    clk_wait(4);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS.OVERFLOW was cleared");
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int comp = 0; comp < 4; comp++) begin
+        hot[f][comp] = $urandom_range(2) == 0;
+        hot_value[f][comp] = extremes[random_range(0, 3)];
+      end
+    saturation_step();
+    check_regs();
+    read_used(2);
+
+    // product rounding at the edges, P = 2^32 at scales 1 and 31
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int comp = 0; comp < 4; comp++) begin
+        hot[f][comp] = 1'b1;
+        hot_value[f][comp] = (comp % 2) ? 32767 : -32768;
+      end
+    for (int i = 0; i < 3; i++) begin
+      int scale_value;
+      scale_value = (i == 0) ? 1 : (i == 1) ? 31 : random_range(2, 30);
+      wr(REG_SCALE, 32'(scale_value), 0);
+      set_seed(0, -131072, -131072, 131071, -131072);
+      set_seed(1, -131072, 131071, -131072, -131072);
+      saturation_step();
+      read_used(1);
+    end
+
+    // rotation that clamps: step magnitude above one from near full scale
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int comp = 0; comp < 4; comp++)
+        hot[f][comp] = 1'b0;
+    wr(REG_SCALE, 10, 0);
+    set_phasor(REG_STEP_RE, 70000);
+    set_phasor(REG_STEP_RE + 4, 3000);
+    set_phasor(REG_STEP_RE + 8, -100000);
+    set_phasor(REG_STEP_RE + 12, -80000);
+    set_seed(0, 131071, 131071, 120000, -131072);
+    set_seed(1, 100000, -50000, -131072, 131071);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+    for (int n = 0; n < 4; n++) begin
+      send_steps(1, 16);
+      wait_steps(model.steps);
+      read_used(2);
+    end
+    stop_run();
+    check_regs();
+    wr(REG_OVERFLOW, 32'hFF, 0);
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+    check_regs();
+  endtask
+
+  // errors
+
+  task automatic offer_refused_beat(int cycles);
+    fs_valid = 1'b1;
+    fs_sof = 1'b1;
+    fs_face = 3'(random_range(0, 5));
+    fs_data = random_beat(16);
+    clk_wait(cycles);
+    face_idle();
+  endtask
+
+  task automatic test_errors();
+    logic [12:0] list[$];
+    logic [31:0] data;
+    logic [23:0] map;
+    int order[FACE_COUNT];
+    beat_q_t beats;
+    int target;
+    power_on();
+    clear_sums();
+    wr(REG_IRQ_ENABLE, 1 << IRQ_ERROR, 0);
+
+    // range rules while idle
+    wr(REG_NFREQ_ACT, 0, 1);
+    wr(REG_NFREQ_ACT, NFREQ + 1, 1);
+    wr(REG_NFREQ_ACT, 31, 1);
+    wr(REG_NFREQ_ACT, NFREQ, 0);
+    wr(REG_NFREQ_ACT, 32'h0000_0023, 0);
+    rd_check(REG_NFREQ_ACT);
+    wr(REG_GEOM, 32'h0002_0001, 1);
+    wr(REG_GEOM + 4, 32'h0001_0002, 1);
+    wr(REG_GEOM + 8, 32'h0002_0101, 1);
+    wr(REG_GEOM + 12, 32'h0101_0002, 1);
+    wr(REG_GEOM + 16, 32'h0000_0000, 1);
+    wr(REG_GEOM + 20, 32'h01FF_01FF, 1);
+    wr(REG_GEOM, 32'h0002_0100, 0);
+    wr(REG_GEOM + 4, 32'h0100_0002, 0);
+    wr(REG_GEOM + 8, 32'hFE03_FE04, 0);
+    check_regs();
+
+    // a mapping that is not a permutation is refused
+    map = MAP_IDENTITY[23:0];
+    map[23:21] = map[2:0];
+    wr(REG_MAP + 8, {8'd0, map}, 1);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      map = random_map();
+      set_map(f, map);
+      map[3*random_range(0, 7) +: 3] = map[3*random_range(0, 7) +: 3] + 3'(random_range(1, 7));
+      if (!is_permutation(map))
+        wr(REG_MAP + 12'(4 * f), {8'd0, map}, 1);
+    end
+
+    // frequencies not held, unmapped addresses, commands with two bits
+    wr(REG_STEP_RE + 12'(8 * NFREQ), 32'h100, 1);
+    wr(REG_STEP_RE + 12'(8 * 31 + 4), 32'h100, 1);
+    wr(REG_SEED + 12'(16 * NFREQ + 8), 32'h100, 1);
+    wr(REG_SEED + 12'(16 * 31 + 12), 32'h100, 1);
+    wr(12'h02C, 32'h1, 1);
+    wr(12'h030, 32'h1, 1);
+    wr(12'h03C, 32'h1, 1);
+    wr(12'h058, 32'h0003_0003, 1);
+    wr(12'h078, 32'h1, 1);
+    wr(12'h098, {8'd0, MAP_IDENTITY[23:0]}, 1);
+    wr(12'h0FC, 32'h1, 1);
+    wr(12'h400, 32'h1, 1);
+    wr(12'hFFC, 32'h1, 1);
+    rd_check(12'h05C);
+    rd_check(12'h0FC);
+    rd_check(12'h800);
+    wr(REG_CTRL, 32'h3, 1);
+    wr(REG_CTRL, 32'h5, 1);
+    wr(REG_CTRL, 32'h9, 1);
+    wr(REG_CTRL, 32'hC, 1);
+    wr(REG_CTRL, 32'hF, 1);
+    wr(REG_CTRL, {28'd0, CMD_STOP}, 1);
+    check_regs();
+
+    // START refused while unarmed, then with a geometry one index too large
+    random_order(order);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 9, 9);
+      set_base(f, 160 * order[f]);
+    end
+    wr(REG_NFREQ_ACT, 5, 0);
+    wr(REG_SCALE, 4, 0);
+    set_frequencies(5);
+    start_run(1);
+    if (irq !== 1'b1)
+      fail("irq low after ERROR.START_UNARMED");
+    rd_check(REG_ERROR);
+
+    // the same error again raises no interrupt, since its bit is still set
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+    start_run(1);
+    rd_check(REG_IRQ_STATUS);
+    if (irq !== 1'b0)
+      fail("irq high after an error whose bit was already set");
+    wr(REG_ERROR, 32'hF, 0);
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    wr(REG_SEED, 32'h1234, 1);
+    wr(REG_STEP_RE, 32'h10000, 0);
+    rd_check(REG_STATUS);
+    target = order[5];
+    set_base(target, 865);
+    start_run(1);
+    rd_check(REG_ERROR);
+    rd_check(REG_STATUS);
+    offer_refused_beat(300);
+
+    // the last index exactly at 1,023 is taken, with an odd point count too
+    set_base(target, 864);
+    start_run(0);
+    stop_run();
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    set_geometry(target, 4, 4);
+    set_base(target, 1000);
+    start_run(1);
+    set_base(target, 999);
+    start_run(0);
+    rd_check(REG_STATUS);
+
+    // configuration is refused while running, seeds only while armed
+    wr(REG_NFREQ_ACT, 2, 1);
+    wr(REG_SCALE, 2, 1);
+    wr(REG_GEOM, 32'h0003_0003, 1);
+    wr(REG_BASE, 32'd5, 1);
+    wr(REG_MAP, {8'd0, random_map()}, 1);
+    wr(REG_STEP_RE + 4, 32'h100, 1);
+    wr(REG_CTRL, {28'd0, CMD_START}, 1);
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 1);
+    wr(REG_SEED + 4, 32'h2345, 0);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    wr(REG_SEED + 8, 32'h3456, 1);
+    check_regs();
+    wr(REG_ERROR, 32'hF, 0);
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+
+    // framing: a stray beat, an abandoned first row and faces 6 and 7, around six good faces
+    random_order(order);
+    send_beat(random_beat(16), 3'(order[0]), 1'b0);
+    model.set_error(ERROR_FRAMING);
+    face_idle();
+    clk_wait(20);
+    rd_check(REG_ERROR);
+    if (irq !== 1'b1)
+      fail("irq low after ERROR.FRAMING");
+    wr(REG_ERROR, 32'h8, 0);
+    wr(REG_IRQ_STATUS, 32'h4, 0);
+    for (int i = 0; i < FACE_COUNT; i++) begin
+      if (i == 2) begin
+        int partial;
+        beats = make_face(order[i], 16);
+        partial = random_range(1, model.cols[order[i]]);
+        for (int b = 0; b < partial; b++)
+          send_beat(beats[b], 3'(order[i]), b == 0);
+        model.set_error(ERROR_FRAMING);
+      end
+      if (i == 4) begin
+        send_beat(random_beat(16), 3'(random_range(6, 7)), 1'b1);
+        repeat (random_range(3, 20))
+          send_beat(random_beat(16), 3'(order[i]), 1'b0);
+        model.set_error(ERROR_FRAMING);
+      end
+      if (i == 3) begin
+        face_idle();
+        rd_check(REG_ERROR);
+        wr(REG_ERROR, 32'h8, 0);
+        wr(REG_IRQ_STATUS, 32'h4, 0);
+      end
+      send_face(order[i], make_face(order[i], 16));
+    end
+    model.end_step();
+    face_idle();
+    wait_steps(1);
+    read_used(0);
+    check_regs();
+
+    // STOP in the middle of a step finishes that step
+    random_order(order);
+    for (int i = 0; i < 3; i++)
+      send_face(order[i], make_face(order[i], 16));
+    face_idle();
+    wr(REG_CTRL, {28'd0, CMD_STOP}, 0);
+    rd_check(REG_STATUS);
+    for (int i = 3; i < FACE_COUNT; i++)
+      send_face(order[i], make_face(order[i], 16));
+    fs_allowed = 1'b0;
+    model.end_step();
+    offer_refused_beat(60);
+    wait_steps(2);
+    check_regs();
+    read_used(0);
+
+    // commands and writes during a clear sweep
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 1);
+    wr(REG_CTRL, {28'd0, CMD_START}, 1);
+    wr(REG_BASE + 4, 32'd7, 1);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    clear_sums_wait();
+    check_regs();
+    random_sums(50, list);
+    read_list(list, 0, 2);
+    wait_responses();
+  endtask
+
+  // reseed
+
+  task automatic read_clear_check();
+    wait_steps(model.steps);
+    read_used(1);
+  endtask
+
+  task automatic test_reseed();
+    logic [31:0] data;
+    power_on();
+    clear_sums();
+    wr(REG_SCALE, 6, 0);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 2, 2);
+      set_base(f, 2 * f);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 2, 0);
+    wr(REG_IRQ_ENABLE, 1 << IRQ_ERROR, 0);
+    arm_and_start(2);
+
+    // steps 0 to 1,019, checked every 128
+    while (model.steps < 1020) begin
+      send_steps((model.steps + 128 <= 1020) ? 128 : 1020 - model.steps, 12);
+      read_clear_check();
+    end
+
+    // new seeds written while steps 1,020 to 1,022 run, armed before step 1,023
+    fork
+      send_steps(3, 12);
+      for (int k = 0; k < 2; k++)
+        set_seed(k, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
+    join
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    wr(REG_SEED + 4, 32'h1111, 1);
+    read_clear_check();
+    rd_check(REG_STATUS);
+
+    // steps 1,023 to 1,026 back to back, so the reseed meets the shortest marker spacing
+    send_steps(4, 12);
+    read_clear_check();
+    rd_check(REG_STATUS);
+
+    // no seeds armed for step 2,048
+    while (model.steps < 2046) begin
+      send_steps((model.steps + 128 <= 2046) ? 128 : 2046 - model.steps, 12);
+      read_clear_check();
+    end
+    send_steps(4, 12);
+    read_clear_check();
+    rd_check(REG_ERROR);
+    if (irq !== 1'b1)
+      fail("irq low after ERROR.RESEED_UNARMED");
+    stop_run();
+    check_regs();
+  endtask
+
+  // memory BIST
+
+  task automatic test_bist();
+    int waited;
+    logic [12:0] list[$];
+    power_on();
+    clear_sums();
+    mbist_en = 1'b1;
+    clk_wait(5);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high before the first start");
+    random_sums(1, list);
+    fork
+      request(list[0], 1'b0);
+      begin
+        clk_wait(60);
+        traffic_abort = 1'b1;
+      end
+    join
+    request_idle();
+    clk_wait(2);
+    traffic_abort = 1'b0;
+    if (pending.size() != 0)
+      fail("readout taken in memory BIST mode");
+    rd_check(REG_ID);
+    wr(REG_SCALE, 3, 0);
+    rd_check(REG_SCALE);
+
+    // nothing runs before a start, and a finished test holds its result until the next start
+    for (int n = 0; n < 8000; n++) begin
+      clk_wait(1);
+      if (mbist_done !== 1'b0) begin
+        fail("mbist_done high before mbist_start");
+        break;
+      end
+    end
+    for (int run = 0; run < 2; run++) begin
+      mbist_start = 1'b1;
+      clk_wait(1);
+      mbist_start = 1'b0;
+      clk_wait(2);
+      if (mbist_done !== 1'b0)
+        fail("mbist_done still high after mbist_start");
+      waited = 0;
+      while (mbist_done !== 1'b1 && waited < 400000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (mbist_done !== 1'b1)
+        fail("mbist_done never rose");
+      $display("memory BIST took %0d cycles", waited);
+      for (int n = 0; n < 8000; n++) begin
+        if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+          fail("mbist_done fell or mbist_fail rose before the next start");
+          break;
+        end
+        clk_wait(1);
+      end
+    end
+
+    mbist_en = 1'b0;
+    clk_wait(3);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after mbist_en fell");
+    core_reset_start();
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    await_core_apb($realtime);
+    model.forget_sums();
+    check_regs();
+    normal_run();
+  endtask
+
+  // random geometries
+
+  task automatic test_random();
+    int freq_count;
+    logic [12:0] quiet[$];
+    power_on();
+    clear_sums();
+    beat_gap = 3;
+    for (int segment = 0; segment < 3; segment++) begin
+      wr(REG_SCALE, with_junk(32'(random_range(5, 9)), 5), 0);
+      if (segment == 1) begin
+        freq_count = 2;
+        set_geometry(0, 256, 2);
+        set_base(0, 0);
+        set_geometry(1, 2, 256);
+        set_base(1, 256);
+        for (int f = 2; f < FACE_COUNT; f++) begin
+          set_geometry(f, random_range(2, 6), random_range(2, 6));
+          set_base(f, 512 + 100 * (f - 2));
+        end
+        for (int f = 0; f < FACE_COUNT; f++)
+          set_map(f, random_map());
+        wr(REG_NFREQ_ACT, 2, 0);
+      end
+      else begin
+        freq_count = (segment == 2) ? NFREQ : random_range(1, NFREQ);
+        set_random_box(segment == 2 ? 4 : 12, freq_count, segment == 0);
+      end
+      arm_and_start(freq_count);
+      rd_ready_mode = 1;
+      quiet_sums(20, quiet);
+      fork
+        send_steps(segment == 1 ? 1 : 3, 16);
+        read_list(quiet, 0, 10);
+      join
+      wait_steps(model.steps);
+      wait_responses();
+      read_used(2, 2);
+      rd_ready_mode = 0;
+      stop_run();
+    end
+    beat_gap = 0;
+    check_regs();
+    idle_readouts(10);
+    require_latency();
+  endtask
+
+
+  // main
+
+  initial begin
+    real watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    trace_apb = $test$plusargs("trace_apb");
+    void'($value$plusargs("print_limit=%d", print_limit));
+    if (test_name.substr(0, 5) == "reset_")
+      pclk_period = 20.06;
+    void'($urandom(seed));
+    model = new(NFREQ);
+    apb_idle();
+    request_idle();
+    face_idle();
+    fork
+      run_clk();
+      run_pclk();
+    join_none
+
+    watchdog_ns = (test_name == "reseed") ? 8.0e6 : 3.0e6;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns", test_name, seed, period, pclk_period);
+    if (!(test_name inside {"workload", "readout", "reset_core", "reset_apb", "reset_both", "tiny", "saturation", "errors", "reseed", "bist", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1'b1;
+  end
+
+  // Each test has its own process, which keeps every compiled process small.
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "readout") begin
+      test_readout();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tiny") begin
+      test_tiny();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "saturation") begin
+      test_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reseed") begin
+      test_reseed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule

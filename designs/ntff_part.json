@@ -66,7 +66,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ntff_model.py",
   "macros": [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -420,3 +420,23 @@ def test_refused_writes_leave_registers_unchanged():
     assert not model.write(m.BASE, 1)
     assert not model.set_step_phasor(0, (1, 1))
     assert model.set_seeds(0, (1, 1), (1, 1))
+
+
+def test_face_number_above_five_is_dropped():
+    model = started()
+    assert model.feed_face(6, face(2, 2, (1, 1, 1, 1))) == 0
+    assert model.read(m.ERROR) == m.FRAMING
+    assert all(model.sum(bank, 0) == (0, 0) for bank in range(8))
+    model.feed_step(small_step())
+    assert model.read(m.STEP) == 1
+
+
+def test_core_reset_keeps_sums():
+    model = started(frequencies=2, scale=3)
+    model.feed_step(small_step((8, 0, 0, 0)))
+    assert model.sum(0, 0) == (6 * 8 << 13, 0)
+    model.reset()
+    assert model.read(m.STATUS) == 0
+    assert model.read(m.NFREQ_ACT) == 1
+    assert model.read(m.SCALE) == 0
+    assert model.sum(0, 0) == (6 * 8 << 13, 0)

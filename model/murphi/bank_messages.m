@@ -1,10 +1,11 @@
 -- Messages that reach a bank, one rule firing per clock edge of the whole block.
--- The top issues updates and step markers on the long update path, readouts,
+-- The top sends updates and step markers on the long update path, readouts,
 -- read-and-clear and the sweep's silent clears on the short readout path, and seed
--- writes on the configuration path, and the host drives every input freely. Each
--- bank applies a message at once when it arrives, so the lane's own pipeline is left
--- to the lane model, and we cut a bank to one sum counted modulo 4, a step to one
--- issue cycle and the reseed period to two steps.
+-- writes on the configuration path, while the host drives every input freely. Each
+-- bank applies a message at once when it arrives, and the lane's own pipeline is
+-- left to the lane model. Resets, the APB bridge and overflow are not modelled, and
+-- we cut a bank to one sum counted modulo 3, a step to one issue cycle, the reseed
+-- period to two steps and the response FIFO to two entries.
 
 const
   BANKS: 2;
@@ -15,18 +16,19 @@ const
   ROTATE_CYCLES: 3;
   RESEED_PERIOD: 2;
   FIFO_DEPTH: 2;
+  COUNT_MODULUS: 3;
   SWEEP_WAIT_MAX: READ_PATH + RESPONSE_PATH + 1;
 
   -- 0 is the design. Each other value puts back one rule that the checks refuted:
-  -- 1 the run stops when the last marker is issued, 2 ARMED clears when the load
-  -- marker is issued, 3 markers go out without the rotate spacing, 4 readouts check
-  -- the slot of the update being issued, 5 readouts are taken while a clear waits.
+  -- 1 the run stops as soon as no beat is pending and the last marker is issued,
+  -- 2 ARMED clears when the load marker is issued, 3 markers go out without the
+  -- rotate spacing, 4 readouts ignore the update slot that they will meet.
   FAULT: 0;
 
 type
   bank_t: 0..BANKS - 1;
-  count_t: 0..3;
-  mask_t: 0..3;
+  count_t: 0..COUNT_MODULUS - 1;
+  mask_t: 0..3;  -- one bit per bank
   seed_t: boolean;
 
   message_t: enum { EMPTY, UPDATE, ROTATE, LOAD };
@@ -158,7 +160,7 @@ end;
 
 function rd_req_ready(bank: bank_t): boolean;
 begin
-  return (!clearing | FAULT = 5) & pending_count + fifo_count < FIFO_DEPTH & slot_free(bank);
+  return !clearing & pending_count + fifo_count < FIFO_DEPTH & slot_free(bank);
 end;
 
 function idle(): boolean;
@@ -220,7 +222,7 @@ begin
       if has_bank(arrival.banks, b) then
         assert readout.kind = NO_READ | (readout.kind != SILENT & readout.bank != b)
           "readout and update meet in one slot";
-        sums[b] := (sums[b] + 1) % 4;
+        sums[b] := (sums[b] + 1) % COUNT_MODULUS;
       end;
     end;
   end;
@@ -245,7 +247,7 @@ begin
   case READ_CLEAR:
     response.valid := true;
     response.bank := readout.bank;
-    expected[readout.bank] := (expected[readout.bank] + 4 - sums[readout.bank]) % 4;
+    expected[readout.bank] := (expected[readout.bank] + COUNT_MODULUS - sums[readout.bank]) % COUNT_MODULUS;
     sums[readout.bank] := 0;
   case SILENT:
     for b: bank_t do
@@ -357,7 +359,7 @@ begin
       marker_pending := true;
       for b: bank_t do
         if has_bank(beat, b) then
-          expected[b] := (expected[b] + 1) % 4;
+          expected[b] := (expected[b] + 1) % COUNT_MODULUS;
         end;
       end;
     end;

@@ -9,6 +9,9 @@
 const
   INDICES: 2;
   SUM_MAX: 1;
+
+  -- make model also runs depth 2 and a clear that forwards the returned sum, and
+  -- expects a counterexample from each
   HISTORY_DEPTH: 3;
   CLEAR_FORWARDS_ZERO: true;
 

@@ -1,8 +1,8 @@
 // Shared sizes and encodings of the NTFF accumulator
 package ntff_pkg;
 
-  // frequencies held by each phasor unit (4 to 16)
-  parameter int NFREQ = 8;
+  // frequencies held by each phasor unit (4 to 16), sized at first synthesis
+  parameter int NFREQ = 5;
 
   // port widths that stay fixed whatever NFREQ is
   parameter int FREQ_W = 4;

@@ -33,8 +33,8 @@ low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which ti
 left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
 ``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
 ``apb_slverr``; a write in it may or may not have taken effect before the reset cleared it.
-An access that starts within 5 ``pclk`` cycles after ``rst_n`` rises may also complete with
-``apb_slverr``, while the APB side still sees the core in reset.
+After ``rst_n`` rises, the APB side refuses accesses with ``apb_slverr`` and ``apb_rdata`` of zero
+until it has seen the core leave reset, at most 6 ``pclk`` cycles (120 ns).
 
 An APB reset (``presetn`` alone) clears only the APB side of the bridge. The core keeps running and its
 registers keep their values. An access that the core side had already started is finished there (a write
@@ -150,7 +150,7 @@ Readout port
 Responses come back in the order of the requests. With no updates in flight and the response FIFO empty, the
 response to a request taken at edge 0 is offered (``rd_valid`` high) just after edge 8 and can be taken at
 edge 9: the readout latency is 9 cycles, counted between the two handshakes' edges. While updates are running, a request waits for a cycle in which its bank has no update in
-the same pipeline slot, with ``rd_req_ready`` low meanwhile. At most 16 requests are outstanding;
+the same pipeline slot, with ``rd_req_ready`` low meanwhile. Exactly 16 requests can be outstanding;
 ``rd_req_ready`` is low when the response FIFO could not take all their responses.
 
 ``rd_req_ready`` is also low during a clear sweep, in memory BIST mode and in and just after a core reset.
@@ -286,24 +286,32 @@ Write rules. ``NFREQ_ACT``, ``SCALE``, ``GEOM``, ``BASE``, ``MAP`` and ``STEP_*`
 the banks 0 to 7 are refused. ``STEP_*`` and ``SEED_*`` of a frequency ``k >= NFREQ`` are refused.
 ``SEED_*`` writes are refused while ``ARMED`` is high. Bits above a field's width are ignored.
 
-Commands. A write to ``CTRL`` with more than one bit set is refused.
+Commands. A write to ``CTRL`` with more than one of bits [3:0] set is refused. One with none of them set
+is taken and does nothing. Bits [31:4] are ignored.
 
 - ``START``, taken only while ``RUNNING`` and ``SWEEP`` are low (else refused). It is refused, with
   ``ERROR.START_RANGE`` set, when for any face ``BASE + ceil((C-1)(R-1)/2) x F - 1 > 1023``, and with
-  ``ERROR.START_UNARMED`` set when ``ARMED`` is low. Otherwise it loads the armed seeds into the current
-  phasors of every frequency, clears ``ARMED`` and ``STEP``, and sets ``RUNNING``. ``fs_ready`` rises
+  ``ERROR.START_UNARMED`` set when ``ARMED`` is low (both bits when both apply). Otherwise it
+  clears ``STEP``, sets ``RUNNING`` and loads the armed seeds into the current phasors of every
+  frequency. ``ARMED`` clears once every phasor unit has loaded them, a few cycles later, and seed
+  writes stay refused until then. ``fs_ready`` rises
   once the next phasors have been computed, within 200 cycles. Sums are not cleared by a start.
 - ``STOP``, taken only while ``RUNNING`` is high. If no beat of the current step has been taken, the run
-  stops at once; otherwise ``STOPPING`` is set, the current step is finished, and the run stops after its
-  step marker. ``fs_ready`` is low while stopping once the step's last beat has been taken.
+  stops as soon as the previous step is done; otherwise ``STOPPING`` is set, the current step is
+  finished, and the run stops at its step done. ``RUNNING`` thus falls only once the last update of the
+  run has been written, so a clear sweep or a readout after it never meets an update in flight. ``fs_ready`` is low while stopping once the step's last beat has been taken.
 - ``CLEAR``, taken only while ``RUNNING`` and ``SWEEP`` are low. It waits until every readout already
-  taken has been answered, then sets every sum of every bank to zero in 1,024 cycles, with ``SWEEP``
-  high. Overflow flags are not changed.
+  taken has read its sum (the responses may still wait in the response FIFO), then sets every sum of
+  every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed.
 - ``ARM``, always taken. It sets ``ARMED``.
+
+A step marker, and the load of a start, goes at least ``8 x NFREQ + 8`` cycles after the previous
+one, and the next step's updates wait behind it with ``fs_ready`` low, so a step takes at least that
+long.
 
 Phasors and reseeding. The steps are numbered from 0 at each start. At the end of step ``n``, each
 frequency's current phasors (E and H) are replaced by the next ones, ``next = current x STEP``. When
-``n + 1`` is a multiple of 1,024, the armed seeds are loaded instead and ``ARMED`` clears; if ``ARMED``
+``n + 1`` is a multiple of 1,024, the armed seeds are loaded instead and ``ARMED`` clears once they are in; if ``ARMED``
 is low then, the phasors rotate as usual and ``ERROR.RESEED_UNARMED`` is set. The host thus writes the
 exact phasors of steps 1,024, 2,048 and so on as seeds, and arms them, during the 1,024 steps before.
 H seeds are those of the time half a step later than E, so both rotate by the same step phasor.

@@ -370,7 +370,7 @@ module ntff_regs
       armed <= 1'b0;
     end else if (arm_accept) begin
       armed <= 1'b1;
-    end else if (start_accept || seeds_taken) begin
+    end else if (seeds_taken) begin
       armed <= 1'b0;
     end
   end

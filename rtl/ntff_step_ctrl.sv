@@ -40,6 +40,11 @@ module ntff_step_ctrl
   logic [GAP_W-1:0] gap;
   logic [DONE_W-1:0] done_count;
 
+  // ARMED may clear, and seed writes be taken again, only once a load marker has passed
+  // the phasor units at edge 3, or a new seed could overtake it on the configuration bus.
+  localparam int LOAD_DELAY = 4;
+  logic [LOAD_DELAY-1:0] load_delay;
+
   // markers
   logic gap_clear;
   logic emit_load;
@@ -69,7 +74,9 @@ module ntff_step_ctrl
   logic warmup_next;
   logic empty;
 
-  assign empty = !partial & (pending == 3'd0);
+  // The run also counts as busy until the last marker's updates have been written, so
+  // that a sweep or a readout after the stop never meets an update still in flight.
+  assign empty = !partial & (pending == 3'd0) & (done_count == '0);
 
   always_comb begin
     running_next = running;
@@ -125,6 +132,7 @@ module ntff_step_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= 32'd0;
+      load_delay <= '0;
       seeds_taken <= 1'b0;
       reseed_unarmed <= 1'b0;
     end else begin
@@ -133,7 +141,8 @@ module ntff_step_ctrl
       end else if (emit_step) begin
         step_count <= step_count + 32'd1;
       end
-      seeds_taken <= emit_step & reseed & armed;
+      load_delay <= {load_delay[LOAD_DELAY-2:0], emit_load | (emit_step & reseed & armed)};
+      seeds_taken <= load_delay[LOAD_DELAY-1];
       reseed_unarmed <= emit_step & reseed & !armed;
     end
   end

@@ -1,9 +1,9 @@
-// Bank lane: multiplies each update's sample by its phasor, scales the products and
+// Bank lane: multiplies each update's sample by its phasor, scales the product and
 // read-modify-writes the complex sum in the bank's two SRAMs. A read latched at edge 9
-// misses the writes of the three updates ahead of it, so we keep those three values,
-// as written, with their indices, and add to the youngest match instead of the read
-// data. Readouts enter at the address register, add zero and return the sum, and a
-// read-and-clear writes zero back.
+// misses the writes of the three updates ahead of it, so we keep those three written
+// values with their indices and add to the youngest match instead of the read data.
+// Readouts enter at the address register, add zero and return the sum. A plain readout
+// writes nothing, and a read-and-clear writes zero.
 module ntff_lane
   import ntff_pkg::*;
 (
@@ -300,12 +300,16 @@ module ntff_lane
   // into the second, so the latch stage is compared with capture, result and first.
   // A clear in the capture stage will write zero, so a match on it selects nothing and
   // the sum starts from zero.
+  logic capture_writes;
+  logic result_writes;
   logic match_capture;
   logic match_result;
   logic match_first;
 
-  assign match_capture = capture_valid && capture_index == latch_index;
-  assign match_result = result_valid && result_index == latch_index;
+  assign capture_writes = capture_valid && (!capture_readout || capture_clear);
+  assign result_writes = result_valid && (!result_readout || result_clear);
+  assign match_capture = capture_writes && capture_index == latch_index;
+  assign match_result = result_writes && result_index == latch_index;
   assign match_first = first_valid && first_index == latch_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -393,7 +397,7 @@ module ntff_lane
   // edge 12: bank write, the history keeps what was written
   assign written_re = result_clear ? '0 : result_re;
   assign written_im = result_clear ? '0 : result_im;
-  assign sram_write_en = result_valid;
+  assign sram_write_en = result_writes;
   assign sram_write_addr = result_index;
   assign sram_write_re = written_re;
   assign sram_write_im = written_im;
@@ -407,7 +411,7 @@ module ntff_lane
       second_re <= '0;
       second_im <= '0;
     end else begin
-      first_valid <= result_valid;
+      first_valid <= result_writes;
       first_index <= result_index;
       first_re <= written_re;
       first_im <= written_im;

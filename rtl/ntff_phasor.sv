@@ -1,8 +1,8 @@
 // Phasor tables and rotator. For every frequency we hold the current E and H phasors,
-// the next ones, the step phasor and the seeds. A step marker copies next (rotate) or
-// the seeds (load) into current, and the rotator then computes next = current x step
-// for all 2*NFREQ phasors with one pipelined multiplier, one partial product a cycle.
-// Every table sits behind clock gates, so it only toggles when it is written.
+// the next ones, the step phasor and the seeds, each table behind its own clock gates.
+// A step marker copies next (rotate) or the seeds (load) into current. The rotator then
+// computes next = current x step for all 2*NFREQ phasors with one pipelined multiplier,
+// one partial product a cycle.
 module ntff_phasor
   import ntff_pkg::*;
 (

@@ -26,7 +26,6 @@ package ntff_sb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4E54_4601;
   localparam logic [31:0] MAP_IDENTITY = 32'h00FA_C688;
-  localparam logic [31:0] GEOM_RESET = 32'h0002_0002;
 
   localparam logic [3:0] CMD_START = 4'b0001;
   localparam logic [3:0] CMD_STOP = 4'b0010;
@@ -150,8 +149,8 @@ package ntff_sb_pkg;
     bit known[BANK_COUNT][DEPTH];
     bit used[BANK_COUNT][DEPTH];
 
-    function new(int nfreq);
-      this.nfreq = nfreq;
+    function new(int held);
+      nfreq = held;
       reset_core();
       forget_sums();
     endfunction

@@ -1067,7 +1067,6 @@ module ntff_tb;
 
   // Read (and clear) one sum of a face of the tiny box at a sweep of delays after that face's last
   // beat, so the request meets the face's update a few issue slots before or after it.
-  longint face_end_cycle;
   int race_early = 0;
   int race_late = 0;
   int face_end_count = 0;
@@ -1082,7 +1081,6 @@ module ntff_tb;
     logic [63:0] new_value;
     logic [63:0] got;
     logic [63:0] later;
-    bit is_known;
 
     random_order(order);
     target = order[random_range(0, FACE_COUNT - 1)];
@@ -1100,7 +1098,6 @@ module ntff_tb;
           send_face(order[i], beats);
           if (order[i] == target) begin
             new_value = {model.sum_im[bank][index], model.sum_re[bank][index]};
-            face_end_cycle = last_beat_cycle;
             face_end_count++;
           end
         end
@@ -1386,7 +1383,6 @@ module ntff_tb;
     bit refused;
     logic [31:0] got;
     bit got_slverr;
-    bit got_aborted;
     realtime got_time;
     real offset;
     logic [31:0] enable;
@@ -1518,7 +1514,6 @@ module ntff_tb;
     bit got_aborted;
     int second;
     logic [11:0] second_address;
-    logic [31:0] second_data;
     logic [31:0] enable;
 
     old_enable = model.irq_enable;
@@ -1865,7 +1860,6 @@ module ntff_tb;
 
   task automatic test_errors();
     logic [12:0] list[$];
-    logic [31:0] data;
     logic [23:0] map;
     int order[FACE_COUNT];
     beat_q_t beats;
@@ -1881,6 +1875,11 @@ module ntff_tb;
     wr(REG_NFREQ_ACT, NFREQ, 0);
     wr(REG_NFREQ_ACT, 32'h0000_0023, 0);
     rd_check(REG_NFREQ_ACT);
+
+    // address bits [1:0] are ignored
+    wr(REG_SCALE | 12'h3, 32'd5, 0);
+    rd_check(REG_SCALE | 12'h2);
+    rd_check(REG_ID | 12'h1);
     wr(REG_GEOM, 32'h0002_0001, 1);
     wr(REG_GEOM + 4, 32'h0001_0002, 1);
     wr(REG_GEOM + 8, 32'h0002_0101, 1);
@@ -1961,6 +1960,13 @@ module ntff_tb;
     rd_check(REG_ERROR);
     rd_check(REG_STATUS);
     offer_refused_beat(300);
+
+    // the largest geometry at every frequency held
+    set_geometry(target, 256, 256);
+    wr(REG_NFREQ_ACT, NFREQ, 0);
+    start_run(1);
+    wr(REG_NFREQ_ACT, 5, 0);
+    set_geometry(target, 9, 9);
 
     // the last index exactly at 1,023 is taken, with an odd point count too
     set_base(target, 864);
@@ -2067,7 +2073,6 @@ module ntff_tb;
   endtask
 
   task automatic test_reseed();
-    logic [31:0] data;
     power_on();
     clear_sums();
     wr(REG_SCALE, 6, 0);

@@ -25,3 +25,35 @@ sdc = ["constraints/ntff_part_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/ntff_part_bist.sdc"]
+
+# Port budgets of the partition, split at its pins so that they hold in all four placements
+# (derived in the Specification, section Clocks and modes).
+[[timing.port]]
+name = "rdq_*"
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "far_rdq_*"
+output_ns = [0.0, 7.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*scan_out*"
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 15

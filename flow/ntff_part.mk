@@ -1,0 +1,60 @@
+# ntff_part flow targets, included from the top Makefile
+
+NTFF_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PART_WORK = $(NTFF_ROOT)/build/flow/ntff_part
+PART_CONFIG = $(NTFF_ROOT)/flow/ntff_part/config.mk
+PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ntff_part/base
+PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
+  WORK_HOME=$(PART_WORK) NUM_CORES=4
+
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+  part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
+
+part-synth:
+	$(PART_ORFS) synth
+
+part-floorplan:
+	$(PART_ORFS) floorplan
+
+part-place:
+	$(PART_ORFS) place
+
+part-cts:
+	$(PART_ORFS) cts
+
+part-route:
+	$(PART_ORFS) route
+
+part-final:
+	$(PART_ORFS) finish
+
+# Views for the top, one corner a session
+part-abstract:
+	$(PART_ORFS) do-generate_abstract CORNERS=fast
+	$(PART_ORFS) do-generate_abstract CORNERS=slow
+
+# slack with placement parasitics: after placement (no timing repair yet) and after the tree
+PART_TIMING = cd $(NTFF_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+part-timing-place: $(PART_RESULTS)/3_place.odb
+	$(PART_TIMING) PART_ODB=$< PART_SDC=$(PART_RESULTS)/3_place.sdc \
+	  openroad -no_init -exit -threads 4 -log $(PART_WORK)/timing_place.log flow/ntff_part/report_timing.tcl
+
+part-timing-cts: $(PART_RESULTS)/4_cts.odb
+	$(PART_TIMING) PART_ODB=$< PART_SDC=$(PART_RESULTS)/4_cts.sdc \
+	  openroad -no_init -exit -threads 4 -log $(PART_WORK)/timing_cts.log flow/ntff_part/report_timing.tcl
+
+part-check-floorplan: $(PART_RESULTS)/3_place.odb
+	cd $(NTFF_ROOT) && python3 scripts/check_floorplan.py part $< --area-odb $(PART_RESULTS)/3_3_place_gp.odb \
+	  --config $(PART_CONFIG)
+
+# The check must name every fault planted in a copy of the placed design.
+part-check-floorplan-bad: $(PART_RESULTS)/3_place.odb
+	cd $(NTFF_ROOT) && openroad -python -exit -no_splash tests/cases/ntff_part_floorplan_faults.py \
+	  $< $(PART_CONFIG) $(PART_WORK)/faults
+
+part-early: $(PART_RESULTS)/3_place.odb
+	cd $(NTFF_ROOT) && signoff run signoff/ntff_part.toml --early $< --out $(PART_WORK)/early
+
+part-clean:
+	rm -rf $(PART_WORK)

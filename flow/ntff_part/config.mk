@@ -1,0 +1,77 @@
+# ntff_part: the hardened partition, two banks with their lanes
+
+NTFF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+NTFF_PART_FLOW := $(NTFF_ROOT)/flow/ntff_part
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ntff_part
+export DESIGN_NICKNAME = ntff_part
+
+# sources, in the order that designs/ntff_part.json gives
+NTFF_PART_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(NTFF_ROOT)/designs/ntff_part.json)
+export VERILOG_FILES ?= $(addprefix $(NTFF_ROOT)/,$(NTFF_PART_FILES))
+export NTFF_PART_SDC = $(NTFF_ROOT)/constraints/ntff_part_flow.sdc
+export SDC_FILE = $(NTFF_PART_SDC)
+
+# SRAM views, slow and fast in every step that times
+NTFF_SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
+NTFF_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(NTFF_SRAM_DIR)/lef/$(NTFF_SRAM).lef
+export ADDITIONAL_LIBS = $(NTFF_SRAM_DIR)/lib/$(NTFF_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_GDS = $(NTFF_SRAM_DIR)/gds/$(NTFF_SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(NTFF_SRAM_DIR)/lib/$(NTFF_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(NTFF_SRAM_DIR)/lib/$(NTFF_SRAM)_fast_1p32V_m55C.lib
+# Synthesis maps against the slow corner, where the design has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# Outline, macro sites and pins come from scripts/floorplan.py, which stops if a macro
+# does not fit; make refuses to go on without its settings.
+NTFF_PART_FLOORPLAN = $(WORK_HOME)/floorplan
+NTFF_FLOORPLAN_STATUS := $(shell python3 $(NTFF_ROOT)/scripts/floorplan.py part --quiet --out $(NTFF_PART_FLOORPLAN) --rtl $(NTFF_ROOT)/rtl/ntff_part.sv)
+ifneq ($(NTFF_FLOORPLAN_STATUS),ok)
+  $(error scripts/floorplan.py failed: $(NTFF_FLOORPLAN_STATUS))
+endif
+include $(NTFF_PART_FLOORPLAN)/floorplan.mk
+export NTFF_PART_FLOORPLAN
+export MAKE_TRACKS = $(NTFF_PART_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(NTFF_PART_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(NTFF_PART_FLOW)/floorplan.tcl
+# The pin script names the outline, so that any change to it redoes the floorplan.
+export IO_CONSTRAINTS = $(NTFF_PART_FLOORPLAN)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(NTFF_PART_FLOORPLAN)/macros.tcl
+export MACRO_PLACE_HALO = $(NTFF_PART_HALO) $(NTFF_PART_HALO)
+export TAPCELL_TCL = $(NTFF_PART_FLOW)/tapcell.tcl
+export PDN_TCL = $(NTFF_PART_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+# Scan flops are in from the floorplan on, and the timing-driven placer fails on them here.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree
+# The kit's fanout limit of 8 binds clock buffers too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NTFF_PART_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(NTFF_PART_FLOW)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

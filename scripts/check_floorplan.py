@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+"""Floorplan check: holds a placed database and the flow settings to the floorplan targets."""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+try:
+    import odb
+except ImportError:
+    # OpenROAD's own interpreter carries the database bindings.
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        print("check_floorplan: FAIL: openroad not found", file=sys.stderr)
+        sys.exit(2)
+    os.execv(openroad, [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan  # noqa: E402
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+PLAIN_FLOPS = re.compile(r"^sg13g2_df")
+EPSILON = 0.001
+
+
+class Report:
+    def __init__(self):
+        self.misses = []
+        self.figures = []
+
+    def miss(self, text):
+        self.misses.append(text)
+
+    def figure(self, name, value):
+        self.figures.append((name, value))
+
+
+# Geometry helpers
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - EPSILON and b[0] < a[2] - EPSILON and a[1] < b[3] - EPSILON and b[1] < a[3] - EPSILON
+
+
+def clip(box, limit):
+    return (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def on_grid(value, pitch):
+    return abs(value / pitch - round(value / pitch)) < 1e-6
+
+
+# Flow settings
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def check_settings(settings, report):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    if low not in SIGNAL_LAYERS:
+        report.miss(f"settings: MIN_ROUTING_LAYER is {low}, not one of Metal1 to Metal5")
+    if high != "Metal5":
+        report.miss(f"settings: MAX_ROUTING_LAYER is {high}, signals must route on Metal1 to Metal5")
+    for name in ("MACRO_PLACEMENT_TCL", "TAPCELL_TCL", "PDN_TCL", "POST_FLOORPLAN_TCL"):
+        if not settings.get(name):
+            report.miss(f"settings: {name} is not set, so the stock step would run")
+
+
+# Database
+
+class Layout:
+    def __init__(self, path):
+        self.db = odb.dbDatabase.create()
+        if odb.read_db(self.db, path) is None:
+            raise RuntimeError(f"cannot read {path}")
+        self.block = self.db.getChip().getBlock()
+        self.unit = self.block.getDbUnitsPerMicron()
+        self.die = self.box(self.block.getDieArea())
+        self.core = self.box(self.block.getCoreArea())
+
+    def box(self, rect):
+        return (rect.xMin() / self.unit, rect.yMin() / self.unit, rect.xMax() / self.unit, rect.yMax() / self.unit)
+
+    def macros(self):
+        return [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
+
+    def cells(self):
+        return [inst for inst in self.block.getInsts() if not inst.getMaster().isBlock()]
+
+    def pins(self):
+        """Each port: name to (signal type, [(layer, box)])."""
+        found = {}
+        for bterm in self.block.getBTerms():
+            shapes = [(box.getTechLayer().getName(), self.box(box))
+                      for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+            found[bterm.getName()] = (bterm.getSigType(), shapes)
+        return found
+
+
+def check_outline(layout, report, plan):
+    x0, y0, x1, y1 = layout.die
+    if any(abs(a - b) > EPSILON for a, b in zip(layout.die, plan["die"])):
+        report.miss(f"outline: die {layout.die} differs from the floorplan's {plan['die']}")
+    if any(abs(a - b) > EPSILON for a, b in zip(layout.core, plan["core"])):
+        report.miss(f"outline: core {layout.core} differs from the floorplan's {plan['core']}")
+    width = x1 - x0
+    height = y1 - y0
+    report.figure("outline_um", f"{width:.2f} x {height:.2f}")
+    if not on_grid(width, floorplan.PITCH_X):
+        report.miss(f"outline: width {width} um is no multiple of {floorplan.PITCH_X} um")
+    if not on_grid(height, floorplan.ROW_HEIGHT):
+        report.miss(f"outline: height {height} um is no multiple of the {floorplan.ROW_HEIGHT} um row")
+
+
+def check_macros(layout, report, halo, gap):
+    macros = layout.macros()
+    if len(macros) != 4:
+        report.miss(f"macros: {len(macros)} SRAMs placed, expected 4")
+    centre = (layout.core[1] + layout.core[3]) / 2
+    boxes = []
+    for inst in macros:
+        name = inst.getName()
+        box = layout.box(inst.getBBox())
+        boxes.append((name, box))
+        if inst.getMaster().getName() != floorplan.SRAM_1024:
+            report.miss(f"macros: {name} is a {inst.getMaster().getName()}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            report.miss(f"macros: {name} is {inst.getPlacementStatus()}, not fixed")
+        # Pins face the channel: the master has them on its south edge.
+        north = (box[1] + box[3]) / 2 > centre
+        expected = "R0" if north else "MX"
+        if inst.getOrient() != expected:
+            report.miss(f"macros: {name} in the {'north' if north else 'south'} row is {inst.getOrient()}, "
+                        f"expected {expected} with its pins toward the channel")
+        distance = min(box[0] - layout.core[0], box[1] - layout.core[1],
+                       layout.core[2] - box[2], layout.core[3] - box[3])
+        if distance < halo - EPSILON:
+            report.miss(f"macros: {name} is {distance:.2f} um from the core edge, less than {halo} um")
+    for i, (name, box) in enumerate(boxes):
+        for other_name, other in boxes[i + 1:]:
+            dx = max(other[0] - box[2], box[0] - other[2])
+            dy = max(other[1] - box[3], box[1] - other[3])
+            if max(dx, dy) < gap - EPSILON:
+                report.miss(f"macros: {name} and {other_name} are {max(dx, dy):.2f} um apart, less than {gap} um")
+    return [box for _, box in boxes]
+
+
+def check_keepouts(layout, report, macro_boxes, halo):
+    keepouts = [grow(box, halo) for box in macro_boxes]
+    rows = [row.getName() for row in layout.block.getRows()
+            if any(overlaps(layout.box(row.getBBox()), keepout) for keepout in keepouts)]
+    if rows:
+        report.miss(f"keep-outs: {len(rows)} rows reach into SRAM halos, first {rows[0]}")
+    intruders = []
+    for inst in layout.cells():
+        if not inst.isPlaced():
+            continue
+        box = layout.box(inst.getBBox())
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            intruders.append(inst.getName())
+    if intruders:
+        report.miss(f"keep-outs: {len(intruders)} cells inside SRAM halos, first {intruders[0]}")
+    return keepouts
+
+
+def check_utilization(layout, report, keepouts, limit):
+    cells = layout.cells()
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    if unplaced:
+        report.miss(f"placement: {len(unplaced)} cells unplaced, first {unplaced[0]}")
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / layout.unit ** 2
+    core = layout.core
+    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area([clip(box, core) for box in keepouts])
+    utilization = 100.0 * area / free
+    report.figure("cell_area_um2", f"{area:.0f}")
+    report.figure("free_core_area_um2", f"{free:.0f}")
+    report.figure("utilization_pct", f"{utilization:.1f}")
+    if utilization > limit:
+        report.miss(f"utilization: {utilization:.1f}% of the core less SRAMs and halos, above {limit}%")
+
+
+def check_scan(layout, report):
+    plain = [inst.getName() for inst in layout.cells() if PLAIN_FLOPS.match(inst.getMaster().getName())]
+    scan = sum(1 for inst in layout.cells() if SCAN_FLOPS.match(inst.getMaster().getName()))
+    report.figure("scan_flops", scan)
+    if plain:
+        report.miss(f"scan: {len(plain)} flops without scan, first {plain[0]}")
+
+
+def link_sides(ports):
+    """Expected side of each link port of ntff_part, and the port whose y it must share."""
+    sides = {}
+    twins = {}
+    for name, _, _ in ports:
+        if name in ("clk", "rst_n", "scan_en", "test_mode", "mbist_en"):
+            sides[name] = "south"
+        elif name.startswith("far_"):
+            sides[name] = "west"
+            twins[name] = name[len("far_"):]
+        elif name == "ft_scan_out":
+            sides[name] = "west"
+            twins[name] = "scan_in"
+        else:
+            sides[name] = "east"
+    return sides, twins
+
+
+def check_pins(layout, report, ports, plan):
+    pins = layout.pins()
+    x0, y0, x1, y1 = layout.die
+    channel_low, channel_high = plan["channel"]
+    strip_low, strip_high = plan["strip"]
+    sides, twins = link_sides(ports)
+    places = {}
+    for name, (kind, shapes) in sorted(pins.items()):
+        if kind in ("POWER", "GROUND"):
+            layers = {layer for layer, _ in shapes}
+            if not shapes:
+                report.miss(f"supply: {name} has no pin")
+            elif layers != {SUPPLY_PIN_LAYER}:
+                report.miss(f"supply: {name} has pins on {sorted(layers)}, expected {SUPPLY_PIN_LAYER} only")
+            continue
+        if len(shapes) != 1:
+            report.miss(f"pins: {name} has {len(shapes)} shapes, expected one placed pin")
+            continue
+        layer, box = shapes[0]
+        base = re.sub(r"\[\d+\]$", "", name)
+        side = sides.get(base)
+        if side is None:
+            report.miss(f"pins: {name} is no port of the RTL")
+            continue
+        touches = {"west": box[0] <= x0 + EPSILON, "east": box[2] >= x1 - EPSILON,
+                   "south": box[1] <= y0 + EPSILON, "north": box[3] >= y1 - EPSILON}
+        if not touches[side]:
+            report.miss(f"pins: {name} is not on the {side} edge")
+            continue
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        if side == "south":
+            if layer not in ("Metal2", "Metal4"):
+                report.miss(f"pins: {name} is on {layer}, expected Metal2 or Metal4 on the south edge")
+            if not strip_low <= centre_x <= strip_high:
+                report.miss(f"pins: {name} at x {centre_x:.2f} is outside the inner strip")
+        else:
+            if layer not in ("Metal3", "Metal5"):
+                report.miss(f"pins: {name} is on {layer}, expected Metal3 or Metal5 on the {side} edge")
+            if not channel_low <= centre_y <= channel_high:
+                report.miss(f"pins: {name} at y {centre_y:.2f} is outside the channel")
+        places[name] = (layer, centre_y)
+    for name, _, width in ports:
+        bits = [name] if width == 1 else [f"{name}[{i}]" for i in range(width)]
+        for bit in bits:
+            if bit not in pins:
+                report.miss(f"pins: port {bit} missing")
+        if name not in twins:
+            continue
+        for bit in bits:
+            twin = twins[name] + bit[len(name):]
+            if bit in places and twin in places:
+                layer, y = places[bit]
+                twin_layer, twin_y = places[twin]
+                if abs(y - twin_y) > EPSILON or layer != twin_layer:
+                    report.miss(f"alignment: {bit} ({layer}, y {y:.3f}) does not match {twin} "
+                                f"({twin_layer}, y {twin_y:.3f})")
+
+
+def check_layers(layout, report):
+    tech = layout.db.getTech()
+    low = tech.findRoutingLayer(layout.block.getMinRoutingLayer())
+    high = tech.findRoutingLayer(layout.block.getMaxRoutingLayer())
+    if high is None or high.getName() != "Metal5":
+        report.miss(f"layers: the database routes signals up to {high.getName() if high else 'no layer'}, expected Metal5")
+    if low is None or low.getName() not in SIGNAL_LAYERS:
+        report.miss(f"layers: the database routes signals from {low.getName() if low else 'no layer'}")
+    for net in layout.block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        layers = {wire.getTechLayer().getName() for swire in net.getSWires() for wire in swire.getWires()
+                  if not wire.isVia()}
+        if "TopMetal2" in layers:
+            report.miss(f"layers: {net.getName()} has TopMetal2 wiring, which belongs to the top")
+        if not layers:
+            report.miss(f"supply: {net.getName()} has no grid")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["part"])
+    parser.add_argument("odb", help="legalized database (after detailed placement)")
+    parser.add_argument("--area-odb", help="database whose cell area counts: after global placement, before repair")
+    parser.add_argument("--config", required=True, help="the level's config.mk")
+    parser.add_argument("--rtl", default=os.path.join(floorplan.ROOT, "rtl/ntff_part.sv"))
+    parser.add_argument("--package", default=os.path.join(floorplan.ROOT, "rtl/ntff_pkg.sv"))
+    parser.add_argument("--util-max", type=float, default=52.0, help="standard-cell utilization limit, percent")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        if not os.path.exists(args.odb):
+            raise RuntimeError(f"no database at {args.odb}")
+        check_settings(read_settings(args.config), report)
+        plan = floorplan.part_floorplan()
+        ports = floorplan.port_widths(args.rtl, args.package)
+        layout = Layout(args.odb)
+        check_outline(layout, report, plan)
+        macro_boxes = check_macros(layout, report, plan["halo"], plan["gap"])
+        keepouts = check_keepouts(layout, report, macro_boxes, plan["halo"])
+        area_layout = Layout(args.area_odb) if args.area_odb else layout
+        check_utilization(area_layout, report, keepouts, args.util_max)
+        check_scan(layout, report)
+        check_pins(layout, report, ports, plan)
+        check_layers(layout, report)
+    except Exception as error:  # a check that cannot run fails
+        print(f"check_floorplan: FAIL: {error}")
+        sys.exit(1)
+
+    for name, value in report.figures:
+        print(f"{name:20s} {value}")
+    for text in report.misses:
+        print(f"MISS {text}")
+    if report.misses:
+        print(f"check_floorplan: FAIL ({len(report.misses)} misses)")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -400,7 +400,9 @@ Test ports
    * - ``mbist_start``
      - in
      - In BIST mode, a high level for at least one ``clk`` cycle starts a March C- test of all 18 SRAMs.
-       It destroys their contents.
+       It is taken no sooner than 8 ``clk`` cycles after ``mbist_en`` rises, since the SRAM enables are
+       held low around the change of mode. The test takes about 6,200 cycles and destroys the SRAM
+       contents.
    * - ``mbist_done``
      - out
      - High once every SRAM has been tested, until the next start or until ``mbist_en`` falls.
@@ -453,7 +455,7 @@ address register.
    * - ``upd_freq``
      - in
      - 2 x 4
-     - Frequency.
+     - Frequency. One of ``NFREQ`` or more reads a zero phasor.
    * - ``upd_index``
      - in
      - 2 x 10
@@ -465,8 +467,9 @@ address register.
    * - ``step_cmd``
      - in
      - 2
-     - Step marker: 01 rotate the phasors, 10 load the seeds. It travels with the updates, so it acts
-       between the last update of a step and the first of the next.
+     - Step marker: 01 rotate the phasors, 10 load the seeds, 11 is ignored. It travels with the
+       updates, so it acts between the last update of a step and the first of the next. An update that
+       arrives in the marker's own cycle still uses the old phasors.
    * - ``rdq_valid``, ``rdq_clear``, ``rdq_silent``
      - in
      - 2 each
@@ -499,7 +502,8 @@ address register.
    * - ``ovf``
      - out
      - 2
-     - A clamp in the bank (a one-cycle pulse for each clamped update).
+     - A clamp in the bank: a one-cycle pulse for each clamped update, in the cycle after its bank write
+       edge (edge 12).
    * - ``bist_done``, ``bist_fail``
      - out
      - 1 each

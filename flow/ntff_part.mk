@@ -7,25 +7,40 @@ PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ntff_part/base
 PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(PART_WORK) NUM_CORES=4
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+.PHONY: part-fresh part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
   part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
 
-part-synth:
+# ORFS redoes a stage by file dates, so when the content of any input has changed we
+# start the level over.
+PART_INPUTS = $(NTFF_ROOT)/designs/ntff_part.json \
+  $(addprefix $(NTFF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(NTFF_ROOT)/designs/ntff_part.json'))['files']))")) \
+  $(sort $(wildcard $(NTFF_ROOT)/flow/ntff_part/*)) $(sort $(wildcard $(NTFF_ROOT)/constraints/ntff_part_*.sdc)) \
+  $(NTFF_ROOT)/scripts/floorplan.py
+
+part-fresh:
+	@sum=$$(cat $(PART_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$sum" != "$$(cat $(PART_WORK)/inputs.sha1 2>/dev/null)" ]; then \
+		echo "ntff_part: inputs changed, starting over"; \
+		$(PART_ORFS) clean_all > /dev/null; \
+		mkdir -p $(PART_WORK); echo $$sum > $(PART_WORK)/inputs.sha1; \
+	fi
+
+part-synth: part-fresh
 	$(PART_ORFS) synth
 
-part-floorplan:
+part-floorplan: part-fresh
 	$(PART_ORFS) floorplan
 
-part-place:
+part-place: part-fresh
 	$(PART_ORFS) place
 
-part-cts:
+part-cts: part-fresh
 	$(PART_ORFS) cts
 
-part-route:
+part-route: part-fresh
 	$(PART_ORFS) route
 
-part-final:
+part-final: part-fresh
 	$(PART_ORFS) finish
 
 # Views for the top, one corner a session

@@ -316,6 +316,20 @@ def check_layers(layout, report):
             report.miss(f"supply: {net.getName()} has no grid")
 
 
+def check_supplies(layout, report):
+    loose = []
+    for inst in layout.block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.figure("loose_supply_pins", len(loose))
+    if loose:
+        report.miss(f"supply: {len(loose)} supply pins on no supply net, first {loose[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["part"])
@@ -343,6 +357,7 @@ def main():
         check_scan(layout, report)
         check_pins(layout, report, ports, plan)
         check_layers(layout, report)
+        check_supplies(layout, report)
     except Exception as error:  # a check that cannot run fails
         print(f"check_floorplan: FAIL: {error}")
         sys.exit(1)

@@ -61,6 +61,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(NTFF_PART_FLOW)/connect_supplies.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds clock buffers too.

@@ -19,3 +19,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# new tree and repair cells onto the grid
+global_connect

@@ -45,6 +45,11 @@ bpin = odb.dbBPin_create(far)
 odb.dbBox_create(bpin, layer, *shape)
 bpin.setPlacementStatus("FIRM")
 
+# a cell whose ground pin is cut from the grid
+loose = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getName() != cell.getName())
+ground = next(iterm for iterm in loose.getITerms() if iterm.getSigType() == "GROUND")
+ground.disconnect()
+
 bad_odb = os.path.join(work, "floorplan_faults.odb")
 odb.write_db(db, bad_odb)
 
@@ -65,6 +70,7 @@ expected = {
     "halo": r"MISS keep-outs: 1 cells inside SRAM halos, first " + re.escape(cell.getName()),
     "alignment": r"MISS alignment: far_upd_index\[3\] .* does not match upd_index\[3\]",
     "layers": r"MISS settings: MAX_ROUTING_LAYER is TopMetal1",
+    "supply": r"MISS supply: 1 supply pins on no supply net, first " + re.escape(loose.getName()),
 }
 missing = [name for name, pattern in expected.items() if not re.search(pattern, result.stdout)]
 if result.returncode == 0 or missing:

@@ -1,0 +1,3 @@
+# ntff_top, memory BIST mode
+set ntff_case {test_mode 0 scan_en 0 mbist_en 1}
+source constraints/ntff_top_flow.sdc

@@ -1,0 +1,39 @@
+# ntff_top flow targets, included from the project Makefile
+
+TOP_WORK = $(ROOT)/build/flow/ntff_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/base
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=4
+PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
+PART_VIEWS ?= $(TOP_WORK)/part_views
+
+.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-early
+
+# partition abstract from its latest database, one corner a session
+top-part-views:
+	@stage=$$(for s in 6_final 5_route 4_cts 3_place 2_floorplan; do \
+		[ -f $(PART_RESULTS)/$$s.odb ] && echo $$s && break; done); \
+	[ -n "$$stage" ] || { echo "no ntff_part database in $(PART_RESULTS)"; exit 1; }; \
+	echo "ntff_part views from $$stage"; \
+	mkdir -p $(PART_VIEWS); \
+	for corner in slow fast typ; do \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PART_ODB=$(PART_RESULTS)/$$stage.odb \
+		PART_VIEWS=$(PART_VIEWS) PART_CORNER=$$corner \
+		openroad -exit -no_init -threads 4 $(ROOT)/flow/ntff_top/part_abstract.tcl \
+			> $(PART_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(PART_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-early:
+	signoff run signoff/ntff_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early

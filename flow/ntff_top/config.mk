@@ -1,0 +1,77 @@
+# ntff_top on IHP SG13G2: four ntff_part copies as hard macros, two row buffers and the centre logic
+
+export DESIGN_NAME = ntff_top
+export DESIGN_NICKNAME = ntff_top
+export PLATFORM = ihp-sg13g2
+
+NTFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW = $(NTFF_ROOT)/flow/ntff_top
+export NTFF_ROOT
+
+# sources
+# ntff_part is read from its Liberty view. Its RTL stays out, since the slang import would give the black
+# box parameters that the view lacks.
+DESIGN_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(NTFF_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(NTFF_ROOT)/,$(filter-out rtl/ntff_part.sv,$(DESIGN_FILES)))
+export NTFF_TOP_SDC = $(NTFF_ROOT)/constraints/ntff_top_flow.sdc
+export SDC_FILE = $(NTFF_TOP_SDC)
+
+# partition views, written by part_abstract.tcl from the partition's latest database
+export PART_VIEWS ?= $(NTFF_ROOT)/build/flow/ntff_top/part_views
+ifeq ($(wildcard $(PART_VIEWS)/ntff_part.lef),)
+  $(error $(PART_VIEWS)/ntff_part.lef is missing: run make top-part-views first)
+endif
+
+# macros and corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ROW_BUFFER = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(ROW_BUFFER).lef $(PART_VIEWS)/ntff_part.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(ROW_BUFFER)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(ROW_BUFFER)_slow_1p08V_125C.lib \
+                        $(PART_VIEWS)/ntff_part_slow.lib
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(ROW_BUFFER)_fast_1p32V_m55C.lib \
+                        $(PART_VIEWS)/ntff_part_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = ntff_part
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+TOP_OUTLINE := $(shell $(PYTHON_EXE) $(NTFF_ROOT)/scripts/floorplan_top.py area --part-lef $(PART_VIEWS)/ntff_part.lef)
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+
+# placement
+# Timing-driven global placement stays off on IHP once the scan flops are in.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.65
+
+# clock tree
+# The kit's fanout limit of 8 binds the clock tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -33,8 +33,11 @@ module ntff_march #(
   logic              read_expect;
   logic              check_valid;
   logic              check_expect;
+  logic              captured_valid;
+  logic              captured_expect;
+  logic [COUNT*32-1:0] captured;
   logic [BYTES-1:0]  mismatch;
-  logic [2:0]        draining;
+  logic [3:0]        draining;
 
   // element table: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   logic              has_read;
@@ -117,16 +120,24 @@ module ntff_march #(
   assign bist_write_data = {32{write_ones}};
 
   // compare
+  // Read data is registered before the compare: the macro's clock-to-output leaves too
+  // little of the cycle for the byte compares once the SRAM clock arrives late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_expect <= 1'b0;
+      captured_valid <= 1'b0;
+      captured_expect <= 1'b0;
+      captured <= '0;
       mismatch <= '0;
     end else begin
       check_valid <= bist_read_en;
       check_expect <= read_expect;
+      captured_valid <= check_valid;
+      captured_expect <= check_expect;
+      captured <= read_data;
       for (int i = 0; i < BYTES; i++) begin
-        mismatch[i] <= check_valid && read_data[8*i +: 8] != {8{check_expect}};
+        mismatch[i] <= captured_valid && captured[8*i +: 8] != {8{captured_expect}};
       end
     end
   end
@@ -138,12 +149,12 @@ module ntff_march #(
       done <= 1'b0;
       fail <= 1'b0;
     end else begin
-      draining <= {draining[1:0], finishing};
+      draining <= {draining[2:0], finishing};
       if (start_pulse) begin
         done <= 1'b0;
         fail <= 1'b0;
       end else begin
-        done <= done || draining[2];
+        done <= done || draining[3];
         fail <= fail || (|mismatch);
       end
     end

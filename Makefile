@@ -4,10 +4,11 @@ ROOT := $(abspath .)
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: help test model bench mutants latency early signoff clean
+.PHONY: help ci test model bench mutants latency pictures clean
 
 help:
-	@echo "targets: test model bench mutants latency early part-place top-place check-floorplan signoff"
+	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
+	@echo "         top-part-views top-place top-early pictures"
 
 # reference model and project scripts
 test:
@@ -23,8 +24,17 @@ bench:
 mutants:
 	signoff run signoff/ntff_top.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
 
+# What CI runs on every landing: model tests, the testbench with mutants, both levels
+# placed with their early constraint checks, and the floorplan check with its planted faults.
+ci: test mutants part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-early
+
 latency:
 	bash scripts/latency.sh
+
+# layout pictures for the run records
+pictures:
+	openroad -python -exit -no_splash scripts/layout_picture.py $(PART_RESULTS)/3_place.odb build/ntff_part_place.png
+	openroad -python -exit -no_splash scripts/layout_picture.py $(TOP_RESULTS)/3_place.odb build/ntff_top_place.png 1200
 
 -include flow/ntff_part.mk
 -include flow/ntff_top.mk

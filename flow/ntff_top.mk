@@ -7,7 +7,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
-.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-fresh top-part-views top-synth top-floorplan top-place top-cts top-early
 
 # partition abstract from its latest database, one corner a session
 top-part-views:
@@ -23,16 +23,31 @@ top-part-views:
 			> $(PART_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(PART_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
 
-top-synth:
+# As for the partition: start over when the content of an input has changed, the
+# partition's views included.
+TOP_INPUTS = $(ROOT)/design.json \
+  $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")) \
+  $(sort $(wildcard $(ROOT)/flow/ntff_top/*)) $(sort $(wildcard $(ROOT)/constraints/ntff_top_*.sdc)) \
+  $(ROOT)/scripts/floorplan_top.py $(wildcard $(PART_VIEWS)/ntff_part*)
+
+top-fresh:
+	@sum=$$(cat $(TOP_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$sum" != "$$(cat $(TOP_WORK)/inputs.sha1 2>/dev/null)" ]; then \
+		echo "ntff_top: inputs changed, starting over"; \
+		$(TOP_ORFS) clean_synth clean_floorplan clean_place clean_cts > /dev/null; \
+		mkdir -p $(TOP_WORK); echo $$sum > $(TOP_WORK)/inputs.sha1; \
+	fi
+
+top-synth: top-fresh
 	$(TOP_ORFS) synth
 
-top-floorplan:
+top-floorplan: top-fresh
 	$(TOP_ORFS) floorplan
 
-top-place:
+top-place: top-fresh
 	$(TOP_ORFS) place
 
-top-cts:
+top-cts: top-fresh
 	$(TOP_ORFS) cts
 
 top-early:

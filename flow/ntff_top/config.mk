@@ -62,6 +62,7 @@ export IO_PLACER_V = Metal2 Metal4
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock tree as well.

@@ -4,3 +4,6 @@ set ::clock_tree_built 1
 source $::env(NTFF_TOP_SDC)
 repair_timing_helper
 detailed_placement
+
+# new tree and repair cells onto the grid
+global_connect

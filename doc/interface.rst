@@ -296,13 +296,14 @@ is taken and does nothing. Bits [31:4] are ignored.
   frequency. ``ARMED`` clears once every phasor unit has loaded them, a few cycles later, and seed
   writes stay refused until then. ``fs_ready`` rises
   once the next phasors have been computed, within 200 cycles. Sums are not cleared by a start.
-- ``STOP``, taken only while ``RUNNING`` is high. If no beat of the current step has been taken, the run
-  stops as soon as the previous step is done; otherwise ``STOPPING`` is set, the current step is
+- ``STOP``, taken only while ``RUNNING`` is high. If no beat of the current step has been taken,
+  ``STOPPING`` is high until the previous step is done, and the run then stops; otherwise ``STOPPING`` is set, the current step is
   finished, and the run stops at its step done. ``RUNNING`` thus falls only once the last update of the
   run has been written, so a clear sweep or a readout after it never meets an update in flight. ``fs_ready`` is low while stopping once the step's last beat has been taken.
 - ``CLEAR``, taken only while ``RUNNING`` and ``SWEEP`` are low. It waits until every readout already
   taken has read its sum (the responses may still wait in the response FIFO), then sets every sum of
-  every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed.
+  every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed. In memory BIST mode
+  a ``CLEAR`` is taken but changes no sum.
 - ``ARM``, always taken. It sets ``ARMED``.
 
 A step marker, and the load of a start, goes at least ``8 x NFREQ + 8`` cycles after the previous

@@ -36,7 +36,7 @@ arithmetic and the outcome when requests meet are specified in Interface and are
      - ``func``, ``shift`` (scan shift, every clock at 25 MHz) and ``bist`` (memory BIST at the
        functional clocks)
    * - Frequencies held
-     - ``NFREQ`` in package ``ntff_pkg``, 4 to 16, built with 8
+     - ``NFREQ`` in package ``ntff_pkg``, 4 to 16, built with 5 (sized at the first synthesis, run r01)
 
 Operation
 ---------
@@ -67,13 +67,13 @@ in the same cycle, coded as rotate, or as load at every 1,024th step. ``STEP_DON
 update of the step has been written, 12 cycles after its issue.
 
 Each partition has its own phasor unit. For every frequency it holds the current E and H phasors, the
-next ones, the step phasor and the E and H seeds, 7 x 36 = 252 flops a frequency or 2,016 at
-``NFREQ = 8``. This table is the largest item in a partition, and it is why the cell count follows
-``NFREQ``. The top forwards ``STEP_*`` and ``SEED_*`` writes to all four units over the ``cfg_*`` bus. A
+next ones, the step phasor and the E and H seeds, 7 x 36 = 252 flops a frequency or 1,260 at
+``NFREQ = 5``. Each frequency costs about 730 cells with its read multiplexers and gates (run r01), so
+the cell count follows ``NFREQ``, but the two lanes with their multipliers and forwarding are larger. The top forwards ``STEP_*`` and ``SEED_*`` writes to all four units over the ``cfg_*`` bus. A
 marker swaps the next phasors into the current ones, or loads the seeds at a reseed. The unit then
 computes the new next values in the background with one 18 x 18 multiplier, one real product a cycle,
 which makes 2 x ``NFREQ`` rotations at four cycles each plus 8 cycles of pipeline (``ROTATE_CYCLES``,
-72 at ``NFREQ = 8``). Step control never sends two markers less than ``ROTATE_CYCLES`` apart and holds
+48 at ``NFREQ = 5``). Step control never sends two markers less than ``ROTATE_CYCLES`` apart and holds
 issue if a step is shorter. Only boxes of a few points a face have such short steps.
 
 H seeds are the phasors of the time half a step after E. E and H then rotate by the same step phasor.

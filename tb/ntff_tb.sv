@@ -241,6 +241,7 @@ module ntff_tb;
   longint step_first[$];
   bit step_start = 1'b0;
   longint last_beat_cycle = 0;
+  int beats_taken = 0;
   int beat_gap = 0;
 
   always @(clk_pre) begin
@@ -312,7 +313,9 @@ module ntff_tb;
           entry.address = rd_req_addr;
           entry.clear = rd_req_clear;
           entry.check = request_check;
-          entry.value = model.read_sum(rd_req_addr, rd_req_clear, entry.is_known);
+          entry.is_known = 1'b0;
+          if (request_check)
+            entry.value = model.read_sum(rd_req_addr, rd_req_clear, entry.is_known);
           entry.request_cycle = cycle;
           entry.measure = measure_latency && pending.size() == 0 && rd_ready_mode == 0;
           entry.tag = request_tag;
@@ -638,6 +641,7 @@ module ntff_tb;
         break;
     end
     last_beat_cycle = cycle;
+    beats_taken++;
     model.beat_taken = 1;
     if (step_start) begin
       step_first.push_back(cycle);
@@ -659,6 +663,10 @@ module ntff_tb;
     return beats;
   endfunction
 
+  // With trace_index set, every bank's sum at that index is logged after each face.
+  int trace_index = -1;
+  logic [63:0] sum_trace[BANK_COUNT][$];
+
   task automatic send_face(input int face, input beat_q_t beats);
     for (int i = 0; i < beats.size(); i++) begin
       send_beat(beats[i], 3'(face), i == 0);
@@ -666,6 +674,9 @@ module ntff_tb;
         return;
     end
     model.apply_face(face, beats);
+    if (trace_index >= 0)
+      for (int b = 0; b < BANK_COUNT; b++)
+        sum_trace[b].push_back({model.sum_im[b][trace_index], model.sum_re[b][trace_index]});
   endtask
 
   task automatic send_step(int bits);
@@ -724,6 +735,62 @@ module ntff_tb;
       fail("fs_ready not up within 200 cycles of START");
     @(posedge clk);
     #(DRIVE);
+  endtask
+
+  // Back-to-back seed writes of frequencies 0 and 1. One that is taken goes into the model's
+  // seeds only, since the phasors in use were loaded before it.
+  task automatic seed_writes(input int count, output int taken);
+    logic [11:0] address;
+    logic [31:0] value;
+    taken = 0;
+    for (int i = 0; i < count; i++) begin
+      address = REG_SEED + 12'(4 * (i % 8));
+      value = 32'(random_sample(17)) & 32'h3FFFF;
+      apb_access(1'b1, address, value, 1'b1);
+      if (apb_last_slverr === 1'b0) begin
+        taken++;
+        if (model.write_reg(address, value))
+          fail($sformatf("seed write %03x taken before the seeds were loaded", address));
+      end
+    end
+  endtask
+
+  // START with seed writes right behind it. They are refused while ARMED is high, and the
+  // ones taken later must not reach the phasors of step 0.
+  task automatic start_seed_race();
+    if (model.write_reg(REG_CTRL, {28'd0, CMD_START}))
+      fail("bench model: START refused");
+    fs_allowed = 1'b1;
+    apb_access(1'b1, REG_CTRL, {28'd0, CMD_START});
+    if (apb_last_slverr !== 1'b0)
+      fail("START refused");
+    seeds_behind_start();
+  endtask
+
+  // Called as soon as a START has been taken.
+  task automatic seeds_behind_start();
+    int waited;
+    int taken;
+    fs_allowed = 1'b1;
+    fork
+      seed_writes(6, taken);
+      begin
+        waited = 0;
+        forever begin
+          @(clk_pre);
+          if (fs_ready === 1'b1 || waited > 200)
+            break;
+          waited++;
+        end
+        if (waited > 200)
+          fail("fs_ready not up within 200 cycles of START");
+      end
+    join
+    $display("seed writes right after START: %0d of 6 taken", taken);
+    rd_check(REG_STATUS);
+    seed_writes(2, taken);
+    if (taken != 2)
+      fail("seed write refused after ARMED had cleared");
   endtask
 
   // Stop at a step boundary, which takes effect at once.
@@ -1002,7 +1069,9 @@ module ntff_tb;
     wr(REG_NFREQ_ACT, 5, 0);
     wr(REG_SCALE, 4, 0);
     wr(REG_IRQ_ENABLE, 1 << IRQ_STEP_DONE, 0);
-    arm_and_start(NFREQ);
+    set_frequencies(NFREQ);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_seed_race();
     irq_rise.delete();
     step_first.delete();
 
@@ -1171,6 +1240,141 @@ module ntff_tb;
     read_used(0);
   endtask
 
+  // Maps for six 2x2 faces in which five banks are each updated by exactly two faces, whose
+  // distance in a burst then ranges from 1 to 5 with the face order.
+  task automatic set_burst_maps();
+    logic [5:0] pattern[BANK_COUNT] = '{6'b100001, 6'b010001, 6'b010010, 6'b010100, 6'b001100, 6'b111111,
+                                        6'b101111, 6'b101010};
+    int bank_label[BANK_COUNT];
+    int face_label[FACE_COUNT];
+    int used[$];
+    int spare[$];
+    logic [23:0] map;
+
+    foreach (bank_label[k])
+      bank_label[k] = k;
+    bank_label.shuffle();
+    random_order(face_label);
+    for (int p = 0; p < FACE_COUNT; p++) begin
+      used = {};
+      spare = {};
+      for (int k = 0; k < BANK_COUNT; k++)
+        if (pattern[k][p])
+          used.push_back(bank_label[k]);
+        else
+          spare.push_back(bank_label[k]);
+      used.shuffle();
+      spare.shuffle();
+      used = {used, spare};
+      foreach (used[s])
+        map[3*s +: 3] = 3'(used[s]);
+      set_map(face_label[p], map);
+    end
+  endtask
+
+  function automatic logic [63:0] add_sums(logic [63:0] a, logic [63:0] b);
+    return {32'(a[63:32] + b[63:32]), 32'(a[31:0] + b[31:0])};
+  endfunction
+
+  // All faces at one base with F = 1. Once a step's points queue behind the previous
+  // marker they issue in consecutive cycles, so one sum is updated 1 to 5 cycles apart.
+  // Read-and-clears of random banks' sums land all over these bursts. Added up in order,
+  // what they return must each time be the sum after some face, no earlier than the
+  // last, and with what is left must give the total.
+  task automatic clear_burst();
+    int base;
+    int step_beats;
+    int first;
+    int clear_bank[24];
+    logic [63:0] returned;
+    logic [63:0] left;
+    logic [63:0] total;
+    int position;
+    bit found;
+
+    base = random_range(0, DEPTH - 1);
+    wr(REG_NFREQ_ACT, 1, 0);
+    for (int stream = 0; stream < 16; stream++) begin
+      step_beats = 0;
+      for (int f = 0; f < FACE_COUNT; f++) begin
+        set_geometry(f, (stream % 2 == 1 && random_range(0, 2) == 0) ? 3 : 2, 2);
+        set_base(f, base);
+        set_map(f, random_map());
+        step_beats += model.cols[f] * model.rows[f];
+      end
+      // even streams with two faces to each of five banks
+      if (stream % 2 == 0)
+        set_burst_maps();
+      arm_and_start(1);
+
+      trace_index = base;
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        sum_trace[b].delete();
+        sum_trace[b].push_back({model.sum_im[b][base], model.sum_re[b][base]});
+      end
+      request_check = 1'b0;
+      first = beats_taken;
+
+      // three read-and-clears in each of steps 2 to 9
+      fork
+        send_steps(10, 12);
+        for (int i = 0; i < 24; i++) begin
+          if (i % 3 == 0) begin
+            wait (beats_taken > first + (i / 3 + 2) * step_beats);
+            clk_wait((stream * 8 + i / 3) * 5 % 40);
+          end
+          else
+            clk_wait(random_range(0, 6));
+          clear_bank[i] = random_range(0, BANK_COUNT - 1);
+          request_tag = 100 + i;
+          request({3'(clear_bank[i]), 10'(base)}, 1'b1);
+          request_tag = -1;
+          request_idle();
+        end
+      join
+      wait_steps(model.steps);
+      wait_responses();
+      trace_index = -1;
+
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        request_tag = 200 + b;
+        request({3'(b), 10'(base)}, 1'b0);
+      end
+      request_tag = -1;
+      request_idle();
+      wait_responses();
+      request_check = 1'b1;
+
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        returned = '0;
+        position = 0;
+        for (int i = 0; i < 24; i++) begin
+          if (clear_bank[i] != b)
+            continue;
+          returned = add_sums(returned, tagged_value[100 + i]);
+          found = 1'b0;
+          for (int j = position; j < sum_trace[b].size() && !found; j++)
+            if (sum_trace[b][j] === returned) begin
+              found = 1'b1;
+              position = j;
+            end
+          if (!found)
+            fail($sformatf("read and clears of bank %0d index %0d returned %016x in all, the sum after no face",
+                           b, base, returned));
+        end
+        left = tagged_value[200 + b];
+        total = sum_trace[b][$];
+        if (add_sums(returned, left) !== total)
+          fail($sformatf("read and clears of bank %0d index %0d returned %016x and left %016x, total %016x", b,
+                         base, returned, left, total));
+        model.sum_re[b][base] = int'(left[31:0]);
+        model.sum_im[b][base] = int'(left[63:32]);
+      end
+      stop_run();
+    end
+    read_used(0);
+  endtask
+
   // Readouts taken before CLEAR return the old sums; none is taken during the sweep.
   task automatic sweep_order();
     logic [12:0] list[$];
@@ -1308,6 +1512,7 @@ module ntff_tb;
 
     outstanding_limit();
     clear_race();
+    clear_burst();
     sweep_order();
     check_regs();
     require_latency();
@@ -1696,6 +1901,111 @@ module ntff_tb;
 
   // tiny box
 
+  // Writes a command until it is taken, as a host would while RUNNING is still high.
+  task automatic command_retry(input logic [3:0] bits);
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1'b1, REG_CTRL, {28'd0, bits});
+      tries++;
+    end while (apb_last_slverr !== 1'b0 && tries < 60);
+    if (apb_last_slverr !== 1'b0)
+      fail($sformatf("command %04b still refused after %0d writes", bits, tries));
+  endtask
+
+  // STOP lands around the last beat of a step, from inside the step to just after it,
+  // while that step's marker may still wait for its spacing. CLEAR, readouts or a new
+  // START follow as soon as they are taken, and must find the whole step written.
+  task automatic stop_race();
+    int bases[FACE_COUNT] = '{0, 1, 2, 1021, 1022, 1023};
+    int order[FACE_COUNT];
+    logic [12:0] list[$];
+    logic [31:0] data;
+    int ahead;
+    int step_beats;
+    int first;
+    int waited;
+
+    random_order(order);
+    step_beats = 0;
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, random_range(2, 3), 2);
+      set_base(f, bases[order[f]]);
+      set_map(f, random_map());
+      step_beats += model.cols[f] * model.rows[f];
+    end
+    wr(REG_NFREQ_ACT, 1, 0);
+    arm_and_start(1);
+
+    for (int n = 0; n < 12; n++) begin
+      // seeds for the quick restart, armed while running
+      if (n % 3 == 1) begin
+        set_seed(0, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
+        wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+      end
+
+      // The write starts some beats before the end of the second step, never before its first
+      // beat, or some cycles after its last beat. It takes about 8 cycles to land.
+      first = beats_taken;
+      fork
+        send_steps(2, 14);
+        begin
+          if (n < 6) begin
+            ahead = (n == 0) ? step_beats - 1 : (n < 4) ? 20 - 4 * n : 17 - 3 * n;
+            wait (beats_taken >= first + 2 * step_beats - ahead);
+          end
+          else begin
+            wait (beats_taken == first + 2 * step_beats);
+            clk_wait((n - 6) * (n - 5) / 2);
+          end
+          apb_access(1'b1, REG_CTRL, {28'd0, CMD_STOP});
+          if (apb_last_slverr !== 1'b0)
+            fail("STOP refused while running");
+        end
+      join
+      fs_allowed = 1'b0;
+      model.running = 0;
+      model.stopping = 0;
+
+      case (n % 3)
+        0: begin
+          command_retry(CMD_CLEAR);
+          void'(model.command(CMD_CLEAR));
+          clear_sums_wait();
+          list = {};
+          for (int f = 0; f < FACE_COUNT; f++)
+            for (int b = 0; b < BANK_COUNT; b++)
+              list.push_back({3'(b), 10'(model.base[f])});
+          read_list(list, 0, 0);
+          wait_responses();
+          rd_check(REG_STATUS);
+          arm_and_start(1);
+        end
+        1: begin
+          // The last marker is recent, so the load of this START has to wait for its spacing.
+          command_retry(CMD_START);
+          void'(model.command(CMD_START));
+          seeds_behind_start();
+        end
+        default: begin
+          waited = 0;
+          do begin
+            rd(REG_STATUS, data);
+            waited++;
+          end while (data[0] && waited < 60);
+          if (data[0])
+            fail("RUNNING still high 60 reads after STOP");
+          used_sums(list);
+          read_list(list, 0, 0);
+          wait_responses();
+          rd_check(REG_STATUS);
+          arm_and_start(1);
+        end
+      endcase
+    end
+    stop_run();
+  endtask
+
   task automatic test_tiny();
     int freq_count[4] = '{1, 2, 4, 2};
     int base;
@@ -1734,6 +2044,7 @@ module ntff_tb;
       end
       stop_run();
     end
+    stop_race();
     check_regs();
     idle_readouts(10);
     require_latency();
@@ -1968,6 +2279,19 @@ module ntff_tb;
     wr(REG_NFREQ_ACT, 5, 0);
     set_geometry(target, 9, 9);
 
+    // every face at the last index exactly 1,023, then one index over
+    set_base(target, 160 * order[target]);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_base(f, 864);
+      start_run(0);
+      stop_run();
+      wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+      set_base(f, 865);
+      start_run(1);
+      set_base(f, 160 * order[f]);
+    end
+    rd_check(REG_ERROR);
+
     // the last index exactly at 1,023 is taken, with an odd point count too
     set_base(target, 864);
     start_run(0);
@@ -2083,9 +2407,13 @@ module ntff_tb;
     end
     wr(REG_NFREQ_ACT, 2, 0);
     wr(REG_IRQ_ENABLE, 1 << IRQ_ERROR, 0);
-    arm_and_start(2);
+    set_frequencies(2);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_seed_race();
+    send_steps(1, 12);
+    read_clear_check();
 
-    // steps 0 to 1,019, checked every 128
+    // steps 1 to 1,019, checked every 128
     while (model.steps < 1020) begin
       send_steps((model.steps + 128 <= 1020) ? 128 : 1020 - model.steps, 12);
       read_clear_check();
@@ -2102,8 +2430,18 @@ module ntff_tb;
     read_clear_check();
     rd_check(REG_STATUS);
 
-    // steps 1,023 to 1,026 back to back, so the reseed meets the shortest marker spacing
-    send_steps(4, 12);
+    // Steps 1,023 to 1,026 back to back, so the reseed meets the shortest marker spacing.
+    // Seed writes start as soon as the last beat of step 1,023 is taken.
+    fork
+      send_steps(4, 12);
+      begin
+        int taken;
+        while (model.steps < 1024)
+          @(clk_pre);
+        seed_writes(8, taken);
+        $display("seed writes right after the reseed step: %0d of 8 taken", taken);
+      end
+    join
     read_clear_check();
     rd_check(REG_STATUS);
 
@@ -2128,6 +2466,20 @@ module ntff_tb;
     logic [12:0] list[$];
     power_on();
     clear_sums();
+
+    // Sums in every bank, so the March test starts on words that are not zero and
+    // must pass all the same.
+    wr(REG_SCALE, 2, 0);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 5, 5);
+      set_base(f, 100 * f);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 2, 0);
+    arm_and_start(2);
+    run_checked_steps(1, 16);
+    stop_run();
+
     mbist_en = 1'b1;
     clk_wait(5);
     if (mbist_done !== 1'b0)

@@ -32,7 +32,9 @@ whose update was in flight holds an unknown value. ``fs_ready``, ``rd_req_ready`
 low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which time every partition has
 left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
 ``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
-``apb_slverr``; a write in it may or may not have taken effect before the reset cleared it.
+``apb_slverr``, unless ``apb_ready`` was already high when the reset started, in which case it
+completes with its normal response. A write in it may or may not have taken effect before the reset
+cleared it.
 After ``rst_n`` rises, the APB side refuses accesses with ``apb_slverr`` and ``apb_rdata`` of zero
 until it has seen the core leave reset, at most 6 ``pclk`` cycles (120 ns).
 

@@ -1,8 +1,9 @@
 // APB3 slave on pclk in front of the register file on clk. Each access crosses with a
 // four-phase request and acknowledge, and each side holds its data while its handshake signal
 // is asserted, so the other side captures that data only on a synchronized edge. While the APB
-// side sees the core in reset it answers at once with an error, and an access in flight when
-// the core resets ends with an error too.
+// side sees the core in reset it answers at once with an error. An access in flight when the
+// core resets ends with an error too, unless its answer is already on the bus, because every
+// APB output comes straight from a register.
 module ntff_apb_bridge (
   // APB side
   input  logic        pclk,
@@ -42,8 +43,6 @@ module ntff_apb_bridge (
   logic [31:0] req_wdata;
   logic [31:0] rsp_rdata;
   logic        rsp_slverr;
-  logic [31:0] rdata_q;
-  logic        slverr_q;
 
   // APB side
 
@@ -76,8 +75,8 @@ module ntff_apb_bridge (
       apb_state <= APB_INIT;
       req_n <= 1'b1;
       apb_ready <= 1'b0;
-      slverr_q <= 1'b0;
-      rdata_q <= '0;
+      apb_slverr <= 1'b0;
+      apb_rdata <= '0;
     end else begin
       case (apb_state)
         APB_INIT: begin
@@ -91,8 +90,8 @@ module ntff_apb_bridge (
         APB_IDLE: begin
           if (apb_sel && !core_ready) begin
             apb_ready <= 1'b1;
-            slverr_q <= 1'b1;
-            rdata_q <= '0;
+            apb_slverr <= 1'b1;
+            apb_rdata <= '0;
             apb_state <= APB_DRAIN;
           end else if (apb_sel) begin
             req_n <= 1'b0;
@@ -100,25 +99,28 @@ module ntff_apb_bridge (
           end
         end
 
+        // A core reset clears the response while its acknowledge may still be in the
+        // synchronizer, so we take the response only with core_reset_n as it is at this edge.
+        // The resampled copy would be two cycles late.
         APB_WAIT: begin
           if (!core_ready) begin
             req_n <= 1'b1;
             apb_ready <= 1'b1;
-            slverr_q <= 1'b1;
-            rdata_q <= '0;
+            apb_slverr <= 1'b1;
+            apb_rdata <= '0;
             apb_state <= APB_DRAIN;
           end else if (!ack_n_sync) begin
             req_n <= 1'b1;
             apb_ready <= 1'b1;
-            slverr_q <= rsp_slverr;
-            rdata_q <= rsp_rdata;
+            apb_slverr <= rsp_slverr || !core_reset_n;
+            apb_rdata <= core_reset_n ? rsp_rdata : '0;
             apb_state <= APB_DRAIN;
           end
         end
 
         APB_DRAIN: begin
           apb_ready <= 1'b0;
-          slverr_q <= 1'b0;
+          apb_slverr <= 1'b0;
           if (ack_n_sync) begin
             apb_state <= APB_IDLE;
           end
@@ -130,12 +132,6 @@ module ntff_apb_bridge (
       endcase
     end
   end
-
-  // An access in flight when the core reset starts must end with an error even if its
-  // acknowledge is already in the synchronizer. core_reset_n falls together with rst_n, so we
-  // use it here as it is and not the resampled copy.
-  assign apb_slverr = slverr_q || (apb_ready && !core_reset_n);
-  assign apb_rdata = core_reset_n ? rdata_q : '0;
 
   // request data, held while req_n is low
   always_ff @(posedge pclk or negedge presetn) begin

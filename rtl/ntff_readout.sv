@@ -3,7 +3,9 @@
 // order after a fixed latency. Each request reserves an entry of the response queue when it is
 // taken. The entry holds its address at once and its sum when the bank answers, so we never
 // take more requests than the queue can answer. The clear sweep runs through the same holding
-// register, with all eight banks at once and no response.
+// register, with all eight banks at once and no response. The oldest response waits in a head
+// register that drives the readout port, and a response that finds the queue empty goes
+// straight into it.
 module ntff_readout
   import ntff_pkg::*;
 (
@@ -48,7 +50,8 @@ module ntff_readout
   // that leaves the holding register at edge u goes from the link register straight into the
   // address register at u+1. They would meet there when t = u-7, so a readout may leave at u
   // only if its bank had no update at edge u-7. That update is in update_history[5] during
-  // the cycle before u.
+  // the cycle before u, and in update_history[4] one cycle earlier, when we work out whether the
+  // holding register will be blocked.
   localparam int HISTORY = 6;
 
   logic [BANKS-1:0] update_history [HISTORY];
@@ -73,49 +76,56 @@ module ntff_readout
   logic [INDEX_W-1:0] hold_index;
   logic               hold_clear;
   logic               hold_silent;
+  logic               hold_blocked;
   logic               hold_go;
+  logic               hold_valid_next;
+  logic [BANKS-1:0]   hold_banks_next;
 
-  assign hold_go = hold_valid && !(|(hold_banks & update_history[HISTORY-1]));
+  assign hold_go = hold_valid && !hold_blocked;
 
   assign rdq_valid = hold_go ? hold_banks : '0;
   assign rdq_clear = hold_clear;
   assign rdq_silent = hold_silent;
   assign rdq_index = hold_index;
 
-  // response queue pointers, reserved at request, filled by the bank and emptied by the host
+  // Response queue pointers. An entry is reserved at request, filled by the bank, fetched into
+  // the head register and emptied by the host. The queue counts as full until the host has taken
+  // the response, so the head register adds no room.
 
   logic [PTR_W-1:0] alloc_ptr;
   logic [PTR_W-1:0] fill_ptr;
+  logic [PTR_W-1:0] fetch_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] alloc_next;
+  logic [PTR_W-1:0] read_next;
   logic             queue_full;
   logic             take;
   logic             rsp_any;
   logic             pop;
 
-  assign queue_full = alloc_ptr == {~read_ptr[PTR_W-1], read_ptr[PTR_W-2:0]};
-
-  assign rd_req_ready = ports_enable && !sweep && !queue_full && (!hold_valid || hold_go);
+  // ready from registers and the static port enable
+  assign rd_req_ready = ports_enable && !sweep && !queue_full && !hold_blocked;
   assign take = rd_req_valid && rd_req_ready;
 
   assign rsp_any = |rsp_valid;
-  assign rd_valid = ports_enable && read_ptr != fill_ptr;
   assign pop = rd_valid && rd_ready;
+
+  assign alloc_next = alloc_ptr + PTR_W'(take);
+  assign read_next = read_ptr + PTR_W'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ptr <= '0;
       fill_ptr <= '0;
       read_ptr <= '0;
+      queue_full <= 1'b0;
     end else begin
-      if (take) begin
-        alloc_ptr <= alloc_ptr + 1'b1;
-      end
+      alloc_ptr <= alloc_next;
       if (rsp_any) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
+      read_ptr <= read_next;
+      queue_full <= alloc_next == {~read_next[PTR_W-1], read_next[PTR_W-2:0]};
     end
   end
 
@@ -133,7 +143,7 @@ module ntff_readout
   logic               sweep_load;
 
   assign sweep = sweep_state != SWEEP_IDLE;
-  assign sweep_load = sweep_state == SWEEP_RUN && (!hold_valid || hold_go);
+  assign sweep_load = sweep_state == SWEEP_RUN && !hold_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,7 +175,7 @@ module ntff_readout
         end
 
         SWEEP_DRAIN: begin
-          if (!hold_valid || hold_go) begin
+          if (!hold_blocked) begin
             sweep_state <= SWEEP_IDLE;
           end
         end
@@ -177,27 +187,45 @@ module ntff_readout
     end
   end
 
+  // holding register load
+
+  always_comb begin
+    hold_valid_next = hold_valid && !hold_go;
+    hold_banks_next = hold_banks;
+    if (take) begin
+      hold_valid_next = 1'b1;
+      hold_banks_next = BANKS'(1) << rd_req_addr[12:10];
+    end else if (sweep_load) begin
+      hold_valid_next = 1'b1;
+      hold_banks_next = '1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_banks <= '0;
+      hold_blocked <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      hold_banks <= hold_banks_next;
+      hold_blocked <= hold_valid_next && |(hold_banks_next & update_history[HISTORY-2]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_index <= '0;
       hold_clear <= 1'b0;
       hold_silent <= 1'b0;
     end else if (take) begin
-      hold_valid <= 1'b1;
-      hold_banks <= BANKS'(1) << rd_req_addr[12:10];
       hold_index <= rd_req_addr[9:0];
       hold_clear <= rd_req_clear;
       hold_silent <= 1'b0;
     end else if (sweep_load) begin
-      hold_valid <= 1'b1;
-      hold_banks <= '1;
       hold_index <= sweep_index;
       hold_clear <= 1'b1;
       hold_silent <= 1'b1;
-    end else if (hold_go) begin
-      hold_valid <= 1'b0;
     end
   end
 
@@ -258,7 +286,50 @@ module ntff_readout
     assign entry_data[i] = data_q;
   end
 
-  assign rd_data = entry_data[read_ptr[PTR_W-2:0]];
-  assign rd_addr = entry_addr[read_ptr[PTR_W-2:0]];
+  // head register
+
+  logic             head_load;
+  logic             fetch_ready;
+  logic [PTR_W-2:0] fetch_slot;
+  logic             head_clk;
+
+  assign fetch_ready = fetch_ptr != fill_ptr || rsp_any;
+  assign head_load = ports_enable && (!rd_valid || pop) && fetch_ready;
+  assign fetch_slot = fetch_ptr[PTR_W-2:0];
+
+  // While the ports are closed the head is emptied and the fetch pointer goes back to the oldest
+  // response that the host has not taken, which is still in its entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr <= '0;
+      rd_valid <= 1'b0;
+    end else if (!ports_enable) begin
+      fetch_ptr <= read_next;
+      rd_valid <= 1'b0;
+    end else if (!rd_valid || pop) begin
+      if (fetch_ready) begin
+        fetch_ptr <= fetch_ptr + 1'b1;
+      end
+      rd_valid <= fetch_ready;
+    end
+  end
+
+  ntff_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .test_en   (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  // a response that arrives for the entry being fetched bypasses it
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+      rd_addr <= '0;
+    end else begin
+      rd_data <= fetch_ptr == fill_ptr ? rsp_word : entry_data[fetch_slot];
+      rd_addr <= entry_addr[fetch_slot];
+    end
+  end
 
 endmodule

@@ -1636,7 +1636,9 @@ module ntff_tb;
       join
       await_core_apb(released);
 
-      if (got_time < reset_time) begin
+      // An access whose apb_ready was already high when the reset started completes with its
+      // normal response, one pclk edge after the reset at the latest.
+      if (got_time < reset_time + pclk_period && !(got_time > reset_time && got_slverr === 1'b1)) begin
         if (got_slverr !== refused)
           fail($sformatf("access %03x completed before the core reset with slverr %b, expected %b", address,
                          got_slverr, refused));

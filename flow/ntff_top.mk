@@ -52,3 +52,8 @@ top-cts: top-fresh
 
 top-early:
 	signoff run signoff/ntff_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+
+# slack with placement parasitics after the tree
+top-timing-cts: $(TOP_RESULTS)/4_cts.odb
+	cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TOP_ODB=$< TOP_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	  PART_VIEWS=$(PART_VIEWS) openroad -no_init -exit -threads 4 -log $(TOP_WORK)/timing_cts.log flow/ntff_top/report_timing.tcl

@@ -1,0 +1,54 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+   * - r01
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r02
+     - ``ntff_part``, NFREQ 8
+     - detailed route
+     - -0.305 (global route)
+     - n/a
+     - +0.050
+     - 0
+     - 0
+     - about 611,000 (61.7%)
+   * - r03
+     - ``ntff_part``, NFREQ 5
+     - clock tree
+     - +0.244
+     - 0
+     - +0.053
+     - not routed
+     - not routed
+     - 523,197
+   * - r04
+     - ``ntff_top``
+     - clock tree
+     - +0.096
+     - 0
+     - +0.051
+     - not routed
+     - not routed
+     - 518,800 (56.8%)
+
+Slack is at the slow corner with placement parasitics, hold at the fast corner; none of these figures is
+sign-off's.

@@ -1,0 +1,72 @@
+# Corundum-NTFF
+
+The near-to-far-field DFT accumulator of an FDTD solver accelerator, one per chip, in IHP SG13G2 at
+100 MHz. Each time step, the chip's field-update array streams tangential E and H samples from the six
+faces of a closed box. The block averages them to common points, expands every point into one update
+per tangential component and frequency, and steers the updates through an 8x8 crossbar into eight banks
+of 1,024 complex 32-bit running sums. A lane beside each bank multiplies the sample by its frequency's
+phasor and read-modify-writes the sum. A readout port streams the sums to DMA, and the registers sit
+behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
+`ntff_part`, each holding two banks.
+
+![ntff_part after placement](runs/r03_part_place.png)
+
+The design is **not signed off**. Both levels are placed; neither is routed through sign-off yet.
+`signoff/pending` lists every open item.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles | testbench, test=workload |
+| Readout latency, updates idle | 10 cycles | 9 cycles | testbench, every idle readout |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks | `make latency` (RTL) |
+| Partition cells (estimate) | 16,000 | 22,405 logic cells at NFREQ 5 | r01 |
+| Top cells (estimate) | 14,000 | 13,963 logic cells | r01 |
+| Partition standard-cell utilization at RTL freeze | 52% | 43.9% (placed, first cut, before freeze) | r03 |
+| Channels between partitions | 40 um | 20.16 um | r04 |
+| Partition setup, slow corner, placed | WNS > -0.5 ns (issue target), 0 at sign-off | +0.290 ns before repair | r03 |
+| Top setup, slow corner, placed | WNS > -0.5 ns, 0 at sign-off | see r04 | r04 |
+| Static IR drop | 1.25% partition + 1.25% top | not measured by sign-off yet (0.33% partition estimate) | r02 |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `ntff_pkg.sv` holds the shared sizes |
+| `tb/` | the self-checking top-level testbench and the update-latency probe bench |
+| `model/` | Python reference model and the Murphi models (`make model`) |
+| `tests/` | model tests and the floorplan check's planted faults |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
+| `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `scripts/` | floorplan generators, floorplan check, latency script, layout picture |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run records and the table of runs |
+
+## Tools
+
+The project needs, as installed on the build machine: OpenROAD-flow-scripts (`$FLOW_HOME`) with
+OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog,
+KLayout, Python 3 with pytest, Rumur for `make model`, and the `signoff` command, which is the project's
+sign-off: only its SIGNOFF PASS signs the design off.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model
+tests, the testbench with mutants through `signoff`, both levels through placement with their early
+constraint checks, and the floorplan check with its planted faults.
+
+| Target | What it does |
+|---|---|
+| `make test` | reference-model tests |
+| `make bench`, `make mutants` | `signoff` function checks on the RTL |
+| `make latency` | update latency at every bank, by hierarchical probes |
+| `make model` | the Murphi models, outside CI |
+| `make part-place`, `part-cts`, `part-route` | the partition through ORFS |
+| `make top-part-views`, `top-place`, `top-cts` | the partition's views, then the top |
+| `make part-early`, `top-early` | `signoff --early` on each placed level |
+| `make part-check-floorplan` | the floorplan and scan targets on the placed partition |
+
+`build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
+machine; CI starts with an empty one.

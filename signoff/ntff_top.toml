@@ -41,3 +41,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# The update-latency script must see a near bank whose balance register is skipped.
+[[fault]]
+patch = "tests/cases/near_bank_skips_balance.patch"
+command = "bash scripts/latency.sh"
+says = "LATENCY FAIL"

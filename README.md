@@ -9,10 +9,11 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_part after placement](runs/r03_part_place.png)
+![ntff_top after the clock tree: four partitions, the centre region with its two row buffers](runs/r04_top_cts.png)
 
-The design is **not signed off**. Both levels are placed; neither is routed through sign-off yet.
-`signoff/pending` lists every open item.
+The design is **not signed off**. Both levels are placed and through the clock tree; neither has been
+through a whole `signoff` run yet, and the scan chains are not stitched. `signoff/pending` lists every
+open item.
 
 ## Targets and results
 
@@ -20,13 +21,13 @@ The design is **not signed off**. Both levels are placed; neither is routed thro
 |---|---|---|---|
 | Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles | testbench, test=workload |
 | Readout latency, updates idle | 10 cycles | 9 cycles | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks | `make latency` (RTL) |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks (RTL only) | `make latency` |
 | Partition cells (estimate) | 16,000 | 22,405 logic cells at NFREQ 5 | r01 |
 | Top cells (estimate) | 14,000 | 13,963 logic cells | r01 |
-| Partition standard-cell utilization at RTL freeze | 52% | 43.9% (placed, first cut, before freeze) | r03 |
+| Partition standard-cell utilization at RTL freeze | 52% | 44.7% at global placement (first cut, before the freeze) | r03 |
 | Channels between partitions | 40 um | 20.16 um | r04 |
-| Partition setup, slow corner, placed | WNS > -0.5 ns (issue target), 0 at sign-off | +0.290 ns before repair | r03 |
-| Top setup, slow corner, placed | WNS > -0.5 ns, 0 at sign-off | see r04 | r04 |
+| Partition setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.244 ns, hold +0.053 ns | r03 |
+| Top setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.096 ns, hold +0.051 ns (-6.40 ns at placement before repair) | r04 |
 | Static IR drop | 1.25% partition + 1.25% top | not measured by sign-off yet (0.33% partition estimate) | r02 |
 
 ## Layout of the repository
@@ -70,3 +71,17 @@ constraint checks, and the floorplan check with its planted faults.
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
+
+## Open items and known weaknesses
+
+- Two mutants survive the testbench (29 of 30 and 19 of 20 caught, above the bars): `mbist_fail` stuck
+  at 0 (the kit's SRAM model never fails, so no port-level test can show it) and the SRAM wrapper's
+  enable blanking stuck off (it matters only for an access across a change of `mbist_en`, which the
+  interface rules out). Neither has a test yet.
+- The reference model is untimed, and the Murphi models use cut-down path lengths; their headers say what
+  they leave out.
+- The update latency has been measured on the RTL only. Gate-level simulation, scan shift simulation,
+  coverage, flat timing and the whole `signoff` run are not done yet.
+- The top's worst path after the tree (+0.096 ns) is the point FIFO's read select feeding the expander
+  in one cycle; a registered FIFO head is the planned fix.
+- The partition is 40% over its cell estimate with `NFREQ` at its lowest useful value (run r01).

@@ -29,15 +29,20 @@ way, and its findings are added to this table.
        256 samples wide fills a bank in one row. The 10-bit index wrapped onto other sums without a trace.
      - Serious
      - ``START`` is refused with ``ERROR.START_RANGE`` when the last index of any face would pass 1,023.
-     - ``test=errors`` (an oversized geometry sets the error bit and issues no update)
+       With ``NFREQ = 5`` (run r01) ``F`` is at most 5, so the overrun is now reached only through the
+       geometry or ``BASE``.
+     - ``test=errors`` (last index exactly 1,023 taken and one over refused at every face, a face of
+       256 x 256 samples at ``F = NFREQ``, no beat taken after a refused start), and
+       ``test_start_range_check_at_the_boundary`` in ``tests/test_model.py``
    * - 3
      - An 18-bit phasor read as Q1.17 cannot hold +1. Rotating without saturation by a step of magnitude
        1 + 2.5e-6 (period 257 steps) wrapped from -j to +j at step 64, and ten times before the reseed.
      - Serious
      - Phasors are Q2.16 (1.0 is 65,536), and every rotation is rounded and clamped to the 18-bit range.
        The reference model does the same.
-     - ``tests/test_model.py`` (1,023 rotations at periods 257, 333 and 500 stay in range),
-       ``test=reseed`` (period 257 past step 64)
+     - ``tests/test_model.py`` (``test_1023_rotations_stay_in_range`` at periods 257, 333 and 500,
+       ``test_period_257_passes_step_64_without_wrapping``, ``test_q1_17_wraps_at_step_64``),
+       ``test=tiny`` (period 257 to step 70) and ``test=saturation`` (a rotation that clamps)
    * - 4
      - A point FIFO one face row deep holds 255 x 64 = 16,320 flops at 256 columns. That is about
        1.1 mm2 and over 22,000 cells, more than the centre region and the whole cell estimate of the top.
@@ -45,15 +50,16 @@ way, and its findings are added to this table.
      - The FIFO holds 16 points, which covers the 9-beat first row of a face at five frequencies. Wider
        faces stall the expander at each face change by the amount given in the Specification
        (Throughput).
-     - ``test=workload`` (``FIGURE step_cycles``), and the top's cell count at first synthesis in
-       ``runs/``
+     - ``test=workload`` (1,019 cycles), ``test=random`` (faces 256 samples wide, sums only), and
+       13,963 top cells (run r01). The stall at a face change is not yet covered.
    * - 5
      - A read-and-clear of sum X followed one to three slots later by an update of X forwarded the
        returned sum S instead of the zero written, so X ended at S + p.
      - Serious
      - The forwarding history holds the value written to the SRAM, which is zero after a clear.
-     - ``test=readout`` (read-and-clear followed by updates 1 to 4 slots later, against the reference
-       arithmetic), and the lane model in Murphi, which includes the clear
+     - ``test=readout`` (read-and-clear against an update at 24 distances and inside bursts, against
+       the reference arithmetic), and the Murphi lane model, which fails as
+       ``lane_clear_forwards_sum`` in ``make model`` when the clear forwards the returned sum
    * - 6
      - A one-cycle ``presetn`` just after the core raised its acknowledge, or an ``rst_n`` shorter than
        the handshake round trip, let the first access after the reset complete with stale data or repeat
@@ -62,8 +68,9 @@ way, and its findings are added to this table.
      - After either reset each side of the bridge waits until it sees the other side's handshake signal
        low before it raises or answers a request. The minimum reset lengths of 100 ns cover the round
        trip.
-     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both`` (each reset at its minimum length
-       in every cycle of an APB write and read, then an access in the first cycle after release)
+     - ``test=reset_core`` (``rst_n`` at its minimum length at 60 offsets in an APB write and in a read,
+       then an access in the first cycle after release), ``test=reset_apb`` (``presetn`` in 170 cases
+       around APB accesses) and ``test=reset_both``
    * - 7
      - Writing 32 seed words over APB takes about 5 us. The reseed at step 1,024 could fall between the
        two words of one seed (new real part, old imaginary part), or find no new seeds and reload the
@@ -72,28 +79,33 @@ way, and its findings are added to this table.
      - Seeds go into shadow registers with an arm bit. A reseed loads all armed seeds at once and clears
        the bit. An unarmed reseed keeps rotating and sets ``ERROR.RESEED_UNARMED``. Seed writes are
        refused while armed.
-     - ``test=reseed`` (seeds written across the step 1,023 to 1,024 boundary, and an unarmed reseed,
-       against the reference arithmetic)
+     - ``test=reseed`` (seeds armed before step 1,023, writes right after the reseed, an unarmed
+       reseed at step 2,048), ``tests/test_model.py`` (``test_reseed_with_arm``,
+       ``test_reseed_without_arm_keeps_rotating``), and the Murphi bank model (``bank_arm_early``)
    * - 8
      - Sign-off's utilisation figure counts the macros, which alone filled 53% of the first partition
        outline. A target of 52% could not be met as that figure, and what it meant was not stated.
      - Serious
      - Utilization is standard-cell area over the core area less the macros and their halos, reported by
        ``scripts/check_floorplan.py``. The partition outline is set from it at RTL freeze.
-     - ``scripts/check_floorplan.py`` in CI, and the utilization of the freeze run in ``runs/``
+     - ``scripts/check_floorplan.py`` in CI, with the planted faults of
+       ``tests/cases/ntff_part_floorplan_faults.py``. 44.7% at global placement on the first-cut outline
+       (run r03). The freeze run is not yet done.
    * - 9
      - A step was counted as one beat per point. A face of 8 x 8 cells is sent as 9 x 9 samples, and a
        step is 6 x 81 = 486 beats.
      - Minor
      - Face geometry is given in samples, 81 beats for an 8 x 8-cell face.
-     - ``test=workload`` (9 x 9 samples a face)
+     - ``test=workload`` (9 x 9 samples a face), ``test_figures_of_the_8x8_box_at_five_frequencies`` in
+       ``tests/test_model.py``
    * - 10
      - The current phasors changed only at a step marker, so step 0 used whatever the reset had left in
        them.
      - Minor
      - ``START`` loads the armed seeds into the current phasors and computes the next ones before
        ``fs_ready`` rises.
-     - ``test=workload`` (step-0 sums against the reference arithmetic)
+     - ``test=workload`` (step 0 read back alone), ``test_start_loads_seeds_and_each_step_rotates`` in
+       ``tests/test_model.py``
    * - 11
      - The first outlines had no room for halos (a partition 1,200 um tall for 1,200.7 um of macros and
        channel), and a row buffer 703 um wide in a centre of 760 um left no 40 um gap for the face bus.
@@ -101,7 +113,9 @@ way, and its findings are added to this table.
      - Outlines are derived from the macro sizes plus halos. The centre region is at least 800 um wide,
        the row buffers are offset to the west and the face bus runs in an east gap of at least 60 um.
        The floorplan script stops if a macro does not fit.
-     - The floorplan script's fit check, and ``scripts/check_floorplan.py`` in CI
+     - The fit checks of ``scripts/floorplan.py``, ``scripts/check_floorplan.py`` in CI for the
+       partition, and run r04 for the top (800.16 um centre, 77.17 um gap). No CI check of the top's
+       floorplan yet.
    * - 12
      - The SRAM input hold at the slow corner is about 0.85 ns on the address and 1 ns on data, against
        about 0.37 ns of register clock-to-output. That costs about 550 delay cells a partition, which no
@@ -109,5 +123,6 @@ way, and its findings are added to this table.
      - Minor
      - The delay cells are counted in the cell and area budgets. The macros are not clocked late to ease
        hold, because the read path has only about 1.5 ns to spare.
-     - Sign-off hold in ``func`` and ``bist`` at the slow corner, and the hold-cell count in the run
-       record in ``runs/``
+     - Runs r03 and r04 (449 hold buffers in the partition, 367 at the top, hold met at the fast corner
+       with placement parasitics). Sign-off hold in ``func`` and ``bist`` at the slow corner is not yet
+       run.

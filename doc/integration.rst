@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The NTFF accumulator is delivered as one hard block, ``ntff_top``, a strip of 7,515.36 x 1,270.08 um
+The NTFF accumulator is delivered as one hard block, ``ntff_top``, a strip of 7,663.20 x 1,311.66 um
 with its long axis east-west. It is placed between the field-update array to the north and the DRAM
 controller and DMA to the south. The face-sample port is in the middle of the north edge, and the
 readout, APB, clock, reset and test ports are in the middle of the south edge. Signals route on Metal1 to
@@ -55,7 +55,8 @@ Port budgets
 
 Delays count from the mean clock arrival at the block's port registers. They hold for a driver as strong
 as ``sg13g2_buf_2`` and a load of up to 20 fF on every port. Every data port is registered inside the
-block, and ``fs_ready`` and ``rd_req_ready`` come straight from registers.
+block, and ``fs_ready``, the readout outputs and the APB outputs come straight from registers. In run r04
+the top met these budgets with +0.096 ns of setup slack (placement estimate, slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +73,14 @@ block, and ``fs_ready`` and ``rd_req_ready`` come straight from registers.
      - ``clk``
      - 5.0 ns
      - 5.0 ns
-   * - ``apb_*``
+   * - ``apb_*``, ``scan_in[29]``, ``scan_out[29]``
      - ``pclk``
      - 10.0 ns
      - 10.0 ns
-   * - ``irq``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+   * - ``irq``, ``mbist_start``, ``mbist_done``, ``mbist_fail``, ``scan_in`` and ``scan_out`` 0 to 28
      - ``clk``
-     - 5.0 ns (planned)
-     - 5.0 ns (planned)
+     - 5.0 ns
+     - 5.0 ns
    * - Every port, scan shift
      - 25 MHz
      - 10.0 ns
@@ -97,10 +98,10 @@ Pin sides
    * - Edge
      - Pins
      - Count
-   * - North, centre region, east part
+   * - North, centre region
      - ``fs_valid``, ``fs_ready``, ``fs_data``, ``fs_face``, ``fs_sof``
      - 70
-   * - South, centre region
+   * - South, centre region, x = 3,689.76 to 3,963.84 um
      - ``rd_*`` (95), ``apb_*`` (81), ``irq``, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
        ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (60), ``mbist_*`` (4)
      - 247
@@ -108,13 +109,12 @@ Pin sides
      - ``VDD`` and ``VSS`` on TopMetal2
      -
 
-Signal pins are on Metal2 and Metal4 at every other track. Each group fits in a few hundred microns of
-its edge.
+Signal pins are on Metal2 and Metal4.
 
 Partition placements
 --------------------
 
-The four copies of ``ntff_part`` (1,661.28 x 1,224.72 um each) stand in a row on a 26.46 um corridor
+The four copies of ``ntff_part`` (1,698.24 x 1,266.30 um each) stand in a row on a 26.46 um corridor
 along the south edge. The top's own logic fills the centre region between ``u_part1`` and ``u_part2``.
 Coordinates are those of the die, whose core starts at (4.80, 3.78).
 
@@ -133,22 +133,22 @@ Coordinates are those of the die, whose core starts at (4.80, 3.78).
      - West
    * - ``u_part1``
      - 2, 3
-     - 1,696.32, 30.24
+     - 1,733.28, 30.24
      - R0
      - West
    * - Centre region
      -
-     - 3,357.60 to 4,157.76 in x
+     - 3,431.52 to 4,231.68 in x
      -
      -
    * - ``u_part2``
      - 4, 5
-     - 4,157.76, 30.24
+     - 4,231.68, 30.24
      - MY
      - East
    * - ``u_part3``
      - 6, 7
-     - 5,839.20, 30.24
+     - 5,950.08, 30.24
      - MY
      - East
 
@@ -160,9 +160,11 @@ Power feed points
 
 The block has one supply, ``VDD`` and ``VSS``, with the SRAM arrays on ``VDD``. It is fed only at the
 ends of its TopMetal2 straps on the west and east edges, 5 um straps with a ``VDD`` and ``VSS`` pair
-every 20 um. The chip grid must connect to these ends on both sides. The block's static IR drop
+every 20 um, each with a supply pin at both ends. The chip grid must connect to these pins on both
+sides. The block's static IR drop
 of 2.5% is counted from these pins inward, 1.25% in the top and 1.25% in each partition, and the drop of
 the chip grid up to the pins is not part of it. We plan for about 0.3 W, or 0.25 A a rail (estimate).
+No IR-drop figure of the top has been measured yet.
 
 Test modes
 ----------
@@ -192,18 +194,23 @@ Test modes
      - ``clk`` 100 MHz, ``pclk`` 50 MHz
 
 There are 30 scan chains. Chains 0 to 23 run through the partitions, six each with ``u_part0`` first, 24
-to 28 cover the top's ``clk`` flops and 29 its ``pclk`` flops. The longest is about 900 flops (planned).
-In scan mode the clock gates are open and the resets go straight from the ports to the flops.
+to 28 cover the top's ``clk`` flops and 29 its ``pclk`` flops. The chains are not stitched yet. From the
+flop counts of the first synthesis (run r01) a partition chain holds about 650 flops and a top chain
+about 540. In scan mode the clock gates are open and the resets go straight from the ports to the
+flops.
 
 For memory BIST, ``mbist_en`` is set while the block is idle and held. A high level on ``mbist_start``
-for at least one ``clk`` cycle then runs a March C- test of all 18 SRAMs, which takes about 0.1 ms, and
+for at least one ``clk`` cycle, no sooner than 8 cycles after ``mbist_en`` rises, then runs a March C-
+test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in the testbench, and
 ``mbist_fail`` is valid once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port
 works as usual during BIST.
 
 Hand-off views
 --------------
 
-The views below are built by the project's Makefile from the repository. None has been delivered yet.
+None of the views below has been delivered yet, and the design is not signed off. The partition runs
+to its GDS with ``make part-final`` and its abstract with ``make part-abstract``. The top goes as far as
+the clock tree (run r04), and the Makefile has no routing, finishing or hand-off target for it yet.
 
 .. list-table::
    :header-rows: 1

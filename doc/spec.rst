@@ -20,9 +20,9 @@ arithmetic and the outcome when requests meet are specified in Interface and are
    * - Item
      - Name or value
    * - Top level
-     - ``ntff_top``, about 14,000 cells (planned)
+     - ``ntff_top``, 13,963 logic cells at first synthesis (run r01)
    * - Partition
-     - ``ntff_part``, about 16,000 cells (planned), four copies
+     - ``ntff_part``, four copies, 22,405 logic cells at first synthesis with ``NFREQ = 5`` (run r01)
    * - Partition instances, west to east
      - ``u_part0`` (outer), ``u_part1`` (inner), ``u_part2`` (inner, mirrored), ``u_part3`` (outer,
        mirrored)
@@ -36,7 +36,7 @@ arithmetic and the outcome when requests meet are specified in Interface and are
      - ``func``, ``shift`` (scan shift, every clock at 25 MHz) and ``bist`` (memory BIST at the
        functional clocks)
    * - Frequencies held
-     - ``NFREQ`` in package ``ntff_pkg``, 4 to 16, built with 5 (sized at the first synthesis, run r01)
+     - ``NFREQ`` in package ``ntff_pkg``, 4 to 16, built with 5 (run r01)
 
 Operation
 ---------
@@ -67,14 +67,33 @@ in the same cycle, coded as rotate, or as load at every 1,024th step. ``STEP_DON
 update of the step has been written, 12 cycles after its issue.
 
 Each partition has its own phasor unit. For every frequency it holds the current E and H phasors, the
-next ones, the step phasor and the E and H seeds, 7 x 36 = 252 flops a frequency or 1,260 at
-``NFREQ = 5``. Each frequency costs about 730 cells with its read multiplexers and gates (run r01), so
-the cell count follows ``NFREQ``, but the two lanes with their multipliers and forwarding are larger. The top forwards ``STEP_*`` and ``SEED_*`` writes to all four units over the ``cfg_*`` bus. A
-marker swaps the next phasors into the current ones, or loads the seeds at a reseed. The unit then
-computes the new next values in the background with one 18 x 18 multiplier, one real product a cycle,
-which makes 2 x ``NFREQ`` rotations at four cycles each plus 8 cycles of pipeline (``ROTATE_CYCLES``,
-48 at ``NFREQ = 5``). Step control never sends two markers less than ``ROTATE_CYCLES`` apart and holds
-issue if a step is shorter. Only boxes of a few points a face have such short steps.
+next ones, the step phasor and the E and H seeds, 7 x 36 = 252 flops a frequency. The top forwards
+``STEP_*`` and ``SEED_*`` writes to all four units over the ``cfg_*`` bus. A marker swaps the next
+phasors into the current ones, or loads the seeds at a reseed. The unit then computes the new next
+values in the background with one 18 x 18 multiplier, one real product a cycle, which makes 2 x
+``NFREQ`` rotations at four cycles each plus 8 cycles of pipeline (``ROTATE_CYCLES``, 48 at
+``NFREQ = 5``). Step control sends no two markers less than ``ROTATE_CYCLES`` apart, counting the load
+of a ``START`` as a marker, and holds issue behind a marker that has to wait. Only boxes of a few points
+a face have such short steps.
+
+``NFREQ`` was planned as 8. At the first synthesis (run r01) each frequency cost about 730 cells and
+252 flops, and the partition came to 24,599 logic cells at ``NFREQ = 8`` against an estimate of 16,000.
+The rest, about 18,750 cells, is mostly the two lanes with their multipliers, forwarding and pipeline
+registers. We build with ``NFREQ = 5``, the smallest value that runs the sizing workload at five
+frequencies, which gives 22,405 cells and 1,260 phasor flops. The partition is still 40% over its
+estimate, and the figure stays on the sign-off pending list.
+
+Three rules of the run control come from the Murphi model of the bank messages (Verification), which
+found a counterexample for each when it was left out:
+
+- ``RUNNING`` falls only at the step done of the last step, once its last update has been written. A
+  ``STOP`` taken before the first beat of a step still waits for the previous step. Otherwise a
+  ``CLEAR`` or a readout right after the stop meets updates in flight.
+- ``ARMED`` clears only once the load has reached every phasor unit, not when step control sends it. A
+  load can wait for the marker spacing, and a seed write taken in the meantime would overtake it on the
+  ``cfg_*`` bus.
+- Markers go at least ``ROTATE_CYCLES`` apart, or a unit gets a marker before its next phasors are
+  ready.
 
 H seeds are the phasors of the time half a step after E. E and H then rotate by the same step phasor.
 
@@ -148,6 +167,8 @@ SRAM. Each lane therefore keeps the last three values it wrote, with their indic
 data with the youngest match. The history holds the value written to the SRAM, which is zero after a
 read-and-clear, and an update right behind a clear adds to zero. The index compares are made one cycle
 early and registered to leave the critical cycle with only a 4:1 select, the adder and the saturation.
+The Murphi lane model finds a wrong sum with a history two deep, and with a clear that forwards the sum
+it returned instead of zero.
 
 A clamp in either part pulses ``ovf`` for the bank. The top keeps the sticky flag in ``OVERFLOW``.
 
@@ -180,24 +201,30 @@ writes zero. A readout therefore sees every update that reached the read stage b
    * - 7
      - Balance register (near) or feedthrough register (far)
    * - 8
-     - Top response register, ``rd_valid`` rises
+     - Head of the response FIFO, which drives ``rd_valid``, ``rd_data`` and ``rd_addr``
    * - 9
      - Response taken with ``rd_ready`` high
 
-The readout latency is 9 cycles against the limit of 10. Near and far responses are balanced like the
-updates and reach the top in the order the requests were dispatched, and the response FIFO of 16
-entries keeps that order at the port.
+The readout latency is 9 cycles against the limit of 10, and every idle readout of the testbench
+measures 9. Near and far responses are balanced like the updates and reach the top in the order the
+requests were dispatched. The response FIFO of 16 entries keeps that order at the port. Its oldest entry
+sits in a head register that drives the port, and a response that finds the FIFO empty goes straight
+into that register, so the port is driven from a register without a cycle more of latency. The first
+top run, with the port behind the FIFO's read multiplexer, missed the 5.0 ns output budget on
+``rd_data`` by 0.10 ns (run r04).
 
 A request taken at edge ``t`` reaches the address register at ``t + 2``, the edge at which an update
 issued at ``t - 6`` gets there. The readout controller keeps the issue history of each bank and
-dispatches a request only into an empty slot. During a step every bank is busy in every issue cycle, so
-in practice readouts run between steps. A request that cannot be dispatched waits in the request
-register with ``rd_req_ready`` low. ``rd_req_ready`` comes from a register and never depends on
-``rd_req_addr`` in the same cycle, to keep the 5.0 ns port budget. ``fs_ready`` is also driven from a
-register for the same reason.
+dispatches a request only when that slot of its bank is empty. The Murphi bank model shows a readout and
+an update meeting in one slot when the controller looks at any other slot. During a step every bank is
+busy in every issue cycle, so in practice readouts run between steps. A request that cannot be
+dispatched waits in the request register with ``rd_req_ready`` low. ``rd_req_ready`` and ``fs_ready``
+come from registers and never depend on the other port inputs in the same cycle, to keep the port
+budgets.
 
-``CLEAR`` waits until every readout already taken has been answered. It then sends a silent read-and-clear
-of one index to all eight banks each cycle, 1,024 cycles in all.
+``CLEAR`` waits until every readout already taken has read its sum (the responses may still wait in the
+FIFO). It then sends a silent read-and-clear of one index to all eight banks each cycle, 1,024 cycles in
+all.
 
 Throughput
 ----------
@@ -212,16 +239,18 @@ the second row, which comes with beat 11, and then about 6 cycles of averager an
 (planned). A full FIFO holds 8 pairs, or 8 x 5 = 40 cycles of issue, which covers the 17 cycles the next
 face needs for its first point. Issue therefore runs from one face to the next without a gap.
 
-A step that starts with the block idle finishes at about 11 + 6 + 960 + 12 + 1 = 990 cycles. The count
-runs from the edge that takes the first beat of the step to the first edge at which ``irq`` is high with
-only ``IRQ_ENABLE.STEP_DONE`` set. The limit of 1,050 cycles leaves a margin of about 60. The workload run
-measures the first step after ``START`` and prints the count as ``FIGURE step_cycles``. Steps that follow
-back to back come every 961 cycles, 960 issue cycles and one for the marker.
+A step that starts with the block idle should finish at about 11 + 6 + 960 + 12 + 1 = 990 cycles. The
+count runs from the edge that takes the first beat of the step to the first edge at which ``irq`` is
+high with only ``IRQ_ENABLE.STEP_DONE`` set. The workload run measures step 0 alone and then three steps
+back to back, and prints the longest as ``FIGURE step_cycles``. It measures 1,019 cycles, which leaves
+31 of the 1,050 allowed. The 29 cycles over the estimate have not been split by stage yet, and the
+961-cycle period of back-to-back steps is a planned figure.
 
 Wider faces stall. A face of ``C`` columns gives its first point after ``C + 2`` beats and about 6 more
 cycles, while a full FIFO covers ``8 x F`` cycles. Each face change then costs about ``C + 8 - 8 x F``
 cycles when that is positive. At five frequencies this starts at about 33 columns, and a face 256
-samples wide costs about 224 cycles at each change.
+samples wide costs about 224 cycles at each change. These are planned figures. The testbench checks the
+sums of faces 256 samples wide but not the stall.
 
 Index budget
 ------------
@@ -229,9 +258,13 @@ Index budget
 A bank holds 1,024 sums, and the 13-bit sum address is ``{bank, index}``. Because the mapping is a
 permutation, every face spreads its slots over all eight banks and uses the same index range in each,
 ``ceil(P/2) x F`` indices for ``P`` points. The 8 x 8-cell box at ``F = 5`` uses 32 x 5 = 160 indices a
-face and 6 x 160 = 960 of 1,024 a bank, with ``BASE`` at 0, 160, 320, 480, 640 and 800. At ``F = 8`` the
-same box needs 6 x 32 x 8 = 1,536 a bank, and ``START`` is refused with ``ERROR.START_RANGE``. Five is
-the largest ``F`` for this box, and it needs ``NFREQ`` of at least 5.
+face and 6 x 160 = 960 of 1,024 a bank, with ``BASE`` at 0, 160, 320, 480, 640 and 800.
+
+With ``NFREQ = 5`` a ``NFREQ_ACT`` above 5 is refused, so ``F`` can be at most 5. The overrun that eight
+frequencies would have caused with this box (6 x 32 x 8 = 1,536 sums a bank) can now be reached only
+through the geometry, for example a face of 256 x 256 samples (32,513 pairs) or a ``BASE`` too close to
+1,023. ``START`` checks the last index of every face and is refused with ``ERROR.START_RANGE`` when any
+would pass 1,023, so no update is issued.
 
 Phasor format
 -------------
@@ -284,7 +317,8 @@ In the 10 ns cycle a bank read leaves 10.00 - 7.48 - 0.30 (setup uncertainty) - 
 capture register) = 1.92 ns. The 5% late derate on the macro takes another 0.37 ns, so about 1.5 ns
 remains for the wire from the macro pins to the capture register and for clock skew. This is why the
 read data goes straight into a register at the macro's pin edge and why each lane sits between its two
-macros.
+macros. The BIST engine compares registered read data as well. Its compare straight from ``A_DOUT``
+missed by 0.27 ns after the clock tree of run r02.
 
 Input hold. At the slow corner the macros need about 0.85 ns of hold on address and control pins and
 about 1.03 ns on data pins. A register's clock-to-output there is about 0.37 ns and the hold uncertainty
@@ -292,9 +326,14 @@ is 0.05 ns. An address pin therefore needs 0.85 - 0.37 + 0.05 = 0.53 ns of added
 1.03 - 0.37 + 0.05 = 0.71 ns. One ``sg13g2_dlygate4sd3_1`` gives about 0.55 to 0.65 ns at that corner,
 so an address or control pin takes one and a data pin one or two. A bank macro has 26 address and
 control pins and 32 data pins driven from registers in functional use, and as many again on its BIST
-ports. That makes 116 to 180 delay cells a macro. We budget 550 a partition (about 9,000 um2) and about
-300 at the top for the row buffers, all planned. The macros are not clocked late to ease hold, because a
-late macro clock comes straight off the 1.5 ns of the read path.
+ports. That makes 116 to 180 delay cells a macro. We budgeted 550 a partition (about 9,000 um2) and about
+300 at the top for the row buffers. The macros are not clocked late to ease hold, because a late macro
+clock comes straight off the 1.5 ns of the read path.
+
+The clock tree step inserted 449 hold buffers in the partition (run r03) and 367 at the top (run r04),
+the latter mostly at the row buffers' data inputs. Both counts rest on placement parasitics. At ``NFREQ = 8`` the partition took 562
+after the tree and 923 more after global routing (run r02), so the count after routing can be well
+above the budget. Neither level has been routed at ``NFREQ = 5``.
 
 Clocks and modes
 ----------------
@@ -375,6 +414,12 @@ answers every access with ``apb_slverr`` while it is low. Every flop has an asyn
 assertion clears every pipeline and FIFO at once. In ``test_mode`` the synchronizers are bypassed and the
 tester drives the resets directly.
 
+Every APB output comes straight from a register. The first top run had ``apb_rdata`` decoded from the
+synchronized core reset and missed by 1.19 ns on that path (run r04). With registered outputs, an access
+whose ``apb_ready`` is already high when a core reset starts keeps its normal response, because that
+response is already on the bus. An access still waiting ends with ``apb_slverr``, as before (Interface,
+Clocks and resets).
+
 What a reset of one domain alone does is specified in Interface, Clocks and resets. A core reset stops
 the run and empties the pipelines but keeps the SRAM contents. An APB reset clears only the APB side of
 the bridge, and the core keeps running with its registers intact.
@@ -395,6 +440,12 @@ behind it is in reset.
 Floorplan
 ---------
 
+Utilization in this project is standard-cell area, placed with scan and before the clock tree and
+repair, over the core area less the macros and their halos. Sign-off's own utilisation figure counts
+the macros, so ``scripts/check_floorplan.py`` reports ours. Both floorplans are written by
+``scripts/floorplan.py`` and ``scripts/floorplan_top.py`` from the macro LEF, and the figures below are
+what they give.
+
 Partition
 ~~~~~~~~~
 
@@ -403,54 +454,79 @@ pins facing south, and two along the south edge in MX with their pins facing nor
 face the logic channel between them. Each lane sits in the channel between its real and imaginary macro,
 bank 0 on the outer half and bank 1 on the inner half. The phasor unit sits in the channel between the
 two lanes, since both read it at edge 3. A strip along the inner edge, the full height of the partition,
-holds the input, feedthrough and output registers, the clock and reset entry and the BIST engine.
+holds the input, feedthrough and output registers, the clock and reset entry and the BIST engine. In the
+R0 master the inner edge is the east edge.
 
 Every macro has a 10 um halo and stands at least 10 um from the core edge and 20 um from its
-neighbour. Positions and sizes are snapped up to the 0.48 um track pitch in x and the 3.78 um row in y,
-which keeps the mirrored copies on the top's grid. The floorplan script derives the outline from the
-macro LEF and stops if a macro does not fit.
+neighbour. Positions and sizes are snapped to the 0.48 um track pitch in x and the 3.78 um row in y,
+which keeps the mirrored copies on the top's grid. The script stops if a macro does not fit, if the
+halo is below 10 um, or if the channel or the inner strip is lost.
 
-The width is 10.08 + 685.49 + 20 = 715.57 um to the second macro, snapped to 715.68 um, then
-685.49 + 10 + 250 um for that macro, its halo and the inner strip. That gives 1,661.17 um, snapped to
-1,661.28 um. The height is 11.34 + 385.37 + 430 = 826.71 um to the north macros, snapped to 827.82 um,
-then 385.37 + 10 um, which gives 1,223.19 um, snapped to 1,224.72 um (324 rows). The two rows of macros
-are 431.11 um apart, of which 411.11 um lie between the halos.
+.. list-table::
+   :header-rows: 1
 
-The core area is 1,661.28 x 1,224.72 = 2,034,563 um2. The macros with their halos take
-4 x 705.49 x 405.37 = 1,143,936 um2, which leaves 890,627 um2 for standard cells. The planned cell area
-is about 450,000 um2 (about 4,500 scan flops at 69 um2, 550 delay cells and about 11,000 other cells),
-which comes to 51%. Utilization in this project is standard-cell area, placed with scan and before the
-clock tree and repair, over the core area less the macros and their halos. Sign-off's own utilisation
-figure counts the macros, and ``scripts/check_floorplan.py`` reports ours. At RTL freeze we set the
-channel height from the synthesized area to bring utilization to 52%. With the planned area the channel
-loses about 15 um (4 rows).
+   * - Item
+     - x (um)
+     - y (um)
+   * - Die
+     - 0 to 1,698.24
+     - 0 to 1,266.30
+   * - Core (333 rows)
+     - 0.96 to 1,697.28
+     - 3.78 to 1,262.52
+   * - Outer macros (bank 0)
+     - 11.04 to 696.53
+     - 15.12 (MX) and 865.62 (R0)
+   * - Inner macros (bank 1)
+     - 716.64 to 1,402.13
+     - 15.12 (MX) and 865.62 (R0)
+   * - Logic channel, between the macro rows
+     -
+     - 400.49 to 865.62 (465.13 um)
+   * - Inner strip
+     - 1,412.13 to 1,697.28 (285.15 um)
+     -
+
+The core area is 1,696.32 x 1,258.74 = 2,135,226 um2. The macros with their halos take
+4 x 705.49 x 405.37 = 1,143,936 um2, which leaves 991,288 um2 for standard cells. In run r03 the
+placed cells take 443,031 um2 after global placement, a utilization of 44.7%, then 48.0% after the
+placement repair and 52.8% after the clock tree and its repair. The target is 52% at RTL freeze, and
+the outline stays at this first cut until then. With the area of run r03, 52% needs 851,983 um2 of free
+area, which means lowering the channel by about 82 um (22 rows). That still leaves 362 um between the
+halos for the 339 um of link pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Layer
      - Count
-   * - Inner, Metal3
+   * - Inner
      - Own links (124 in, 134 out), ``scan_in``, ``scan_out``
+     - Metal3
      - 270
-   * - Inner, Metal5
+   * - Inner
      - ``ft_`` links (124 in, 134 out), ``ft_scan_in``
+     - Metal5
      - 264
-   * - Outer, Metal3
+   * - Outer
      - ``far_`` links (124 out, 134 in), ``ft_scan_out``
+     - Metal3
      - 264
-   * - South, in the inner strip
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``
+   * - South, in the inner strip (x 1,535.04 to 1,573.44)
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, and ``clk``
+     - Metal2, ``clk`` on Metal4
      - 5
-   * - TopMetal1
+   * - Whole partition
      - ``VDD`` and ``VSS`` straps
+     - TopMetal1
      -
 
 Link pins sit in the channel band of the edge, because the ``far_`` pins on the outer edge cannot sit
 beside a macro and the own pins on the inner edge must line up with them. At a pitch of 1.26 um (three
-tracks) the 270 Metal3 pins span 338.94 um and the 264 Metal5 pins 331.38 um, centred in the 411.11 um
-between the halos, which fills the band to 82%. Each ``far_`` pin takes the height of the own pin it
+tracks) the Metal3 pins run from y = 463.26 to 802.20 um and the Metal5 pins from 467.04 to 798.42 um,
+which fills 76% of the 445.13 um between the halos. Each ``far_`` pin takes the height of the own pin it
 feeds, and ``ft_scan_out`` the height of ``scan_in``, so every link crosses the channel between
 partitions straight. The outer partitions' scan inputs pass through the inner partition on
 ``ft_scan_in`` and ``ft_scan_out``. Their scan outputs have no feedthrough and are routed by the top
@@ -459,32 +535,35 @@ through the channel and the corridor.
 Top level
 ~~~~~~~~~
 
-The block is a strip of 7,515.36 x 1,270.08 um, about 6:1, long axis east-west, with the field-update
+The block is a strip of 7,663.20 x 1,311.66 um, about 5.8:1, long axis east-west, with the field-update
 array to the north and the DRAM controller and DMA to the south. The core sits 4.80 um inside the die in
 x and 3.78 um in y. From west to east it holds ``u_part0``, ``u_part1``, the centre region, ``u_part2``
 and ``u_part3``. The partitions east of the centre are mirrored (MY), so every partition's inner edge
-faces the crossbar.
+faces the crossbar. Integration notes, Partition placements, gives their origins.
 
 The centre region must be at least 800 um wide and hold a row buffer with a 20 um margin and a face-bus
-gap of 60 um, 20 + 702.83 + 60 = 782.83 um. It is therefore 800.16 um. The core length is
-10.08 + 1,661.28 + 20.16 + 1,661.28 + 800.16 + 1,661.28 + 20.16 + 1,661.28 + 10.08 = 7,505.76 um, with
-20.16 um channels between each outer and inner partition, well under the 40 um limit. The inner
-partitions border the centre region directly.
+gap of 60 um, 20 + 702.83 + 60 = 782.83 um. It is 800.16 um, from x = 3,431.52 to 4,231.68 um. The
+core length is 10.08 + 4 x 1,698.24 + 2 x 20.16 + 800.16 + 10.08 = 7,653.60 um, with 20.16 um channels
+between each outer and inner partition, well under the 40 um limit. The inner partitions border the
+centre region directly.
 
 The partitions stand on a corridor of 26.46 um (7 rows) along the south edge, and the core height is
-26.46 + 1,224.72 + 10 = 1,261.18 um, snapped to 1,262.52 um. The corridor carries the clock trunk,
-``rst_n``, the static test controls and the outer partitions' scan outputs. Data links never use it.
+26.46 + 1,266.30 + 11.34 = 1,304.10 um. The corridor carries the clock trunk, ``rst_n``, the static test
+controls and the outer partitions' scan outputs. Data links never use it.
 
 In the centre region the face port pins sit mid-north. The two row buffers are stacked in the north
-half, 20.16 um from the west side of the centre, the upper one in R0 with its pins facing south and the
-lower one in MX with its pins facing north, and the averager between them. The lower one sits 20 um
-above the highest partition link pin. That leaves 800.16 - 20.16 - 702.83 = 77.17 um on the east side
-for the face bus, against the 60 um it needs. The expander and crossbar sit in the middle at the height
-of the partition channels, where the links leave east and west. The readout controller, the APB bridge,
-the registers and test control sit in the south half under the ``rd_`` and ``apb_`` pins.
+half at x = 3,451.68 um, 20.16 um from the west side of the centre. The upper one is in R0 at
+y = 1,160.46 um with its pins facing south, the lower one in MX at y = 854.28 um with its pins facing
+north, and the averager sits between them. The lower one is about 22 um above the highest partition link
+pin. That leaves 800.16 - 20.16 - 702.83 = 77.17 um on the east side for the face bus, against the 60 um
+it needs. The expander and crossbar sit in the middle at the height of the partition channels, where the
+links leave east and west. The readout controller, the APB bridge, the registers and test control sit in
+the south half under the ``rd_`` and ``apb_`` pins.
 
-The top has 70 signal pins on the north edge, all ``fs_``, and 247 on the south edge, on Metal2 and
-Metal4 at 0.96 um. The south pins alone need about 247 x 0.96 / 2 = 119 um of the centre's 800 um.
+The top has 70 signal pins on the north edge, all ``fs_``, and 247 on the south edge between x =
+3,689.76 and 3,963.84 um, on Metal2 and Metal4. In run r04 the top's own cells take 47.0% of the free
+area of the centre region and corridor after global placement and 56.8% (518,800 um2) after the clock
+tree.
 
 Power
 -----
@@ -492,12 +571,19 @@ Power
 The block has one ``VDD`` and one ``VSS``. The macros' ``VDD!`` and ``VDDARRAY!`` both connect to
 ``VDD``.
 
-A partition has Metal1 rails along the rows, Metal5 straps over the macros that cross their Metal4
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and a TopMetal1 grid over the whole partition (3.2 um straps, a pair every 50.4 um). The
-TopMetal1 straps are the partition's supply pins along their full length. Over the macros Metal5 carries only
-power. The top uses the same grid in the centre region and the corridor, and adds TopMetal2 straps
-across the whole strip. The TopMetal2 straps run east-west over TopMetal1 straps that run north-south,
-so the vias fall wherever they cross, in a mirrored copy as in any other.
+A partition has Metal1 rails along the rows, 2.0 um Metal5 straps every 20.16 um over the macros that
+cross their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and a TopMetal1 grid over the whole
+partition with 3.2 um straps and a ``VDD`` and ``VSS`` pair every 25.2 um. The TopMetal1 straps are the
+partition's supply pins along their full length. Over the macros Metal5 carries only power. The first
+grid had a pair every 50.4 um and an estimated drop of 1.46% on ``VSS``, over the partition's 1.25%. At
+25.2 um the estimate is about 0.33% (run r02, typical corner, 0.2 activity, every TopMetal1 pin a
+source). Sign-off's IR check has not run on either level.
+
+The top has the same rails in the centre region and the corridor, 2.2 um TopMetal1 straps every
+75.6 um, and 5 um TopMetal2 straps with a ``VDD`` and ``VSS`` pair every 20 um across the whole strip.
+The TopMetal2 straps run east-west over TopMetal1 straps that run north-south, so the vias fall wherever
+they cross, in a mirrored copy as in any other. Each TopMetal2 strap has a supply pin at each end and
+nowhere else.
 
 The static IR-drop limit of 2.5% is shared as 1.25% inside a partition, measured from its TopMetal1 pins,
 and 1.25% at the top, measured from the feed points to the partition pins and the top's own cells. The
@@ -511,57 +597,61 @@ allow about 130 mW for logic until the workload run gives the real activity. Wit
 along the strip and fed from both ends, the worst drop is in the middle and equals ``I x R / 8``, where
 ``R`` is the end-to-end resistance of a rail. Holding it to 15 mV (1.25% of 1.2 V) needs
 ``R <= 8 x 0.015 / 0.25 = 0.48`` ohm. With 0.0145 ohm a square for TopMetal2, a rail needs
-0.0145 x 7,515 / 0.48 = 227 um of strap width in all. We use 5 um straps with a ``VDD`` and ``VSS``
-pair every 20 um, which is about 63 x 5 = 315 um a rail at 50% density. That gives 0.35 ohm and about
-11 mV (0.9%), and leaves the rest for the vias and the lower layers.
+0.0145 x 7,663 / 0.48 = 231 um of strap width in all. The 1,311.66 um strip holds 65 pairs of 5 um
+straps, 325 um a rail. That gives 0.34 ohm and about 11 mV (0.9%), and leaves the rest for the vias and
+the lower layers.
 
-At each end a rail carries half the current, 0.125 A over 315 um of strap or about 0.4 mA/um, against
-16 mA/um for TopMetal2 in the technology LEF. The project's own script checks the current of every
-segment from the sign-off IR run against the LEF's DC limits.
+At each end a rail carries half the current, 0.125 A over 325 um of strap or about 0.4 mA/um, against
+16 mA/um for TopMetal2 in the technology LEF. A script that checks the current of every segment of the
+sign-off IR run against the LEF's DC limits is planned and not yet written.
 
 Design for test
 ---------------
 
-Every flop is ``sg13g2_sdfrbp_1`` after scan insertion. Chains stay within one clock domain and hold
-about 1,000 flops or fewer, which load in 40 us at 25 MHz.
+Every flop is a scan flop with asynchronous reset from the floorplan on (``sg13g2_sdfrbpq_1`` and
+``sg13g2_sdfrbp_1``). Chains stay within one clock domain and hold about 1,000 flops or fewer, which
+load in 40 us at 25 MHz. The flop counts below are from the first synthesis (run r01). The chains are not
+stitched yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Domain
-     - Flops (planned)
-     - Per chain (planned)
+     - Flops
+     - Per chain
    * - 0 to 23
      - ``clk``, six in each partition, ``u_part0`` first
-     - About 4,500 a partition
-     - About 750
+     - 3,888 a partition
+     - 648
    * - 24 to 28
      - ``clk``, top
-     - About 4,400
-     - About 900
+     - 2,807 at the top in both domains
+     - About 540
    * - 29
      - ``pclk``, top
-     - About 100
+     - About 100 (planned)
      - About 100
 
-At ``NFREQ = 16`` the phasor tables double and a partition chain grows to about 1,100 flops. We accept
-that rather than change the port count. ``test_mode`` opens every clock gate and bypasses the reset
-synchronizers.
+At ``NFREQ = 16`` the phasor tables grow by 11 x 252 flops and a partition chain to about 1,100 flops.
+We accept that rather than change the port count. ``test_mode`` opens every clock gate and bypasses the
+reset synchronizers.
 
 Memory BIST runs a March C- test on all 18 macros. Each partition has an engine for its four macros, and
 a controller at the top tests the row buffers, starts the partition engines and collects their results.
-March C- takes 10 operations a word, about 10,240 cycles for a bank macro, and every macro runs at once,
-so a test takes about 0.1 ms at 100 MHz.
+March C- has six elements. The engine reads a word on port A and writes it on port B in the same cycle,
+so each element takes one cycle a word and a bank macro takes 6 x 1,024 = 6,144 cycles plus the
+pipeline. Every macro runs at once, and ``test=bist`` measures 6,156 cycles, about 62 us at 100 MHz.
 
 Verification
 ------------
 
 A Python reference model of the whole block, with bit-exact sums, saturation, phasor rotation and
-reseed, comes before the RTL. Its own tests are in ``tests/test_model.py``. The top-level testbench is
-written from this specification and Interface independently of the RTL. It checks every response
-against its own copy of the arithmetic and tests the partitions where they stand. It has the runs below,
-all under 40 s together.
+reseed, came before the RTL. The top-level testbench is written from this specification and Interface
+independently of the RTL. It checks every response and every register against its own copy of the
+arithmetic and tests the partitions where they stand. Sign-off runs it as the runs below, all under 40 s
+together, and takes ``bench_step_cycles`` from the workload run and the readout latency as the largest
+over all runs.
 
 .. list-table::
    :header-rows: 1
@@ -569,94 +659,129 @@ all under 40 s together.
    * - Run
      - Covers
    * - ``test=workload``
-     - The 8 x 8-cell box (9 x 9 samples a face) at ``F = 5`` for several steps back to back, every sum
-       against the reference arithmetic from step 0 on. Prints ``FIGURE step_cycles`` and gives the
-       activity for power.
+     - The 8 x 8-cell box (9 x 9 samples a face) at ``F = 5``, with seed writes right after ``START``.
+       Step 0 is read back alone, then three steps run back to back with readouts in the gaps. Prints
+       ``FIGURE step_cycles`` and gives the activity for power.
    * - ``test=readout``
-     - Idle readouts of near and far banks with ``FIGURE readout_latency`` for each, response order,
-       ``rd_ready`` held low, 16 outstanding requests, read-and-clear followed by updates 1 to 4 slots
-       later, and the clear sweep.
+     - Idle readouts with ``FIGURE readout_latency``, response order, ``rd_ready`` held
+       low, 16 outstanding requests, read-and-clear against an update at 24 distances, read-and-clear
+       inside bursts of updates, and the clear sweep after readouts.
    * - ``test=reset_core``
-     - ``rst_n`` alone at its minimum length, in mid-traffic and in every cycle of an APB write and
-       read, then an access in the first cycle after release.
+     - ``rst_n`` alone at its minimum length in mid-traffic and at 60 offsets in an APB write and a read,
+       then an access in the first cycle after release.
    * - ``test=reset_apb``
-     - The same for ``presetn`` alone.
+     - The same for ``presetn`` alone, with the core running and idle.
    * - ``test=reset_both``
-     - Both resets together at their minimum lengths, from a random start state.
+     - Both resets together at their minimum lengths, in either release order, from a running state.
    * - ``test=tiny``
-     - Faces of 2 x 2 and 2 x 3 samples, an odd point count, and steps shorter than ``ROTATE_CYCLES``.
+     - Faces of 2 x 2 and 3 x 2 samples, steps shorter than ``ROTATE_CYCLES``, a step period of 257 past step 64,
+       and ``STOP`` around the last beat of a step followed at once by ``CLEAR``, readouts or ``START``.
    * - ``test=saturation``
-     - Full-scale samples at ``SCALE = 0``, clamps of products and sums, sticky flags and ``irq``.
+     - Full-scale samples at ``SCALE = 0``, clamps of products, sums and rotations, sticky flags and
+       ``irq``.
    * - ``test=errors``
-     - Refused writes (a duplicate mapping, ranges, writes while running, seeds while armed, more than
-       one command bit), ``START_RANGE``, ``START_UNARMED`` and framing errors.
+     - Refused writes (a duplicate mapping, ranges, writes while running, seeds while armed, more than one
+       command bit), ``START_RANGE`` at exactly 1,023 and one index over, ``START_UNARMED``, framing
+       errors and commands during a clear sweep.
    * - ``test=reseed``
-     - Seeds armed across the step 1,023 to 1,024 boundary, an unarmed reseed, and a step period of 257
-       past step 64, on a small box.
+     - Steps to 2,050 at two frequencies, seeds written and armed before step 1,023, seed writes right
+       after the reseed, and no seeds armed for step 2,048.
    * - ``test=bist``
-     - Memory BIST in ``bist`` mode, ``mbist_done`` and ``mbist_fail``, APB access during BIST.
+     - Memory BIST over sums that are not zero, ``mbist_done`` and ``mbist_fail``, APB access during
+       BIST.
+   * - ``test=random`` (two seeds)
+     - Random geometries and frequency counts, faces of 256 x 2 and 2 x 256 samples, overlapping index
+       ranges, gaps between beats and ``rd_ready`` held low.
 
-Sign-off takes ``bench_step_cycles`` from the workload run and ``bench_max_readout_latency`` as the
-largest readout latency over all runs.
+Other checks:
 
-.. list-table::
-   :header-rows: 1
+- ``make test`` runs the reference model's own tests (``tests/test_model.py``, 67 cases), among them the
+  rounding and clamp rules, 1,023 rotations at periods 257, 333 and 500, the Q1.17 wrap at step 64, the
+  start range check at its boundary and the reseed with and without arming.
+- ``make model`` runs the two Murphi models outside CI, each as written and each with one of the
+  design's rules undone, where it must find a counterexample. The bank-message model checks the run
+  control, the reseed, the readout slot rule and the clear sweep (652,878 states, 88 s). The lane model
+  checks the read-modify-write with its three-entry history and read-and-clear, cycle by cycle
+  (4,663,860 states, 45 s).
+- ``make latency`` (``scripts/latency.sh``) probes the bank write ports of the RTL and measures 12 cycles
+  at all eight banks. Sign-off applies ``tests/cases/near_bank_skips_balance.patch``, in which a near
+  bank skips its balance register, and the script must report ``LATENCY FAIL``.
+- ``scripts/check_floorplan.py`` holds the placed partition and its flow settings to the floorplan and
+  scan targets (utilization, keep-outs, macro orientation, pin sides and alignment, routing layers,
+  supply pins) in CI. ``tests/cases/ntff_part_floorplan_faults.py`` plants five faults in a copy of the
+  placed partition, and the check must name each one.
 
-   * - Check
-     - How
-   * - Update latency at the nearest and farthest bank
-     - Our own simulation with hierarchical probes at the bank write ports, on RTL and on the final
-       netlist
-   * - No control output unknown after reset
-     - Short four-state simulation in Icarus
-   * - Scan
-     - Shift simulation through every chain of the final netlists
-   * - Timing across both levels
-     - Flat timing of the assembled netlist with each level's extracted parasitics
-   * - Floorplan and scan targets
-     - ``scripts/check_floorplan.py`` in CI (utilization, keep-outs, pin sides, macro orientation,
-       chains, routing layers)
-   * - Everything else
-     - ``signoff`` on ``signoff/ntff_part.toml`` and ``signoff/ntff_top.toml``
-
-The lane's read-modify-write with forwarding, including read-and-clear, and the in-order return of
-readouts are model-checked in Murphi (``make model``, outside CI). The model follows one bank cycle by
-cycle with the three-entry history and the slot rule above, at the smallest size where requests collide.
-It checks that every sum ends as the ordered total of its updates, that readouts return in order and
-that nothing deadlocks. It leaves out saturation and the phasors, which do not affect ordering.
-
-Results of runs are kept in ``runs/``. The figures below are planned values until a run replaces them.
+Results so far are below. Timing and utilization figures are placement estimates with placement
+parasitics, since no level has had a sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Planned
-   * - Setup slack, slow corner
-     - At least 0
-     - About 1.5 ns on the bank read path, the tightest
-   * - Update latency
-     - 12 at every bank
-     - 12
-   * - Readout latency
-     - At most 10 cycles
-     - 9
+     - Result
+     - Source
    * - Step cycles, 8 x 8-cell box at five frequencies
      - At most 1,050
-     - About 990
+     - 1,019
+     - ``test=workload``
+   * - Readout latency, updates idle
+     - At most 10 cycles
+     - 9
+     - Every idle readout of the testbench
+   * - Update latency
+     - 12 at every bank
+     - 12 at all eight banks, RTL only
+     - ``make latency``
+   * - Partition setup slack, slow corner
+     - At least 0
+     - +0.244 ns after the clock tree
+     - Run r03
+   * - Partition hold slack, fast corner
+     - At least 0
+     - +0.053 ns after the clock tree
+     - Run r03
+   * - Top setup and hold slack
+     - At least 0
+     - +0.096 ns and +0.051 ns after the clock tree
+     - Run r04
    * - Partition utilization at RTL freeze
      - 52%
-     - 51% in the first cut, 52% after the channel is set
+     - 44.7% at global placement, first-cut outline
+     - Run r03
    * - Channels between partitions
      - At most 40 um
      - 20.16 um
+     - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - About 0.9% along the top's TopMetal2
-   * - Hold delay cells
+     - About 0.33% in the partition (typical corner), top not measured
+     - Run r02
+   * - Hold buffers
+     - 550 a partition and 300 at the top (budget)
+     - 449 in the partition, 367 at the top, after the clock tree
+     - Runs r03 and r04
+   * - Mutants caught
      -
-     - About 550 a partition, 300 at the top
+     - 29 of 30 over all modules, 19 of 20 in control logic
+     - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
-     - About 900
+     - Not stitched yet
+     -
+
+What is weak or missing:
+
+- Two mutants survive. ``mbist_fail`` stuck at 0 shows only with a failing SRAM, which the kit's
+  simulation model cannot give. The SRAM wrapper's enable blanking around a change of BIST mode shows
+  only with traffic across the change, which the specification rules out.
+- The Python model is untimed. It gives sums, flags and registers, and the cycle counts are checked
+  only by the testbench against this specification.
+- The Murphi models are cut down. The bank-message model has two banks, one sum counted modulo 3, a step
+  of one issue cycle, update and readout paths of 3 and 1 edges, a reseed every two steps and a response
+  FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
+  sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
+  second SRAM of the pair.
+- No gate-level simulation, no scan shift simulation and no four-state reset simulation has run yet, and
+  the update latency has not been shown on a netlist.
+- Neither level has been routed at ``NFREQ = 5``, and there is no flat timing across the levels.

@@ -126,3 +126,72 @@ way, and its findings are added to this table.
      - Runs r03 and r04 (449 hold buffers in the partition, 367 at the top, hold met at the fast corner
        with placement parasitics). Sign-off hold in ``func`` and ``bist`` at the slow corner is not yet
        run.
+
+The second round worked through the changes made after the RTL was written: ``NFREQ`` lowered to 5,
+the registered APB and readout outputs, the stop and disarm rules from the Murphi models, the readout
+slot rule and the partition budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Steps of 2 x 2 faces at F = 2 put markers 48 cycles apart. A ``STOP`` and a new ``START`` taken
+       while a start load still waited for its marker spacing could share that load with the old run,
+       and seed writes after ``ARMED`` fell could reach the new run's step 0.
+     - Serious
+     - ``RUNNING`` falls only once the last marker or start load has reached every phasor unit, so a
+       new start never overlaps a waiting load. A waiting reseed marker already held the run open.
+     - ``test=tiny`` (stop, restart and seed writes behind the load); not yet the exact 2 x 2, F = 2
+       sequence at step 1,023
+   * - 14
+     - The core reset is asserted asynchronously and reaches the lanes' SRAM write-port registers at any
+       point of the cycle. Within about 1.1 ns of a write edge the macro can write a word at a mixed
+       address, so a reset during a run can change any sum, not only the one in flight.
+     - Serious
+     - None in the RTL. The Interface now says that a reset during a run can change any sum and that
+       the banks must be cleared after it.
+     - Not yet: needs a gate-level simulation with the macro's timing checks
+   * - 15
+     - ``fs_ready`` was promised within 200 cycles of ``START``, but a load that waits for the marker
+       spacing plus the rotation takes 2 x ``ROTATE_CYCLES`` + 5, which is 213 at ``NFREQ = 12``.
+     - Minor
+     - The bound is stated as 2 x ``ROTATE_CYCLES`` + 16 cycles.
+     - ``test=tiny`` (restart right after a stop); the bound itself is not measured
+   * - 16
+     - ``step_cycles`` was measured from a step's first beat; with the source streaming across step
+       boundaries the next step's first updates wait behind the previous step's FIFO and marker.
+     - Minor
+     - The workload run streams its steps back to back and reports the worst step (1,019 cycles).
+     - ``test=workload``
+   * - 17
+     - ``STOP`` before a step's first beat and ``CLEAR`` against streaming readouts had no stated
+       outcome, and a readout stream could starve a sweep.
+     - Minor
+     - ``fs_ready`` falls the cycle after such a ``STOP``. ``rd_req_ready`` is low from ``CLEAR`` until
+       the sweep ends, as the RTL already did.
+     - ``test=tiny`` and ``test=readout`` (stop and clear with traffic)
+   * - 18
+     - "Defined between steps after step done" never holds while steps stream, because the next step's
+       updates start before step done.
+     - Minor
+     - The Interface defines a readout's value while stopped, or after step done when no beat of the
+       next step was taken.
+     - Text only
+   * - 19
+     - The APB response registers take the core-reset copy, which asserts asynchronously, so a reset
+       just before a completing edge can leave ``apb_rdata`` partly zero or ``apb_ready`` metastable.
+     - Minor
+     - Open: pass the copy's assertion through two ``pclk`` flops before the response registers.
+     - Not yet: sign-off's crossing check on the final netlist
+   * - 20
+     - The link budget (3.7 + 0.3 + 5.7 + 0.3 ns) leaves nothing for the 5% OCV on the clock path that the
+       two partitions do not share, about 0.1 to 0.2 ns on the ``u_part1`` to ``u_part0`` link.
+     - Minor
+     - Open: keep about 0.2 ns back when the budgets are set at the freeze.
+     - Not yet: flat timing with extracted parasitics

@@ -27,8 +27,9 @@ Both resets may be asserted alone or together, in any order. The minimum lengths
 synchronizers of both sides and the four-phase handshake of the bridge.
 
 A core reset (``rst_n`` alone) returns every register in the ``clk`` domain to its reset value, stops a
-run, empties every pipeline and FIFO and drops queued readouts. The SRAM contents are kept, but a sum
-whose update was in flight holds an unknown value. ``fs_ready``, ``rd_req_ready`` and ``rd_valid`` are
+run, empties every pipeline and FIFO and drops queued readouts. The SRAM contents are kept when the reset
+comes while no update or readout is in flight. A reset during a run can change any sum, because the
+reset reaches the SRAM write ports at any point of the cycle, so the banks must be cleared after it. ``fs_ready``, ``rd_req_ready`` and ``rd_valid`` are
 low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which time every partition has
 left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
 ``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
@@ -297,11 +298,15 @@ is taken and does nothing. Bits [31:4] are ignored.
   clears ``STEP``, sets ``RUNNING`` and loads the armed seeds into the current phasors of every
   frequency. ``ARMED`` clears once every phasor unit has loaded them, a few cycles later, and seed
   writes stay refused until then. ``fs_ready`` rises
-  once the next phasors have been computed, within 200 cycles. Sums are not cleared by a start.
+  once the next phasors have been computed, within 2 x ``ROTATE_CYCLES`` + 16 cycles (112 at
+  ``NFREQ = 5``). Sums are not cleared by a start.
 - ``STOP``, taken only while ``RUNNING`` is high. If no beat of the current step has been taken,
-  ``STOPPING`` is high until the previous step is done, and the run then stops; otherwise ``STOPPING`` is set, the current step is
-  finished, and the run stops at its step done. ``RUNNING`` thus falls only once the last update of the
-  run has been written, so a clear sweep or a readout after it never meets an update in flight. ``fs_ready`` is low while stopping once the step's last beat has been taken.
+  ``fs_ready`` is low from the cycle after the ``STOP``, ``STOPPING`` is high until the previous step
+  is done, and the run then stops. Otherwise ``STOPPING`` is set, the current step is finished, and the
+  run stops at its step done, with ``fs_ready`` low once the step's last beat has been taken.
+  ``RUNNING`` falls only once the last update of the run has been written and the last step marker
+  or start load has reached every phasor unit, so a clear sweep or a readout after it never meets an
+  update in flight, and a new start never shares a load with the old run.
 - ``CLEAR``, taken only while ``RUNNING`` and ``SWEEP`` are low. It waits until every readout already
   taken has read its sum (the responses may still wait in the response FIFO), then sets every sum of
   every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed. In memory BIST mode
@@ -361,12 +366,14 @@ Ordering where requests meet
    * - Readout and update of one sum
      - The readout returns the sum with exactly the updates issued to that bank before it entered the
        bank's pipeline. Which updates those are is not visible at the ports, so it is defined only while
-       no update is in flight (between steps after step done, or while stopped).
+       no update is in flight: while stopped, or after step done when no beat of the next step was
+       taken before it.
    * - Read and clear and update of one sum
      - As a readout, and the updates after it add to zero. No update is lost or counted twice.
    * - Clear sweep and readout
-     - Readouts taken before ``CLEAR`` are answered first, with the old sums. No readout is taken
-       during the sweep.
+     - Readouts taken before ``CLEAR`` are answered first, with the old sums. ``rd_req_ready`` is low
+       from the cycle after ``CLEAR`` is taken until the sweep ends, so no readout is taken in
+       between.
    * - Seed writes and reseed
      - A reseed uses the armed seeds of every frequency at once. Seeds cannot change while armed, so
        a reseed never mixes old and new values.

@@ -74,9 +74,10 @@ module ntff_step_ctrl
   logic warmup_next;
   logic empty;
 
-  // The run also counts as busy until the last marker's updates have been written, so
-  // that a sweep or a readout after the stop never meets an update still in flight.
-  assign empty = !partial & (pending == 3'd0) & (done_count == '0);
+  // The run also counts as busy until the last marker's updates have been written and a
+  // waiting load has reached the phasor units, so that a sweep or a readout after the stop
+  // never meets an update in flight, and a new start never shares a load with the old run.
+  assign empty = !partial & (pending == 3'd0) & (done_count == '0) & !load_wait & (load_delay == '0);
 
   always_comb begin
     running_next = running;

@@ -7,7 +7,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
-.PHONY: top-fresh top-part-views top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
 
 # partition abstract from its latest database, one corner a session
 top-part-views:
@@ -49,6 +49,12 @@ top-place: top-fresh
 
 top-cts: top-fresh
 	$(TOP_ORFS) cts
+
+top-route: top-fresh
+	$(TOP_ORFS) route
+
+top-final: top-fresh
+	$(TOP_ORFS) finish
 
 top-early:
 	signoff run signoff/ntff_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early

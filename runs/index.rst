@@ -49,6 +49,24 @@ Runs
      - not routed
      - not routed
      - 518,800 (56.8%)
+   * - r05
+     - ``ntff_part``
+     - GDS, whole sign-off run (FAIL)
+     - +0.721 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (KLayout and router)
+     - 531,405
+   * - r06
+     - ``ntff_top``
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 9 / 15 over capacity on Metal2 to Metal5
+     - not routed
+     - n/a
 
-Slack is at the slow corner with placement parasitics, hold at the fast corner; none of these figures is
-sign-off's.
+Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
+row says sign-off.

@@ -57,3 +57,23 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
+
+# In shift mode test_mode opens the reset synchronizer, so that scan controls every flop's reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift; rst_n is held inactive by the tester while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset is released through the partition's own two-flop synchronizer"
+
+# Scan is stitched by the flow after synthesis; functional mode holds it off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "ft_scan_in*", "ft_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained by the flow"

@@ -11,9 +11,10 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top after the clock tree: four partitions, the centre region with its two row buffers](runs/r04_top_cts.png)
 
-The design is **not signed off**. Both levels are placed and through the clock tree; neither has been
-through a whole `signoff` run yet, and the scan chains are not stitched. `signoff/pending` lists every
-open item.
+The design is **not signed off**. The partition is routed and has been through one whole `signoff`
+run (run r05: DRC, LVS, routing, antenna, IR drop and slack in every mode and corner pass; the checks
+that need stitched scan chains fail). The top is through the clock tree, and its global route fails
+(run r06). `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -26,9 +27,10 @@ open item.
 | Top cells (estimate) | 14,000 | 13,963 logic cells | r01 |
 | Partition standard-cell utilization at RTL freeze | 52% | 44.7% at global placement (first cut, before the freeze) | r03 |
 | Channels between partitions | 40 um | 20.16 um | r04 |
-| Partition setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.244 ns, hold +0.053 ns | r03 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.721 ns (slow), hold +0.015 ns (fast) | r05 |
 | Top setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.096 ns, hold +0.051 ns (-6.40 ns at placement before repair) | r04 |
-| Static IR drop | 1.25% partition + 1.25% top | not measured by sign-off yet (0.33% partition estimate) | r02 |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.029% fed over its TopMetal1 pins (optimistic); top not run | r05 |
+| Partition DRC and LVS | clean | clean | r05 |
 
 ## Layout of the repository
 

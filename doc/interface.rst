@@ -420,7 +420,7 @@ Test ports
      - out
      - Valid with ``mbist_done``: high if any SRAM failed.
 
-``test_mode`` and ``scan_en`` are low in functional and BIST modes. In BIST mode the APB port works as
+Entering and leaving BIST mode without ``mbist_start`` keeps every sum. ``test_mode`` and ``scan_en`` are low in functional and BIST modes. In BIST mode the APB port works as
 usual.
 
 Partition ports

@@ -67,6 +67,15 @@ Runs
      - 9 / 15 over capacity on Metal2 to Metal5
      - not routed
      - n/a
+   * - r07
+     - ``ntff_top``
+     - clock tree
+     - +0.007 (-4.068 placed)
+     - 0
+     - +0.050
+     - not routed
+     - not routed
+     - n/a
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -2511,6 +2511,18 @@ module ntff_tb;
         break;
       end
     end
+
+    // sums kept through BIST mode without a start
+    // Only mbist_start may run the March test, so every sum must read back unchanged after a
+    // long stay in BIST mode. A partition that starts on its own shows up here.
+    mbist_en = 1'b0;
+    clk_wait(10);
+    read_used(0);
+    mbist_en = 1'b1;
+    clk_wait(10);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after BIST mode was entered again");
+
     for (int run = 0; run < 2; run++) begin
       mbist_start = 1'b1;
       clk_wait(1);

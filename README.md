@@ -9,7 +9,7 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_top after the clock tree: four partitions, the centre region with its two row buffers](runs/r04_top_cts.png)
+![ntff_top after the clock tree: four partitions, the centre region with its two row buffers](runs/r07_top_cts.png)
 
 The design is **not signed off**. The partition is routed and has been through one whole `signoff`
 run (run r05: DRC, LVS, routing, antenna, IR drop and slack in every mode and corner pass; the checks
@@ -28,7 +28,7 @@ that need stitched scan chains fail). The top is through the clock tree, and its
 | Partition standard-cell utilization at RTL freeze | 52% | 44.7% at global placement (first cut, before the freeze) | r03 |
 | Channels between partitions | 40 um | 20.16 um | r04 |
 | Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.721 ns (slow), hold +0.015 ns (fast) | r05 |
-| Top setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.096 ns, hold +0.051 ns (-6.40 ns at placement before repair) | r04 |
+| Top setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.007 ns, hold +0.050 ns (-4.07 ns at placement before repair) | r07 |
 | Static IR drop | 1.25% partition + 1.25% top | partition 0.029% fed over its TopMetal1 pins (optimistic); top not run | r05 |
 | Partition DRC and LVS | clean | clean | r05 |
 
@@ -76,7 +76,7 @@ machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Two mutants survive the testbench (29 of 30 and 19 of 20 caught, above the bars): `mbist_fail` stuck
+- On the top's draw two mutants survive the testbench (29 of 30 and 19 of 20 caught, above the bars); on the partition's draw 26 of 30 and 15 of 20 are caught, with the survivors reasoned unobservable at the ports in the testbench's notes: `mbist_fail` stuck
   at 0 (the kit's SRAM model never fails, so no port-level test can show it) and the SRAM wrapper's
   enable blanking stuck off (it matters only for an access across a change of `mbist_en`, which the
   interface rules out). Neither has a test yet.
@@ -84,6 +84,7 @@ machine; CI starts with an empty one.
   they leave out.
 - The update latency has been measured on the RTL only. Gate-level simulation, scan shift simulation,
   coverage, flat timing and the whole `signoff` run are not done yet.
-- The top's worst path after the tree (+0.096 ns) is the point FIFO's read select feeding the expander
-  in one cycle; a registered FIFO head is the planned fix.
+- The top's placed timing before repair is -4.07 ns on the point FIFO's head select (run r07), and its
+  margin after the tree is thin (+0.007 ns). The top's global route fails at the outer partitions'
+  tie-offs (run r06).
 - The partition is 40% over its cell estimate with `NFREQ` at its lowest useful value (run r01).

@@ -84,8 +84,9 @@ the point FIFO is full.
 
 A beat with ``fs_sof`` while a face is still open, or a beat without ``fs_sof`` while no face is open,
 sets ``ERROR.FRAMING``. In the first case the open face is abandoned and the new one starts; in the
-second the beat is dropped. A face number above 5 is taken as its value modulo 8 and refused the same way
-(``ERROR.FRAMING``, all its beats dropped).
+second the beat is dropped. A face numbered 6 or 7 sets ``ERROR.FRAMING`` once, on its first beat, and its
+other beats are dropped without further errors until the next beat with ``fs_sof``. Such beats do not
+count as taken for ``STOP``.
 
 Averaging. Each component is averaged over the four samples around a point: a point at row ``r`` and
 column ``c`` (0 <= r < R-1, 0 <= c < C-1) takes samples (r, c), (r, c+1), (r+1, c) and (r+1, c+1), and
@@ -102,6 +103,10 @@ where ``q`` is the point's place in the pair (0 or 1) and the components are num
     ``index = BASE[face] + k x F + f``
 
 Updates of E components use the E phasor of frequency ``f`` and those of H components its H phasor.
+
+When a face has left a full point FIFO behind it, the first updates of the next face, of ``C`` columns,
+can come about ``C + 7 + k - 9F`` cycles late (``k`` is 2 for an even point count and 1 for an odd
+one), so at ``F = 5`` faces up to about 36 columns follow each other without a gap.
 
 A step ends when the sixth face's last beat has been taken and all its updates have been issued. The
 step marker then follows, and step done is raised once the last update of the step has been written

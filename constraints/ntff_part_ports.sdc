@@ -48,11 +48,11 @@ set_output_delay {*}$outside -max 7.0 [get_ports far_rdq_*]
 set_output_delay {*}$outside -min 0.0 [get_ports far_rdq_*]
 
 # test controls and scan
-set test_inputs [get_ports {scan_en test_mode mbist_en scan_in ft_scan_in}]
+set test_inputs [get_ports {scan_en test_mode mbist_en scan_in ft_scan_in ret_scan_in}]
 set_input_delay {*}$outside -max 4.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports {scan_out ft_scan_out}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out ft_scan_out}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out ft_scan_out ret_scan_out}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out ft_scan_out ret_scan_out}]
 
 # reset
 # rst_n is asynchronous and released through the partition's synchronizer. A bound keeps

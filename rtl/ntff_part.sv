@@ -12,6 +12,8 @@ module ntff_part
   output logic [PART_CHAINS-1:0]   scan_out,
   input  logic [PART_CHAINS-1:0]   ft_scan_in,
   output logic [PART_CHAINS-1:0]   ft_scan_out,
+  input  logic [PART_CHAINS-1:0]   ret_scan_in,
+  output logic [PART_CHAINS-1:0]   ret_scan_out,
 
   // own links
   input  logic [1:0]               upd_valid,
@@ -91,9 +93,11 @@ module ntff_part
     .rst_n_out(reset_n)
   );
 
-  // scan chains are stitched by the flow
+  // Scan chains are stitched by the flow. The outer partition's chains pass through here
+  // on plain wires, out over ft_scan_out and back over ret_scan_in.
   assign scan_out = '0;
   assign ft_scan_out = ft_scan_in;
+  assign ret_scan_out = ret_scan_in;
 
   // input registers
   logic [1:0]            in_upd_valid;

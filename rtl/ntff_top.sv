@@ -416,8 +416,10 @@ module ntff_top
   logic                    far_bist_fail [2];
 
   // Scan chains 6p to 6p+5 belong to u_partP. The outer partitions' chains pass the inner
-  // partition on its feedthrough wires, and chains 24 to 29 of the top are stitched by the flow.
+  // partition on its feedthrough wires, out and back, and chains 24 to 29 of the top are
+  // stitched by the flow.
   logic [PART_CHAINS-1:0] outer_scan_in [2];
+  logic [PART_CHAINS-1:0] outer_scan_out [2];
 
   assign scan_out[SCAN_CHAINS-1:4*PART_CHAINS] = '0;
 
@@ -430,9 +432,11 @@ module ntff_top
     .test_mode      (test_mode),
     .mbist_en       (mbist_en),
     .scan_in        (outer_scan_in[0]),
-    .scan_out       (scan_out[0 +: PART_CHAINS]),
+    .scan_out       (outer_scan_out[0]),
     .ft_scan_in     ('0),
     .ft_scan_out    (),
+    .ret_scan_in    ('0),
+    .ret_scan_out   (),
     .upd_valid      (far_upd_valid[0]),
     .upd_h          (far_upd_h[0]),
     .upd_freq       (far_upd_freq[0]),
@@ -505,6 +509,8 @@ module ntff_top
     .scan_out       (scan_out[PART_CHAINS +: PART_CHAINS]),
     .ft_scan_in     (scan_in[0 +: PART_CHAINS]),
     .ft_scan_out    (outer_scan_in[0]),
+    .ret_scan_in    (outer_scan_out[0]),
+    .ret_scan_out   (scan_out[0 +: PART_CHAINS]),
     .upd_valid      (inner_upd_valid[0]),
     .upd_h          (inner_upd_h[0]),
     .upd_freq       (inner_upd_freq[0]),
@@ -577,6 +583,8 @@ module ntff_top
     .scan_out       (scan_out[2*PART_CHAINS +: PART_CHAINS]),
     .ft_scan_in     (scan_in[3*PART_CHAINS +: PART_CHAINS]),
     .ft_scan_out    (outer_scan_in[1]),
+    .ret_scan_in    (outer_scan_out[1]),
+    .ret_scan_out   (scan_out[3*PART_CHAINS +: PART_CHAINS]),
     .upd_valid      (inner_upd_valid[1]),
     .upd_h          (inner_upd_h[1]),
     .upd_freq       (inner_upd_freq[1]),
@@ -646,9 +654,11 @@ module ntff_top
     .test_mode      (test_mode),
     .mbist_en       (mbist_en),
     .scan_in        (outer_scan_in[1]),
-    .scan_out       (scan_out[3*PART_CHAINS +: PART_CHAINS]),
+    .scan_out       (outer_scan_out[1]),
     .ft_scan_in     ('0),
     .ft_scan_out    (),
+    .ret_scan_in    ('0),
+    .ret_scan_out   (),
     .upd_valid      (far_upd_valid[1]),
     .upd_h          (far_upd_h[1]),
     .upd_freq       (far_upd_freq[1]),

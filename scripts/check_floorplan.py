@@ -233,6 +233,9 @@ def link_sides(ports):
         elif name == "ft_scan_out":
             sides[name] = "west"
             twins[name] = "scan_in"
+        elif name == "ret_scan_in":
+            sides[name] = "west"
+            twins[name] = "scan_out"
         else:
             sides[name] = "east"
     return sides, twins

@@ -4,7 +4,7 @@ ROOT := $(abspath .)
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: help ci test model bench mutants latency pictures clean
+.PHONY: help ci test model bench mutants latency xprop markers pictures clean
 
 help:
 	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
@@ -21,15 +21,26 @@ model:
 bench:
 	signoff run signoff/ntff_top.toml --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
+# coverage counts from the RTL freeze on
 mutants:
-	signoff run signoff/ntff_top.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
+	signoff run signoff/ntff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(JOBS)
 
-# What CI runs on every landing: model tests, the testbench with mutants, both levels
+# What CI runs on every landing: model tests, the testbench with coverage and mutants, both levels
 # placed with their early constraint checks, and the floorplan check with its planted faults.
-ci: test mutants part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-early
+ci: test mutants xprop markers part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-early
 
 latency:
 	bash scripts/latency.sh
+
+# four-state reset check in Icarus, and the same with a flop that has lost its reset
+xprop:
+	bash scripts/xprop.sh
+	! bash scripts/xprop.sh --fault tests/cases/apb_ready_without_reset.patch > build/xprop_fault.log 2>&1
+	grep -q "XPROP FAIL" build/xprop_fault.log
+
+# step marker spacing at every partition against the phasor unit's rotation time
+markers:
+	bash scripts/markers.sh
 
 # layout pictures for the run records
 pictures:

@@ -80,8 +80,10 @@ way, and its findings are added to this table.
        the bit. An unarmed reseed keeps rotating and sets ``ERROR.RESEED_UNARMED``. Seed writes are
        refused while armed.
      - ``test=reseed`` (seeds armed before step 1,023, writes right after the reseed, an unarmed
-       reseed at step 2,048), ``tests/test_model.py`` (``test_reseed_with_arm``,
-       ``test_reseed_without_arm_keeps_rotating``), and the Murphi bank model (``bank_arm_early``)
+       reseed at step 1,024, a late arm refused and seeds armed for step 2,048), ``tests/test_model.py``
+       (``test_reseed_with_arm``, ``test_reseed_without_arm_keeps_rotating``), and the Murphi bank
+       model (``bank_arm_early``), which keeps the plain arm bit of this fix. Row 24 adds the named
+       step.
    * - 8
      - Sign-off's utilisation figure counts the macros, which alone filled 53% of the first partition
        outline. A target of 52% could not be met as that figure, and what it meant was not stated.
@@ -195,3 +197,62 @@ slot rule and the partition budgets.
      - Minor
      - Open: keep about 0.2 ns back when the budgets are set at the freeze.
      - Not yet: flat timing with extracted parasitics
+
+A third round worked five more cases through the plan and the requirements. Cases 22 and 24 were real
+faults, the other three were already handled by the design as it stood, and each now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - With every lane busy, readouts A and B to bank 0 and C to bank 4 could wait at their lanes, enter
+       in the same free slot, reach the single response register on one edge, and return out of order.
+     - None (handled)
+     - Requests never wait in a lane. The top holds each one in its request register and dispatches one
+       a cycle, in order, only into a slot of its bank that the issue history shows empty, and near and
+       far returns are balanced.
+     - ``test=readout`` (A, B and C offered mid-step, each answered once, in order, with its address and
+       sum)
+   * - 22
+     - On the Yee grid E_u and H_v lie at (c + 1/2, r) and E_v and H_u at (c, r + 1/2). The four-sample
+       mean moved them to (c + 1, r + 1/2) and (c + 1/2, r + 1), still half a cell apart, about 9 degrees
+       of phase at 20 cells a wavelength. The model followed the same rule, so bit-exact tests passed.
+     - Serious
+     - Each point is the centre of its cell. E_u and H_v are the mean of the two samples above each
+       other on the cell's left edge, E_v and H_u of the two on its top edge, each
+       ``floor((a + b + 1) / 2)``.
+     - ``test_linear_field_meets_at_the_cell_centre`` in ``tests/test_model.py`` and a linear field in
+       both ``test=random`` runs, each compared with the field at the cell centre from the geometry
+   * - 23
+     - A ``START`` a few APB accesses after ``CLEAR`` would let the sweep, which only uses free slots,
+       zero sums that already hold hundreds of steps of data.
+     - None (handled)
+     - ``START`` is refused while ``SWEEP`` is high, which covers the wait for earlier readouts, and
+       ``CLEAR`` is refused while running.
+     - ``test=errors`` (``START`` refused during the sweep, every sum zero after it, a later ``START``
+       keeps its sums)
+   * - 24
+     - An ``ARM`` that landed just after the step 1,023 marker was taken, so the seeds for step 1,024
+       stayed armed, could no longer be rewritten, and were loaded at step 2,048, 1,024 steps of rotation
+       wrong, with no error.
+     - Serious
+     - ``ARM`` names its step in ``CTRL.SEED_STEP``. One whose marker has gone is refused with
+       ``ERROR.ARM_LATE`` and the seeds stay writable. A reseed loads only seeds armed for that step.
+     - ``test=reseed`` (late arm refused, seeds rewritten and armed for step 2,048, which loads) and
+       ``test=errors``, and the ARM cases in ``tests/test_model.py``
+   * - 25
+     - A phasor unit sized for the 960-cycle workload would still be rotating when a short step's marker
+       arrives (a 4 x 4-cell box at five frequencies needs about 240 cycles a step), and swap in stale
+       phasors.
+     - None (handled)
+     - The rotation time is stated as ``ROTATE_CYCLES`` = 8 x ``NFREQ`` + 8, and step control holds
+       each marker, with the updates behind it, until that long after the previous one.
+     - ``test=tiny`` (1 x 1, 2 x 2 and 4 x 4-cell boxes at five frequencies back to back against the
+       model) and ``make markers`` (no two markers closer than ``ROTATE_CYCLES`` at any partition;
+       closest 48)

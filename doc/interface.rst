@@ -88,10 +88,19 @@ second the beat is dropped. A face numbered 6 or 7 sets ``ERROR.FRAMING`` once, 
 other beats are dropped without further errors until the next beat with ``fs_sof``. Such beats do not
 count as taken for ``STOP``.
 
-Averaging. Each component is averaged over the four samples around a point: a point at row ``r`` and
-column ``c`` (0 <= r < R-1, 0 <= c < C-1) takes samples (r, c), (r, c+1), (r+1, c) and (r+1, c+1), and
-its value is ``floor((a + b + c + d + 2) / 4)``. A face gives ``(C-1) x (R-1)`` points, numbered row by
-row: ``p = r x (C-1) + c``.
+Averaging. The samples of a face come from the Yee grid, so the components of one beat do not lie
+on one point. In cell units, with ``u`` along a row and ``v`` from row to row, the sample in row ``r``
+and column ``c`` holds E_u and H_v at (c + 1/2, r) and E_v and H_u at (c, r + 1/2). We average each
+component over the two samples on either side of the centre of a cell, so that all four meet there. The
+point of cell (r, c), 0 <= r < R-1 and 0 <= c < C-1, lies at (c + 1/2, r + 1/2) and takes
+
+- E_u and H_v from samples (r, c) and (r+1, c), one above the other,
+- E_v and H_u from samples (r, c) and (r, c+1), side by side,
+
+each as ``floor((a + b + 1) / 2)``. Sample (r+1, c+1) does not enter the point of cell (r, c). E_u and
+H_v of the last column, and E_v and H_u of the last row, are not used. A face gives ``(C-1) x (R-1)``
+points, numbered row by row: ``p = r x (C-1) + c``. For example, a field that is linear in position
+gives each point exactly its value at the cell centre, up to the rounding.
 
 Expansion. Points are taken in pairs of the same face: pair ``k`` holds points 2k and 2k+1, and the last
 pair of a face with an odd point count holds one point. With ``F`` active frequencies (``NFREQ_ACT``),
@@ -196,7 +205,8 @@ Registers
      - WO
      - 0
      - Commands, each on writing 1: [0] ``START``, [1] ``STOP``, [2] ``CLEAR`` (clear sweep), [3]
-       ``ARM`` (arm the seeds).
+       ``ARM`` (arm the seeds). [31:16] ``SEED_STEP``, read with ``ARM`` only: the seeds are the
+       phasors of step ``SEED_STEP x 1024``.
    * - 0x008
      - ``STATUS``
      - RO
@@ -211,7 +221,8 @@ Registers
      - ``ERROR``
      - RW1C
      - 0
-     - [0] ``START_RANGE``, [1] ``START_UNARMED``, [2] ``RESEED_UNARMED``, [3] ``FRAMING``.
+     - [0] ``START_RANGE``, [1] ``START_UNARMED``, [2] ``RESEED_UNARMED``, [3] ``FRAMING``, [4]
+       ``ARM_LATE``.
    * - 0x014
      - ``OVERFLOW``
      - RW1C
@@ -295,12 +306,13 @@ the banks 0 to 7 are refused. ``STEP_*`` and ``SEED_*`` of a frequency ``k >= NF
 ``SEED_*`` writes are refused while ``ARMED`` is high. Bits above a field's width are ignored.
 
 Commands. A write to ``CTRL`` with more than one of bits [3:0] set is refused. One with none of them set
-is taken and does nothing. Bits [31:4] are ignored.
+is taken and does nothing. Bits [15:4] are ignored, and so are bits [31:16] of every command but
+``ARM``.
 
 - ``START``, taken only while ``RUNNING`` and ``SWEEP`` are low (else refused). It is refused, with
   ``ERROR.START_RANGE`` set, when for any face ``BASE + ceil((C-1)(R-1)/2) x F - 1 > 1023``, and with
-  ``ERROR.START_UNARMED`` set when ``ARMED`` is low (both bits when both apply). Otherwise it
-  clears ``STEP``, sets ``RUNNING`` and loads the armed seeds into the current phasors of every
+  ``ERROR.START_UNARMED`` set when ``ARMED`` is low or the seeds were armed for a ``SEED_STEP`` other
+  than 0 (both bits when both apply). Otherwise it clears ``STEP``, sets ``RUNNING`` and loads the armed seeds into the current phasors of every
   frequency. ``ARMED`` clears once every phasor unit has loaded them, a few cycles later, and seed
   writes stay refused until then. ``fs_ready`` rises
   once the next phasors have been computed, within 2 x ``ROTATE_CYCLES`` + 16 cycles (112 at
@@ -316,17 +328,30 @@ is taken and does nothing. Bits [31:4] are ignored.
   taken has read its sum (the responses may still wait in the response FIFO), then sets every sum of
   every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed. In memory BIST mode
   a ``CLEAR`` is taken but changes no sum.
-- ``ARM``, always taken. It sets ``ARMED``.
+- ``ARM``, with ``SEED_STEP = n``. While ``RUNNING`` is low it is taken only for ``n = 0``, the seeds
+  of a start, and replaces any ``n`` armed before. While ``RUNNING`` is high it is refused while
+  ``ARMED`` is high, and otherwise taken only if the step marker that ends step ``n x 1024 - 1`` has not
+  yet been sent (``n = 0`` is always late then). That marker goes after the step's last update has been
+  issued, a few cycles before its step done, and an ``ARM`` taken in the same cycle as the marker is
+  late. A late ``ARM`` is refused and sets ``ERROR.ARM_LATE``, and the seeds stay unarmed and writable,
+  so the host can write the seeds of a later reseed and arm them for it. A taken ``ARM`` sets ``ARMED``
+  and records ``n``. The other refusals set no error bit.
 
 A step marker, and the load of a start, goes at least ``8 x NFREQ + 8`` cycles after the previous
 one, and the next step's updates wait behind it with ``fs_ready`` low, so a step takes at least that
 long.
 
-Phasors and reseeding. The steps are numbered from 0 at each start. At the end of step ``n``, each
+Phasors and reseeding. The steps are numbered from 0 at each start. At the end of step ``m``, each
 frequency's current phasors (E and H) are replaced by the next ones, ``next = current x STEP``. When
-``n + 1`` is a multiple of 1,024, the armed seeds are loaded instead and ``ARMED`` clears once they are in; if ``ARMED``
-is low then, the phasors rotate as usual and ``ERROR.RESEED_UNARMED`` is set. The host thus writes the
-exact phasors of steps 1,024, 2,048 and so on as seeds, and arms them, during the 1,024 steps before.
+``m + 1`` is a multiple of 1,024, and the seeds are armed for exactly that step
+(``SEED_STEP x 1024 = m + 1``), the seeds are loaded instead and ``ARMED`` clears once they are in.
+Otherwise the phasors rotate as usual and ``ERROR.RESEED_UNARMED`` is set, and seeds armed for a later
+step stay armed. The host thus writes the exact phasors of step ``n x 1024`` as seeds, and arms them
+with ``SEED_STEP = n``, during the 1,024 steps before. Seeds that arrive too late are refused at the
+``ARM``, never loaded a reseed later. Seeds still armed when a run stops stay armed. They can be
+armed again with ``SEED_STEP = 0`` and loaded by the next ``START``, which makes them writable again.
+``SEED_STEP`` reaches step 65,535 x 1,024. Past that reseed every ``ARM`` of the run is late and every
+later reseed rotates with ``ERROR.RESEED_UNARMED``.
 H seeds are those of the time half a step later than E, so both rotate by the same step phasor.
 
 Interrupt. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``STEP_DONE`` is set when

@@ -47,8 +47,12 @@ step row by row, one sample point a beat.
 
 The face averager keeps the previous row of the open face in two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 row buffers, one for the two E samples and one for the two H samples. A face can therefore be up to 256
-samples wide. Each beat is averaged with the beat before it and with the two samples above them, which
-gives one point for every beat from the second row and second column on. The row buffer has no collision
+samples wide. The samples come from the Yee grid, where E_u and H_v sit half a cell along the row from
+E_v and H_u, so a four-sample mean would leave the two pairs half a cell apart in both directions. The
+point of a cell is its centre instead: E_u and H_v are the mean of the two samples one above the other
+on the cell's left edge, and E_v and H_u the mean of the two side by side on its top edge. At each beat
+from the second row and second column on, the averager takes the beat before it, the sample above that
+and the sample above the current beat, and gives the point of the cell to their upper left. The row buffer has no collision
 logic, so the write of each column trails its read by one cycle and the two ports never meet on one
 address.
 
@@ -470,30 +474,30 @@ halo is below 10 um, or if the channel or the inner strip is lost.
      - y (um)
    * - Die
      - 0 to 1,698.24
-     - 0 to 1,266.30
-   * - Core (333 rows)
+     - 0 to 1,183.14
+   * - Core (311 rows)
      - 0.96 to 1,697.28
-     - 3.78 to 1,262.52
+     - 3.78 to 1,179.36
    * - Outer macros (bank 0)
      - 11.04 to 696.53
-     - 15.12 (MX) and 865.62 (R0)
+     - 15.12 (MX) and 782.46 (R0)
    * - Inner macros (bank 1)
      - 716.64 to 1,402.13
-     - 15.12 (MX) and 865.62 (R0)
+     - 15.12 (MX) and 782.46 (R0)
    * - Logic channel, between the macro rows
      -
-     - 400.49 to 865.62 (465.13 um)
+     - 400.49 to 782.46 (381.97 um)
    * - Inner strip
      - 1,412.13 to 1,697.28 (285.15 um)
      -
 
-The core area is 1,696.32 x 1,258.74 = 2,135,226 um2. The macros with their halos take
-4 x 705.49 x 405.37 = 1,143,936 um2, which leaves 991,288 um2 for standard cells. In run r03 the
-placed cells take 443,031 um2 after global placement, a utilization of 44.7%, then 48.0% after the
-placement repair and 52.8% after the clock tree and its repair. The target is 52% at RTL freeze, and
-the outline stays at this first cut until then. With the area of run r03, 52% needs 851,983 um2 of free
-area, which means lowering the channel by about 82 um (22 rows). That still leaves 362 um between the
-halos for the 339 um of link pins.
+The first cut had a channel of 465.13 um. Its core area was 1,696.32 x 1,258.74 = 2,135,226 um2, and
+the macros with their halos take 4 x 705.49 x 405.37 = 1,143,936 um2, which left 991,288 um2 for
+standard cells. In run r03 the placed cells took 443,031 um2 after global placement, a utilization of
+44.7%. The target is 52% at RTL freeze, which needs 443,031 / 0.52 = 851,983 um2 of free area. Taking
+22 rows (83.16 um) out of the channel removes 1,696.32 x 83.16 = 141,066 um2 and leaves 850,222 um2,
+52.1% with the area of run r03. The outline above is that frozen one. It still leaves 361.97 um
+between the halos for the 339 um of link pins on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -507,13 +511,13 @@ halos for the 339 um of link pins.
      - Metal3
      - 270
    * - Inner
-     - ``ft_`` links (124 in, 134 out), ``ft_scan_in``
+     - ``ft_`` links (124 in, 134 out), ``ft_scan_in``, ``ret_scan_out``
      - Metal5
-     - 264
+     - 270
    * - Outer
-     - ``far_`` links (124 out, 134 in), ``ft_scan_out``
+     - ``far_`` links (124 out, 134 in), ``ft_scan_out``, ``ret_scan_in``
      - Metal3
-     - 264
+     - 270
    * - South, in the inner strip (x 1,535.04 to 1,573.44)
      - ``rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, and ``clk``
      - Metal2, ``clk`` on Metal4
@@ -525,12 +529,13 @@ halos for the 339 um of link pins.
 
 Link pins sit in the channel band of the edge, because the ``far_`` pins on the outer edge cannot sit
 beside a macro and the own pins on the inner edge must line up with them. At a pitch of 1.26 um (three
-tracks) the Metal3 pins run from y = 463.26 to 802.20 um and the Metal5 pins from 467.04 to 798.42 um,
-which fills 76% of the 445.13 um between the halos. Each ``far_`` pin takes the height of the own pin it
-feeds, and ``ft_scan_out`` the height of ``scan_in``, so every link crosses the channel between
-partitions straight. The outer partitions' scan inputs pass through the inner partition on
-``ft_scan_in`` and ``ft_scan_out``. Their scan outputs have no feedthrough and are routed by the top
-through the channel and the corridor.
+tracks) both layers' pins run from y = 421.68 to 760.62 um, which fills 94% of the 361.97 um between
+the halos. Each ``far_`` pin takes the height of the own pin it
+feeds, ``ft_scan_out`` the height of ``scan_in`` and ``ret_scan_in`` the height of ``scan_out``, so
+every link crosses the channel between partitions straight. The outer partitions' chains pass through
+the inner partition on plain wires, in on ``ft_scan_in`` and out on ``ft_scan_out``, and back from
+``ret_scan_in`` to ``ret_scan_out``. The flow puts a repeater on them every 600 um, like every other
+long wire of the partition.
 
 Top level
 ~~~~~~~~~
@@ -664,8 +669,9 @@ over all runs.
        ``FIGURE step_cycles`` and gives the activity for power.
    * - ``test=readout``
      - Idle readouts with ``FIGURE readout_latency``, response order, ``rd_ready`` held
-       low, 16 outstanding requests, read-and-clear against an update at 24 distances, read-and-clear
-       inside bursts of updates, and the clear sweep after readouts.
+       low, 16 outstanding requests, three requests (two to bank 0, one to bank 4) offered back to
+       back in a step that fills every lane, read-and-clear against an update at 24 distances,
+       read-and-clear inside bursts of updates, and the clear sweep after readouts.
    * - ``test=reset_core``
      - ``rst_n`` alone at its minimum length in mid-traffic and at 60 offsets in an APB write and a read,
        then an access in the first cycle after release.
@@ -675,27 +681,34 @@ over all runs.
      - Both resets together at their minimum lengths, in either release order, from a running state.
    * - ``test=tiny``
      - Faces of 2 x 2 and 3 x 2 samples, steps shorter than ``ROTATE_CYCLES``, a step period of 257 past step 64,
-       and ``STOP`` around the last beat of a step followed at once by ``CLEAR``, readouts or ``START``.
+       boxes of 1 x 1 to 4 x 4 cells at five frequencies in bursts of back-to-back steps with every
+       sum read after each burst, and ``STOP`` around the last beat of a step followed at once by
+       ``CLEAR``, readouts or ``ARM`` and ``START``.
    * - ``test=saturation``
      - Full-scale samples at ``SCALE = 0``, clamps of products, sums and rotations, sticky flags and
        ``irq``.
    * - ``test=errors``
      - Refused writes (a duplicate mapping, ranges, writes while running, seeds while armed, more than one
-       command bit), ``START_RANGE`` at exactly 1,023 and one index over, ``START_UNARMED``, framing
-       errors and commands during a clear sweep.
+       command bit), ``START_RANGE`` at exactly 1,023 and one index over, ``START_UNARMED``, ``ARM``
+       refused while running with ``SEED_STEP = 0`` (``ARM_LATE``) or while armed, and while stopped with
+       ``SEED_STEP`` other than 0, ``START`` refused with seeds armed for a reseed, framing errors,
+       commands during a clear sweep, and ``START`` a few accesses after ``CLEAR``, refused until the
+       sweep ends and then keeping the sums of its run.
    * - ``test=reseed``
-     - Steps to 2,050 at two frequencies, seeds written and armed before step 1,023, seed writes right
-       after the reseed, and no seeds armed for step 2,048.
+     - Steps to 2,051 at two frequencies, no seeds armed for step 1,024, an ``ARM`` for step 1,024 just
+       after the marker of step 1,023 (``ARM_LATE``), seeds written then and armed for step 2,048,
+       seed writes right after that reseed, and a ``START`` refused with seeds armed for a reseed.
    * - ``test=bist``
      - Memory BIST over sums that are not zero, ``mbist_done`` and ``mbist_fail``, APB access during
        BIST.
    * - ``test=random`` (two seeds)
-     - Random geometries and frequency counts, faces of 256 x 2 and 2 x 256 samples, overlapping index
-       ranges, gaps between beats and ``rd_ready`` held low.
+     - Faces that sample a linear field at the Yee positions, each point compared with the field at
+       its cell centre, then random geometries and frequency counts, faces of 256 x 2 and 2 x 256
+       samples, overlapping index ranges, gaps between beats and ``rd_ready`` held low.
 
 Other checks:
 
-- ``make test`` runs the reference model's own tests (``tests/test_model.py``, 67 cases), among them the
+- ``make test`` runs the reference model's own tests (``tests/test_model.py``, 78 cases), among them the
   rounding and clamp rules, 1,023 rotations at periods 257, 333 and 500, the Q1.17 wrap at step 64, the
   start range check at its boundary and the reseed with and without arming.
 - ``make model`` runs the two Murphi models outside CI, each as written and each with one of the
@@ -772,9 +785,11 @@ parasitics, since no level has had a sign-off run.
 
 What is weak or missing:
 
-- Two mutants survive. ``mbist_fail`` stuck at 0 shows only with a failing SRAM, which the kit's
+- Three mutants survive. ``mbist_fail`` stuck at 0 shows only with a failing SRAM, which the kit's
   simulation model cannot give. The SRAM wrapper's enable blanking around a change of BIST mode shows
-  only with traffic across the change, which the specification rules out.
+  only with traffic across the change, which the specification rules out. Bit 16 of step control's
+  reseed count stuck at 1 shows only after 65,536 reseeds (about 2^26 steps), which no simulation
+  reaches.
 - The Python model is untimed. It gives sums, flags and registers, and the cycle counts are checked
   only by the testbench against this specification.
 - The Murphi models are cut down. The bank-message model has two banks, one sum counted modulo 3, a step

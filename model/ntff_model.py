@@ -57,6 +57,7 @@ START_RANGE = 1 << 0
 START_UNARMED = 1 << 1
 RESEED_UNARMED = 1 << 2
 FRAMING = 1 << 3
+ARM_LATE = 1 << 4
 
 # IRQ_STATUS bits
 IRQ_STEP_DONE = 1 << 0
@@ -83,8 +84,8 @@ def clamp(value, low, high):
     return value, False
 
 
-def average(a, b, c, d):
-    return (a + b + c + d + 2) >> 2
+def average(a, b):
+    return (a + b + 1) >> 1
 
 
 def scale_product(product, scale):
@@ -128,12 +129,23 @@ def pack_sum(total):
 
 
 def face_points(samples):
-    """Average a face of R rows x C samples into (R-1) x (C-1) points, row by row."""
+    """Average a face of R rows x C samples into the (R-1) x (C-1) cell centres, row by row.
+
+    E_u and H_v sit on the left edge of a cell and are averaged with the sample below,
+    E_v and H_u sit on its top edge and are averaged with the sample to the right.
+    """
     points = []
     for r in range(len(samples) - 1):
         for c in range(len(samples[r]) - 1):
-            corners = (samples[r][c], samples[r][c + 1], samples[r + 1][c], samples[r + 1][c + 1])
-            points.append(tuple(average(*(corner[n] for corner in corners)) for n in range(4)))
+            here = samples[r][c]
+            below = samples[r + 1][c]
+            right = samples[r][c + 1]
+            points.append((
+                average(here[0], below[0]),
+                average(here[1], right[1]),
+                average(here[2], right[2]),
+                average(here[3], below[3]),
+            ))
     return points
 
 
@@ -195,6 +207,7 @@ class Accumulator:
         self.running = False
         self.stopping = False
         self.armed = False
+        self.seed_step = 0
         self.step = 0
         self.error = 0
         self.overflow = 0
@@ -245,7 +258,7 @@ class Accumulator:
         face = (offset & 0x1F) >> 2
 
         if offset == CTRL:
-            return self._command(value & 0xF)
+            return self._command(value & 0xF, value >> 16)
         if offset == ERROR:
             self.error &= ~value
             return True
@@ -313,7 +326,7 @@ class Accumulator:
 
     # commands
 
-    def _command(self, command):
+    def _command(self, command, seed_step=0):
         if command == 0:
             return True
         if command & (command - 1):
@@ -324,7 +337,20 @@ class Accumulator:
             return self._stop()
         if command == CLEAR:
             return self._clear()
+        return self._arm(seed_step)
+
+    def _arm(self, seed_step):
+        if not self.running:
+            if seed_step != 0:
+                return False
+        elif self.armed:
+            return False
+        elif seed_step * RESEED_PERIOD <= self.step:
+            # the marker that ends step seed_step x 1024 - 1 has been sent
+            self._set_error(ARM_LATE)
+            return False
         self.armed = True
+        self.seed_step = seed_step
         return True
 
     def _start(self):
@@ -337,9 +363,10 @@ class Accumulator:
         )
         if out_of_range:
             self._set_error(START_RANGE)
-        if not self.armed:
+        unarmed = not self.armed or self.seed_step != 0
+        if unarmed:
             self._set_error(START_UNARMED)
-        if out_of_range or not self.armed:
+        if out_of_range or unarmed:
             return False
 
         self._load_seeds()
@@ -412,8 +439,8 @@ class Accumulator:
         values = (seed_e[0], seed_e[1], seed_h[0], seed_h[1])
         return all([self.write(SEED + 16 * k + 4 * n, values[n]) for n in range(4)])
 
-    def arm(self):
-        return self.write(CTRL, ARM)
+    def arm(self, seed_step=0):
+        return self.write(CTRL, (seed_step << 16) | ARM)
 
     def start(self):
         return self.write(CTRL, START)
@@ -473,7 +500,7 @@ class Accumulator:
 
     def _end_step(self):
         reseed = (self.step + 1) % RESEED_PERIOD == 0
-        if reseed and self.armed:
+        if reseed and self.armed and self.seed_step * RESEED_PERIOD == self.step + 1:
             self._load_seeds()
         else:
             if reseed:

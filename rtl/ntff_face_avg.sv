@@ -1,8 +1,9 @@
 // Face averager. We follow the row and column of every beat taken from the face
-// port, keep the previous row in two row buffers (E and H halves) and average each
-// component over the 2x2 samples around each point. Points of one face are paired
-// (2k, 2k+1) before they go to the point FIFO, and fs_ready is held to the FIFO
-// entries still free, counting the pairs that are in flight here.
+// port and keep the previous row in two row buffers (E and H halves). The point of each
+// cell is its centre on the Yee grid: E_u and H_v are the mean of the samples on its left
+// edge, E_v and H_u the mean of those on its top edge. Points of one face are paired
+// (2k, 2k+1) before they go to the point FIFO, and fs_ready is held to the FIFO entries
+// still free, counting the pairs that are in flight here.
 module ntff_face_avg
   import ntff_pkg::*;
 (
@@ -271,7 +272,8 @@ module ntff_face_avg
   // Stage 1: row buffer data captured
   // The macro output settles late in the cycle, so it goes straight into a flop.
   logic         s1_valid;
-  logic [63:0]  s1_data;
+  logic [15:0]  s1_e_u;
+  logic [15:0]  s1_h_v;
   logic [63:0]  above;
   logic         s1_point;
   logic         s1_even;
@@ -284,7 +286,8 @@ module ntff_face_avg
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s1_data <= 64'd0;
+      s1_e_u <= 16'd0;
+      s1_h_v <= 16'd0;
       above <= 64'd0;
       s1_point <= 1'b0;
       s1_even <= 1'b0;
@@ -300,7 +303,8 @@ module ntff_face_avg
       s1_step_end <= s0_step_end;
       s1_flush <= s0_flush;
       if (s0_valid) begin
-        s1_data <= s0_data;
+        s1_e_u <= s0_data[15:0];
+        s1_h_v <= s0_data[63:48];
         above <= {h_read_data, e_read_data};
         s1_even <= s0_even;
         s1_first <= s0_first;
@@ -309,8 +313,11 @@ module ntff_face_avg
     end
   end
 
-  // Stage 2: vertical sums
-  // We keep the sum of the previous column as well, so each point needs one more add.
+  // Stage 2: cell averages
+  // At the beat of sample (r+1, c+1) the point of cell (r, c) takes E_u and H_v from
+  // the previous beat and the sample above it, and E_v and H_u from the samples above
+  // the previous and the current beat. The vertical means of the previous beat are
+  // kept from its own cycle.
   logic         s2_point;
   logic         s2_even;
   logic         s2_first;
@@ -318,8 +325,17 @@ module ntff_face_avg
   logic         s2_step_end;
   logic         s2_flush;
   logic [2:0]   s2_face;
-  logic [16:0]  vsum [4];
-  logic [16:0]  vprev [4];
+  logic [15:0]  left_e_u;
+  logic [15:0]  left_h_v;
+  logic [15:0]  above_left_e_v;
+  logic [15:0]  above_left_h_u;
+  logic [63:0]  point;
+
+  // The ones below the LSB add the rounding 1 as a carry in, so each mean is one
+  // 17-bit adder.
+  function automatic logic [15:0] mean(input logic [15:0] a, input logic [15:0] b);
+    return 16'(({a[15], a, 1'b1} + {b[15], b, 1'b1}) >> 2);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,10 +346,11 @@ module ntff_face_avg
       s2_step_end <= 1'b0;
       s2_flush <= 1'b0;
       s2_face <= 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        vsum[i] <= 17'd0;
-        vprev[i] <= 17'd0;
-      end
+      left_e_u <= 16'd0;
+      left_h_v <= 16'd0;
+      above_left_e_v <= 16'd0;
+      above_left_h_u <= 16'd0;
+      point <= 64'd0;
     end else begin
       s2_point <= s1_point;
       s2_last <= s1_last;
@@ -343,20 +360,15 @@ module ntff_face_avg
         s2_even <= s1_even;
         s2_first <= s1_first;
         s2_face <= s1_face;
-        for (int i = 0; i < 4; i++) begin
-          vsum[i] <= {s1_data[16*i+15], s1_data[16*i +: 16]} + {above[16*i+15], above[16*i +: 16]};
-          vprev[i] <= vsum[i];
-        end
+        left_e_u <= mean(s1_e_u, above[15:0]);
+        left_h_v <= mean(s1_h_v, above[63:48]);
+        above_left_e_v <= above[31:16];
+        above_left_h_u <= above[47:32];
+        point[15:0] <= left_e_u;
+        point[31:16] <= mean(above_left_e_v, above[31:16]);
+        point[47:32] <= mean(above_left_h_u, above[47:32]);
+        point[63:48] <= left_h_v;
       end
-    end
-  end
-
-  // Stage 3: averages, floor((a + b + c + d + 2) / 4)
-  logic [63:0] point;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      point[16*i +: 16] = 16'(({vprev[i][16], vprev[i]} + {vsum[i][16], vsum[i]} + 18'd2) >> 2);
     end
   end
 

@@ -1,7 +1,8 @@
 // Register file behind the APB bridge. Each bus access is decoded and either performed or
 // refused in one cycle, except that a CTRL write waits while the range check reruns after a
-// configuration write. Phasor table writes are not stored here but sent to the partitions on
-// the configuration bus, and the run commands leave as one-cycle pulses.
+// configuration write, and an ARM waits one cycle for its registered step compares. Phasor
+// table writes are not stored here but sent to the partitions on the configuration bus, and
+// the run commands leave as one-cycle pulses.
 module ntff_regs
   import ntff_pkg::*;
 (
@@ -31,11 +32,14 @@ module ntff_regs
   output logic                  stop,
   output logic                  clear,
   output logic                  armed,
+  output logic                  seed_match,
   input  logic                  running,
   input  logic                  stopping,
   input  logic                  sweep,
   input  logic [31:0]           step_count,
   input  logic                  step_done,
+  input  logic [16:0]           next_reseed,
+  input  logic                  reseed_marker,
   input  logic                  seeds_taken,
   input  logic                  reseed_unarmed,
   input  logic                  framing_error,
@@ -65,7 +69,7 @@ module ntff_regs
   localparam logic [9:0] WORD_SCALE = 10'h009;
   localparam logic [9:0] WORD_CONFIG = 10'h00A;
 
-  logic [3:0]  error;
+  logic [4:0]  error;
   logic [7:0]  overflow;
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -146,6 +150,12 @@ module ntff_regs
   logic       start_ok;
   logic       stop_ok;
   logic       clear_ok;
+  logic       arm_command;
+  logic       arm_zero;
+  logic       arm_late;
+  logic       arm_ok;
+  logic       armed_later;
+  logic       bus_waited;
   logic       ctrl_ok;
   logic       write_ok;
 
@@ -173,16 +183,19 @@ module ntff_regs
   assign map_ok = &banks_used;
 
   assign start_refused_range = !config_locked && range_bad;
-  assign start_refused_unarmed = !config_locked && !armed;
-  assign start_ok = !config_locked && !range_bad && armed;
+  assign start_refused_unarmed = !config_locked && (!armed || armed_later);
+  assign start_ok = !config_locked && !range_bad && armed && !armed_later;
   assign stop_ok = running;
   assign clear_ok = !config_locked;
+  assign arm_command = command == 4'b1000;
+  assign arm_ok = running ? !armed && !arm_late : arm_zero;
 
   always_comb begin
     case (command)
       4'b0001: ctrl_ok = start_ok;
       4'b0010: ctrl_ok = stop_ok;
       4'b0100: ctrl_ok = clear_ok;
+      4'b1000: ctrl_ok = arm_ok;
       default: ctrl_ok = one_command;
     endcase
   end
@@ -208,8 +221,9 @@ module ntff_regs
     end
   end
 
-  // CTRL waits for the range check, so START always sees the current configuration
-  assign bus_ready = !(bus_write && is_ctrl && range_busy);
+  // CTRL waits for the range check, so START always sees the current configuration. An ARM
+  // also waits one cycle, so that its step compares come from registers.
+  assign bus_ready = !(bus_write && is_ctrl && (range_busy || (arm_command && !bus_waited)));
   assign bus_slverr = bus_write && !write_ok;
 
   // write strobes
@@ -225,7 +239,7 @@ module ntff_regs
 
   assign accept = write && write_ok;
   assign start_accept = accept && is_ctrl && command == 4'b0001;
-  assign arm_accept = accept && is_ctrl && command == 4'b1000;
+  assign arm_accept = accept && is_ctrl && arm_command;
   assign nfreq_write = accept && is_nfreq_act;
   assign scale_write = accept && is_scale;
 
@@ -363,15 +377,60 @@ module ntff_regs
     end
   end
 
-  // An ARM and a reseed in the same cycle leave ARMED set, because the host armed after the
-  // seeds it had written were taken.
+  // ARM step checks
+  // The seed step n of an ARM is compared with the next reseed N of step control in its wait
+  // cycle, and the late check then adds a reseed marker sent in either that cycle or the
+  // taking cycle. Markers are ROTATE_CYCLES apart, so at most one of the two has one.
+  logic [15:0] arm_step;
+  logic        arm_before_q;
+  logic        arm_at_q;
+  logic        marker_q;
+  logic        marker_near;
+  logic [15:0] armed_step;
+
+  assign arm_step = bus_wdata[31:16];
+  assign marker_near = marker_q || reseed_marker;
+  assign arm_late = arm_before_q || (arm_at_q && marker_near);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_waited <= 1'b0;
+      arm_zero <= 1'b0;
+      arm_before_q <= 1'b0;
+      arm_at_q <= 1'b0;
+      marker_q <= 1'b0;
+    end else begin
+      bus_waited <= bus_valid && !bus_ready;
+      arm_zero <= arm_step == 16'd0;
+      arm_before_q <= {1'b0, arm_step} < next_reseed;
+      arm_at_q <= {1'b0, arm_step} == next_reseed;
+      marker_q <= reseed_marker;
+    end
+  end
+
+  // seed_match tells step control that the armed seeds are for the next reseed. It is
+  // compared again every cycle, and a value one cycle old after a reseed marker does no harm
+  // because the next marker is ROTATE_CYCLES away. Only the cycle after an ARM needs the
+  // compare from its wait cycle, since a marker can follow at once. A taken ARM never meets
+  // a seed load: while running it needs ARMED low, and a stopped run has no load in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (arm_accept) begin
-      armed <= 1'b1;
-    end else if (seeds_taken) begin
-      armed <= 1'b0;
+      armed_step <= 16'd0;
+      armed_later <= 1'b0;
+      seed_match <= 1'b0;
+    end else begin
+      if (arm_accept) begin
+        armed <= 1'b1;
+        armed_step <= arm_step;
+        armed_later <= !arm_zero;
+        seed_match <= arm_at_q;
+      end else begin
+        if (seeds_taken) begin
+          armed <= 1'b0;
+        end
+        seed_match <= {1'b0, armed_step} == next_reseed;
+      end
     end
   end
 
@@ -397,17 +456,18 @@ module ntff_regs
 
   // sticky flags and interrupt
 
-  logic [3:0] error_set;
-  logic [3:0] error_clear;
+  logic [4:0] error_set;
+  logic [4:0] error_clear;
   logic [7:0] overflow_clear;
   logic [2:0] irq_set;
   logic [2:0] irq_clear;
 
-  assign error_set = {framing_error,
+  assign error_set = {write && is_ctrl && arm_command && running && !armed && arm_late,
+                      framing_error,
                       reseed_unarmed,
                       write && is_ctrl && command == 4'b0001 && start_refused_unarmed,
                       write && is_ctrl && command == 4'b0001 && start_refused_range};
-  assign error_clear = (write && is_error) ? bus_wdata[3:0] : '0;
+  assign error_clear = (write && is_error) ? bus_wdata[4:0] : '0;
   assign overflow_clear = (write && is_overflow) ? bus_wdata[7:0] : '0;
   assign irq_clear = (write && is_irq_status) ? bus_wdata[2:0] : '0;
 
@@ -442,7 +502,7 @@ module ntff_regs
     end else if (is_step) begin
       bus_rdata = step_count;
     end else if (is_error) begin
-      bus_rdata[3:0] = error;
+      bus_rdata[4:0] = error;
     end else if (is_overflow) begin
       bus_rdata[7:0] = overflow;
     end else if (is_irq_status) begin

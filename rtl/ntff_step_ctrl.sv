@@ -11,6 +11,7 @@ module ntff_step_ctrl
   input  logic        start,
   input  logic        stop,
   input  logic        armed,
+  input  logic        seed_match,
   input  logic        ports_enable,
 
   input  logic        beat_kept,
@@ -25,6 +26,8 @@ module ntff_step_ctrl
   output logic        running,
   output logic        stopping,
   output logic [31:0] step_count,
+  output logic [16:0] next_reseed,
+  output logic        reseed_marker,
   output logic        step_done,
   output logic        seeds_taken,
   output logic        reseed_unarmed
@@ -50,18 +53,20 @@ module ntff_step_ctrl
   logic emit_load;
   logic emit_step;
   logic reseed;
+  logic reseed_load;
 
   assign gap_clear = gap == '0;
   assign emit_load = (start | load_wait) & gap_clear & ports_enable;
   assign emit_step = marker_wait & gap_clear & ports_enable;
-  assign reseed = step_count[9:0] == 10'h3FF;
+  assign reseed_marker = emit_step & reseed;
+  assign reseed_load = reseed & armed & seed_match;
 
   always_comb begin
     step_cmd = STEP_NONE;
     if (emit_load) begin
       step_cmd = STEP_LOAD;
     end else if (emit_step) begin
-      step_cmd = (reseed & armed) ? STEP_LOAD : STEP_ROTATE;
+      step_cmd = reseed_load ? STEP_LOAD : STEP_ROTATE;
     end
   end
 
@@ -129,22 +134,34 @@ module ntff_step_ctrl
     end
   end
 
-  // step count and reseed events
+  // Step count and reseed events
+  // next_reseed is the n of the next marker that can load seeds, the one that ends step
+  // n x 1024 - 1. It stops at 65,536, one past the largest SEED_STEP, so every ARM is late
+  // and every reseed rotates from there on, however long the run. The reseed compare is
+  // registered to keep it off the ARM check in the registers. It is one cycle old after each
+  // marker, which does no harm because the next marker is ROTATE_CYCLES away.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= 32'd0;
+      next_reseed <= 17'd1;
+      reseed <= 1'b0;
       load_delay <= '0;
       seeds_taken <= 1'b0;
       reseed_unarmed <= 1'b0;
     end else begin
       if (start) begin
         step_count <= 32'd0;
+        next_reseed <= 17'd1;
       end else if (emit_step) begin
         step_count <= step_count + 32'd1;
+        if (reseed & !next_reseed[16]) begin
+          next_reseed <= next_reseed + 17'd1;
+        end
       end
-      load_delay <= {load_delay[LOAD_DELAY-2:0], emit_load | (emit_step & reseed & armed)};
+      reseed <= step_count[9:0] == 10'h3FF;
+      load_delay <= {load_delay[LOAD_DELAY-2:0], emit_load | (emit_step & reseed_load)};
       seeds_taken <= load_delay[LOAD_DELAY-1];
-      reseed_unarmed <= emit_step & reseed & !armed;
+      reseed_unarmed <= reseed_marker & !reseed_load;
     end
   end
 

@@ -114,10 +114,13 @@ module ntff_top
   logic                  stop;
   logic                  clear;
   logic                  armed;
+  logic                  seed_match;
   logic                  running;
   logic                  stopping;
   logic                  sweep;
   logic [31:0]           step_count;
+  logic [16:0]           next_reseed;
+  logic                  reseed_marker;
   logic                  step_done;
   logic                  seeds_taken;
   logic                  reseed_unarmed;
@@ -170,11 +173,14 @@ module ntff_top
     .stop           (stop),
     .clear          (clear),
     .armed          (armed),
+    .seed_match     (seed_match),
     .running        (running),
     .stopping       (stopping),
     .sweep          (sweep),
     .step_count     (step_count),
     .step_done      (step_done),
+    .next_reseed    (next_reseed),
+    .reseed_marker  (reseed_marker),
     .seeds_taken    (seeds_taken),
     .reseed_unarmed (reseed_unarmed),
     .framing_error  (framing_error),
@@ -218,10 +224,13 @@ module ntff_top
     .start              (start),
     .stop               (stop),
     .armed              (armed),
+    .seed_match         (seed_match),
     .ports_enable       (ports_enable),
     .running            (running),
     .stopping           (stopping),
     .step_count         (step_count),
+    .next_reseed        (next_reseed),
+    .reseed_marker      (reseed_marker),
     .step_done          (step_done),
     .seeds_taken        (seeds_taken),
     .reseed_unarmed     (reseed_unarmed),

@@ -36,6 +36,7 @@ package ntff_sb_pkg;
   localparam int ERROR_START_UNARMED = 1;
   localparam int ERROR_RESEED_UNARMED = 2;
   localparam int ERROR_FRAMING = 3;
+  localparam int ERROR_ARM_LATE = 4;
 
   localparam int IRQ_STEP_DONE = 0;
   localparam int IRQ_OVERFLOW = 1;
@@ -76,10 +77,10 @@ package ntff_sb_pkg;
     return int'(field);
   endfunction
 
-  function automatic int average4(int a, int b, int c, int d);
+  function automatic int average2(int a, int b);
     longint total;
-    total = longint'(a) + b + c + d + 2;
-    return int'(total >>> 2);
+    total = longint'(a) + b + 1;
+    return int'(total >>> 1);
   endfunction
 
   function automatic void rotate(input int a, input int b, input int c, input int d,
@@ -130,11 +131,12 @@ package ntff_sb_pkg;
     int step_phasor[MAX_FREQ][2];
     int seed[MAX_FREQ][4];
     bit armed;
+    int seed_step;
     bit running;
     bit sweep;
     bit stopping;
     int steps;
-    logic [3:0] error;
+    logic [4:0] error;
     logic [7:0] overflow;
     logic [2:0] irq_status;
     logic [2:0] irq_enable;
@@ -173,6 +175,7 @@ package ntff_sb_pkg;
         end
       end
       armed = 0;
+      seed_step = 0;
       running = 0;
       sweep = 0;
       stopping = 0;
@@ -243,7 +246,7 @@ package ntff_sb_pkg;
       if (a == REG_STEP)
         return steps;
       if (a == REG_ERROR)
-        return {28'd0, error};
+        return {27'd0, error};
       if (a == REG_OVERFLOW)
         return {24'd0, overflow};
       if (a == REG_IRQ_STATUS)
@@ -273,10 +276,10 @@ package ntff_sb_pkg;
       a = {address[11:2], 2'b00};
 
       if (a == REG_CTRL)
-        return command(data[3:0]);
+        return command(data);
 
       if (a == REG_ERROR) begin
-        error &= ~data[3:0];
+        error &= ~data[4:0];
         return 0;
       end
       if (a == REG_OVERFLOW) begin
@@ -343,7 +346,12 @@ package ntff_sb_pkg;
       return 1;
     endfunction
 
-    function bit command(logic [3:0] bits);
+    // CTRL write: the command in bits [3:0], SEED_STEP of an ARM in [31:16]
+    function bit command(logic [31:0] value);
+      logic [3:0] bits;
+      int seed_for;
+      bits = value[3:0];
+      seed_for = int'(value[31:16]);
       if ($countones(bits) > 1)
         return 1;
       if (bits == CMD_START) begin
@@ -353,7 +361,7 @@ package ntff_sb_pkg;
           set_error(ERROR_START_RANGE);
           return 1;
         end
-        if (!armed) begin
+        if (!armed || seed_step != 0) begin
           set_error(ERROR_START_UNARMED);
           return 1;
         end
@@ -382,8 +390,21 @@ package ntff_sb_pkg;
         clear_sums();
         return 0;
       end
-      if (bits == CMD_ARM)
+      if (bits == CMD_ARM) begin
+        if (!running) begin
+          if (seed_for != 0)
+            return 1;
+        end
+        else if (armed)
+          return 1;
+        else if (longint'(seed_for) * DEPTH <= longint'(steps)) begin
+          // the marker that ends step seed_for x 1024 - 1 has gone
+          set_error(ERROR_ARM_LATE);
+          return 1;
+        end
         armed = 1;
+        seed_step = seed_for;
+      end
       return 0;
     endfunction
 
@@ -404,7 +425,7 @@ package ntff_sb_pkg;
 
     function void end_step();
       if ((steps + 1) % DEPTH == 0) begin
-        if (armed) begin
+        if (armed && longint'(seed_step) * DEPTH == longint'(steps) + 1) begin
           for (int f = 0; f < MAX_FREQ; f++)
             for (int t = 0; t < 4; t++)
               phasor[f][t] = seed[f][t];
@@ -455,13 +476,14 @@ package ntff_sb_pkg;
       r_count = rows[face];
       points = (c_count - 1) * (r_count - 1);
       value = {};
+      // E_u and H_v pair with the sample below, E_v and H_u with the one to the right
       for (int r = 0; r < r_count - 1; r++)
         for (int c = 0; c < c_count - 1; c++) begin
-          for (int comp = 0; comp < 4; comp++)
-            value.push_back(average4(sample_of(beats[r * c_count + c], comp),
-                                   sample_of(beats[r * c_count + c + 1], comp),
-                                   sample_of(beats[(r + 1) * c_count + c], comp),
-                                   sample_of(beats[(r + 1) * c_count + c + 1], comp)));
+          for (int comp = 0; comp < 4; comp++) begin
+            int other;
+            other = (comp == 0 || comp == 3) ? (r + 1) * c_count + c : r * c_count + c + 1;
+            value.push_back(average2(sample_of(beats[r * c_count + c], comp), sample_of(beats[other], comp)));
+          end
         end
       for (int k = 0; k < (points + 1) / 2; k++)
         for (int f = 0; f < nfreq_act; f++)

@@ -218,6 +218,7 @@ module ntff_tb;
 
   readout_t pending[$];
   logic [63:0] tagged_value[int];
+  longint response_cycle[int];
   longint request_cycle[int];
   logic [12:0] request_address[int];
   bit request_check = 1'b1;
@@ -292,8 +293,10 @@ module ntff_tb;
             else if (entry.check && entry.is_known && rd_data !== entry.value)
               fail($sformatf("sum %04x (bank %0d, index %0d) read %016x, expected %016x",
                              entry.address, entry.address[12:10], entry.address[9:0], rd_data, entry.value));
-            if (entry.tag >= 0)
+            if (entry.tag >= 0) begin
               tagged_value[entry.tag] = rd_data;
+              response_cycle[entry.tag] = cycle;
+            end
             if (entry.measure) begin
               latency_count++;
               if (latency > latency_max)
@@ -716,10 +719,10 @@ module ntff_tb;
     clk_wait(2 * UPDATE_LATENCY);
   endtask
 
-  task automatic start_run(int expect_refused = 0);
+  task automatic start_run(int expect_refused = 0, logic [27:0] ignored = '0);
     int waited;
     fs_allowed = 1'b1;
-    wr(REG_CTRL, {28'd0, CMD_START}, expect_refused);
+    wr(REG_CTRL, {ignored, CMD_START}, expect_refused);
     if (expect_refused) begin
       fs_allowed = model.running;
       return;
@@ -1482,6 +1485,68 @@ module ntff_tb;
     model.sweep = 0;
   endtask
 
+  // A and B to bank 0, then C to bank 4, offered back to back while every lane takes an update
+  // in every issue cycle. They wait for free slots and must each come back once, in order.
+  task automatic readout_in_stream();
+    logic [12:0] used[$];
+    logic [12:0] target[3];
+    logic [12:0] candidates[$];
+    int first;
+
+    // sums below index 256, which the 9 x 9 box at F = 4 leaves alone
+    used_sums(used);
+    for (int i = 0; i < 3; i++) begin
+      candidates = {};
+      foreach (used[n])
+        if (used[n][12:10] == ((i == 2) ? 3'd4 : 3'd0) && used[n][9:0] < 256 && (i != 1 || used[n] != target[0]))
+          candidates.push_back(used[n]);
+      if (candidates.size() > 0)
+        target[i] = candidates[random_range(0, candidates.size() - 1)];
+      else
+        target[i] = {(i == 2) ? 3'd4 : 3'd0, 10'(100 + i)};
+    end
+
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 9, 9);
+      set_base(f, 256 + 128 * f);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 4, 0);
+    arm_and_start(4);
+    for (int i = 0; i < 3; i++)
+      tagged_value.delete(3000 + i);
+    first = beats_taken;
+    fork
+      send_steps(2, 16);
+      begin
+        wait (beats_taken >= first + 250);
+        for (int i = 0; i < 3; i++) begin
+          request_tag = 3000 + i;
+          request(target[i], 1'b0);
+        end
+        request_tag = -1;
+        request_idle();
+      end
+    join
+    wait_steps(model.steps);
+    wait_responses();
+    stop_run();
+
+    for (int i = 0; i < 3; i++)
+      if (!tagged_value.exists(3000 + i))
+        fail($sformatf("readout %0d of %04x offered in a streaming step was lost", i, target[i]));
+    if (tagged_value.exists(3000) && tagged_value.exists(3001) && tagged_value.exists(3002)) begin
+      $display("readouts in a streaming step: %04x %04x %04x answered %0d, %0d and %0d cycles after the first was taken",
+               target[0], target[1], target[2], response_cycle[3000] - request_cycle[3000],
+               response_cycle[3001] - request_cycle[3000], response_cycle[3002] - request_cycle[3000]);
+      if (!(response_cycle[3000] < response_cycle[3001] && response_cycle[3001] < response_cycle[3002]))
+        fail("readouts offered in a streaming step came back out of order");
+      if (response_cycle[3000] - request_cycle[3000] <= READOUT_LATENCY)
+        fail("readout offered in a streaming step found its lane free at once");
+    end
+    read_used(0);
+  endtask
+
   task automatic test_readout();
     logic [12:0] list[$];
     logic [12:0] used[$];
@@ -1511,6 +1576,7 @@ module ntff_tb;
     rd_ready_mode = 0;
 
     outstanding_limit();
+    readout_in_stream();
     clear_race();
     clear_burst();
     sweep_order();
@@ -1904,8 +1970,7 @@ module ntff_tb;
   // tiny box
 
   // Writes a command until it is taken, as a host would while RUNNING is still high.
-  task automatic command_retry(input logic [3:0] bits);
-    int tries;
+  task automatic command_retry(input logic [3:0] bits, output int tries);
     tries = 0;
     do begin
       apb_access(1'b1, REG_CTRL, {28'd0, bits});
@@ -1927,6 +1992,7 @@ module ntff_tb;
     int step_beats;
     int first;
     int waited;
+    int tries;
 
     random_order(order);
     step_beats = 0;
@@ -1940,11 +2006,9 @@ module ntff_tb;
     arm_and_start(1);
 
     for (int n = 0; n < 12; n++) begin
-      // seeds for the quick restart, armed while running
-      if (n % 3 == 1) begin
+      // seeds for the quick restart, written while running
+      if (n % 3 == 1)
         set_seed(0, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
-        wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
-      end
 
       // The write starts some beats before the end of the second step, never before its first
       // beat, or some cycles after its last beat. It takes about 8 cycles to land.
@@ -1971,7 +2035,7 @@ module ntff_tb;
 
       case (n % 3)
         0: begin
-          command_retry(CMD_CLEAR);
+          command_retry(CMD_CLEAR, tries);
           void'(model.command(CMD_CLEAR));
           clear_sums_wait();
           list = {};
@@ -1984,8 +2048,13 @@ module ntff_tb;
           arm_and_start(1);
         end
         1: begin
-          // The last marker is recent, so the load of this START has to wait for its spacing.
-          command_retry(CMD_START);
+          // ARM and START as soon as RUNNING falls, so that the load of this START has to wait
+          // for the marker spacing. Every ARM refused before that is late.
+          command_retry(CMD_ARM, tries);
+          if (tries > 1)
+            model.set_error(ERROR_ARM_LATE);
+          void'(model.command(CMD_ARM));
+          command_retry(CMD_START, tries);
           void'(model.command(CMD_START));
           seeds_behind_start();
         end
@@ -2006,6 +2075,33 @@ module ntff_tb;
       endcase
     end
     stop_run();
+  endtask
+
+  // Boxes of 1 x 1 to 4 x 4 cells a face at every frequency held, in bursts of back-to-back
+  // steps with every sum read after each burst. Each step rotates the phasors, so a step with
+  // a wrong phasor shows in the sums at the end of its burst. Steps of 2 x 2 samples are
+  // shorter than ROTATE_CYCLES, and their markers wait for the spacing.
+  task automatic short_steps();
+    int sides[3] = '{2, 3, 5};
+    int bursts[4] = '{1, 1, 3, 5};
+    int next;
+    for (int segment = 0; segment < 3; segment++) begin
+      next = 0;
+      for (int f = 0; f < FACE_COUNT; f++) begin
+        set_geometry(f, sides[segment], (segment == 1 && f % 2 == 1) ? 2 : sides[segment]);
+        set_base(f, next);
+        set_map(f, random_map());
+        next += pair_count(model.cols[f], model.rows[f]) * NFREQ;
+      end
+      wr(REG_NFREQ_ACT, NFREQ, 0);
+      arm_and_start(NFREQ);
+      foreach (bursts[b]) begin
+        send_steps(bursts[b], 14);
+        wait_steps(model.steps);
+        read_used(b % 2);
+      end
+      stop_run();
+    end
   endtask
 
   task automatic test_tiny();
@@ -2046,6 +2142,7 @@ module ntff_tb;
       end
       stop_run();
     end
+    short_steps();
     stop_race();
     check_regs();
     idle_readouts(10);
@@ -2316,10 +2413,16 @@ module ntff_tb;
     wr(REG_CTRL, {28'd0, CMD_START}, 1);
     wr(REG_CTRL, {28'd0, CMD_CLEAR}, 1);
     wr(REG_SEED + 4, 32'h2345, 0);
-    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+
+    // ARM while running: SEED_STEP 0 is late, and a second ARM is refused with no error
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 1);
+    rd_check(REG_ERROR);
+    rd_check(REG_STATUS);
+    wr(REG_CTRL, {16'd1, 12'd0, CMD_ARM}, 0);
+    wr(REG_CTRL, {16'd2, 12'd0, CMD_ARM}, 1);
     wr(REG_SEED + 8, 32'h3456, 1);
     check_regs();
-    wr(REG_ERROR, 32'hF, 0);
+    wr(REG_ERROR, 32'h1F, 0);
     wr(REG_IRQ_STATUS, 32'h7, 0);
 
     // framing: a stray beat, an abandoned first row and faces 6 and 7, around six good faces
@@ -2378,6 +2481,19 @@ module ntff_tb;
     check_regs();
     read_used(0);
 
+    // Seeds armed for a reseed start no run. While stopped, ARM is taken only for SEED_STEP 0,
+    // and it replaces the reseed's.
+    start_run(1);
+    rd_check(REG_ERROR);
+    wr(REG_CTRL, {16'd3, 12'd0, CMD_ARM}, 1);
+    rd_check(REG_STATUS);
+    wr(REG_CTRL, {16'd0, 12'($urandom) & 12'hFF0, CMD_ARM}, 0);
+    start_run(0, {16'($urandom), 12'($urandom) & 12'hFF0});
+    stop_run();
+    check_regs();
+    wr(REG_ERROR, 32'h1F, 0);
+    wr(REG_IRQ_STATUS, 32'h7, 0);
+
     // commands and writes during a clear sweep
     wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
     wr(REG_CTRL, {28'd0, CMD_CLEAR}, 1);
@@ -2389,6 +2505,66 @@ module ntff_tb;
     random_sums(50, list);
     read_list(list, 0, 2);
     wait_responses();
+    clear_then_start();
+  endtask
+
+  task automatic read_all_sums();
+    logic [12:0] list[$];
+    for (int a = 0; a < BANK_COUNT * DEPTH; a++)
+      list.push_back(13'(a));
+    read_list(list, 0, 0);
+    wait_responses();
+  endtask
+
+  // A START written a few accesses after CLEAR is refused while the sweep runs, and every sum is
+  // zero after the sweep. A START taken the moment the sweep ends must keep the sums of its run.
+  task automatic clear_then_start();
+    logic [31:0] data;
+    int tries;
+    bit taken;
+
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+    run_checked_steps(1, 16);
+    stop_run();
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    rd_check(REG_STATUS);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    wr(REG_CTRL, {28'd0, CMD_START}, 1);
+    rd_check(REG_STATUS);
+    wr(REG_CTRL, {28'd0, CMD_START}, 1);
+    clear_sums_wait();
+    read_all_sums();
+
+    // again, with START written until it is taken
+    start_run();
+    run_checked_steps(1, 16);
+    stop_run();
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    clk_wait(800);
+    tries = 0;
+    taken = 1'b0;
+    fs_allowed = 1'b1;
+    while (!taken && tries < 100) begin
+      rd(REG_STATUS, data);
+      apb_access(1'b1, REG_CTRL, {28'd0, CMD_START});
+      taken = apb_last_slverr === 1'b0;
+      if (!taken && !data[1])
+        fail("START refused after STATUS.SWEEP had fallen");
+      if (taken && tries == 0)
+        fail("START taken 800 cycles into the clear sweep");
+      tries++;
+    end
+    if (!taken)
+      fail("START still refused 100 tries after CLEAR");
+    model.sweep = 0;
+    void'(model.command(CMD_START));
+    $display("START taken at the end of the clear sweep after %0d tries", tries);
+    run_checked_steps(1, 16);
+    stop_run();
+    read_all_sums();
+    check_regs();
   endtask
 
   // reseed
@@ -2415,30 +2591,44 @@ module ntff_tb;
     send_steps(1, 12);
     read_clear_check();
 
-    // steps 1 to 1,019, checked every 128
-    while (model.steps < 1020) begin
-      send_steps((model.steps + 128 <= 1020) ? 128 : 1020 - model.steps, 12);
+    // steps 1 to 1,022, checked every 128
+    while (model.steps < 1023) begin
+      send_steps((model.steps + 128 <= 1023) ? 128 : 1023 - model.steps, 12);
       read_clear_check();
     end
 
-    // new seeds written while steps 1,020 to 1,022 run, armed before step 1,023
-    fork
-      send_steps(3, 12);
-      for (int k = 0; k < 2; k++)
-        set_seed(k, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
-    join
-    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
-    wr(REG_SEED + 4, 32'h1111, 1);
+    // no seeds armed for step 1,024
+    send_steps(1, 12);
     read_clear_check();
+    rd_check(REG_ERROR);
+    if (irq !== 1'b1)
+      fail("irq low after ERROR.RESEED_UNARMED");
+
+    // An ARM after the marker of step 1,023 is late and leaves the seeds writable. The seeds
+    // are then armed for step 2,048.
+    wr(REG_CTRL, {16'd1, 12'd0, CMD_ARM}, 1);
+    rd_check(REG_ERROR);
+    rd_check(REG_STATUS);
+    for (int k = 0; k < 2; k++)
+      set_seed(k, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
+    wr(REG_CTRL, {16'd2, 12'd0, CMD_ARM}, 0);
+    wr(REG_CTRL, {16'd2, 12'd0, CMD_ARM}, 1);
+    wr(REG_SEED + 4, 32'h1111, 1);
     rd_check(REG_STATUS);
 
-    // Steps 1,023 to 1,026 back to back, so the reseed meets the shortest marker spacing.
-    // Seed writes start as soon as the last beat of step 1,023 is taken.
+    while (model.steps < 2047) begin
+      send_steps((model.steps + 128 <= 2047) ? 128 : 2047 - model.steps, 12);
+      read_clear_check();
+    end
+    rd_check(REG_STATUS);
+
+    // Steps 2,047 to 2,050 back to back, so the reseed meets the shortest marker spacing.
+    // Seed writes start as soon as the last beat of step 2,047 is taken.
     fork
       send_steps(4, 12);
       begin
         int taken;
-        while (model.steps < 1024)
+        while (model.steps < 2048)
           @(clk_pre);
         seed_writes(8, taken);
         $display("seed writes right after the reseed step: %0d of 8 taken", taken);
@@ -2446,17 +2636,18 @@ module ntff_tb;
     join
     read_clear_check();
     rd_check(REG_STATUS);
-
-    // no seeds armed for step 2,048
-    while (model.steps < 2046) begin
-      send_steps((model.steps + 128 <= 2046) ? 128 : 2046 - model.steps, 12);
-      read_clear_check();
-    end
-    send_steps(4, 12);
-    read_clear_check();
     rd_check(REG_ERROR);
-    if (irq !== 1'b1)
-      fail("irq low after ERROR.RESEED_UNARMED");
+
+    // Seeds armed for a reseed start no run. While stopped, ARM is taken only for SEED_STEP 0.
+    wr(REG_CTRL, {16'd3, 12'd0, CMD_ARM}, 0);
+    stop_run();
+    start_run(1);
+    wr(REG_CTRL, {16'd1, 12'd0, CMD_ARM}, 1);
+    rd_check(REG_STATUS);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+    send_steps(2, 12);
+    read_clear_check();
     stop_run();
     check_regs();
   endtask
@@ -2562,11 +2753,114 @@ module ntff_tb;
 
   // random geometries
 
+  // Every component of every face is a linear field sampled at its Yee position: E_u and H_v
+  // at (c + 1/2, r), E_v and H_u at (c, r + 1/2). With unit phasors and SCALE 16 each sum is
+  // one averaged component, which must equal the field at the cell centre (c + 1/2, r + 1/2),
+  // rounded half up where the centre falls between two integers.
+  task automatic linear_field();
+    int slope_u[FACE_COUNT][4];
+    int slope_v[FACE_COUNT][4];
+    int offset[FACE_COUNT][4];
+    int order[FACE_COUNT];
+    int next;
+    int cols;
+    int rows;
+    int twice;
+    int expected;
+    int tag;
+    int point;
+    int checked;
+    beat_q_t beats;
+    logic [63:0] beat;
+    logic [63:0] got;
+
+    next = 0;
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, random_range(2, 12), random_range(2, 12));
+      set_base(f, next);
+      set_map(f, random_map());
+      next += pair_count(model.cols[f], model.rows[f]);
+      for (int comp = 0; comp < 4; comp++) begin
+        // the slope across the half-cell offset is even, so every sample is an integer
+        slope_u[f][comp] = random_range(-1000, 1000);
+        slope_v[f][comp] = random_range(-1000, 1000);
+        if (comp == 0 || comp == 3)
+          slope_u[f][comp] &= ~1;
+        else
+          slope_v[f][comp] &= ~1;
+        offset[f][comp] = random_range(-4000, 4000);
+      end
+    end
+    wr(REG_NFREQ_ACT, 1, 0);
+    wr(REG_SCALE, 16, 0);
+    set_phasor(REG_STEP_RE, 65536);
+    set_phasor(REG_STEP_RE + 4, 0);
+    set_seed(0, 65536, 0, 65536, 0);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+
+    random_order(order);
+    step_start = 1'b1;
+    for (int i = 0; i < FACE_COUNT; i++) begin
+      int f;
+      f = order[i];
+      beats = {};
+      for (int r = 0; r < model.rows[f]; r++)
+        for (int c = 0; c < model.cols[f]; c++) begin
+          for (int comp = 0; comp < 4; comp++) begin
+            if (comp == 0 || comp == 3)
+              twice = slope_u[f][comp] * (2 * c + 1) + slope_v[f][comp] * 2 * r + 2 * offset[f][comp];
+            else
+              twice = slope_u[f][comp] * 2 * c + slope_v[f][comp] * (2 * r + 1) + 2 * offset[f][comp];
+            beat[16*comp +: 16] = 16'(twice / 2);
+          end
+          beats.push_back(beat);
+        end
+      send_face(f, beats);
+    end
+    model.end_step();
+    face_idle();
+    wait_steps(1);
+    stop_run();
+
+    // every component of every point, read back
+    tag = 5000;
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int p = 0; p < (model.cols[f] - 1) * (model.rows[f] - 1); p++)
+        for (int comp = 0; comp < 4; comp++) begin
+          tagged_value.delete(tag);
+          request_tag = tag;
+          request({model.map[f][3 * (4 * (p % 2) + comp) +: 3], 10'(model.base[f] + p / 2)}, 1'b0);
+          tag++;
+        end
+    request_tag = -1;
+    request_idle();
+    wait_responses();
+
+    tag = 5000;
+    checked = 0;
+    for (int f = 0; f < FACE_COUNT; f++)
+      for (int r = 0; r < model.rows[f] - 1; r++)
+        for (int c = 0; c < model.cols[f] - 1; c++)
+          for (int comp = 0; comp < 4; comp++) begin
+            twice = slope_u[f][comp] * (2 * c + 1) + slope_v[f][comp] * (2 * r + 1) + 2 * offset[f][comp];
+            expected = (twice + 1) >>> 1;
+            got = tagged_value.exists(tag) ? tagged_value[tag] : 64'hX;
+            if (got !== {32'd0, 32'(expected)})
+              fail($sformatf("face %0d cell (%0d, %0d) component %0d: sum %016x, field at the cell centre %0d",
+                             f, r, c, comp, got, expected));
+            checked++;
+            tag++;
+          end
+    $display("linear field: %0d averaged components checked at their cell centres", checked);
+  endtask
+
   task automatic test_random();
     int freq_count;
     logic [12:0] quiet[$];
     power_on();
     clear_sums();
+    linear_field();
     beat_gap = 3;
     for (int segment = 0; segment < 3; segment++) begin
       wr(REG_SCALE, with_junk(32'(random_range(5, 9)), 5), 0);

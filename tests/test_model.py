@@ -2,6 +2,7 @@
 
 import math
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -38,28 +39,81 @@ def small_step(sample=(1, 1, 1, 1)):
 # averaging
 
 @pytest.mark.parametrize("samples, expected", [
-    ((1, 2, 3, 4), 3),
-    ((1, 1, 1, 2), 1),
-    ((1, 1, 2, 2), 2),
-    ((-1, -1, -2, -2), -1),
-    ((-1, -1, -1, -2), -1),
-    ((-1, 0, 0, 0), 0),
-    ((-2, 0, 0, 0), 0),
-    ((-3, 0, 0, 0), -1),
-    ((-6, 0, 0, 0), -1),
-    ((-32768,) * 4, -32768),
-    ((32767,) * 4, 32767),
+    ((1, 2), 2),
+    ((1, 1), 1),
+    ((3, 4), 4),
+    ((-1, -2), -1),
+    ((-3, -4), -3),
+    ((-1, 0), 0),
+    ((-2, 0), -1),
+    ((-3, 0), -1),
+    ((-4, 0), -2),
+    ((-32768, 32767), 0),
+    ((-32768, -32768), -32768),
+    ((32767, 32767), 32767),
 ])
 def test_average_rounds_half_up(samples, expected):
     assert m.average(*samples) == expected
 
 
-def test_face_points_average_each_component():
+def test_face_points_take_edge_neighbours():
+    # E_u and H_v pair with the sample below, E_v and H_u with the one to the right
     samples = [
-        [(0, 4, -4, 100), (1, 4, -4, 100), (2, 0, 0, 0)],
-        [(2, 4, -5, 100), (3, 5, -5, 101), (4, 0, 0, 0)],
+        [(0, 4, -4, 100), (1, 6, -7, 100), (2, 0, 0, 0)],
+        [(2, 9, -9, 103), (999, 999, 999, 999), (4, 0, 0, 0)],
     ]
-    assert m.face_points(samples) == [(2, 4, -4, 100), (3, 2, -2, 50)]
+    assert m.face_points(samples) == [(1, 5, -5, 102), (500, 3, -3, 550)]
+
+
+def test_face_points_without_the_last_column_and_row():
+    x = 30000
+    samples = [
+        [(1, 2, 3, 4), (x, 6, 7, x)],
+        [(5, x, x, 8), (x, x, x, x)],
+    ]
+    assert m.face_points(samples) == [(3, 4, 5, 6)]
+
+
+def yee_face(columns, rows, fields):
+    """Samples of linear fields, each given as (du, dv, offset), at the Yee positions."""
+    positions = (
+        lambda c, r: (Fraction(2 * c + 1, 2), Fraction(r)),
+        lambda c, r: (Fraction(c), Fraction(2 * r + 1, 2)),
+        lambda c, r: (Fraction(c), Fraction(2 * r + 1, 2)),
+        lambda c, r: (Fraction(2 * c + 1, 2), Fraction(r)),
+    )
+    samples = []
+    for r in range(rows):
+        row = []
+        for c in range(columns):
+            values = []
+            for (du, dv, offset), position in zip(fields, positions):
+                u, v = position(c, r)
+                value = du * u + dv * v + offset
+                assert value.denominator == 1
+                values.append(int(value))
+            row.append(tuple(values))
+        samples.append(row)
+    return samples
+
+
+@pytest.mark.parametrize("fields", [
+    ((2, 0, 0), (0, 2, 0), (4, -6, 7), (-8, 10, -3)),
+    ((6, 4, -100), (-2, 2, 50), (10, -12, 1), (2, 2, 2)),
+    ((2, 3, 0), (5, 2, 1), (-7, -4, 0), (-2, 5, -1)),
+    ((200, -150, 300), (-300, 100, -200), (-100, -250, 400), (150, 120, -500)),
+])
+def test_linear_field_meets_at_the_cell_centre(fields):
+    columns, rows = 7, 5
+    points = m.face_points(yee_face(columns, rows, fields))
+    assert len(points) == (columns - 1) * (rows - 1)
+    for r in range(rows - 1):
+        for c in range(columns - 1):
+            u, v = Fraction(2 * c + 1, 2), Fraction(2 * r + 1, 2)
+            for component, (du, dv, offset) in enumerate(fields):
+                centre = du * u + dv * v + offset
+                # exact, or half a unit over where the centre falls between two integers
+                assert points[r * (columns - 1) + c][component] == math.floor(centre + Fraction(1, 2))
 
 
 def test_beat_packing():
@@ -247,7 +301,7 @@ def test_reseed_with_arm():
     model = started(seed_e=(m.PHASOR_ONE, 0), step=(0, -m.PHASOR_ONE))
     run_steps(model, 500)
     assert model.set_seeds(0, (777, -5), (6, 7))
-    assert model.arm()
+    assert model.arm(1)
     assert not model.set_seeds(0, (1, 1), (1, 1))
     run_steps(model, 523)
     assert model.read(m.STEP) == 1023
@@ -275,6 +329,101 @@ def test_reseed_without_arm_keeps_rotating():
 
     # 1,024 quarter turns bring the phasor back to 1
     assert model.phasor_e[0] == (m.PHASOR_ONE, 0)
+
+
+def test_arm_after_the_marker_is_late():
+    model = started(seed_e=(m.PHASOR_ONE, 0), step=(0, -m.PHASOR_ONE))
+    assert model.write(m.IRQ_ENABLE, m.IRQ_ERROR)
+    run_steps(model, 1023)
+    assert model.set_seeds(0, (5, 5), (5, 5))
+
+    # the marker that ends step 1,023 goes with the step's end
+    run_steps(model, 1)
+    assert model.read(m.ERROR) == m.RESEED_UNARMED
+    assert model.write(m.ERROR, m.RESEED_UNARMED)
+    assert model.write(m.IRQ_STATUS, m.IRQ_ERROR)
+    assert not model.arm(1)
+    assert model.read(m.ERROR) == m.ARM_LATE
+    assert model.irq
+    assert model.read(m.STATUS) == m.RUNNING
+    assert model.set_seeds(0, (777, -5), (6, 7))
+    assert not model.arm(0)
+
+    # armed for the next reseed instead
+    assert model.arm(2)
+    assert model.read(m.STATUS) == m.RUNNING | m.ARMED
+    run_steps(model, 1023)
+    assert model.read(m.STEP) == 2047
+    model.feed_step([(0, face(2, 2, (1, 0, 0, 0)))] + small_step((0, 0, 0, 0))[1:])
+    assert model.phasor_e[0] == (777, -5)
+    assert model.read(m.STATUS) == m.RUNNING
+    assert model.read(m.ERROR) == m.ARM_LATE
+
+
+def test_arm_before_the_marker_is_taken():
+    model = started(seed_e=(m.PHASOR_ONE, 0), step=(0, -m.PHASOR_ONE))
+    run_steps(model, 1023)
+    assert model.set_seeds(0, (777, -5), (6, 7))
+    assert model.arm(1)
+    run_steps(model, 1)
+    assert model.phasor_e[0] == (777, -5)
+    assert model.read(m.ERROR) == 0
+
+
+def test_seeds_armed_for_a_later_reseed_stay_armed():
+    model = started(seed_e=(m.PHASOR_ONE, 0), step=(0, -m.PHASOR_ONE))
+    run_steps(model, 10)
+    assert model.set_seeds(0, (777, -5), (6, 7))
+    assert model.arm(2)
+    assert not model.arm(2)
+    assert not model.arm(3)
+    assert model.read(m.ERROR) == 0
+    assert not model.set_seeds(0, (1, 1), (1, 1))
+    run_steps(model, 1014)
+
+    # step 1,024 rotates as if unarmed, and the seeds wait for step 2,048
+    assert model.read(m.STEP) == 1024
+    assert model.read(m.ERROR) == m.RESEED_UNARMED
+    assert model.read(m.STATUS) == m.RUNNING | m.ARMED
+    assert model.phasor_e[0] == (m.PHASOR_ONE, 0)
+
+    run_steps(model, 1023)
+    assert model.phasor_e[0] == (0, m.PHASOR_ONE)
+    run_steps(model, 1)
+    assert model.phasor_e[0] == (777, -5)
+    assert model.phasor_h[0] == (6, 7)
+    assert model.read(m.STATUS) == m.RUNNING
+    assert model.read(m.ERROR) == m.RESEED_UNARMED
+
+
+def test_arm_while_stopped_only_for_a_start():
+    model = m.Accumulator()
+    assert not model.arm(1)
+    assert model.read(m.STATUS) == 0
+    assert model.read(m.ERROR) == 0
+    assert not model.start()
+    assert model.read(m.ERROR) == m.START_UNARMED
+    assert model.write(m.ERROR, 0x1F)
+
+    # bits [31:16] count only with ARM
+    assert model.write(m.CTRL, (1 << 16) | m.ARM) is False
+    assert model.arm(0)
+    assert model.write(m.CTRL, (7 << 16) | m.START)
+    assert model.read(m.STATUS) == m.RUNNING
+
+
+def test_start_refused_with_seeds_armed_for_a_reseed():
+    model = started()
+    assert model.arm(1)
+    assert model.stop()
+    assert model.read(m.STATUS) == m.ARMED
+    assert not model.start()
+    assert model.read(m.ERROR) == m.START_UNARMED
+
+    # ARM for a start replaces the reseed's
+    assert model.arm(0)
+    assert model.start()
+    assert model.read(m.STATUS) == m.RUNNING
 
 
 # readout
@@ -323,7 +472,7 @@ def test_index_formula_with_odd_point_count():
         [(1, 2, 3, 4), (1, 2, 3, 4), (10, 20, 30, 40), (100, 200, 300, 400)],
     ]
     points = m.face_points(samples)
-    assert points == [(1, 2, 3, 4), (6, 11, 17, 22), (55, 110, 165, 220)]
+    assert points == [(1, 2, 3, 4), (1, 11, 17, 4), (10, 110, 165, 40)]
 
     issued = model.feed_face(0, samples)
     assert issued == 24
@@ -375,7 +524,7 @@ def test_start_refused_when_unarmed():
 
 def test_start_refused_while_running_sets_no_error():
     model = started()
-    model.arm()
+    assert model.arm(1)
     assert not model.start()
     assert model.read(m.ERROR) == 0
 

@@ -4,7 +4,7 @@ ROOT := $(abspath .)
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: help ci test model bench mutants latency xprop markers pictures clean
+.PHONY: help ci test model bench mutants latency xprop markers scan-sim pictures clean
 
 help:
 	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
@@ -37,6 +37,12 @@ xprop:
 	bash scripts/xprop.sh
 	! bash scripts/xprop.sh --fault tests/cases/apb_ready_without_reset.patch > build/xprop_fault.log 2>&1
 	grep -q "XPROP FAIL" build/xprop_fault.log
+
+# scan shift through every chain of the latest layout netlists, and once through a cut chain
+scan-sim:
+	bash scripts/scan_sim.sh
+	! bash scripts/scan_sim.sh --level part --fault --work build/scan_sim_fault > build/scan_sim_fault.log 2>&1
+	grep -q "FAIL" build/scan_sim_fault.log
 
 # step marker spacing at every partition against the phasor unit's rotation time
 markers:

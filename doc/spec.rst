@@ -615,8 +615,13 @@ Design for test
 
 Every flop is a scan flop with asynchronous reset from the floorplan on (``sg13g2_sdfrbpq_1`` and
 ``sg13g2_sdfrbp_1``). Chains stay within one clock domain and hold about 1,000 flops or fewer, which
-load in 40 us at 25 MHz. The flop counts below are from the first synthesis (run r01). The chains are not
-stitched yet.
+load in 40 us at 25 MHz. ``flow/common/scan_stitch.tcl`` stitches them after global placement, at both
+levels, before the repairs, so that the resizer buffers ``scan_en`` and the chain wires like any other
+net. It cuts each domain's flops into bands across the edge that holds the scan pins, one band a
+chain, and runs each chain out and back along its band, from near its ``scan_in`` to near its
+``scan_out``. The first stage of a synchronizer is always placed right ahead of its second stage, so no
+chain ends on one. The script writes a chain report and stops on a chain over 1,000 flops, a mixed
+clock, or a flop or scan pin left out.
 
 .. list-table::
    :header-rows: 1
@@ -627,16 +632,22 @@ stitched yet.
      - Per chain
    * - 0 to 23
      - ``clk``, six in each partition, ``u_part0`` first
-     - 3,888 a partition
-     - 648
+     - 4,019 a partition
+     - 669 or 670
    * - 24 to 28
      - ``clk``, top
-     - 2,807 at the top in both domains
-     - About 540
+     - 4,775
+     - 955
    * - 29
      - ``pclk``, top
-     - About 100 (planned)
-     - About 100
+     - 90
+     - 90
+
+The outer partitions' chains run through the inner partition on plain wires both ways (Floorplan). The
+top's ``clk`` chains are 45 flops under the limit, so about 225 more top flops would need a sixth top
+chain. ``make scan-sim`` shifts a walking one and a pseudo-random stream through every chain of both
+levels' layout netlists in Verilator, with cell models built from the kit's Liberty, and checks each
+``scan_out`` at the chain's length. It must fail with one chain cut.
 
 At ``NFREQ = 16`` the phasor tables grow by 11 x 252 flops and a partition chain to about 1,100 flops.
 We accept that rather than change the port count. ``test_mode`` opens every clock gate and bypasses the

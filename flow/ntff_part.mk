@@ -5,9 +5,9 @@ PART_WORK = $(NTFF_ROOT)/build/flow/ntff_part
 PART_CONFIG = $(NTFF_ROOT)/flow/ntff_part/config.mk
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ntff_part/base
 PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
-  WORK_HOME=$(PART_WORK) NUM_CORES=4
+  WORK_HOME=$(PART_WORK) NUM_CORES=8
 
-.PHONY: part-fresh part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+.PHONY: part-fresh part-synth part-floorplan part-place part-cts part-grt part-route part-final part-abstract \
   part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
 
 # ORFS redoes a stage by file dates, so when the content of any input has changed we
@@ -15,7 +15,7 @@ PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 PART_INPUTS = $(NTFF_ROOT)/designs/ntff_part.json \
   $(addprefix $(NTFF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(NTFF_ROOT)/designs/ntff_part.json'))['files']))")) \
   $(sort $(wildcard $(NTFF_ROOT)/flow/ntff_part/*)) $(sort $(wildcard $(NTFF_ROOT)/constraints/ntff_part_*.sdc)) \
-  $(NTFF_ROOT)/scripts/floorplan.py
+  $(sort $(wildcard $(NTFF_ROOT)/flow/common/*)) $(NTFF_ROOT)/scripts/floorplan.py
 
 part-fresh:
 	@sum=$$(cat $(PART_INPUTS) | sha1sum | cut -c1-40); \
@@ -36,6 +36,10 @@ part-place: part-fresh
 
 part-cts: part-fresh
 	$(PART_ORFS) cts
+
+# global route alone, where routability and timing are judged before detailed routing
+part-grt: part-fresh
+	$(PART_ORFS) grt
 
 part-route: part-fresh
 	$(PART_ORFS) route

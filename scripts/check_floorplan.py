@@ -24,6 +24,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
+SYNC_FIRST_STAGE = re.compile(r"sync/stage1")
+MAX_CHAIN_LENGTH = 1000
 EPSILON = 0.001
 
 
@@ -196,7 +198,7 @@ def check_keepouts(layout, report, macro_boxes, halo):
     return keepouts
 
 
-def check_utilization(layout, report, keepouts, limit):
+def check_utilization(layout, report, keepouts, target, tolerance):
     cells = layout.cells()
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
     if unplaced:
@@ -208,8 +210,11 @@ def check_utilization(layout, report, keepouts, limit):
     report.figure("cell_area_um2", f"{area:.0f}")
     report.figure("free_core_area_um2", f"{free:.0f}")
     report.figure("utilization_pct", f"{utilization:.1f}")
-    if utilization > limit:
-        report.miss(f"utilization: {utilization:.1f}% of the core less SRAMs and halos, above {limit}%")
+    # One row of the channel moves the figure by about 0.4%, so the outline can hit the
+    # target only to within half a point.
+    if abs(utilization - target) > tolerance:
+        report.miss(f"utilization: {utilization:.1f}% of the core less SRAMs and halos, "
+                    f"not within {tolerance} of {target}%")
 
 
 def check_scan(layout, report):
@@ -218,6 +223,166 @@ def check_scan(layout, report):
     report.figure("scan_flops", scan)
     if plain:
         report.miss(f"scan: {len(plain)} flops without scan, first {plain[0]}")
+
+
+# Scan chains
+
+class Cells:
+    """Cell classes by their pins, as the stitching script sees them."""
+
+    def __init__(self):
+        self.known = {}
+
+    def kind(self, inst):
+        master = inst.getMaster()
+        name = master.getName()
+        if name not in self.known:
+            inputs = [m.getName() for m in master.getMTerms()
+                      if m.getSigType() in ("SIGNAL", "CLOCK") and m.getIoType() == "INPUT"]
+            outputs = [m.getName() for m in master.getMTerms()
+                       if m.getSigType() in ("SIGNAL", "CLOCK") and m.getIoType() == "OUTPUT"]
+            if master.isBlock():
+                kind = "macro"
+            elif {"SCD", "SCE", "CLK"} <= set(inputs):
+                kind = "scan_flop"
+            elif "GCLK" in outputs and "CLK" in inputs:
+                kind = "clock_gate"
+            elif not inputs and len(outputs) == 1:
+                kind = "tie"
+            elif len(inputs) == 1 and len(outputs) == 1:
+                kind = "buffer"
+            else:
+                kind = "logic"
+            self.known[name] = (kind, inputs, outputs)
+        return self.known[name]
+
+
+def net_source(cells, net):
+    """What drives a net, through buffers and inverters: (kind, object)."""
+    for _ in range(64):
+        if net is None:
+            return ("none", None)
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return ("none", None)
+        inst = driver.getInst()
+        kind, inputs, _ = cells.kind(inst)
+        if kind != "buffer":
+            return (kind, driver)
+        net = inst.findITerm(inputs[0]).getNet()
+    return ("none", None)
+
+
+def clock_port(cells, inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        kind, found = net_source(cells, net)
+        if kind == "port":
+            return found
+        if kind != "clock_gate" or found.getMTerm().getName() != "GCLK":
+            return None
+        net = found.getInst().findITerm("CLK").getNet()
+    return None
+
+
+def next_links(cells, net):
+    """Scan data pins and output ports that a net reaches through buffers."""
+    pins, ports = [], []
+    pending, seen = [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out[")]
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            kind, _, outputs = cells.kind(inst)
+            if kind == "scan_flop" and iterm.getMTerm().getName() == "SCD":
+                pins.append(inst)
+            elif kind == "buffer":
+                pending.append(inst.findITerm(outputs[0]).getNet())
+    return pins, ports
+
+
+def trace_chains(layout, count):
+    """Each chain from scan_in[i]: (flops, end port or a reason it stops)."""
+    cells = Cells()
+    chains = {}
+    for index in range(count):
+        bterm = layout.block.findBTerm(f"scan_in[{index}]")
+        if bterm is None:
+            chains[index] = ([], f"has no port scan_in[{index}]")
+            continue
+        net, flops, seen, end = bterm.getNet(), [], set(), None
+        while end is None:
+            pins, ports = next_links(cells, net)
+            if len(pins) + len(ports) != 1:
+                end = f"stops after {flops[-1].getName() if flops else bterm.getName()}, " \
+                      f"which reaches {len(pins)} scan data pins and {len(ports)} scan outputs"
+            elif ports:
+                end = ports[0]
+            elif pins[0].getId() in seen:
+                end = f"loops back to {pins[0].getName()}"
+            else:
+                flops.append(pins[0])
+                seen.add(pins[0].getId())
+                net = pins[0].findITerm("Q").getNet()
+        chains[index] = (flops, end)
+    return cells, chains
+
+
+def check_chains(layout, report, count):
+    cells, chains = trace_chains(layout, count)
+    scan = [inst for inst in layout.cells() if cells.kind(inst)[0] == "scan_flop"]
+    clocks = {inst.getId(): clock_port(cells, inst) for inst in scan}
+    stitched = {}
+    lengths = []
+    for index, (flops, end) in sorted(chains.items()):
+        lengths.append(len(flops))
+        for inst in flops:
+            stitched[inst.getId()] = stitched.get(inst.getId(), 0) + 1
+        if end.startswith("scan_out[") and end != f"scan_out[{index}]":
+            report.miss(f"chains: chain {index} from scan_in[{index}] reaches {end}")
+        elif end != f"scan_out[{index}]":
+            report.miss(f"chains: chain {index} {end}")
+        if len(flops) > MAX_CHAIN_LENGTH:
+            report.miss(f"chains: chain {index} holds {len(flops)} flops, above {MAX_CHAIN_LENGTH}")
+        domains = sorted({str(clocks[inst.getId()]) for inst in flops})
+        if len(domains) > 1:
+            report.miss(f"chains: chain {index} mixes clocks {' '.join(domains)}")
+        if flops and first_stage(cells, clocks, flops[-1]):
+            report.miss(f"chains: chain {index} ends on synchronizer first stage {flops[-1].getName()}")
+    report.figure("scan_chains", " ".join(str(length) for length in lengths))
+    ports = [bterm.getName() for bterm in layout.block.getBTerms() if bterm.getName().startswith("scan_in[")]
+    if len(ports) != count:
+        report.miss(f"chains: {len(ports)} scan_in ports, expected {count} chains")
+    floating = [inst.getName() for inst in scan if inst.findITerm("SCD").getNet() is None]
+    if floating:
+        report.miss(f"chains: {len(floating)} scan data pins float, first {floating[0]}")
+    loose = [inst.getName() for inst in scan if stitched.get(inst.getId(), 0) != 1]
+    if loose:
+        report.miss(f"chains: {len(loose)} scan flops in no chain, first {loose[0]}")
+    untraced = [inst.getName() for inst in scan if clocks[inst.getId()] is None]
+    if untraced:
+        report.miss(f"chains: {len(untraced)} scan flops with no clock port, first {untraced[0]}")
+    enables = [inst.getName() for inst in scan
+               if net_source(cells, inst.findITerm("SCE").getNet()) != ("port", "scan_en")]
+    if enables:
+        report.miss(f"chains: {len(enables)} scan enables not driven from scan_en, first {enables[0]}")
+
+
+def first_stage(cells, clocks, inst):
+    """A synchronizer's first stage by its name, or by its D driven from a flop of another clock."""
+    if SYNC_FIRST_STAGE.search(inst.getName()):
+        return True
+    kind, driver = net_source(cells, inst.findITerm("D").getNet())
+    return kind == "scan_flop" and clocks.get(driver.getInst().getId()) != clocks.get(inst.getId())
 
 
 def link_sides(ports):
@@ -341,7 +506,8 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--rtl", default=os.path.join(floorplan.ROOT, "rtl/ntff_part.sv"))
     parser.add_argument("--package", default=os.path.join(floorplan.ROOT, "rtl/ntff_pkg.sv"))
-    parser.add_argument("--util-max", type=float, default=52.0, help="standard-cell utilization limit, percent")
+    parser.add_argument("--util-target", type=float, default=52.0, help="standard-cell utilization target, percent")
+    parser.add_argument("--util-tolerance", type=float, default=0.5, help="allowed distance from the target, percent")
     args = parser.parse_args()
 
     report = Report()
@@ -356,8 +522,9 @@ def main():
         macro_boxes = check_macros(layout, report, plan["halo"], plan["gap"])
         keepouts = check_keepouts(layout, report, macro_boxes, plan["halo"])
         area_layout = Layout(args.area_odb) if args.area_odb else layout
-        check_utilization(area_layout, report, keepouts, args.util_max)
+        check_utilization(area_layout, report, keepouts, args.util_target, args.util_tolerance)
         check_scan(layout, report)
+        check_chains(layout, report, floorplan.package_parameters(args.package)["PART_CHAINS"])
         check_pins(layout, report, ports, plan)
         check_layers(layout, report)
         check_supplies(layout, report)

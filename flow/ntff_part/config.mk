@@ -56,11 +56,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# Chains are stitched by location once the cells have their first places, ahead of the
+# repairs, so that the resizer buffers scan_en and the chain wires with the rest.
+export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-5
 # Scan flops are in from the floorplan on, and the timing-driven placer fails on them here.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# Repairs aim 20% under the slew and capacitance limits, so that routed wires stay within them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_RESIZE_TCL = $(NTFF_PART_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(NTFF_PART_FLOW)/connect_supplies.tcl
 
 # clock tree

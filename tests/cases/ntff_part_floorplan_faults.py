@@ -50,6 +50,11 @@ loose = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock()
 ground = next(iterm for iterm in loose.getITerms() if iterm.getSigType() == "GROUND")
 ground.disconnect()
 
+# a scan flop cut from its chain
+cut = next(inst for inst in block.getInsts()
+           if inst.getMaster().getName().startswith("sg13g2_sdf") and inst.findITerm("SCD").getNet() is not None)
+cut.findITerm("SCD").disconnect()
+
 bad_odb = os.path.join(work, "floorplan_faults.odb")
 odb.write_db(db, bad_odb)
 
@@ -71,6 +76,7 @@ expected = {
     "alignment": r"MISS alignment: far_upd_index\[3\] .* does not match upd_index\[3\]",
     "layers": r"MISS settings: MAX_ROUTING_LAYER is TopMetal1",
     "supply": r"MISS supply: 1 supply pins on no supply net, first " + re.escape(loose.getName()),
+    "scan chain": r"MISS chains: 1 scan data pins float, first " + re.escape(cut.getName()),
 }
 missing = [name for name, pattern in expected.items() if not re.search(pattern, result.stdout)]
 if result.returncode == 0 or missing:

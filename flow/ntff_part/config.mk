@@ -82,5 +82,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing and finishing
+# The repairs after global route need an incremental reroute, which on this channel ran for
+# ten minutes and then stopped on congestion (GRT-0232) where the full route had none. What
+# is left after the tree's repair is taken by the ECO stage on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NTFF_PART_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

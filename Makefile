@@ -55,6 +55,7 @@ pictures:
 
 -include flow/ntff_part.mk
 -include flow/ntff_top.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,100 @@
+# Checks across the levels on sign-off's outputs, and the whole sign-off build, included from the project Makefile
+
+CHECKS_WORK = $(ROOT)/build/checks
+SIGNOFF_PART = $(ROOT)/build/signoff/ntff_part
+SIGNOFF_TOP = $(ROOT)/build/signoff/ntff_top
+FLAT_MODES = func shift bist
+FLAT_CORNERS = slow fast
+
+.PHONY: flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
+  signoff signoff-part signoff-top
+
+# flat timing, one session for each mode and corner
+flat-sta:
+	@mkdir -p $(CHECKS_WORK)/flat; \
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			log=$(CHECKS_WORK)/flat/$${mode}_$${corner}.log; \
+			cd $(ROOT) && FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART=$(SIGNOFF_PART) FLAT_TOP=$(SIGNOFF_TOP) \
+			  FLAT_WORK=$(CHECKS_WORK)/flat timeout 3600 sta -no_init -exit -threads 4 scripts/flat_sta.tcl \
+			  > $$log 2>&1 || status=1; \
+			grep -E '^(FIGURE|FAIL:)' $$log | head -20; \
+			grep -q '^FLAT_STA PASS' $$log || { status=1; echo "$$mode $$corner: FAIL, see $$log"; }; \
+		done; \
+	done; \
+	[ $$status -eq 0 ] && echo "flat-sta: PASS" || { echo "flat-sta: FAIL"; exit 1; }
+
+# The planted faults must fail: a setup uncertainty that no path meets, a budget no copy keeps,
+# and a partition output folder without its parasitics.
+flat-sta-bad:
+	@mkdir -p $(CHECKS_WORK)/flat_bad/missing/layout; \
+	cp $(SIGNOFF_PART)/layout/final.v $(CHECKS_WORK)/flat_bad/missing/layout/ 2>/dev/null; \
+	cd $(ROOT) && FLAT_MODE=func FLAT_CORNER=slow FLAT_PART=$(SIGNOFF_PART) FLAT_TOP=$(SIGNOFF_TOP) \
+	  FLAT_WORK=$(CHECKS_WORK)/flat_bad FLAT_TOP_SDC=tests/cases/flat_sta_late_capture.sdc \
+	  FLAT_PART_SDC=tests/cases/flat_sta_tight_budget.sdc timeout 3600 sta -no_init -exit -threads 4 \
+	  scripts/flat_sta.tcl > $(CHECKS_WORK)/flat_bad/faults.log 2>&1 && { echo "flat-sta-bad: the faults passed"; exit 1; }; \
+	grep -q '^FAIL: setup slack -' $(CHECKS_WORK)/flat_bad/faults.log || { echo "flat-sta-bad: no setup failure"; exit 1; }; \
+	grep -q '^FAIL: upd_\w* (in) setup uses .* budget of 0.100 ns' $(CHECKS_WORK)/flat_bad/faults.log || \
+	  { echo "flat-sta-bad: no budget failure"; exit 1; }; \
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_PART=$(CHECKS_WORK)/flat_bad/missing FLAT_TOP=$(SIGNOFF_TOP) \
+	  FLAT_WORK=$(CHECKS_WORK)/flat_bad sta -no_init -exit -threads 4 scripts/flat_sta.tcl \
+	  > $(CHECKS_WORK)/flat_bad/missing.log 2>&1 && { echo "flat-sta-bad: a missing SPEF passed"; exit 1; }; \
+	grep -q '^FAIL: missing .*\.spef' $(CHECKS_WORK)/flat_bad/missing.log || { echo "flat-sta-bad: no missing SPEF"; exit 1; }; \
+	echo "flat-sta-bad: PASS, every planted fault failed"
+
+# current of every supply segment and via of sign-off's IR runs against the technology LEF
+current-density:
+	cd $(ROOT) && openroad -python -exit -no_splash scripts/current_density.py \
+	  ntff_part=$(SIGNOFF_PART) ntff_top=$(SIGNOFF_TOP)
+
+# The partition's currents taken a thousand times must exceed the limits.
+current-density-bad:
+	@mkdir -p $(CHECKS_WORK); \
+	cd $(ROOT) && openroad -python -exit -no_splash scripts/current_density.py --scale 1000 \
+	  ntff_part=$(SIGNOFF_PART) > $(CHECKS_WORK)/current_density_bad.log 2>&1 && \
+	  { echo "current-density-bad: the fault passed"; exit 1; }; \
+	grep -q 'over the limit on' $(CHECKS_WORK)/current_density_bad.log || \
+	  { tail $(CHECKS_WORK)/current_density_bad.log; echo "current-density-bad: no segment over its limit"; exit 1; }; \
+	echo "current-density-bad: PASS, the overload failed"
+
+latency-netlist:
+	cd $(ROOT) && bash scripts/latency_netlist.sh --part-out $(SIGNOFF_PART) --top-out $(SIGNOFF_TOP) \
+	  --work $(CHECKS_WORK)/latency_netlist
+
+latency-netlist-bad:
+	@mkdir -p $(CHECKS_WORK); \
+	cd $(ROOT) && bash scripts/latency_netlist.sh --part-out $(SIGNOFF_PART) --top-out $(SIGNOFF_TOP) \
+	  --work $(CHECKS_WORK)/latency_netlist_bad --fault tests/cases/netlist_near_bank_skips_balance.py \
+	  > $(CHECKS_WORK)/latency_netlist_bad.log 2>&1 && { echo "latency-netlist-bad: the fault passed"; exit 1; }; \
+	grep -q '^LATENCY FAIL: 1 banks' $(CHECKS_WORK)/latency_netlist_bad.log && \
+	  ! grep -q '^latency bank 2: 12 cycles' $(CHECKS_WORK)/latency_netlist_bad.log || \
+	  { tail $(CHECKS_WORK)/latency_netlist_bad.log; echo "latency-netlist-bad: bank 2 was not the one bank off"; exit 1; }; \
+	echo "latency-netlist-bad: PASS, the bypassed balance register failed"
+
+# sign-off runs of each level into its own folder; only SIGNOFF PASS counts
+signoff-part:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_part.toml --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
+	@tail -1 $(CHECKS_WORK)/signoff_ntff_part.txt | grep -q '^SIGNOFF PASS'
+
+signoff-top:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_top.toml --out $(SIGNOFF_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top.txt
+	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
+
+# Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own
+# checks. Every step runs, so the list shows all results, and any failure fails the target.
+SIGNOFF_STEPS = part-final top-part-views top-final signoff-part signoff-top scan-sim xprop latency-netlist \
+  flat-sta current-density top-clock-skew part-check-floorplan
+
+signoff:
+	@$(MAKE) --no-print-directory part-clean
+	@rm -rf $(TOP_WORK) $(SIGNOFF_PART) $(SIGNOFF_TOP) $(CHECKS_WORK)
+	@mkdir -p $(CHECKS_WORK); \
+	: > $(CHECKS_WORK)/signoff.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(CHECKS_WORK)/make_$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		printf '%-22s %s  build/checks/make_%s.log\n' $$step $$result $$step | tee -a $(CHECKS_WORK)/signoff.txt; \
+	done; \
+	! grep -q ' FAIL ' $(CHECKS_WORK)/signoff.txt

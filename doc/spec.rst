@@ -473,31 +473,36 @@ halo is below 10 um, or if the channel or the inner strip is lost.
      - x (um)
      - y (um)
    * - Die
-     - 0 to 1,698.24
-     - 0 to 1,183.14
-   * - Core (311 rows)
-     - 0.96 to 1,697.28
-     - 3.78 to 1,179.36
+     - 0 to 1,583.52
+     - 0 to 1,270.08
+   * - Core (334 rows)
+     - 0.96 to 1,582.56
+     - 3.78 to 1,266.30
    * - Outer macros (bank 0)
      - 11.04 to 696.53
-     - 15.12 (MX) and 782.46 (R0)
+     - 15.12 (MX) and 869.40 (R0)
    * - Inner macros (bank 1)
      - 716.64 to 1,402.13
-     - 15.12 (MX) and 782.46 (R0)
+     - 15.12 (MX) and 869.40 (R0)
    * - Logic channel, between the macro rows
      -
-     - 400.49 to 782.46 (381.97 um)
+     - 400.49 to 869.40 (468.91 um)
    * - Inner strip
-     - 1,412.13 to 1,697.28 (285.15 um)
+     - 1,412.13 to 1,582.56 (170.43 um)
      -
 
-The first cut had a channel of 465.13 um. Its core area was 1,696.32 x 1,258.74 = 2,135,226 um2, and
-the macros with their halos take 4 x 705.49 x 405.37 = 1,143,936 um2, which left 991,288 um2 for
-standard cells. In run r03 the placed cells took 443,031 um2 after global placement, a utilization of
-44.7%. The target is 52% at RTL freeze, which needs 443,031 / 0.52 = 851,983 um2 of free area. Taking
-22 rows (83.16 um) out of the channel removes 1,696.32 x 83.16 = 141,066 um2 and leaves 850,222 um2,
-52.1% with the area of run r03. The outline above is that frozen one. It still leaves 361.97 um
-between the halos for the 339 um of link pins on each layer.
+The first cut had a channel of 465.13 um and an inner strip of 285.15 um. The macros with their halos
+take 4 x 705.49 x 405.37 = 1,143,936 um2 of any outline. In run r03 the placed cells took 443,031 um2
+after global placement, a utilization of 44.7%. The target is 52% at RTL freeze, which needs 443,031 /
+0.52 = 851,983 um2 of free area. Taking 22 rows out of the channel gave that (run r08), but left a
+channel of 648,000 um2, while the two lanes (127,800 um2 of cells each) and the phasor unit (143,800
+um2) need about 666,000 um2 at the placer's density of 0.6. The placer then split the phasor unit and
+lane 1 between the channel and the arms of the inner strip beside the macros, and the nets between
+the halves detoured round the corner where the two meet. The frozen outline therefore keeps the free
+area and moves it from the strip into the channel. A strip of 170 um still holds the link registers
+(43,700 um2 of cells with the rest of the partition's small logic), and a channel of 468.91 um gives
+1,581.60 x 468.91 = 741,600 um2. The core is 1,581.60 x 1,262.52 = 1,996,800 um2, which leaves
+852,864 um2 free and a utilization of 51.9% (run r09).
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +534,7 @@ between the halos for the 339 um of link pins on each layer.
 
 Link pins sit in the channel band of the edge, because the ``far_`` pins on the outer edge cannot sit
 beside a macro and the own pins on the inner edge must line up with them. At a pitch of 1.26 um (three
-tracks) both layers' pins run from y = 421.68 to 760.62 um, which fills 94% of the 361.97 um between
+tracks) both layers' pins run from y = 465.36 to 804.30 um, which fills 76% of the 448.91 um between
 the halos. Each ``far_`` pin takes the height of the own pin it
 feeds, ``ft_scan_out`` the height of ``scan_in`` and ``ret_scan_in`` the height of ``scan_out``, so
 every link crosses the channel between partitions straight. The outer partitions' chains pass through

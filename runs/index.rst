@@ -76,6 +76,24 @@ Runs
      - not routed
      - not routed
      - n/a
+   * - r08
+     - ``ntff_part``, 52% outline
+     - GDS, whole sign-off run (FAIL)
+     - -2.213 (sign-off)
+     - -53.24
+     - +0.028 (sign-off)
+     - 0 (after lowering the reserve)
+     - 0 (KLayout and router)
+     - 571,160
+   * - r09
+     - ``ntff_part``, channel 468.91 um
+     - GDS, whole sign-off run (OPEN)
+     - -1.479 (sign-off)
+     - -36.84
+     - -0.025 (sign-off)
+     - 0
+     - 0 (KLayout and router)
+     - 580,085
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -1,12 +1,11 @@
 # Router capacity by layer
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. At 52%
-# utilization, with the scan chains in, the corner where the channel meets the inner strip
-# beside the phasor unit overflowed with 0.65, 0.35, 0.15 and 0.05 (122 tiles, Metal4 and
-# Metal5 the worst). These settings routed that database with no overflow.
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The upper
+# layers keep a little, so that global routing does not promise tracks that the detailed
+# router cannot find at the channel's inner corner.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Antenna diodes at the inputs
 # The top sees this block only as an abstract without antenna figures, so its wires into

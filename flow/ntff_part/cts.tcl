@@ -16,6 +16,10 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net clk -location [list $x $y] \
 set ::clock_tree_built 1
 read_sdc $::env(NTFF_PART_SDC)
 estimate_parasitics -placement
+
+# The tree builder moves clock gates to their registers, which leaves the gates' enable nets
+# long (2.1 ns of slew after routing in run r09), so slew and wire length are repaired again.
+repair_design -max_wire_length 600 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

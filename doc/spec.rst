@@ -337,7 +337,7 @@ clock comes straight off the 1.5 ns of the read path.
 The clock tree step inserted 449 hold buffers in the partition (run r03) and 367 at the top (run r04),
 the latter mostly at the row buffers' data inputs. Both counts rest on placement parasitics. At ``NFREQ = 8`` the partition took 562
 after the tree and 923 more after global routing (run r02), so the count after routing can be well
-above the budget. Neither level has been routed at ``NFREQ = 5``.
+above the budget. The partition is routed (run r09); the top is not.
 
 Clocks and modes
 ----------------
@@ -612,8 +612,8 @@ straps, 325 um a rail. That gives 0.34 ohm and about 11 mV (0.9%), and leaves th
 the lower layers.
 
 At each end a rail carries half the current, 0.125 A over 325 um of strap or about 0.4 mA/um, against
-16 mA/um for TopMetal2 in the technology LEF. A script that checks the current of every segment of the
-sign-off IR run against the LEF's DC limits is planned and not yet written.
+16 mA/um for TopMetal2 in the technology LEF. ``make current-density`` checks the current of every segment and via of the sign-off IR run against the
+LEF's DC limits. The partition's worst is 11.5% of its limit, on Metal1 (run r08).
 
 Design for test
 ---------------
@@ -740,8 +740,8 @@ Other checks:
   supply pins) in CI. ``tests/cases/ntff_part_floorplan_faults.py`` plants five faults in a copy of the
   placed partition, and the check must name each one.
 
-Results so far are below. Timing and utilization figures are placement estimates with placement
-parasitics, since no level has had a sign-off run.
+Results so far are below. The partition's figures are from its sign-off runs, the top's are placement
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -764,40 +764,40 @@ parasitics, since no level has had a sign-off run.
      - ``make latency``
    * - Partition setup slack, slow corner
      - At least 0
-     - +0.244 ns after the clock tree
-     - Run r03
+     - -1.48 ns, sign-off, extracted
+     - Run r09
    * - Partition hold slack, fast corner
      - At least 0
-     - +0.053 ns after the clock tree
-     - Run r03
+     - -0.025 ns, sign-off, extracted
+     - Run r09
    * - Top setup and hold slack
      - At least 0
      - +0.096 ns and +0.051 ns after the clock tree
      - Run r04
    * - Partition utilization at RTL freeze
      - 52%
-     - 44.7% at global placement, first-cut outline
-     - Run r03
+     - 51.9% at global placement, frozen outline
+     - Run r09
    * - Channels between partitions
      - At most 40 um
      - 20.16 um
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - About 0.33% in the partition (typical corner), top not measured
-     - Run r02
+     - 0.022% in the partition, fed over its TopMetal1 pins; top not measured
+     - Run r09
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
      - Runs r03 and r04
    * - Mutants caught
      -
-     - 29 of 30 over all modules, 19 of 20 in control logic
+     - 29 of 30 over all modules, 18 of 20 in control logic
      - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
-     - Not stitched yet
-     -
+     - 670 in the partition, 955 at the top
+     - Run r09, ``make scan-sim``
 
 What is weak or missing:
 
@@ -813,6 +813,8 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- No gate-level simulation, no scan shift simulation and no four-state reset simulation has run yet, and
-  the update latency has not been shown on a netlist.
-- Neither level has been routed at ``NFREQ = 5``, and there is no flat timing across the levels.
+- The scan shift simulation has run on the partition's final netlist and on the top after the clock
+  tree, and the update latency on the partition's final netlist with the top's clock-tree netlist
+  (12 at every bank). The four-state reset check runs on the RTL only.
+- The top is not routed, so there are no flat timing figures across the levels yet (``make flat-sta`` is
+  written and ran on the partition's outputs with a placed top).

@@ -94,6 +94,15 @@ Runs
      - 0
      - 0 (KLayout and router)
      - 580,085
+   * - r10
+     - ``ntff_part``, repair after the tree
+     - GDS, sign-off slack and electrical only
+     - -1.671 (sign-off)
+     - -43.12
+     - -0.012 (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -7,7 +7,7 @@ PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ntff_part/base
 PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(PART_WORK) NUM_CORES=8
 
-.PHONY: part-fresh part-synth part-floorplan part-place part-cts part-grt part-route part-final part-abstract \
+.PHONY: part-fresh part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract \
   part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
 
 # ORFS redoes a stage by file dates, so when the content of any input has changed we
@@ -46,6 +46,17 @@ part-route: part-fresh
 
 part-final: part-fresh
 	$(PART_ORFS) finish
+
+# ECO on the routed database: repairs with the routed wires' parasitics, then the stock final
+# report and GDS of the flow variant eco
+PART_ECO = $(PART_WORK)/results/ihp-sg13g2/ntff_part/eco
+part-eco: $(PART_RESULTS)/6_final.odb
+	mkdir -p $(PART_ECO) $(PART_WORK)/logs/ihp-sg13g2/ntff_part/eco $(PART_WORK)/reports/ihp-sg13g2/ntff_part/eco
+	cp $(PART_RESULTS)/5_route.sdc $(PART_ECO)/5_route.sdc
+	cd $(NTFF_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE=$(PART_RESULTS) ECO_OUT=$(PART_ECO) \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -no_init -exit -threads 8 -log $(PART_ECO)/eco.log flow/ntff_part/eco.tcl
+	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session
 part-abstract:

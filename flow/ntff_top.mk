@@ -7,7 +7,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
-.PHONY: top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-clock-skew top-clock-skew-fault top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
 
 # partition abstract from its latest database, one corner a session
 top-part-views:
@@ -28,13 +28,13 @@ top-part-views:
 TOP_INPUTS = $(ROOT)/design.json \
   $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")) \
   $(sort $(wildcard $(ROOT)/flow/ntff_top/*)) $(sort $(wildcard $(ROOT)/constraints/ntff_top_*.sdc)) \
-  $(ROOT)/scripts/floorplan_top.py $(wildcard $(PART_VIEWS)/ntff_part*)
+  $(ROOT)/scripts/floorplan_top.py $(wildcard $(ROOT)/flow/common/scan_stitch.tcl) $(wildcard $(PART_VIEWS)/ntff_part*)
 
 top-fresh:
 	@sum=$$(cat $(TOP_INPUTS) | sha1sum | cut -c1-40); \
 	if [ "$$sum" != "$$(cat $(TOP_WORK)/inputs.sha1 2>/dev/null)" ]; then \
 		echo "ntff_top: inputs changed, starting over"; \
-		$(TOP_ORFS) clean_synth clean_floorplan clean_place clean_cts > /dev/null; \
+		$(TOP_ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish > /dev/null; \
 		mkdir -p $(TOP_WORK); echo $$sum > $(TOP_WORK)/inputs.sha1; \
 	fi
 
@@ -63,3 +63,26 @@ top-early:
 top-timing-cts: $(TOP_RESULTS)/4_cts.odb
 	cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TOP_ODB=$< TOP_SDC=$(TOP_RESULTS)/4_cts.sdc \
 	  PART_VIEWS=$(PART_VIEWS) openroad -no_init -exit -threads 4 -log $(TOP_WORK)/timing_cts.log flow/ntff_top/report_timing.tcl
+
+# clock arrival at the top's registers against the partitions' registers, from the latest tree
+CLOCK_SKEW_FAULT ?=
+top-clock-skew:
+	@cd $(ROOT) && stage=$$(for s in 6_final 5_route 4_cts; do \
+		[ -f $(TOP_RESULTS)/$$s.odb ] && echo $$s && break; done); \
+	[ -n "$$stage" ] || { echo "no ntff_top database after the tree in $(TOP_RESULTS)"; exit 1; }; \
+	for corner in slow fast; do \
+		log=$(TOP_WORK)/clock_skew_$$corner.log; \
+		TOP_ODB=$(TOP_RESULTS)/$$stage.odb TOP_SDC=$(TOP_RESULTS)/$$stage.sdc PART_VIEWS=$(PART_VIEWS) \
+		TOP_SPEF=$$([ -f $(TOP_RESULTS)/$$stage.spef ] && echo $(TOP_RESULTS)/$$stage.spef) \
+		CORNER=$$corner CLOCK_SKEW_REPORT=$(TOP_WORK)/clock_skew_$$corner.rpt CLOCK_SKEW_FAULT=$(CLOCK_SKEW_FAULT) \
+		openroad -no_init -exit -threads 4 scripts/clock_skew.tcl > $$log 2>&1; status=$$?; \
+		grep '^clock_skew' $$log; \
+		[ $$status -eq 0 ] || { grep -q '^clock_skew: FAIL' $$log || tail -5 $$log; exit 1; }; \
+	done
+
+# The check must fail with a delay cell planted in front of u_part1's clock pin.
+top-clock-skew-fault:
+	@out=$$($(MAKE) --no-print-directory -C $(ROOT) top-clock-skew \
+		CLOCK_SKEW_FAULT=$(ROOT)/tests/cases/top_clock_late_partition.tcl 2>&1); echo "$$out"; \
+	if echo "$$out" | grep -q '^clock_skew: FAIL'; then echo "clock_skew: the planted late clock was caught"; \
+	else echo "clock_skew: the planted late clock was not caught"; exit 1; fi

@@ -17,11 +17,14 @@ ROW = 3780
 DIE_MARGIN_X = 4.8
 DIE_MARGIN_Y = 3.78
 EDGE_HALO = 10.0
+OUTER_MARGIN = 20.0
 MACRO_SPACING = 20.0
 CHANNEL = 20.0
 CHANNEL_MAX = 40.0
 CORRIDOR = 25.0
-CENTRE_MIN = 800.0
+# The top's cells took 72% of the rows of an 800 um centre region after the tree (run r14), and
+# global routing overflowed beside the south row buffer. 920 um brings that to about 60%.
+CENTRE_MIN = 920.0
 FACE_GAP_MIN = 60.0
 PIN_PITCH = 0.96
 PIN_LAYERS = ("Metal2", "Metal4")
@@ -105,13 +108,15 @@ def plan(part_lef, pdk_root):
     link_top = max(r[3] for r in inner)
 
     # partitions along x, relative to the core origin
-    part0_x = snap_up(nm(EDGE_HALO), X_PITCH)
+    # The outer margins hold rows for the tie cells of the outer partitions' unused far inputs,
+    # beside their pins, and a supply strap pair for those rows.
+    part0_x = snap_up(nm(OUTER_MARGIN), X_PITCH)
     part1_x = snap_up(part0_x + part_w + nm(CHANNEL), X_PITCH)
     centre_x0 = part1_x + part_w
     centre_w = snap_up(max(nm(CENTRE_MIN), nm(MACRO_SPACING) + buffer_w + nm(FACE_GAP_MIN)), X_PITCH)
     part2_x = centre_x0 + centre_w
     part3_x = snap_up(part2_x + part_w + nm(CHANNEL), X_PITCH)
-    core_w = snap_up(part3_x + part_w + nm(EDGE_HALO), X_PITCH)
+    core_w = snap_up(part3_x + part_w + nm(OUTER_MARGIN), X_PITCH)
     if part1_x - part0_x - part_w > nm(CHANNEL_MAX):
         fail("channel between partitions is over 40 um")
 

@@ -65,18 +65,31 @@ export IO_PLACER_V = Metal2 Metal4
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
+
+# scan chains 24 to 28 on clk and 29 on pclk, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:24-28 pclk:29
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock tree as well.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Run r15 ended 14 ps short of setup and with 34 pins over the slew limit after extraction, on
+# long single-load wires of the readout that placement estimates had within the limit, and run
+# r16 24 ps short of hold at a row buffer pin with a margin of 0.05 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_cells.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

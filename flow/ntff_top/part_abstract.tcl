@@ -28,8 +28,14 @@ source $platform/setRC.tcl
 create_clock -name clk -period 10.0 [get_ports clk]
 
 # parasitics by stage
+# A routed database is read with its extracted parasitics. Placement estimates put the partition's
+# clock insertion 0.5 ns under the extracted one at the slow corner, mostly on the 1.4 mm wire from
+# the clk pin to the tree's root, and the top's trunk was balanced against that.
 set stage [string index [file tail $::env(PART_ODB)] 0]
-if {$stage >= 3} {
+set spef [file rootname $::env(PART_ODB)].spef
+if {$stage >= 5 && [file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
 if {$stage >= 4} {

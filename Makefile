@@ -56,6 +56,7 @@ pictures:
 -include flow/ntff_part.mk
 -include flow/ntff_top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf build/*

@@ -101,7 +101,7 @@ Pin sides
    * - North, centre region
      - ``fs_valid``, ``fs_ready``, ``fs_data``, ``fs_face``, ``fs_sof``
      - 70
-   * - South, centre region, x = 3,689.76 to 3,963.84 um
+   * - South, centre region, x = 3,530.40 to 3,804.48 um (run r17)
      - ``rd_*`` (95), ``apb_*`` (81), ``irq``, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
        ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (60), ``mbist_*`` (4)
      - 247
@@ -114,9 +114,10 @@ Signal pins are on Metal2 and Metal4.
 Partition placements
 --------------------
 
-The four copies of ``ntff_part`` (1,698.24 x 1,266.30 um each) stand in a row on a 26.46 um corridor
+The four copies of ``ntff_part`` (1,583.52 x 1,270.08 um each) stand in a row on a 26.46 um corridor
 along the south edge. The top's own logic fills the centre region between ``u_part1`` and ``u_part2``.
-Coordinates are those of the die, whose core starts at (4.80, 3.78).
+Coordinates are those of the die (7,344.48 x 1,315.44 um), whose core starts at (4.80, 3.78), as in
+run r17.
 
 .. list-table::
    :header-rows: 1
@@ -128,32 +129,32 @@ Coordinates are those of the die, whose core starts at (4.80, 3.78).
      - Outer edge
    * - ``u_part0``
      - 0, 1
-     - 14.88, 30.24
+     - 24.96, 30.24
      - R0
      - West
    * - ``u_part1``
      - 2, 3
-     - 1,733.28, 30.24
+     - 1,628.64, 30.24
      - R0
      - West
    * - Centre region
      -
-     - 3,431.52 to 4,231.68 in x
+     - 3,212.16 to 4,132.32 in x
      -
      -
    * - ``u_part2``
      - 4, 5
-     - 4,231.68, 30.24
+     - 4,132.32, 30.24
      - MY
      - East
    * - ``u_part3``
      - 6, 7
-     - 5,950.08, 30.24
+     - 5,736.00, 30.24
      - MY
      - East
 
 The channels between each outer and inner partition are 20.16 um wide, and the inner partitions border
-the centre region.
+the centre region. The outer partitions stand 20.16 um inside the core's ends.
 
 Power feed points
 -----------------
@@ -208,9 +209,15 @@ works as usual during BIST.
 Hand-off views
 --------------
 
-None of the views below has been delivered yet, and the design is not signed off. The partition runs
-to its GDS with ``make part-final`` and its abstract with ``make part-abstract``. The top goes as far as
-the clock tree (run r04), and the Makefile has no routing, finishing or hand-off target for it yet.
+``make handoff`` writes the views of both levels into ``build/handoff/ntff_part`` and
+``build/handoff/ntff_top`` from the routed databases of the final stage. The GDS, the Verilog netlist
+with scan and the SPEF are copied from that stage. Each mode's SDC is written by OpenROAD from the
+project's constraints with every sourced file resolved and the port delays referred to the built clock
+tree. The Liberty models for the slow, fast and typical corners are written one corner per OpenROAD
+session from the extracted SPEF with propagated clocks, and the LEF abstracts with bloated occupied
+layers. The target stops when a routed database is missing, or when the top was assembled from
+partition views other than those of the routed partition. The design is not signed off, so no view has
+been delivered yet.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +227,9 @@ the clock tree (run r04), and the Makefile has no routing, finishing or hand-off
    * - GDS
      - ``ntff_part`` and the assembled ``ntff_top``
    * - LEF
-     - Abstract of ``ntff_top`` with pins and obstructions
+     - Abstracts of ``ntff_part`` and ``ntff_top`` with pins and obstructions
    * - Liberty
-     - Timing model of ``ntff_top`` at the slow, fast and typical corners
+     - Timing models of ``ntff_part`` and ``ntff_top`` at the slow, fast and typical corners
    * - Netlist
      - Verilog of both levels, with scan
    * - SPEF

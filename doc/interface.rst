@@ -177,7 +177,8 @@ APB port
 
 APB3 on ``pclk``: ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]`` (byte address, word
 aligned; bits [1:0] are ignored), ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
-``apb_slverr``. Every register lives in the ``clk`` domain, so every access has wait states: about 2
+``apb_slverr``. The bridge starts an access in its setup phase and raises ``apb_ready`` no earlier than
+the access phase, so ``apb_enable`` is not read. Every register lives in the ``clk`` domain, so every access has wait states: about 2
 ``pclk`` and 3 ``clk`` cycles. ``apb_slverr`` marks a refused access: a write that is refused leaves
 every register as it was. A read of an unmapped address, or of a write-only register, returns zero; a
 write to an unmapped address, or to a read-only register, is refused. A write to ``CTRL`` within

@@ -504,6 +504,10 @@ area and moves it from the strip into the channel. A strip of 170 um still holds
 1,581.60 x 468.91 = 741,600 um2. The core is 1,581.60 x 1,262.52 = 1,996,800 um2, which leaves
 852,864 um2 free and a utilization of 51.9% (run r09).
 
+From run r19 the partition is placed with timing weights, and the placer repairs the netlist inside
+its second global placement. The utilization is still counted before that repair, on the cells and
+sizes of the first placement and the port buffers, and stays at 51.9%.
+
 .. list-table::
    :header-rows: 1
 
@@ -545,35 +549,37 @@ long wire of the partition.
 Top level
 ~~~~~~~~~
 
-The block is a strip of 7,663.20 x 1,311.66 um, about 5.8:1, long axis east-west, with the field-update
+The block is a strip of 7,344.48 x 1,315.44 um, about 5.6:1, long axis east-west, with the field-update
 array to the north and the DRAM controller and DMA to the south. The core sits 4.80 um inside the die in
 x and 3.78 um in y. From west to east it holds ``u_part0``, ``u_part1``, the centre region, ``u_part2``
 and ``u_part3``. The partitions east of the centre are mirrored (MY), so every partition's inner edge
 faces the crossbar. Integration notes, Partition placements, gives their origins.
 
 The centre region must be at least 800 um wide and hold a row buffer with a 20 um margin and a face-bus
-gap of 60 um, 20 + 702.83 + 60 = 782.83 um. It is 800.16 um, from x = 3,431.52 to 4,231.68 um. The
-core length is 10.08 + 4 x 1,698.24 + 2 x 20.16 + 800.16 + 10.08 = 7,653.60 um, with 20.16 um channels
-between each outer and inner partition, well under the 40 um limit. The inner partitions border the
-centre region directly.
+gap of 60 um, 20 + 702.83 + 60 = 782.83 um. It is 920.16 um, from x = 3,212.16 to 4,132.32 um: at
+800.16 um its global route overflowed over the lower row buffer (run r14). The core length is
+20.16 + 4 x 1,583.52 + 2 x 20.16 + 920.16 + 20.16 = 7,334.88 um, with 20.16 um channels between each
+outer and inner partition, well under the 40 um limit, and 20.16 um margins at both ends, where the
+outer partitions' tie cells stand beside their pins (run r14). The inner partitions border the centre
+region directly.
 
 The partitions stand on a corridor of 26.46 um (7 rows) along the south edge, and the core height is
-26.46 + 1,266.30 + 11.34 = 1,304.10 um. The corridor carries the clock trunk, ``rst_n``, the static test
+26.46 + 1,270.08 + 11.34 = 1,307.88 um. The corridor carries the clock trunk, ``rst_n``, the static test
 controls and the outer partitions' scan outputs. Data links never use it.
 
-In the centre region the face port pins sit mid-north. The two row buffers are stacked in the north
-half at x = 3,451.68 um, 20.16 um from the west side of the centre. The upper one is in R0 at
-y = 1,160.46 um with its pins facing south, the lower one in MX at y = 854.28 um with its pins facing
-north, and the averager sits between them. The lower one is about 22 um above the highest partition link
-pin. That leaves 800.16 - 20.16 - 702.83 = 77.17 um on the east side for the face bus, against the 60 um
-it needs. The expander and crossbar sit in the middle at the height of the partition channels, where the
+In the centre region the face port pins sit on the north edge, from x = 4,000.32 to 4,066.56 um, over
+the face-bus gap. The two row buffers are stacked in the north half at x = 3,232.40 um, 20.24 um from
+the west side of the centre. The upper one is in R0 at y = 1,164.24 um with its pins facing south, the
+lower one in MX at y = 858.06 um with its pins facing north, and the averager sits between them. That
+leaves 920.16 - 20.24 - 702.83 = 197.09 um on the east side for the face bus, against the 60 um it
+needs. The expander and crossbar sit in the middle at the height of the partition channels, where the
 links leave east and west. The readout controller, the APB bridge, the registers and test control sit in
 the south half under the ``rd_`` and ``apb_`` pins.
 
 The top has 70 signal pins on the north edge, all ``fs_``, and 247 on the south edge between x =
-3,689.76 and 3,963.84 um, on Metal2 and Metal4. In run r04 the top's own cells take 47.0% of the free
-area of the centre region and corridor after global placement and 56.8% (518,800 um2) after the clock
-tree.
+3,530.40 and 3,804.48 um, on Metal2 and Metal4 (run r17). In run r04 the top's own cells took 47.0% of
+the free area of the centre region and corridor after global placement and 56.8% (518,800 um2) after
+the clock tree, with an 800.16 um centre region.
 
 Power
 -----

@@ -76,6 +76,7 @@ part-timing-cts: $(PART_RESULTS)/4_cts.odb
 
 part-check-floorplan: $(PART_RESULTS)/3_place.odb
 	cd $(NTFF_ROOT) && python3 scripts/check_floorplan.py part $< --area-odb $(PART_RESULTS)/3_3_place_gp.odb \
+	  --before-odb $(PART_RESULTS)/3_1_place_gp_skip_io.odb \
 	  --config $(PART_CONFIG)
 
 # The check must name every fault planted in a copy of the placed design.

@@ -58,8 +58,6 @@ module ntff_face_avg
   logic [2:0] faces_done;
   logic       ready;
 
-  logic [8:0] sof_cols;
-  logic [8:0] sof_rows;
   logic       face_valid;
   logic       col_last;
   logic       row_last;
@@ -71,13 +69,17 @@ module ntff_face_avg
   logic       face_end;
   logic       makes_point;
 
+  // The open face's geometry is selected by its registered number. GEOM is written only while
+  // no run is in progress, and a face is open only during a run, so the selection is stable for
+  // the whole face. Loading a copy at the first beat put the face port's sof on the enables of
+  // 18 more registers, and run r17 placed the top 1.98 ns short on them.
   always_comb begin
-    sof_cols = geom_cols[8:0];
-    sof_rows = geom_rows[8:0];
+    cols = geom_cols[8:0];
+    rows = geom_rows[8:0];
     for (int f = 1; f < FACES; f++) begin
-      if (fs_face == 3'(f)) begin
-        sof_cols = geom_cols[9*f +: 9];
-        sof_rows = geom_rows[9*f +: 9];
+      if (face == 3'(f)) begin
+        cols = geom_cols[9*f +: 9];
+        rows = geom_rows[9*f +: 9];
       end
     end
   end
@@ -103,8 +105,6 @@ module ntff_face_avg
       face_open <= 1'b0;
       face_discard <= 1'b0;
       face <= 3'd0;
-      cols <= 9'd0;
-      rows <= 9'd0;
       col <= 8'd0;
       row <= 8'd0;
       even <= 1'b0;
@@ -118,8 +118,6 @@ module ntff_face_avg
       face_open <= face_valid;
       face_discard <= !face_valid;
       face <= fs_face;
-      cols <= sof_cols;
-      rows <= sof_rows;
       col <= 8'd1;
       row <= 8'd0;
       even <= 1'b1;
@@ -259,13 +257,13 @@ module ntff_face_avg
       s0_last <= face_end;
       s0_step_end <= step_taken;
       s0_flush <= sof_beat;
-      if (beat_kept) begin
-        s0_data <= fs_data;
-        s0_col <= fs_sof ? 8'd0 : col;
-        s0_even <= even;
-        s0_first <= first;
-        s0_face <= fs_sof ? fs_face : face;
-      end
+      // The beat's fields are used only with s0_valid, so they load in every cycle and the
+      // face port's handshake does not reach their enables.
+      s0_data <= fs_data;
+      s0_col <= fs_sof ? 8'd0 : col;
+      s0_even <= even;
+      s0_first <= first;
+      s0_face <= fs_sof ? fs_face : face;
     end
   end
 

@@ -103,6 +103,51 @@ Runs
      - 0
      - 0 (router)
      - n/a
+   * - r14
+     - ``ntff_top``, ties beside their pins
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 98 (centre region)
+     - n/a
+     - n/a
+   * - r15
+     - ``ntff_top``, centre region 920 um
+     - GDS on the partition's tree views
+     - -0.014
+     - n/a
+     - +0.016
+     - 0
+     - 0 (router)
+     - n/a
+   * - r16
+     - ``ntff_top``, partition's final views, three tries
+     - GDS
+     - -0.258 to -0.382
+     - -2.04 to -2.83
+     - -0.024 to +0.015
+     - 0
+     - 0 (router)
+     - n/a
+   * - r17
+     - ``ntff_top``, trunk balanced on extracted views
+     - GDS
+     - -0.299 (extracted)
+     - -2.32
+     - -0.002
+     - 0
+     - 0 (router)
+     - 569,039
+   * - r18
+     - ``ntff_top``, geometry by face number
+     - GDS
+     - -0.235 (extracted, static ``mbist_en`` input)
+     - -0.36
+     - +0.053
+     - 0
+     - 0 (router)
+     - 566,946
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

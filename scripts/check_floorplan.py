@@ -23,6 +23,7 @@ import floorplan  # noqa: E402
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+PORT_BUFFER = re.compile(r"(input|output)\d+")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 SYNC_FIRST_STAGE = re.compile(r"sync/stage1")
 MAX_CHAIN_LENGTH = 1000
@@ -198,12 +199,31 @@ def check_keepouts(layout, report, macro_boxes, halo):
     return keepouts
 
 
-def check_utilization(layout, report, keepouts, target, tolerance):
+def check_utilization(layout, report, keepouts, target, tolerance, before=None):
     cells = layout.cells()
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
     if unplaced:
         report.miss(f"placement: {len(unplaced)} cells unplaced, first {unplaced[0]}")
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / layout.unit ** 2
+    # The timing-driven placer repairs inside global placement. Its buffers are left out and
+    # resized cells count at their size before it, so the figure stays that of the synthesized
+    # and scanned netlist with the port buffers.
+    masters = {}
+    if before is not None:
+        masters = {inst.getName(): inst.getMaster() for inst in before.cells()}
+    area = 0
+    repaired = 0
+    for inst in cells:
+        master = inst.getMaster()
+        if before is not None:
+            if inst.getName() in masters:
+                master = masters[inst.getName()]
+            elif not PORT_BUFFER.fullmatch(inst.getName()):
+                repaired += 1
+                continue
+        area += master.getWidth() * master.getHeight()
+    area /= layout.unit ** 2
+    if before is not None:
+        report.figure("repair_cells_left_out", repaired)
     core = layout.core
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area([clip(box, core) for box in keepouts])
     utilization = 100.0 * area / free
@@ -502,7 +522,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["part"])
     parser.add_argument("odb", help="legalized database (after detailed placement)")
-    parser.add_argument("--area-odb", help="database whose cell area counts: after global placement, before repair")
+    parser.add_argument("--area-odb", help="database whose cell area counts: after global placement")
+    parser.add_argument("--before-odb", help="database before global placement, whose cells and sizes count")
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--rtl", default=os.path.join(floorplan.ROOT, "rtl/ntff_part.sv"))
     parser.add_argument("--package", default=os.path.join(floorplan.ROOT, "rtl/ntff_pkg.sv"))
@@ -522,7 +543,8 @@ def main():
         macro_boxes = check_macros(layout, report, plan["halo"], plan["gap"])
         keepouts = check_keepouts(layout, report, macro_boxes, plan["halo"])
         area_layout = Layout(args.area_odb) if args.area_odb else layout
-        check_utilization(area_layout, report, keepouts, args.util_target, args.util_tolerance)
+        before_layout = Layout(args.before_odb) if args.before_odb else None
+        check_utilization(area_layout, report, keepouts, args.util_target, args.util_tolerance, before_layout)
         check_scan(layout, report)
         check_chains(layout, report, floorplan.package_parameters(args.package)["PART_CHAINS"])
         check_pins(layout, report, ports, plan)

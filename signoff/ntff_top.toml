@@ -31,6 +31,70 @@ sdc = ["constraints/ntff_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/ntff_top_bist.sdc"]
 
+# The APB bridge crosses between pclk and clk by a four-phase handshake: req_n and ack_n each
+# pass a two-flop synchronizer, and the request and response words are held steady from before
+# the edge that is synchronized until after the edge that answers it (Specification, section
+# Clocks and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_n", "u_apb_bridge.ack_n"]
+reason = "four-phase handshake of the APB bridge, one two-flop synchronizer each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write"]
+to = ["u_apb_bridge.bus_addr", "u_apb_bridge.bus_wdata", "u_apb_bridge.bus_write"]
+reason = "request words held by the pclk side until ack_n returns; clk loads them after the synchronized req_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.rsp_rdata", "u_apb_bridge.rsp_slverr"]
+to = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr"]
+reason = "response words held by the clk side until req_n rises; pclk loads them after the synchronized ack_n"
+
+# In shift mode test_mode opens the reset synchronizers, so that scan controls every flop's reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift; both resets are held inactive by the tester while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.*", "u_core_reset_apb_sync.u_sync.*"]
+modes = ["func", "bist"]
+reason = "the core reset is released through two-flop synchronizers in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func", "bist"]
+reason = "the APB reset is released through a two-flop synchronizer in pclk"
+
+# Each partition releases rst_n through its own two-flop synchronizer, which the partition's
+# sign-off judges; at this level the partition is a macro and its inside is not searched.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func", "bist"]
+reason = "raw core reset to each partition's rst_n pin, synchronized inside the partition (crossings of the ntff_part sign-off)"
+
+# The bus is word-addressed, and the bridge starts at the setup phase of an access, so the
+# byte-address bits and the enable are not read (Interface, section APB port).
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "word-addressed bus; the four-phase bridge takes the access at its setup phase and answers no earlier than the access phase"
+
+# Scan is stitched by the flow after synthesis; functional mode holds it off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained by the flow"
+
 # The specification gives budgets for the face, readout and APB ports. The interrupt and the
 # BIST handshake are registered on both sides within the chip's own clk domain, so each
 # side gets half of the period.

@@ -60,9 +60,14 @@ export MAX_ROUTING_LAYER = Metal5
 # repairs, so that the resizer buffers scan_en and the chain wires with the rest.
 export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk:0-5
-# Scan flops are in from the floorplan on, and the timing-driven placer fails on them here.
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Without timing weights the placer put the phasor unit over lane 1's macros and split lane 1
+# between the channel and the strip's south arm, and lane 1's forward-and-add cycle missed
+# setup by 1.67 ns (run r10) while lane 0 met it. Timing-driven placement keeps it together
+# (run r19). At a density of 0.6 the timing weights packed the phasor unit and lane 1 into the
+# channel's inner end, and global routing overflowed by 114 where it meets the north arm; 0.55
+# routed.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 # Repairs aim 20% under the slew and capacitance limits, so that routed wires stay within them.
@@ -78,13 +83,14 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NTFF_PART_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Run r09 missed hold by 0.025 ns at the SRAM write data at sign-off with a margin of 0.05 ns.
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing and finishing
-# The repairs after global route need an incremental reroute, which on this channel ran for
-# ten minutes and then stopped on congestion (GRT-0232) where the full route had none. What
-# is left after the tree's repair is taken by the ECO stage on the routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repairs after global route see the detours that the router takes round the channel's
+# inner end. With the timing-driven placement their incremental reroute converges (run r19),
+# and they leave hold met where run r19 without them missed by 0.10 ns at sign-off.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(NTFF_PART_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

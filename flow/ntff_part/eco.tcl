@@ -41,6 +41,7 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set routed_at([$inst getName]) [$inst getLocation]
+  set routed_master([$inst getName]) [[$inst getMaster] getName]
 }
 
 # repairs
@@ -54,7 +55,22 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells move: the others are locked while they are legalized, so that
+# few routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists routed_master($name)]
+      && $routed_master($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of nets whose pins changed or moved are removed and routed again.
@@ -81,7 +97,7 @@ foreach net [$block getNets] {
 }
 puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route -output_drc $out/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # fill and supplies

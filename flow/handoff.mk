@@ -4,7 +4,7 @@ HANDOFF = $(ROOT)/build/handoff
 HANDOFF_CORNERS = slow fast typ
 HANDOFF_MODES = func shift bist
 HANDOFF_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_init -threads 2
-HANDOFF_INPUTS = $(foreach results,$(PART_RESULTS) $(TOP_RESULTS),$(addprefix $(results)/6_final.,odb gds v spef)) \
+HANDOFF_INPUTS = $(foreach results,$(PART_FINAL) $(TOP_ECO),$(addprefix $(results)/6_final.,odb gds v spef)) \
   $(addprefix $(PART_VIEWS)/ntff_part,.lef $(HANDOFF_CORNERS:%=_%.lib)) \
   $(foreach level,ntff_part ntff_top,$(HANDOFF_MODES:%=$(ROOT)/constraints/$(level)_%.sdc))
 HANDOFF_FILES = $(foreach level,ntff_part ntff_top,$(addprefix $(level)/$(level),.gds .lef .v .spef \
@@ -21,7 +21,7 @@ handoff-inputs:
 	for file in $(HANDOFF_INPUTS); do \
 		[ -s $$file ] || { echo "handoff: $$file is missing or empty"; status=1; }; \
 	done; \
-	for netlist in $(PART_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v; do \
+	for netlist in $(PART_FINAL)/6_final.v $(TOP_ECO)/6_final.v; do \
 		[ -s $$netlist ] && ! grep -q 'sg13g2_sdf' $$netlist && { echo "handoff: $$netlist has no scan flops"; status=1; }; \
 	done; \
 	exit $$status
@@ -62,12 +62,12 @@ handoff-part: handoff-inputs
 	rm -rf $(HANDOFF)/ntff_part
 	mkdir -p $(HANDOFF)/ntff_part $(HANDOFF)/logs
 	for type in gds v spef; do \
-		cp $(PART_RESULTS)/6_final.$$type $(HANDOFF)/ntff_part/ntff_part.$$type || exit 1; \
+		cp $(PART_FINAL)/6_final.$$type $(HANDOFF)/ntff_part/ntff_part.$$type || exit 1; \
 	done
-	@$(call handoff_sdc,ntff_part,$(PART_RESULTS),$(HANDOFF_PART_LIBERTY))
+	@$(call handoff_sdc,ntff_part,$(PART_FINAL),$(HANDOFF_PART_LIBERTY))
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "ntff_part $$corner"; \
-		PART_ODB=$(PART_RESULTS)/6_final.odb PART_VIEWS=$(HANDOFF)/ntff_part PART_CORNER=$$corner \
+		PART_ODB=$(PART_FINAL)/6_final.odb PART_VIEWS=$(HANDOFF)/ntff_part PART_CORNER=$$corner \
 		  $(HANDOFF_OPENROAD) $(ROOT)/flow/ntff_top/part_abstract.tcl > $(HANDOFF)/logs/ntff_part_$$corner.log 2>&1 || \
 		  { tail $(HANDOFF)/logs/ntff_part_$$corner.log; exit 1; }; \
 	done
@@ -83,12 +83,12 @@ handoff-top: handoff-part
 	rm -rf $(HANDOFF)/ntff_top
 	mkdir -p $(HANDOFF)/ntff_top $(HANDOFF)/logs
 	for type in gds v spef; do \
-		cp $(TOP_RESULTS)/6_final.$$type $(HANDOFF)/ntff_top/ntff_top.$$type || exit 1; \
+		cp $(TOP_ECO)/6_final.$$type $(HANDOFF)/ntff_top/ntff_top.$$type || exit 1; \
 	done
-	@$(call handoff_sdc,ntff_top,$(TOP_RESULTS),$(HANDOFF_TOP_LIBERTY))
+	@$(call handoff_sdc,ntff_top,$(TOP_ECO),$(HANDOFF_TOP_LIBERTY))
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "ntff_top $$corner"; \
-		TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		TOP_ODB=$(TOP_ECO)/6_final.odb TOP_SPEF=$(TOP_ECO)/6_final.spef \
 		  TOP_CLOCKS=$(ROOT)/constraints/ntff_top_flow.sdc PART_VIEWS=$(PART_VIEWS) \
 		  TOP_VIEWS=$(HANDOFF)/ntff_top TOP_CORNER=$$corner \
 		  $(HANDOFF_OPENROAD) $(ROOT)/flow/top_abstract.tcl > $(HANDOFF)/logs/ntff_top_$$corner.log 2>&1 || \

@@ -50,12 +50,18 @@ part-final: part-fresh
 # ECO on the routed database: repairs with the routed wires' parasitics, then the stock final
 # report and GDS of the flow variant eco
 PART_ECO = $(PART_WORK)/results/ihp-sg13g2/ntff_part/eco
+ECO_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+ECO_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 part-eco: $(PART_RESULTS)/6_final.odb
 	mkdir -p $(PART_ECO) $(PART_WORK)/logs/ihp-sg13g2/ntff_part/eco $(PART_WORK)/reports/ihp-sg13g2/ntff_part/eco
 	cp $(PART_RESULTS)/5_route.sdc $(PART_ECO)/5_route.sdc
 	cd $(NTFF_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE=$(PART_RESULTS) ECO_OUT=$(PART_ECO) \
-	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -exit -threads 8 -log $(PART_ECO)/eco.log flow/ntff_part/eco.tcl
+	  ECO_SLOW_LIBS="$(ECO_STDCELL)_slow_1p08V_125C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	  ECO_FAST_LIBS="$(ECO_STDCELL)_fast_1p32V_m40C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" \
+	  ECO_LAYER_ADJUST="Metal2 0.6 Metal3 0.35 Metal4 0.1 Metal5 0.05" \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -no_init -exit -threads 8 -log $(PART_ECO)/eco.log flow/common/eco.tcl
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session

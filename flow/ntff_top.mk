@@ -5,19 +5,21 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/base
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=4
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
+PART_FINAL = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
-.PHONY: top-clock-skew top-clock-skew-fault top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-eco top-clock-skew top-clock-skew-fault top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
 
-# partition abstract from its latest database, one corner a session
+# partition abstract from its latest database, one corner a session: the ECO stage's when there
+# is one, else the latest stage of the base flow
 top-part-views:
-	@stage=$$(for s in 6_final 5_route 4_cts 3_place 2_floorplan; do \
-		[ -f $(PART_RESULTS)/$$s.odb ] && echo $$s && break; done); \
-	[ -n "$$stage" ] || { echo "no ntff_part database in $(PART_RESULTS)"; exit 1; }; \
-	echo "ntff_part views from $$stage"; \
+	@odb=$$(for s in $(PART_FINAL)/6_final $(addprefix $(PART_RESULTS)/,6_final 5_route 4_cts 3_place 2_floorplan); do \
+		[ -f $$s.odb ] && echo $$s.odb && break; done); \
+	[ -n "$$odb" ] || { echo "no ntff_part database in $(PART_RESULTS)"; exit 1; }; \
+	echo "ntff_part views from $$odb"; \
 	mkdir -p $(PART_VIEWS); \
 	for corner in slow fast typ; do \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PART_ODB=$(PART_RESULTS)/$$stage.odb \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PART_ODB=$$odb \
 		PART_VIEWS=$(PART_VIEWS) PART_CORNER=$$corner \
 		openroad -exit -no_init -threads 4 $(ROOT)/flow/ntff_top/part_abstract.tcl \
 			> $(PART_VIEWS)/abstract_$$corner.log 2>&1 || { tail $(PART_VIEWS)/abstract_$$corner.log; exit 1; }; \
@@ -55,6 +57,23 @@ top-route: top-fresh
 
 top-final: top-fresh
 	$(TOP_ORFS) finish
+
+# ECO on the routed top, as for the partition: repairs with the routed wires' parasitics, then the
+# stock final report and GDS of the flow variant eco
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/eco
+TOP_ROW_BUFFER_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+top-eco: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/ihp-sg13g2/ntff_top/eco $(TOP_WORK)/reports/ihp-sg13g2/ntff_top/eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
+	cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE=$(TOP_RESULTS) ECO_OUT=$(TOP_ECO) \
+	  ECO_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(TOP_ROW_BUFFER_LIB)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib" \
+	  ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    $(TOP_ROW_BUFFER_LIB)_fast_1p32V_m55C.lib $(PART_VIEWS)/ntff_part_fast.lib" \
+	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -no_init -exit -threads 4 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-early:
 	signoff run signoff/ntff_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early

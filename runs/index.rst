@@ -148,6 +148,24 @@ Runs
      - 0
      - 0 (router)
      - 566,946
+   * - r19
+     - ``ntff_part``, timing-driven placement and one ECO round
+     - GDS, whole sign-off run
+     - +0.174 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (router)
+     - 563,547
+   * - r21
+     - ``ntff_top`` on the partition of r19, one ECO round
+     - GDS, whole sign-off run
+     - -1.363 (sign-off); -0.042 after the ECO
+     - -3.86
+     - +0.061 (sign-off, after the ECO)
+     - 0
+     - 0 (router)
+     - 567,631
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

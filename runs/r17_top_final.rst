@@ -58,5 +58,13 @@ The four partitions agree within 0.014 ns and sit about 0.1 ns after the top's r
 0.736 ns.
 
 The worst setup path is a face port input: 4.0 ns of input delay, then about a dozen gates of the
-averager's control and the fanout of one enable, before the first register. Not run: sign-off of the
-top.
+averager's control and the fanout of one enable, before the first register.
+
+A whole ``signoff run`` of this database was started and stopped after 64 minutes, while three DRC
+processes held 31 GB of the machine's memory, so it has no verdict. Of the checks that had finished,
+design, size, placement, grid, antenna, macros, coverage, clocks, constrained, exceptions, sdc and IR
+passed. Structure and crossings failed because the top's configuration listed neither the unread APB
+inputs (``apb_addr[1:0]``, ``apb_enable``) nor its clock and reset crossings, and equivalence and the
+RTL check failed because it did not list the inserted scan. LVS stopped at the partition, whose own
+sign-off run was of another GDS. With the entries added, structure and crossings pass on this database
+(``--only structure,crossings``).

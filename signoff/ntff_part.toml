@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base/1_2_yosys.v"
-odb = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base/6_final.odb"
-gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base/6_final.gds"
+odb = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.odb"
+gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/base/1_2_yosys.v"
-odb = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/base/6_final.odb"
-gds = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/base/6_final.gds"
+odb = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.odb"
+gds = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -16,7 +16,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "ntff_part"
 lef = "build/flow/ntff_top/part_views/ntff_part.lef"
-gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base/6_final.gds"
+gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds"
 lib = { slow = "build/flow/ntff_top/part_views/ntff_part_slow.lib", typical = "build/flow/ntff_top/part_views/ntff_part_typ.lib", fast = "build/flow/ntff_top/part_views/ntff_part_fast.lib" }
 
 [[mode]]

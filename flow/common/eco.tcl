@@ -1,19 +1,22 @@
-# ECO on the routed partition: slew, capacitance and timing as the routed wires give them
+# ECO on a routed level: slew, capacitance and timing as the routed wires give them
 #
 # Reads the finished database of the base flow and writes 6_1_fill.odb and .sdc of the flow
-# variant eco, from which the stock final report and GDS steps run (make part-eco).
+# variant eco, from which the stock final report and GDS steps run (make part-eco, make top-eco).
+# ECO_SLOW_LIBS and ECO_FAST_LIBS name each corner's Liberty, macros' views included, and
+# ECO_LAYER_ADJUST the router's reserve of the level, as pairs of layer and adjustment.
 
 set platform $::env(PLATFORM_DIR)
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
 set base $::env(ECO_BASE)
 set out $::env(ECO_OUT)
 
 # views
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
 read_db $base/6_final.odb
 read_sdc $base/6_final.sdc
 source $platform/setRC.tcl
@@ -46,10 +49,9 @@ foreach inst [$block getInsts] {
 
 # repairs
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -99,6 +101,16 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 detailed_route -output_drc $out/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
+
+# antennas
+# Rerouted nets can break the antenna rule again (run r19: one clock-gate enable at a ratio of
+# 200.9), so the router's antenna rounds follow, as in the base flow.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -9,17 +9,24 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_part routed (run r09): four bank SRAMs, the logic channel between them and the inner strip on the east](runs/r09_part_final.png)
+![ntff_part routed (run r19): four bank SRAMs, the logic channel between them and the inner strip on the east](runs/r19_part_final.png)
 
-The design is **not signed off**. The partition's whole `signoff` run on its routed GDS (run r09)
-ends SIGNOFF OPEN: DRC, LVS, equivalence, gate-level simulation, crossings, IR drop, antenna, coverage
-and mutants pass, and slack (setup -1.48 ns, hold -0.025 ns) and electrical (slew) are on the pending
-list. The top is placed and through the clock tree with scan stitched, but has no GDS or sign-off run
-yet. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. Both levels have been through a whole `signoff` run on their routed
+GDS. The partition (run r19) ends SIGNOFF OPEN: setup and hold are met in every mode and corner, and
+DRC, LVS, equivalence, gate-level simulation, crossings, IR drop, coverage and mutants pass. Its open
+items are 18 pins over the 0.6 ns slew limit, two SRAM outputs over their capacitance limit and one
+net over the antenna limit by 0.45%. The top's whole run (run r21, before its ECO stage) is on the
+pending list with its setup, slew, capacitance and Metal1 rail misses; after the ECO stage the top
+misses setup by 0.042 ns on one partition output path. `signoff/pending` lists every open item with
+its figure.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
-outline at the freeze is 1,583.52 x 1,270.08 um (2,011,200 um2 die area), at 51.9% standard-cell
-utilization (run r09). The top's die area follows from it and is recorded once the top is routed.
+outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
+utilization (runs r09 and r19). The top is 7,344.48 x 1,315.44 um (9,661,220 um2, run r21). Two RTL
+changes came after the freeze, each asked for by a report line: the point FIFO's one-hot read pointer
+(run r07: -4.07 ns at placement on the head select through weak fanout buffers) and the face averager's
+geometry taken from the registered face number (run r17: -1.98 ns at placement from `fs_sof` into the
+geometry registers).
 
 ## Targets and results
 
@@ -27,18 +34,22 @@ utilization (run r09). The top's die area follows from it and is recorded once t
 |---|---|---|---|
 | Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles | testbench, test=workload |
 | Readout latency, updates idle | 10 cycles | 9 cycles | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL, and on the partition's final netlist with the top's clock-tree netlist | `make latency`, `make latency-netlist` |
-| Partition cells (estimate) | 16,000 | 22,387 logic cells at NFREQ 5 | r09 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL, and on the final netlists of both levels | `make latency`, `make latency-netlist` (r19, r21) |
+| Partition cells (estimate) | 16,000 | 22,387 logic cells at NFREQ 5 | r19 |
 | Top cells (estimate) | 14,000 | 13,963 logic cells | r01 |
-| Partition standard-cell utilization at RTL freeze | 52% | 51.9% at global placement | r09 |
-| Channels between partitions | 40 um | 20.16 um | r04 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup -1.48 ns (slow), hold -0.025 ns (fast) | r09 |
-| Partition slew limit (0.6 ns, SDC) | 0 pins over | 351 pins over, worst 2.39 ns (r09); 124 pins over, worst 1.02 ns, with the repair after the tree (r10) | r09, r10 |
-| Top setup and hold, after the tree (placement parasitics) | slack >= 0 | WNS +0.007 ns, hold +0.050 ns (-4.07 ns at placement before repair) | r07 |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.022% fed over its TopMetal1 pins (optimistic); top not run | r09 |
-| Current density, LEF DC limits | 100% | partition worst 11.5% of the limit (Metal1) | r08, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 x 670, top 5 x 955 and 1 x 90; every chain shifts in `make scan-sim` (partition final netlist, top after the tree) | r09 |
-| Partition DRC and LVS | clean | clean | r09 |
+| Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
+| Channels between partitions | 40 um | 20.16 um | r21 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.174 ns (slow), hold +0.048 ns (fast) | r19 |
+| Partition slew limit (0.6 ns, SDC) | 0 pins over | 18 pins over, worst 1.26 ns | r19 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup -1.363 ns (5 endpoints) before the ECO stage, -0.042 ns (1 endpoint) after it; hold +0.061 ns | r21 |
+| Top placed, before timing repair | WNS >= -0.5 ns | -0.358 ns | r18 |
+| Top slew and capacitance (Liberty) | 0 pins over | 5 slew pins (worst 3.29 ns) and 4 capacitance pins (340 fF) after the ECO stage | r21 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup -1.363 ns (func, slow corner, the top's own path before its ECO stage), hold +0.048 ns (fast corner); the budgets of the scan ports and of three outputs' hold are not kept | r21, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.022%, top 0.31% fed at its TopMetal2 pins | r19, r21 |
+| Current density, LEF DC limits | 100% | partition worst 22.3%, top worst 25.4% of the limit (Metal1) | r21, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 x 670, top 5 x 955 and 1 x 90; every partition chain shifts in `make scan-sim` on its final netlist | r19 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.062 ns (slow), 0.082 ns (fast) | r18, `make top-clock-skew` |
+| DRC and LVS | clean | partition clean; top TOP_DRC | r19, r21 |
 
 ## Layout of the repository
 
@@ -81,6 +92,8 @@ with its planted faults.
 | `make part-check-floorplan` | the floorplan and scan targets on the placed partition |
 | `make xprop`, `make markers` | four-state reset check in Icarus, step-marker spacing at every partition |
 | `make part-final`, `make part-eco` | the partition to GDS, and the ECO stage on its routed database |
+| `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and resolved SDCs of both levels |
 | `make scan-sim` | shift through every chain of the layout netlists |
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
@@ -91,15 +104,21 @@ machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Partition slack and slew (run r09): lane 1's forward-and-add cycle misses setup by 1.48 ns because its
-  cells are split between the channel and the strip's south arm, 15 SRAM data inputs miss hold by up to
-  0.025 ns, and clock-gate enables broke the slew limit. The repair after the tree (run r10) took the
-  slew misses to 124 (worst 1.02 ns) and setup moved to -1.67 ns; the ECO stage on the routed database (`make part-eco`) is written
-  but has not completed on any database (its incremental reroute stalled in run r08's congested corner).
-- The top is not routed, so it has had no sign-off run, and flat timing (`make flat-sta`), the top's
-  current density and the netlist latency across both final netlists have not run on it. The flat run
-  on a placed top showed that the top's 5.0 ns scan input delay does not fit the partition's 4.0 ns
-  scan budget; the budgets of the scan ports are still to be settled.
+- Partition electrical (run r19): 18 pins over the 0.6 ns slew limit and two SRAM outputs at 69 and
+  73 fF against 64 fF, on nets that the router detours round the channel's inner end, after one ECO
+  round. One clock-gate enable is over the antenna limit (ratio 200.9 against 200) because that ECO
+  round ran without an antenna round. The ECO stage now runs one, which cleared the net on a copy of
+  the database, but the partition has not been rebuilt with it.
+- Top (run r21): the whole sign-off run was of the database before the ECO stage. After the ECO stage
+  (`make top-eco`, slack and electrical only) one path from a partition output misses setup by
+  0.042 ns, and 5 slew and 4 capacitance pins in the face averager and the point FIFO are over their
+  Liberty limits. The corridor's top Metal1 rail overlaps each partition's abstract obstruction by
+  0.22 um along its south edge, which the routing check reports as four shorts.
+- Flat timing shows that the scan ports' budgets do not match the top: the top gives the partitions'
+  scan inputs up to 7.65 ns where the partition assumes 4.0 ns, and three partition outputs see up to
+  0.112 ns of hold against a budget of 0.05 ns.
+- `make signoff`, the rebuild of every level from a clean checkout, has not been run end to end; its
+  steps were run one by one for runs r19 and r21.
 - Three mutants survive on the top's draw (29 of 30, 18 of 20): `mbist_fail` stuck at 0 (the kit's SRAM
   model never fails), the SRAM wrapper's enable blanking (it matters only across a change of
   `mbist_en`, which the interface rules out), and bit 16 of step control's reseed count stuck at 1,

@@ -746,8 +746,7 @@ Other checks:
   supply pins) in CI. ``tests/cases/ntff_part_floorplan_faults.py`` plants five faults in a copy of the
   placed partition, and the check must name each one.
 
-Results so far are below. The partition's figures are from its sign-off runs, the top's are placement
-estimates.
+Results so far are below, from the sign-off runs of both levels unless the source says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -766,32 +765,32 @@ estimates.
      - Every idle readout of the testbench
    * - Update latency
      - 12 at every bank
-     - 12 at all eight banks, RTL only
-     - ``make latency``
+     - 12 at all eight banks, on the RTL and on the final netlists of both levels
+     - ``make latency``, ``make latency-netlist`` (runs r19 and r21)
    * - Partition setup slack, slow corner
      - At least 0
-     - -1.48 ns, sign-off, extracted
-     - Run r09
+     - +0.174 ns, sign-off, extracted
+     - Run r19
    * - Partition hold slack, fast corner
      - At least 0
-     - -0.025 ns, sign-off, extracted
-     - Run r09
+     - +0.048 ns, sign-off, extracted
+     - Run r19
    * - Top setup and hold slack
      - At least 0
-     - +0.096 ns and +0.051 ns after the clock tree
-     - Run r04
+     - -0.042 ns (one endpoint) and +0.061 ns after the top's ECO stage, sign-off, extracted
+     - Run r21
    * - Partition utilization at RTL freeze
      - 52%
-     - 51.9% at global placement, frozen outline
-     - Run r09
+     - 51.9% before the placer's repairs, frozen outline
+     - Runs r09 and r19
    * - Channels between partitions
      - At most 40 um
      - 20.16 um
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.022% in the partition, fed over its TopMetal1 pins; top not measured
-     - Run r09
+     - 0.022% in the partition, fed over its TopMetal1 pins; 0.31% at the top, fed at its TopMetal2 pins
+     - Runs r19 and r21
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
@@ -802,8 +801,8 @@ estimates.
      - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
-     - 670 in the partition, 955 at the top
-     - Run r09, ``make scan-sim``
+     - 670 in the partition, 952 at the top
+     - Runs r19 and r21, ``make scan-sim``
 
 What is weak or missing:
 
@@ -819,8 +818,8 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- The scan shift simulation has run on the partition's final netlist and on the top after the clock
-  tree, and the update latency on the partition's final netlist with the top's clock-tree netlist
-  (12 at every bank). The four-state reset check runs on the RTL only.
-- The top is not routed, so there are no flat timing figures across the levels yet (``make flat-sta`` is
-  written and ran on the partition's outputs with a placed top).
+- The scan shift simulation has run on the final netlists of both levels (runs r19 and r21, 30 chains).
+  The four-state reset check runs on the RTL only.
+- Flat timing across the levels (``make flat-sta``, runs r19 and r21) shows that the scan ports' and
+  three outputs' hold budgets of the partition do not match the top, and the miss is on the sign-off
+  pending list.

@@ -42,7 +42,9 @@ antenna, placement, crossings, grid, parasitics, corners, bench, RTL, clocks, co
 sdc, macros, gate-level simulation, power, coverage, IR drop (0.31%), LVS (with the partition's own
 run as its inside) and mutants. It failed slack and electrical as above, and routing on four shorts:
 the corridor's top Metal1 rail runs from y = 30.02 to 30.46 um, and each partition's abstract
-obstruction starts at y = 30.24 um. DRC: see below.
+obstruction starts at y = 30.24 um. DRC passed after 104 minutes, and levels stays open while the
+partition's own run is. The verdict was SIGNOFF FAIL with 27 checks passed, since the top's misses
+were not yet on the pending list.
 
 Own checks on the sign-off outputs of runs r19 and r21:
 
@@ -51,6 +53,8 @@ Own checks on the sign-off outputs of runs r19 and r21:
   see up to 7.65 ns of the top against their 4.0 ns, the scan outputs leave less than 5.7 ns, and
   ``rsp_valid``, ``rsp_data`` and ``ovf`` hold 0.089 to 0.112 ns against 0.05 ns.
 - ``make latency-netlist``: 12 cycles at all eight banks on both final netlists.
+- ``make scan-sim``: all 30 chains shift on both final netlists, the top's five ``clk`` chains of 951 or
+  952 flops and its ``pclk`` chain of 90.
 - ``make current-density``: worst 22.3% of the LEF limit in the partition and 25.4% at the top, both on
   Metal1.
 - ``make top-clock-skew`` (run r18, the same trunk): 0.062 ns at the slow corner and 0.082 ns at the

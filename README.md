@@ -15,8 +15,9 @@ The design is **not signed off**. Both levels have been through a whole `signoff
 GDS. The partition (run r19) ends SIGNOFF OPEN: setup and hold are met in every mode and corner, and
 DRC, LVS, equivalence, gate-level simulation, crossings, IR drop, coverage and mutants pass. Its open
 items are 18 pins over the 0.6 ns slew limit, two SRAM outputs over their capacitance limit and one
-net over the antenna limit by 0.45%. The top's whole run (run r21, before its ECO stage) is on the
-pending list with its setup, slew, capacitance and Metal1 rail misses; after the ECO stage the top
+net over the antenna limit by 0.45%. The top's whole run (run r21, before its ECO stage) ends SIGNOFF FAIL with
+27 checks passed, DRC and LVS among them; its setup, slew, capacitance and Metal1 rail misses are on
+the pending list, and levels stays open while the partition is; after the ECO stage the top
 misses setup by 0.042 ns on one partition output path. `signoff/pending` lists every open item with
 its figure.
 
@@ -47,9 +48,9 @@ geometry registers).
 | Flat timing across both levels | slack >= 0, budgets kept | setup -1.363 ns (func, slow corner, the top's own path before its ECO stage), hold +0.048 ns (fast corner); the budgets of the scan ports and of three outputs' hold are not kept | r21, `make flat-sta` |
 | Static IR drop | 1.25% partition + 1.25% top | partition 0.022%, top 0.31% fed at its TopMetal2 pins | r19, r21 |
 | Current density, LEF DC limits | 100% | partition worst 22.3%, top worst 25.4% of the limit (Metal1) | r21, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 x 670, top 5 x 955 and 1 x 90; every partition chain shifts in `make scan-sim` on its final netlist | r19 |
+| Scan chains | about 1,000 flops | partition 6 x 670, top 5 x 951 or 952 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists of both levels | r19, r21 |
 | Top clock skew, top against partition registers | 0.15 ns | 0.062 ns (slow), 0.082 ns (fast) | r18, `make top-clock-skew` |
-| DRC and LVS | clean | partition clean; top TOP_DRC | r19, r21 |
+| DRC and LVS | clean | clean at both levels | r19, r21 |
 
 ## Layout of the repository
 

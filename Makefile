@@ -4,11 +4,11 @@ ROOT := $(abspath .)
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: help ci test model bench mutants latency xprop markers scan-sim pictures clean
+.PHONY: help ci test model bench mutants latency xprop markers bench-bounds scan-sim pictures clean
 
 help:
 	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
-	@echo "         top-part-views top-place top-early pictures"
+	@echo "         top-part-views top-place top-check-floorplan top-early pictures"
 
 # reference model and project scripts
 test:
@@ -27,7 +27,7 @@ mutants:
 
 # What CI runs on every landing: model tests, the testbench with coverage and mutants, both levels
 # placed with their early constraint checks, and the floorplan check with its planted faults.
-ci: test mutants xprop markers part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-early
+ci: test mutants xprop markers bench-bounds part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-check-floorplan top-check-floorplan-bad top-early
 
 latency:
 	bash scripts/latency.sh
@@ -43,6 +43,10 @@ scan-sim:
 	bash scripts/scan_sim.sh
 	! bash scripts/scan_sim.sh --level part --fault --work build/scan_sim_fault > build/scan_sim_fault.log 2>&1
 	grep -q "FAIL" build/scan_sim_fault.log
+
+# the testbench's limits on step cycles and idle readout latency, each failing once on a lowered limit
+bench-bounds:
+	bash tests/bench_bounds.sh
 
 # step marker spacing at every partition against the phasor unit's rotation time
 markers:

@@ -21,30 +21,35 @@ set outside [at_mean_arrival clk]
 
 # registered links in
 # Arrival at the pin, counted from the mean clock arrival: the driving register and up to
-# 1.7 mm of wire through an inner copy or the top.
+# 1.7 mm of wire through an inner copy or the top. Each side of a link keeps 0.1 ns back for
+# the 5% OCV on the clock paths that two copies do not share.
 set link_inputs [get_ports {upd_* step_cmd cfg_* scale bist_start
   ft_upd_* ft_step_cmd ft_rdq_* ft_cfg_* ft_scale ft_bist_start
   far_rsp_* far_ovf far_bist_done far_bist_fail}]
-set_input_delay {*}$outside -max 4.0 $link_inputs
+set_input_delay {*}$outside -max 4.1 $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
 
 # readout requests
 # rdq_* has no input register: it runs to the lane's SRAM address register, up to 1.3 mm
 # from the pin, so it gets one more nanosecond inside.
-set_input_delay {*}$outside -max 3.0 [get_ports rdq_*]
+set_input_delay {*}$outside -max 3.1 [get_ports rdq_*]
 set_input_delay {*}$outside -min 0.0 [get_ports rdq_*]
 
 # registered links out
-# Time the receiver needs ahead of its edge: its own 5.7 ns from the pin plus 0.3 ns of
-# channel, which leaves 3.7 ns from the register to this pin.
+# Time the receiver needs ahead of its edge: its own 5.6 ns from the pin, 0.3 ns of channel
+# and 0.1 ns of OCV, which leaves 3.6 ns from the register to this pin.
 set link_outputs [get_ports {rsp_* ovf bist_done bist_fail
   ft_rsp_* ft_ovf ft_bist_done ft_bist_fail
   far_upd_* far_step_cmd far_cfg_* far_scale far_bist_start}]
-set_output_delay {*}$outside -max 6.0 $link_outputs
+set_output_delay {*}$outside -max 6.1 $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
 
-# The outer copy's rdq_* inputs take 3.0 ns, so its receiver needs 7.0 ns.
-set_output_delay {*}$outside -max 7.0 [get_ports far_rdq_*]
+# The top's response register sits up to 0.15 ns of clock later than the partition's, so the
+# responses hold 0.1 ns past the edge.
+set_output_delay {*}$outside -min -0.1 [get_ports {rsp_* ovf ft_rsp_* ft_ovf}]
+
+# The outer copy's rdq_* inputs take 3.1 ns, so its receiver needs 7.1 ns.
+set_output_delay {*}$outside -max 7.1 [get_ports far_rdq_*]
 set_output_delay {*}$outside -min 0.0 [get_ports far_rdq_*]
 
 # test controls and scan
@@ -53,11 +58,3 @@ set_input_delay {*}$outside -max 4.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.0 [get_ports {scan_out ft_scan_out ret_scan_out}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out ft_scan_out ret_scan_out}]
-
-# reset
-# rst_n is asynchronous and released through the partition's synchronizer. A bound keeps
-# its spread to the synchronizer (and to every flop when test_mode bypasses it) in check.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# The release is synchronized, so the removal check at the first stage has no meaning.
-set_false_path -hold -from [get_ports rst_n]

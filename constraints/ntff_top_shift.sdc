@@ -15,6 +15,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # memory BIST off
 set_case_analysis 0 [get_ports mbist_en]
+# The tester holds both resets inactive while it shifts, since test_mode takes the synchronizers out
+# of their paths.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # loads and drivers
 set_load 0.020 [all_outputs]
@@ -46,9 +49,3 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# asynchronous resets
-# Both resets may change at any time and are released through synchronizers outside test mode, so they
-# have no input delay. We bound their spread across the block and skip the removal check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -50,10 +50,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=readout +seed=2",
-      "+test=reset_core +seed=3",
-      "+test=reset_apb +seed=4",
-      "+test=reset_both +seed=5",
-      "+test=tiny +seed=6",
+      "+test=reset_core,apb_core_reset +seed=3",
+      "+test=reset_apb,apb_sequences +seed=4",
+      "+test=reset_both,reset_in_run +seed=5",
+      "+test=tiny,step1023 +seed=6",
       "+test=saturation +seed=7",
       "+test=errors +seed=8",
       "+test=reseed +seed=9",

@@ -149,8 +149,13 @@ slot rule and the partition budgets.
      - Serious
      - ``RUNNING`` falls only once the last marker or start load has reached every phasor unit, so a
        new start never overlaps a waiting load. A waiting reseed marker already held the run open.
-     - ``test=tiny`` (stop, restart and seed writes behind the load); not yet the exact 2 x 2, F = 2
-       sequence at step 1,023
+     - ``test=tiny`` (stop, restart and seed writes behind the load) and ``test=step1023``, which runs
+       2 x 2 faces at F = 2 to step 1,024 with markers 48 cycles apart, stops in step 1,024 and writes
+       ``ARM`` and ``START`` back to back from its step done. The load of that start waits 5 cycles for
+       the marker spacing, seed writes follow it, and the reseeded step 1,024 and the new step 0 are
+       checked against the model. A ``STOP`` taken while a start load still waits cannot be reached
+       over APB, because ``RUNNING`` falls 14 cycles after the last marker and each write takes 18
+       cycles, so a start lands 43 cycles after the marker at the earliest.
    * - 14
      - The core reset is asserted asynchronously and reaches the lanes' SRAM write-port registers at any
        point of the cycle. Within about 1.1 ns of a write edge the macro can write a word at a mixed
@@ -158,7 +163,10 @@ slot rule and the partition budgets.
      - Serious
      - None in the RTL. The Interface now says that a reset during a run can change any sum and that
        the banks must be cleared after it.
-     - Not yet: needs a gate-level simulation with the macro's timing checks
+     - ``test=reset_in_run`` checks the stated rule. A core reset comes in mid-step and right after a
+       step's last beat, then ``CLEAR``, every one of the 8,192 sums must read zero, and a new run
+       must match the model. The corruption itself still needs a gate-level simulation with the
+       macro's timing checks.
    * - 15
      - ``fs_ready`` was promised within 200 cycles of ``START``, but a load that waits for the marker
        spacing plus the rotation takes 2 x ``ROTATE_CYCLES`` + 5, which is 213 at ``NFREQ = 12``.
@@ -189,14 +197,28 @@ slot rule and the partition budgets.
      - The APB response registers take the core-reset copy, which asserts asynchronously, so a reset
        just before a completing edge can leave ``apb_rdata`` partly zero or ``apb_ready`` metastable.
      - Minor
-     - Open: pass the copy's assertion through two ``pclk`` flops before the response registers.
-     - Not yet: sign-off's crossing check on the final netlist
+     - The copy reaches the APB side's registers only through two ``pclk`` flops, the same depth as
+       ``ack_n``. The core-side response words have no reset and keep their value through a core
+       reset. An access whose acknowledge was sampled first ends with its true response, even when
+       ``apb_ready`` rises up to 2 ``pclk`` cycles after the reset started. Any other access in flight
+       ends with ``apb_slverr``.
+     - ``test=apb_core_reset`` reads ``ID`` and ``SCALE`` with ``rst_n`` asserted in each ``clk``
+       cycle of the read and 0.1 ns either side of each ``pclk`` edge, 72 cases, each of which must end
+       with its data or with ``apb_slverr`` and never with a partial word. A partial word or a
+       metastable ``apb_ready`` shows only with delays, which neither the RTL nor sign-off's gate
+       simulation has, so sign-off's crossing check on the final netlist still covers those. The APB
+       sweep of ``test=reset_core`` holds every cut access to the Interface's rule: the true answer
+       before the reset, either answer inside the 2 ``pclk`` cycles, ``apb_slverr`` with zero data
+       after them.
    * - 20
      - The link budget (3.7 + 0.3 + 5.7 + 0.3 ns) leaves nothing for the 5% OCV on the clock path that the
        two partitions do not share, about 0.1 to 0.2 ns on the ``u_part1`` to ``u_part0`` link.
      - Minor
-     - Open: keep about 0.2 ns back when the budgets are set at the freeze.
-     - Not yet: flat timing with extracted parasitics
+     - Each side of a link keeps 0.1 ns back: the partition's link inputs assume an arrival of 4.1 ns
+       and its link outputs leave 3.6 ns from the register to the pin (output delay 6.1 ns), with 3.1 and
+       7.1 ns for ``rdq_*`` and ``far_rdq_*``.
+     - ``make flat-sta`` with extracted parasitics of both levels, in every mode at the slow and fast
+       corners, and the partition's sign-off against those budgets
 
 A third round worked five more cases through the plan and the requirements. Cases 22 and 24 were real
 faults, the other three were already handled by the design as it stood, and each now has a directed test.
@@ -256,3 +278,68 @@ faults, the other three were already handled by the design as it stood, and each
      - ``test=tiny`` (1 x 1, 2 x 2 and 4 x 4-cell boxes at five frequencies back to back against the
        model) and ``make markers`` (no two markers closer than ``ROTATE_CYCLES`` at any partition;
        closest 48)
+
+Review of the 6:1 outline
+-------------------------
+
+The top outline changed from 7,344.48 x 1,315.44 um (5.6:1) to the 6:1 strip that the die plan leaves,
+7,892.64 x 1,315.44 um, with the 548 um added to the centre region. One reviewer worked the change
+through from the requirements and the plan alone, with the figures of the last whole runs (r19 and r21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The far bank's ``rsp_valid`` leaves ``u_part2`` on ``ft_rsp_valid[1]`` and chooses the sum for
+       ``rd_data`` in the same cycle. After ``make top-eco`` that path, to ``rd_data[61]``, missed setup
+       by 0.042 ns (run r21). The inner edge moves 274 um further from the middle, about 0.1 ns of
+       repeated wire at the slow corner, and the partition is frozen, so its output budget cannot give
+       time back.
+     - Serious
+     - Responses return in dispatch order exactly 7 edges after they leave the request register, so the
+       readout keeps the banks it dispatched to for 7 cycles and takes the bank select and the FIFO
+       write from that history. Only ``rsp_data`` crosses the centre in that cycle. ``rsp_valid`` feeds
+       an RTL assertion that compares it with the history. A register at each inner edge stays the
+       fallback, at the cost of ``rd_valid`` in cycle 10.
+     - Every bench run, through the assertion, with ``test=readout`` and ``test=random`` for order and
+       sums (readout latency still 9 cycles), and ``make flat-sta`` on the whole run
+   * - 27
+     - The outer partitions' scan inputs arrive at up to 7.65 ns against the partition's 4.0 ns input
+       budget, and the longer centre adds to that. Shift runs at 40 ns, so the budget is wrong, not the
+       timing.
+     - Serious
+     - In shift mode the scan ports get their own budget of 16 ns on either side of the partition,
+       derived from the 40 ns period. The link ports keep their functional budgets.
+     - ``make flat-sta`` budget check in shift mode, and the partition's sign-off in shift
+   * - 28
+     - The south pins (``rd_``, ``apb_``, scan and BIST, at x 3,530 to 3,804 um) were centred on the old
+       strip. Left in place they would sit 142 to 416 um west of the new middle at 3,946 um and double
+       the added length on the east partitions' paths.
+     - Minor
+     - ``scripts/floorplan_top.py`` centres the south group and the face port on the middle of the die,
+       whatever its width.
+     - ``make top-check-floorplan`` (pin groups within 40 um of the middle)
+   * - 29
+     - The plan gave the partition as about 1,700 x 1,260 um, at which a 1,470 um centre needs an
+       8,351 um strip.
+     - Minor
+     - The floorplan takes the partition's size from its abstract (1,583.52 x 1,270.08 um), sets the die
+       to six times its height, and gives the centre what is left, 1,468.32 um.
+     - ``make top-check-floorplan`` (aspect ratio 6:1 within 0.5%, centre width)
+   * - 30
+     - Row buffers 20 um from the centre's west side put the west end of their pin edge 714 um from the
+       middle, against 440 um before, on the averager-to-FIFO nets that carried the top's slew and
+       capacitance misses.
+     - Minor
+     - The face port sits on the middle and the buffers stand right beside its gap, which is as close as
+       the 703 um buffers get with the port between them and the middle: the west half of the centre is
+       only 31 um wider than a buffer. The distance stays 714 um. Every read-data pin now drives a buffer
+       placed beside it, and the ECO stage buffers any driver that the router's detours leave over a
+       limit.
+     - The top's sign-off electrical check

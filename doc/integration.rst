@@ -1,32 +1,187 @@
 Integration notes
 =================
 
-The NTFF accumulator is delivered as one hard block, ``ntff_top``, a strip of 7,663.20 x 1,311.66 um
-with its long axis east-west. It is placed between the field-update array to the north and the DRAM
-controller and DMA to the south. The face-sample port is in the middle of the north edge, and the
-readout, APB, clock, reset and test ports are in the middle of the south edge. Signals route on Metal1 to
-Metal5, and power uses TopMetal1 and TopMetal2. The chip can route nothing over the block. Ports,
-registers and their behaviour are specified in Interface, and the design in the Specification.
+The NTFF accumulator is delivered as one hard block, ``ntff_top``, a strip with its long axis east-west.
+It is placed between the field-update array to the north and the DRAM controller and DMA to the south.
+The face-sample port is in the middle of the north edge, and the readout, APB, clock, reset and test
+ports are in the middle of the south edge. Signals route on Metal1 to Metal5, and power uses TopMetal1
+and TopMetal2, so the chip can route nothing over the block. Ports, registers and their behaviour are
+specified in Interface, and the design in the Specification.
 
-Clocks
-------
+Positions in these notes come from the routed block of run r21 (after its ECO round) and its partition of
+run r19, as ``make handoff`` reads them from those databases. They will move with the next top
+floorplan, and the hand-off tables of a later run replace them.
+
+Outline and placement in the strip
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or position
+     - Source
+   * - Die of ``ntff_top``
+     - 7,344.48 x 1,315.44 um, about 5.6:1
+     - Run r21
+   * - Die of the next floorplan
+     - 7,892.64 x 1,315.44 um, a 6:1 strip
+     - Planned, not yet built
+   * - Core inset from the die
+     - 4.80 um in x, 3.78 um in y
+     - Run r21
+   * - Orientation in the chip
+     - R0, north edge facing the field-update array
+     -
+
+The outline and the obstructions are in the LEF abstract, which covers every routing layer over the whole
+block.
+
+Partition placements
+~~~~~~~~~~~~~~~~~~~~
+
+From west to east the block holds ``u_part0``, ``u_part1``, the centre region, ``u_part2`` and
+``u_part3``. The four copies of ``ntff_part`` (1,583.52 x 1,270.08 um each) stand on a 26.46 um corridor
+along the south edge, and the two row buffer macros of the face averager sit in the north half of the
+centre region. Coordinates are those of the die, lower left corners of the placed outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - x, y (um)
+     - Orientation
+   * - ``u_part0``
+     - ``ntff_part``
+     - 24.96, 30.24
+     - R0
+   * - ``u_part1``
+     - ``ntff_part``
+     - 1,628.64, 30.24
+     - R0
+   * - Row buffer, E samples
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 3,232.40, 1,164.24
+     - R0
+   * - Row buffer, H samples
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 3,232.40, 858.06
+     - MX
+   * - ``u_part2``
+     - ``ntff_part``
+     - 4,132.32, 30.24
+     - MY
+   * - ``u_part3``
+     - ``ntff_part``
+     - 5,736.00, 30.24
+     - MY
+
+The centre region runs from x = 3,212.16 to 4,132.32 um. The channels between each outer and inner
+partition are 20.16 um wide, and the outer partitions stand 20.16 um inside the core's ends.
+``ntff_top_blocks.tsv`` in the hand-off lists the same placements for each run.
+
+Pin sides and orders
+--------------------
+
+Every signal pin is 0.20 um wide along the edge and 0.72 um deep, on a 0.96 um pitch that alternates
+between Metal2 and Metal4. The figures below are from run r21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span in x (um)
+     - Pins, west to east
+     - Count
+   * - North
+     - 4,000.32 to 4,066.56
+     - ``fs_valid``, ``fs_ready``, ``fs_data[0:63]``, ``fs_face[0:2]``, ``fs_sof``
+     - 70
+   * - South
+     - 3,530.40 to 3,804.48
+     - ``scan_in`` and ``scan_out`` 0 to 11 in pairs, ``rd_*`` (95), ``mbist_start``, ``mbist_done``,
+       ``mbist_fail``, ``irq``, ``test_mode``, ``scan_en``, ``mbist_en``, ``rst_n``, ``clk``, ``pclk``,
+       ``presetn``, scan 24 to 29 in pairs, ``apb_*`` (81), scan 12 to 23 in pairs
+     - 247
+   * - West and east
+     - Whole height
+     - ``VDD`` and ``VSS`` on TopMetal2
+     -
+
+The hand-off carries a table of every pin of each level, with its direction, side, layer, centre and
+width, as ``LEVEL_pins.tsv`` and as a reStructuredText table in ``LEVEL_pins.rst``. Both are written from
+the routed database, so they match the LEF and the GDS of the same run.
+
+Supply connection
+-----------------
+
+The block has one supply, ``VDD`` and ``VSS``, with the SRAM arrays on ``VDD``. It is fed only at the ends
+of its TopMetal2 straps on the west and east edges. These are 5 um straps with a ``VDD`` and ``VSS`` pair
+every 20 um, 65 ``VDD`` and 66 ``VSS`` straps from y = 8.78 to 1,308.78 um (centres, run r21), and each
+has a supply pin at both ends and nowhere else. The chip grid must connect to these pins on both sides.
+
+The block's static IR drop of 2.5% is counted from these pins inward, 1.25% in the top and 1.25% in each
+partition, and the drop of the chip grid up to the pins is not part of it. We plan for about 0.3 W, or
+0.25 A a rail. Sign-off's IR analysis of run r21 (before the ECO round) found 0.31% at the top.
+
+Clocks and entry points
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
+     - Pin (run r21)
      - Frequency
      - Source and use
    * - ``clk``
+     - South, x = 3,672.00 um, Metal2
      - 100 MHz, 25 MHz in scan shift
      - The controller clock of the chip's SDR DRAM. It times the face, readout and test ports.
    * - ``pclk``
+     - South, x = 3,672.96 um, Metal4
      - 50 MHz, 25 MHz in scan shift
-     - The APB clock, asynchronous to ``clk``. It times only the APB port.
+     - The APB clock, asynchronous to ``clk``. It times only the APB port and scan chain 29.
 
-Both clock pins are on the south edge. The clock trunk runs inside the block along its south edge, and
-the four partitions' clock pins are balanced inside. The insertion delay will come with the Liberty view
-of the block.
+From the ``clk`` pin the trunk runs inside the block along the corridor at the south edge and reaches
+the four partitions' ``clk`` pins, each of which feeds the partition's own tree. ``pclk`` reaches only
+the APB side of the bridge, about 100 flops in the south half of the centre region. The bridge is the only crossing between the two clocks, so the
+chip needs no phase relation between them.
+
+Insertion delay and skew
+------------------------
+
+The Liberty view of the block carries the insertion of each clock as its minimum and maximum clock tree
+path. They count the partitions' own trees, and the hand-off writes them from ``report_clock_latency``
+because ``write_timing_model`` leaves a macro's internal latency out. The figures below were written from
+the routed database of run r21 after its ECO round, rise edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min to max (ns)
+     - ``pclk`` min to max (ns)
+     - ``clk`` mean at sign-off (ns)
+   * - Slow, 1.08 V, 125 C
+     - 2.895 to 3.465
+     - 0.343 to 0.356
+     - 3.30
+   * - Typical, 1.20 V, 25 C
+     - 1.931 to 2.344
+     - 0.223 to 0.235
+     - 2.12
+   * - Fast, 1.32 V, -40 C
+     - 1.387 to 1.744
+     - 0.157 to 0.169
+     - 1.47
+
+The mean at sign-off is the mean arrival at the block's registers in sign-off's run of run r21, before
+the ECO round. The port budgets count from that mean, so the chip should balance the registers that
+talk to the block against it. The trunk holds the means of the top's and the partitions' registers
+within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, against 0.15 ns
+(``make top-clock-skew``, run r18, whose trunk run r21 kept).
 
 Resets
 ------
@@ -48,7 +203,9 @@ Either reset can be asserted alone or with the other, in any order. A core reset
 empties the pipelines, and the SRAM contents are kept. An APB reset alone clears only the APB side, and
 the core keeps running. Interface (Clocks and resets) gives the full behaviour. ``fs_ready``,
 ``rd_req_ready`` and ``rd_valid`` stay low until 4 ``clk`` cycles after ``rst_n`` rises, so the chip
-needs no extra gating of the data ports around a reset.
+needs no extra gating of the data ports around a reset. The resets have no input delay, and the block
+bounds their spread inside to one ``clk`` period. In scan shift ``test_mode`` bypasses the synchronizers,
+and the tester must hold both resets high while it shifts.
 
 Port budgets
 ------------
@@ -89,86 +246,49 @@ the top met these budgets with +0.096 ns of setup slack (placement estimate, slo
 ``test_mode``, ``scan_en`` and ``mbist_en`` are static in each mode and are held by case analysis
 rather than timed. ``irq`` is a level and may be synchronized by the interrupt controller.
 
-Pin sides
----------
+The partitions' own budgets travel with the hand-off as ``ntff_part_budgets.sdc``, resolved on the routed
+partition, for tools that time the block hierarchically. One set serves all four copies, and its header
+lists the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy
+to it. In run r21 that check failed. The partitions' scan inputs arrived up to 7.65 ns after the clock
+against 4.0 ns, and ``rsp_valid``, ``rsp_data`` and ``ovf`` held for 0.089 to 0.112 ns against 0.05 ns.
+
+Scan chains
+-----------
+
+There are 30 chains, shifted at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` high and
+``mbist_en`` low. Chains 0 to 23 run through the partitions, six each with ``u_part0`` first, 24 to 28
+cover the top's ``clk`` flops and 29 its ``pclk`` flops. The chains of the west partitions have their
+pins west of the readout port, those of the east partitions east of the APB port, and the top's six
+between ``presetn`` and the APB port. ``make scan-sim`` shifted every chain of both final netlists in run
+r21.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Count
-   * - North, centre region
-     - ``fs_valid``, ``fs_ready``, ``fs_data``, ``fs_face``, ``fs_sof``
-     - 70
-   * - South, centre region, x = 3,530.40 to 3,804.48 um (run r17)
-     - ``rd_*`` (95), ``apb_*`` (81), ``irq``, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
-       ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` (60), ``mbist_*`` (4)
-     - 247
-   * - West and east ends
-     - ``VDD`` and ``VSS`` on TopMetal2
-     -
+   * - Chains
+     - Clock
+     - Flops a chain (run r21)
+   * - 0 to 23
+     - ``clk``
+     - 669 or 670
+   * - 24 to 28
+     - ``clk``
+     - 951 or 952
+   * - 29
+     - ``pclk``
+     - 90
 
-Signal pins are on Metal2 and Metal4.
+A full load takes 952 shift cycles, about 38 us. In scan mode the clock gates are open and the resets go
+straight from the ports to the flops.
 
-Partition placements
---------------------
+Memory BIST
+-----------
 
-The four copies of ``ntff_part`` (1,583.52 x 1,270.08 um each) stand in a row on a 26.46 um corridor
-along the south edge. The top's own logic fills the centre region between ``u_part1`` and ``u_part2``.
-Coordinates are those of the die (7,344.48 x 1,315.44 um), whose core starts at (4.80, 3.78), as in
-run r17.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Banks
-     - Origin x, y (um)
-     - Orientation
-     - Outer edge
-   * - ``u_part0``
-     - 0, 1
-     - 24.96, 30.24
-     - R0
-     - West
-   * - ``u_part1``
-     - 2, 3
-     - 1,628.64, 30.24
-     - R0
-     - West
-   * - Centre region
-     -
-     - 3,212.16 to 4,132.32 in x
-     -
-     -
-   * - ``u_part2``
-     - 4, 5
-     - 4,132.32, 30.24
-     - MY
-     - East
-   * - ``u_part3``
-     - 6, 7
-     - 5,736.00, 30.24
-     - MY
-     - East
-
-The channels between each outer and inner partition are 20.16 um wide, and the inner partitions border
-the centre region. The outer partitions stand 20.16 um inside the core's ends.
-
-Power feed points
------------------
-
-The block has one supply, ``VDD`` and ``VSS``, with the SRAM arrays on ``VDD``. It is fed only at the
-ends of its TopMetal2 straps on the west and east edges, 5 um straps with a ``VDD`` and ``VSS`` pair
-every 20 um, each with a supply pin at both ends. The chip grid must connect to these pins on both
-sides. The block's static IR drop
-of 2.5% is counted from these pins inward, 1.25% in the top and 1.25% in each partition, and the drop of
-the chip grid up to the pins is not part of it. We plan for about 0.3 W, or 0.25 A a rail (estimate).
-No IR-drop figure of the top has been measured yet.
-
-Test modes
-----------
+For memory BIST, ``mbist_en`` is set while the block is idle and held. A high level on ``mbist_start``
+for at least one ``clk`` cycle, no sooner than 8 cycles after ``mbist_en`` rises, then runs a March C-
+test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in the testbench, and ``mbist_fail`` is valid
+once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port works as usual during
+BIST, and the face and readout ports are idle.
 
 .. list-table::
    :header-rows: 1
@@ -194,45 +314,69 @@ Test modes
      - 1
      - ``clk`` 100 MHz, ``pclk`` 50 MHz
 
-There are 30 scan chains. Chains 0 to 23 run through the partitions, six each with ``u_part0`` first, 24
-to 28 cover the top's ``clk`` flops and 29 its ``pclk`` flops. The chains are not stitched yet. From the
-flop counts of the first synthesis (run r01) a partition chain holds about 650 flops and a top chain
-about 540. In scan mode the clock gates are open and the resets go straight from the ports to the
-flops.
+What the block expects of its neighbours
+----------------------------------------
 
-For memory BIST, ``mbist_en`` is set while the block is idle and held. A high level on ``mbist_start``
-for at least one ``clk`` cycle, no sooner than 8 cycles after ``mbist_en`` rises, then runs a March C-
-test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in the testbench, and
-``mbist_fail`` is valid once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port
-works as usual during BIST.
+- The field-update array drives ``fs_*`` from registers on ``clk`` and meets the 4.0 ns input budget,
+  and it takes ``fs_ready`` into a register with 4.0 ns to spare.
+- The DRAM controller and DMA meet the 5.0 ns budgets of ``rd_*`` both ways, and the APB master the
+  10.0 ns budgets on ``pclk``.
+- Every input is driven at least as strongly as ``sg13g2_buf_2``, and no output sees more than 20 fF.
+- ``clk`` reaches the block with the chip's registers on the same net balanced to the block's mean
+  insertion, and both clocks run through every reset.
+- ``test_mode``, ``scan_en`` and ``mbist_en`` come from the chip's test control and change only between
+  modes. Both resets are held inactive during scan shift.
+- The chip grid meets the TopMetal2 supply pins at both ends of the strip, and nothing routes over the
+  block.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/ntff_part`` and
-``build/handoff/ntff_top`` from the routed databases of the final stage. The GDS, the Verilog netlist
-with scan and the SPEF are copied from that stage. Each mode's SDC is written by OpenROAD from the
-project's constraints with every sourced file resolved and the port delays referred to the built clock
-tree. The Liberty models for the slow, fast and typical corners are written one corner per OpenROAD
-session from the extracted SPEF with propagated clocks, and the LEF abstracts with bloated occupied
-layers. The target stops when a routed database is missing, or when the top was assembled from
-partition views other than those of the routed partition. The design is not signed off, so no view has
-been delivered yet.
+``build/handoff/ntff_top`` from the routed databases of the final stage. The GDS and the Verilog netlist
+with scan are copied from that stage. Each mode's SDC is written by OpenROAD from the project's
+constraints with every sourced file resolved and the port delays referred to the built clock tree. The
+Liberty models for the slow, typical and fast corners are written one corner per OpenROAD session from
+the extracted SPEF with propagated clocks, and the LEF abstracts with bloated occupied layers. The
+block's models see only the clocks' ``create_clock`` lines, since ``write_timing_model`` would fold the
+driving cell on ``clk`` into every arc.
+
+The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its three extraction corners,
+which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
+from a sign-off run whose report records the same database, by its sha256, as the one handed off.
+``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The whole top sign-off of run r21 read the
+database before its ECO round, so until sign-off runs again the hand-off takes the top's parasitics from
+the ``--only slack,electrical`` run on the ECO database::
+
+    make handoff HANDOFF_SIGNOFF_TOP=build/signoff/top_eco_se
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files of each level
    * - GDS
-     - ``ntff_part`` and the assembled ``ntff_top``
+     - ``LEVEL.gds``, ``ntff_top`` with the partitions and macros merged in
    * - LEF
-     - Abstracts of ``ntff_part`` and ``ntff_top`` with pins and obstructions
+     - ``LEVEL.lef``, abstract with pins and obstructions
    * - Liberty
-     - Timing models of ``ntff_part`` and ``ntff_top`` at the slow, fast and typical corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
    * - Netlist
-     - Verilog of both levels, with scan
+     - ``LEVEL.v``, Verilog with scan, without physical-only cells
    * - SPEF
-     - Extracted parasitics of both levels
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
    * - SDC
-     - Constraints for ``func``, ``shift`` and ``bist``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``, and ``ntff_part_budgets.sdc``
+   * - Pins and placements
+     - ``LEVEL_pins.tsv``, ``LEVEL_pins.rst``, ``LEVEL_blocks.tsv``
+   * - Manifest
+     - ``MANIFEST.tsv``, every file with its size, sha1, source, run and commit
+
+The manifest records the run name (``HANDOFF_RUN``), the commit and whether the tree had local changes.
+The target stops when a routed database or a sign-off SPEF of the
+same database is missing, when the top was assembled from partition views other than those of the routed
+partition, or when the top's GDS lacks a cell or macro that either netlist names or holds a partition
+that differs from the partition's own GDS. ``make handoff-gds-bad`` shows the GDS check failing on a copy
+of the top's netlist in which one cell was upsized to a size the GDS does not hold. The design is not
+signed off, so no view has been delivered yet.

@@ -31,11 +31,25 @@ run, empties every pipeline and FIFO and drops queued readouts. The SRAM content
 comes while no update or readout is in flight. A reset during a run can change any sum, because the
 reset reaches the SRAM write ports at any point of the cycle, so the banks must be cleared after it. ``fs_ready``, ``rd_req_ready`` and ``rd_valid`` are
 low during the reset and for 4 ``clk`` cycles after ``rst_n`` rises, by which time every partition has
-left reset. An APB access made while the core is in reset completes at once with ``apb_slverr`` and
-``apb_rdata`` of zero. An access that was in progress when the core reset started also completes with
-``apb_slverr``, unless ``apb_ready`` was already high when the reset started, in which case it
-completes with its normal response. A write in it may or may not have taken effect before the reset
+left reset.
+
+The core reset reaches the APB side through two ``pclk`` flops, as does the core's answer to an access,
+so the APB side acts on the reset from the third rising edge of ``pclk`` after ``rst_n`` falls. From then
+on, an APB access made while the core is in reset completes at once with ``apb_slverr`` and
+``apb_rdata`` of zero. An access in progress when the core reset starts ends in one of three ways:
+
+- If ``apb_ready`` was already high, the access keeps its response.
+- If the core had answered the access before the reset, it completes with its normal response, and
+  ``apb_ready`` can rise as late as the second rising edge of ``pclk`` after ``rst_n`` falls, up to 2
+  ``pclk`` cycles (40 ns) into the reset.
+- Every other access completes with ``apb_slverr`` and ``apb_rdata`` of zero.
+
+A master whose access completes within those 2 ``pclk`` cycles can thus see either answer, and after them
+only the error. ``apb_rdata`` is always a whole word. For example, a read of ``SCALE`` that the core
+answered just before the reset returns the value that ``SCALE`` had then, although the register is
+already zero. A write that ends with ``apb_slverr`` may or may not have taken effect before the reset
 cleared it.
+
 After ``rst_n`` rises, the APB side refuses accesses with ``apb_slverr`` and ``apb_rdata`` of zero
 until it has seen the core leave reset, at most 6 ``pclk`` cycles (120 ns).
 
@@ -184,6 +198,16 @@ every register as it was. A read of an unmapped address, or of a write-only regi
 write to an unmapped address, or to a read-only register, is refused. A write to ``CTRL`` within
 100 ``clk`` cycles of a write to ``GEOM``, ``BASE`` or ``NFREQ_ACT`` can take up to 100 more ``clk``
 cycles, because the start range check is recomputed serially after such a write.
+
+Reads and writes can follow each other in any order, to one register or to different ones. A master
+can start the next setup phase in the cycle after ``apb_ready`` is high, with ``apb_sel`` held high,
+or leave any number of idle cycles with ``apb_sel`` low between transfers. Each transfer sees the
+effect of every transfer completed before it, so a read right after a write to the same register
+returns the new value, and a refused write changes nothing for the transfers after it. The address,
+direction and write data are taken in the setup phase and must stay as they are until ``apb_ready`` is
+high, as APB3 requires. The bridge takes a new transfer only once the handshake of the previous one has
+returned to idle, so a transfer that follows back to back has the same wait states as one that follows
+idle cycles.
 
 Registers
 ---------

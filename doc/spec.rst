@@ -217,6 +217,15 @@ into that register, so the port is driven from a register without a cycle more o
 top run, with the port behind the FIFO's read multiplexer, missed the 5.0 ns output budget on
 ``rd_data`` by 0.10 ns (run r04).
 
+A response reaches the top exactly 7 edges after its request leaves the request register (edges 0 to 7
+above), so the readout controller knows which bank answers without looking at ``rsp_valid``. It keeps the
+banks of each dispatched readout for 7 cycles (silent sweep reads excepted) and takes the bank select of
+``rsp_data`` and the FIFO write from that history. In the routed top (run r21) the far bank's
+``rsp_valid`` still chose the sum, and the path from ``u_part2`` pin ``ft_rsp_valid[1]`` to
+``rd_data[61]`` missed setup by 0.042 ns. Now only ``rsp_data`` crosses the centre region at edge 7. An
+assertion in the RTL compares ``rsp_valid`` with the history in every simulation, so a response out of
+order or off its latency stops the testbench.
+
 A request taken at edge ``t`` reaches the address register at ``t + 2``, the edge at which an update
 issued at ``t - 6`` gets there. The readout controller keeps the issue history of each bank and
 dispatches a request only when that slot of its bank is empty. The Murphi bank model shows a readout and
@@ -411,18 +420,23 @@ configuration registers and idle lanes. ``test_mode`` forces them open.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizer wrappers, one
-for ``rst_n`` at the top and one in each partition, and one for ``presetn`` at the APB side of the
-bridge. The APB side also keeps its own synchronized copy of ``rst_n``, asserted asynchronously, and
-answers every access with ``apb_slverr`` while it is low. Every flop has an asynchronous reset, so
-assertion clears every pipeline and FIFO at once. In ``test_mode`` the synchronizers are bypassed and the
-tester drives the resets directly.
+``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizer wrappers, one for
+``rst_n`` at the top and one in each partition, and one for ``presetn`` at the APB side of the bridge.
+The APB side also keeps its own copy of ``rst_n``, synchronized to ``pclk`` and asserted asynchronously.
+That copy passes two more ``pclk`` flops before it reaches any register of the APB side, and while it is
+low there every access is answered with ``apb_slverr``. Every flop but the bridge's core-side response
+words has an asynchronous reset, so assertion clears every pipeline and FIFO at once. In ``test_mode``
+the synchronizers are bypassed and the tester drives the resets directly.
 
 Every APB output comes straight from a register. The first top run had ``apb_rdata`` decoded from the
-synchronized core reset and missed by 1.19 ns on that path (run r04). With registered outputs, an access
-whose ``apb_ready`` is already high when a core reset starts keeps its normal response, because that
-response is already on the bus. An access still waiting ends with ``apb_slverr``, as before (Interface,
-Clocks and resets).
+synchronized core reset and missed by 1.19 ns on that path (run r04). After that change the response
+registers still took the copy's asynchronous assertion into their data, so a core reset just before a
+completing edge could leave ``apb_rdata`` partly zero or ``apb_slverr`` metastable. Now the APB side sees
+the core reset two ``pclk`` cycles late, exactly as it sees the acknowledge. The response words keep
+their value through a core reset, because the APB side may take them for two more cycles. So an access
+whose acknowledge was sampled before the reset ends with its true response, and its ``apb_ready`` can
+rise up to 2 ``pclk`` cycles (40 ns) after the reset started. An access already answered keeps its
+response, and every other access in flight ends with ``apb_slverr`` and ``apb_rdata`` of zero.
 
 What a reset of one domain alone does is specified in Interface, Clocks and resets. A core reset stops
 the run and empties the pipelines but keeps the SRAM contents. An APB reset clears only the APB side of
@@ -549,37 +563,43 @@ long wire of the partition.
 Top level
 ~~~~~~~~~
 
-The block is a strip of 7,344.48 x 1,315.44 um, about 5.6:1, long axis east-west, with the field-update
-array to the north and the DRAM controller and DMA to the south. The core sits 4.80 um inside the die in
-x and 3.78 um in y. From west to east it holds ``u_part0``, ``u_part1``, the centre region, ``u_part2``
-and ``u_part3``. The partitions east of the centre are mirrored (MY), so every partition's inner edge
-faces the crossbar. Integration notes, Partition placements, gives their origins.
+The block is the 6:1 strip that the die plan leaves, 7,892.64 x 1,315.44 um, long axis east-west, with
+the field-update array to the north and the DRAM controller and DMA to the south. The core sits 4.80 um
+inside the die in x and 3.78 um in y. From west to east it holds ``u_part0``, ``u_part1``, the centre
+region, ``u_part2`` and ``u_part3``. The partitions east of the centre are mirrored (MY), so every
+partition's inner edge faces the crossbar. Integration notes, Partition placements, gives their origins.
 
-The centre region must be at least 800 um wide and hold a row buffer with a 20 um margin and a face-bus
-gap of 60 um, 20 + 702.83 + 60 = 782.83 um. It is 920.16 um, from x = 3,212.16 to 4,132.32 um: at
-800.16 um its global route overflowed over the lower row buffer (run r14). The core length is
-20.16 + 4 x 1,583.52 + 2 x 20.16 + 920.16 + 20.16 = 7,334.88 um, with 20.16 um channels between each
-outer and inner partition, well under the 40 um limit, and 20.16 um margins at both ends, where the
-outer partitions' tie cells stand beside their pins (run r14). The inner partitions border the centre
-region directly.
+The height follows from the partition. The partitions stand on a corridor of 26.46 um (7 rows) along the
+south edge, plus 0.84 um (two tracks) so that the corridor's top Metal1 rail, which reaches 0.22 um above
+its row edge, stays clear of the partition's obstruction. With a 10 um margin above the partition and
+whole rows, the core is 1,307.88 um high and the die 1,315.44 um. The corridor carries the clock trunk,
+``rst_n``, the static test controls and the outer partitions' scan outputs. Data links never use it.
 
-The partitions stand on a corridor of 26.46 um (7 rows) along the south edge, and the core height is
-26.46 + 1,270.08 + 11.34 = 1,307.88 um. The corridor carries the clock trunk, ``rst_n``, the static test
-controls and the outer partitions' scan outputs. Data links never use it.
+The width is six times the height, 7,892.64 um, and the core is 7,883.04 um long. Each end keeps a
+20.16 um margin, where the outer partitions' tie cells stand beside their pins, and each pair of
+partitions a 20.16 um channel, well under the 40 um limit. The centre region takes what is left,
+7,883.04 - 2 x (20.16 + 2 x 1,583.52 + 20.16) = 1,468.32 um, from x = 3,212.16 to 4,680.48 um, with the
+middle of the strip at 3,946.32 um. It must be at least 920 um wide: at 800 um the top's cells took 72%
+of its rows after the tree and global route overflowed beside the lower row buffer (run r14). At
+1,468.32 um the inner partitions' link pins are 734 um from the middle, against 460 um in the 5.6:1
+strip, so each link from the crossbar carries about 0.1 ns more of repeated wire at the slow corner.
 
-In the centre region the face port pins sit on the north edge, from x = 4,000.32 to 4,066.56 um, over
-the face-bus gap. The two row buffers are stacked in the north half at x = 3,232.40 um, 20.24 um from
-the west side of the centre. The upper one is in R0 at y = 1,164.24 um with its pins facing south, the
-lower one in MX at y = 858.06 um with its pins facing north, and the averager sits between them. That
-leaves 920.16 - 20.24 - 702.83 = 197.09 um on the east side for the face bus, against the 60 um it
-needs. The expander and crossbar sit in the middle at the height of the partition channels, where the
-links leave east and west. The readout controller, the APB bridge, the registers and test control sit in
-the south half under the ``rd_`` and ``apb_`` pins.
+The centre is laid out along its data flow. Samples enter on the face port, 70 ``fs_`` pins in the
+middle of the north edge, and go to the face averager. The averager sits between the two row buffers,
+stacked in the north half: the upper one in R0 at y = 1,164.24 um with its pins facing south, the lower
+one in MX at y = 858.06 um with its pins facing north. The face bus needs a gap beside the buffers, since
+the upper buffer reaches the north edge. The buffers are 702.83 um wide and the west half of the centre
+is only 734.16 um, so they stand at x = 3,232.40 um, 20.24 um from the west side, and the 80 um gap
+beside them holds the face port pins from x = 3,937.44 to 4,003.68 um, centred 24 um east of the middle.
+Averaged points go to the point FIFO and the expander, and the crossbar sits in the middle at the height
+of the partition channels, where the links leave east and west. The readout controller, the APB bridge,
+the registers and test control sit in the south half under the ``rd_`` and ``apb_`` pins. The south
+edge has 247 signal pins from x = 3,804.48 to 4,078.56 um, centred on the middle with ``clk`` there, the
+readout pins to the west and the APB pins to the east.
 
-The top has 70 signal pins on the north edge, all ``fs_``, and 247 on the south edge between x =
-3,530.40 and 3,804.48 um, on Metal2 and Metal4 (run r17). In run r04 the top's own cells took 47.0% of
-the free area of the centre region and corridor after global placement and 56.8% (518,800 um2) after
-the clock tree, with an 800.16 um centre region.
+``make top-check-floorplan`` holds the placed top to this plan: the aspect ratio within 0.5% of 6:1, the
+centre width, every macro site, both pin groups within 40 um of the middle and no Metal1 rail over a
+partition.
 
 Power
 -----
@@ -676,9 +696,11 @@ Verification
 A Python reference model of the whole block, with bit-exact sums, saturation, phasor rotation and
 reseed, came before the RTL. The top-level testbench is written from this specification and Interface
 independently of the RTL. It checks every response and every register against its own copy of the
-arithmetic and tests the partitions where they stand. Sign-off runs it as the runs below, all under 40 s
-together, and takes ``bench_step_cycles`` from the workload run and the readout latency as the largest
-over all runs.
+arithmetic and tests the partitions where they stand. A run can chain several tests (``+test=a,b``),
+each from its own power-on reset in the same simulation, which keeps the list within sign-off's twelve
+runs. Sign-off runs the list below, all under 40 s together, and takes ``bench_step_cycles`` from the
+workload run and the readout latency as the largest over all runs. The partition's sign-off runs the
+same list with the top around the partition, so all four copies are tested.
 
 .. list-table::
    :header-rows: 1
@@ -694,18 +716,34 @@ over all runs.
        low, 16 outstanding requests, three requests (two to bank 0, one to bank 4) offered back to
        back in a step that fills every lane, read-and-clear against an update at 24 distances,
        read-and-clear inside bursts of updates, and the clear sweep after readouts.
-   * - ``test=reset_core``
+   * - ``test=reset_core,apb_core_reset``
      - ``rst_n`` alone at its minimum length in mid-traffic and at 60 offsets in an APB write and a read,
-       then an access in the first cycle after release.
-   * - ``test=reset_apb``
-     - The same for ``presetn`` alone, with the core running and idle.
-   * - ``test=reset_both``
+       then an access in the first cycle after release. Then reads of ``ID`` and ``SCALE`` with ``rst_n``
+       asserted in each ``clk`` cycle of the read and 0.1 ns either side of each ``pclk`` edge (72
+       cases). Every access cut by the reset is held to the rule of Interface, Clocks and resets: an
+       access answered before the reset ends with its true response, one whose ``apb_ready`` rises in
+       the first 2 ``pclk`` cycles of the reset may end with either answer, and a later one only with
+       ``apb_slverr`` and zero data. A partial or wrong data word always fails.
+   * - ``test=reset_apb,apb_sequences``
+     - ``presetn`` alone, as above, with the core running and idle. Then 41 directed APB transfers (reads
+       right after writes to the same and to another register, writes back to back, refused writes
+       between taken ones, seed writes around ``ARM``, idle gaps of 1 to 17 cycles) and 160 random ones,
+       about half of them back to back with ``apb_sel`` held high. Each response is checked against the
+       model, and each transfer must have a wait state.
+   * - ``test=reset_both,reset_in_run``
      - Both resets together at their minimum lengths, in either release order, from a running state.
-   * - ``test=tiny``
-     - Faces of 2 x 2 and 3 x 2 samples, steps shorter than ``ROTATE_CYCLES``, a step period of 257 past step 64,
-       boxes of 1 x 1 to 4 x 4 cells at five frequencies in bursts of back-to-back steps with every
-       sum read after each burst, and ``STOP`` around the last beat of a step followed at once by
-       ``CLEAR``, readouts or ``ARM`` and ``START``.
+       Then a core reset during a run, once mid-step with responses stalled and once right after a
+       step's last beat with responses held, each followed by ``CLEAR``, all 8,192 sums read as zero and
+       a new run against the model.
+   * - ``test=tiny,step1023``
+     - Faces of 2 x 2 and 3 x 2 samples, steps shorter than ``ROTATE_CYCLES``, a step period of 257 past
+       step 64, boxes of 1 x 1 to 4 x 4 cells at five frequencies in bursts of back-to-back steps with
+       every sum read after each burst, and ``STOP`` around the last beat of a step followed at once by
+       ``CLEAR``, readouts or ``ARM`` and ``START``. Then 2 x 2 faces at ``F = 2`` run to step 1,024 with
+       markers 48 cycles apart and seeds armed for step 1,024. A ``STOP`` is taken in step 1,024, and
+       ``ARM`` and ``START`` follow back to back from its step done, so the start load waits for the
+       marker spacing and seed writes follow right behind it. The reseeded step 1,024 and the new run's
+       step 0 are checked against the model.
    * - ``test=saturation``
      - Full-scale samples at ``SCALE = 0``, clamps of products, sums and rotations, sticky flags and
        ``irq``.
@@ -722,11 +760,25 @@ over all runs.
        seed writes right after that reseed, and a ``START`` refused with seeds armed for a reseed.
    * - ``test=bist``
      - Memory BIST over sums that are not zero, ``mbist_done`` and ``mbist_fail``, APB access during
-       BIST.
+       BIST, a March test cut short by leaving BIST mode and then a whole one that must pass, and BIST
+       mode entered and left during a clear sweep, after which a ``CLEAR`` must zero every sum.
    * - ``test=random`` (two seeds)
      - Faces that sample a linear field at the Yee positions, each point compared with the field at
        its cell centre, then random geometries and frequency counts, faces of 256 x 2 and 2 x 256
        samples, overlapping index ranges, gaps between beats and ``rd_ready`` held low.
+   * - ``test=mbist_stuck`` (two seeds, extra bench of the top)
+     - Memory BIST with one SRAM bit held stuck by the SRAM model (``+sram_stuck``), bit 31 of word
+       1,023 at 1 in the real SRAM of ``u_part0``'s bank 0 and bit 3 of word 200 at 0 in the E row
+       buffer. Two March tests in turn must each end with ``mbist_done`` and ``mbist_fail`` high, and
+       ``mbist_done`` must fall with ``mbist_en``. These runs plant a fault, so they count for coverage
+       and mutants only and stay out of the bench's own list.
+
+The bench also holds two figures to their limits. A workload step over 1,050 cycles fails
+``test=workload``, and an idle readout over 10 cycles fails any run that measures one, which is every
+run but ``test=reset_core,apb_core_reset``. Sign-off's gate-level simulation repeats every run on the
+synthesized and final netlists, so both limits are checked there as well. ``+step_limit=N`` and
+``+readout_limit=N`` lower the limits, and ``make bench-bounds`` (``tests/bench_bounds.sh``, in CI)
+shows the workload run failing with each one set below its figure, at 1,000 and 8 cycles.
 
 Other checks:
 
@@ -797,7 +849,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Runs r03 and r04
    * - Mutants caught
      -
-     - 29 of 30 over all modules, 18 of 20 in control logic
+     - 30 of 30 over all modules, 19 of 20 in control logic (29 of 30 and 19 of 20 by the bench's own
+       runs)
      - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
@@ -806,11 +859,23 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
 
 What is weak or missing:
 
-- Three mutants survive. ``mbist_fail`` stuck at 0 shows only with a failing SRAM, which the kit's
-  simulation model cannot give. The SRAM wrapper's enable blanking around a change of BIST mode shows
-  only with traffic across the change, which the specification rules out. Bit 16 of step control's
-  reseed count stuck at 1 shows only after 65,536 reseeds (about 2^26 steps), which no simulation
-  reaches.
+- One mutant survives. Bit 16 of step control's reseed count stuck at 1 shows only after 65,536 reseeds
+  (about 2^26 steps), which no simulation reaches. ``mbist_fail`` stuck at 0 is caught only by
+  ``test=mbist_stuck``, which is an extra bench and does not count at a release, where the bench's own
+  runs catch 29 of 30.
+- The bench runs in Verilator, which has two states, so an X or a partial word can never show at a
+  port. A core reset that leaves ``apb_rdata`` partly loaded or ``apb_slverr`` metastable needs real
+  delays, which neither the RTL nor sign-off's gate-level simulation has, and is left to sign-off's
+  crossing check on the final netlist.
+- A ``STOP`` taken while a start load still waits for the marker spacing cannot be reached over APB,
+  so no test covers it. ``RUNNING`` falls 14 cycles after the last marker and each write takes about
+  18 cycles, so a ``START`` lands 43 cycles after the marker at the earliest, and its load waits at
+  most 5 cycles, too short for another write.
+- The spacing of step markers and start loads at the partitions is not seen at the ports. Only
+  ``make markers`` checks it, with probes inside the RTL on ``test=tiny`` (closest 48 cycles). The
+  bench sees a marker that came too early only through wrong sums.
+- The bench waits up to 200 cycles for ``fs_ready`` after a ``START``, which is looser than the stated
+  2 x ``ROTATE_CYCLES`` + 16 cycles (112 at ``NFREQ = 5``).
 - The Python model is untimed. It gives sums, flags and registers, and the cycle counts are checked
   only by the testbench against this specification.
 - The Murphi models are cut down. The bank-message model has two banks, one sum counted modulo 3, a step

@@ -86,7 +86,7 @@ signoff-top:
 # Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own
 # checks. Every step runs, so the list shows all results, and any failure fails the target.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top scan-sim xprop latency-netlist \
-  flat-sta current-density top-clock-skew part-check-floorplan
+  flat-sta current-density top-clock-skew part-check-floorplan top-check-floorplan
 
 signoff:
 	@$(MAKE) --no-print-directory part-clean

@@ -8,7 +8,7 @@ PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
 PART_FINAL = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
-.PHONY: top-eco top-clock-skew top-clock-skew-fault top-fresh top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-check-floorplan top-check-floorplan-bad top-eco top-clock-skew top-clock-skew-fault top-fresh top-grt top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
 
 # partition abstract from its latest database, one corner a session: the ECO stage's when there
 # is one, else the latest stage of the base flow
@@ -30,7 +30,7 @@ top-part-views:
 TOP_INPUTS = $(ROOT)/design.json \
   $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")) \
   $(sort $(wildcard $(ROOT)/flow/ntff_top/*)) $(sort $(wildcard $(ROOT)/constraints/ntff_top_*.sdc)) \
-  $(ROOT)/scripts/floorplan_top.py $(wildcard $(ROOT)/flow/common/scan_stitch.tcl) $(wildcard $(PART_VIEWS)/ntff_part*)
+  $(ROOT)/scripts/floorplan_top.py $(sort $(wildcard $(ROOT)/flow/common/*)) $(wildcard $(PART_VIEWS)/ntff_part*)
 
 top-fresh:
 	@sum=$$(cat $(TOP_INPUTS) | sha1sum | cut -c1-40); \
@@ -52,6 +52,10 @@ top-place: top-fresh
 top-cts: top-fresh
 	$(TOP_ORFS) cts
 
+# global route alone, where routability and timing are judged before detailed routing
+top-grt: top-fresh
+	$(TOP_ORFS) grt
+
 top-route: top-fresh
 	$(TOP_ORFS) route
 
@@ -59,7 +63,9 @@ top-final: top-fresh
 	$(TOP_ORFS) finish
 
 # ECO on the routed top, as for the partition: repairs with the routed wires' parasitics, then the
-# stock final report and GDS of the flow variant eco
+# stock final report and GDS of the flow variant eco. The flow's nominal parasitics had the register
+# decode from bus_addr at +0.49 ns, which sign-off's maximum RC took to -0.009 ns (run r22), so the
+# setup repair aims 0.5 ns higher.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/eco
 TOP_ROW_BUFFER_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 top-eco: $(TOP_RESULTS)/6_final.odb
@@ -70,10 +76,20 @@ top-eco: $(TOP_RESULTS)/6_final.odb
 	    $(TOP_ROW_BUFFER_LIB)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib" \
 	  ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	    $(TOP_ROW_BUFFER_LIB)_fast_1p32V_m55C.lib $(PART_VIEWS)/ntff_part_fast.lib" \
-	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" \
+	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ECO_SETUP_MARGIN=0.5 ECO_DESIGN_MARGIN=20 \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads 4 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# outline, macro sites, pin groups and Metal1 rails against scripts/floorplan_top.py
+top-check-floorplan: $(TOP_RESULTS)/3_place.odb
+	cd $(ROOT) && python3 scripts/check_floorplan.py top $< --config $(ROOT)/flow/ntff_top/config.mk \
+	  --part-lef $(PART_VIEWS)/ntff_part.lef
+
+# The check must name every fault planted in a copy of the placed top.
+top-check-floorplan-bad: $(TOP_RESULTS)/3_place.odb
+	cd $(ROOT) && openroad -python -exit -no_splash tests/cases/ntff_top_floorplan_faults.py \
+	  $< $(ROOT)/flow/ntff_top/config.mk $(PART_VIEWS)/ntff_part.lef $(TOP_WORK)/faults
 
 top-early:
 	signoff run signoff/ntff_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early

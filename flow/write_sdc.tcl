@@ -24,3 +24,26 @@ if {[llength $missing]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE)
 write_sdc -no_timestamp $::env(SDC_OUT)
+
+# selected commands only, under a header
+if {[info exists ::env(SDC_KEEP)]} {
+  set file [open $::env(SDC_OUT)]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  set kept {}
+  foreach line [split $text \n] {
+    if {[lindex [split [string trim $line]] 0] in [concat current_design $::env(SDC_KEEP)]} {
+      lappend kept [regsub -all {\s+} $line " "]
+    }
+  }
+  set header {}
+  if {[info exists ::env(SDC_HEADER)]} {
+    set file [open $::env(SDC_HEADER)]
+    set header [read $file]
+    close $file
+  }
+  set file [open $::env(SDC_OUT) w]
+  puts -nonewline $file $header
+  puts $file [join $kept \n]
+  close $file
+}

@@ -1,9 +1,9 @@
 // APB3 slave on pclk in front of the register file on clk. Each access crosses with a
 // four-phase request and acknowledge, and each side holds its data while its handshake signal
-// is asserted, so the other side captures that data only on a synchronized edge. While the APB
-// side sees the core in reset it answers at once with an error. An access in flight when the
-// core resets ends with an error too, unless its answer is already on the bus, because every
-// APB output comes straight from a register.
+// is asserted, so the other side captures that data only on a synchronized edge. The APB side
+// learns of a core reset through two pclk flops. While it sees the core in reset it answers at
+// once with an error, and an access in flight when the core resets ends with an error too,
+// unless the core's answer reached the APB side first.
 module ntff_apb_bridge (
   // APB side
   input  logic        pclk,
@@ -62,7 +62,7 @@ module ntff_apb_bridge (
     .q     (ack_n_sync)
   );
 
-  // core_reset_n falls asynchronously, so it is resampled before the state machine uses it
+  // core_reset_n falls asynchronously, so it is resampled before it reaches any register here
   ntff_sync #(.WIDTH(1)) u_core_ready_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -99,9 +99,9 @@ module ntff_apb_bridge (
           end
         end
 
-        // A core reset clears the response while its acknowledge may still be in the
-        // synchronizer, so we take the response only with core_reset_n as it is at this edge.
-        // The resampled copy would be two cycles late.
+        // ack_n_sync and core_ready are sampled at the same edges, so an acknowledge seen with
+        // core_ready still high was given before the core reset started. The response words keep
+        // their value through that reset, so such an access still ends with its true answer.
         APB_WAIT: begin
           if (!core_ready) begin
             req_n <= 1'b1;
@@ -112,8 +112,8 @@ module ntff_apb_bridge (
           end else if (!ack_n_sync) begin
             req_n <= 1'b1;
             apb_ready <= 1'b1;
-            apb_slverr <= rsp_slverr || !core_reset_n;
-            apb_rdata <= core_reset_n ? rsp_rdata : '0;
+            apb_slverr <= rsp_slverr;
+            apb_rdata <= rsp_rdata;
             apb_state <= APB_DRAIN;
           end
         end
@@ -229,12 +229,11 @@ module ntff_apb_bridge (
     end
   end
 
-  // response data, held while ack_n is low
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_rdata <= '0;
-      rsp_slverr <= 1'b0;
-    end else if (bus_valid && bus_ready) begin
+  // Response words, held while ack_n is low. They have no reset, because a core reset drops
+  // ack_n at once while the APB side may still see it low for two pclk cycles and take these
+  // words. They are loaded before every acknowledge, so their start value is never read.
+  always_ff @(posedge clk) begin
+    if (bus_valid && bus_ready) begin
       rsp_rdata <= bus_rdata;
       rsp_slverr <= bus_slverr;
     end

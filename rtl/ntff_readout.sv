@@ -2,10 +2,11 @@
 // first cycle in which it cannot meet an update in the lane, so responses return in request
 // order after a fixed latency. Each request reserves an entry of the response queue when it is
 // taken. The entry holds its address at once and its sum when the bank answers, so we never
-// take more requests than the queue can answer. The clear sweep runs through the same holding
-// register, with all eight banks at once and no response. The oldest response waits in a head
-// register that drives the readout port, and a response that finds the queue empty goes
-// straight into it.
+// take more requests than the queue can answer. Which bank answers in a given cycle is known
+// from our own dispatch history, so only the sums come in from the partitions. The clear sweep
+// runs through the same holding register, with all eight banks at once and no response. The
+// oldest response waits in a head register that drives the readout port, and a response that
+// finds the queue empty goes straight into it.
 module ntff_readout
   import ntff_pkg::*;
 (
@@ -107,7 +108,6 @@ module ntff_readout
   assign rd_req_ready = ports_enable && !sweep && !queue_full && !hold_blocked;
   assign take = rd_req_valid && rd_req_ready;
 
-  assign rsp_any = |rsp_valid;
   assign pop = rd_valid && rd_ready;
 
   assign alloc_next = alloc_ptr + PTR_W'(take);
@@ -229,6 +229,45 @@ module ntff_readout
     end
   end
 
+  // Dispatch history. rsp_valid of the far banks arrives late in the cycle, after its trip
+  // across the inner partition, so the answering bank is taken from our own registers instead.
+  // A readout that leaves the holding register at edge u is in the lane's address register at
+  // u+1, as above, then in the SRAM latch at u+2, capture at u+3, the result register at u+4,
+  // the lane's output register at u+5 and the balance or feedthrough register at u+6, which
+  // drives rsp_valid. The history takes rdq_valid at edge u as well, so its seventh stage is
+  // loaded at u+6 together with rsp_valid. Sweep readouts are silent and leave no entry.
+  localparam int RESPONSE_LATENCY = 7;
+
+  logic [BANKS-1:0] dispatch_history [RESPONSE_LATENCY];
+  logic [BANKS-1:0] rsp_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < RESPONSE_LATENCY; k++) begin
+        dispatch_history[k] <= '0;
+      end
+      rsp_any <= 1'b0;
+    end else begin
+      dispatch_history[0] <= hold_silent ? '0 : rdq_valid;
+      for (int k = 1; k < RESPONSE_LATENCY; k++) begin
+        dispatch_history[k] <= dispatch_history[k-1];
+      end
+      rsp_any <= |dispatch_history[RESPONSE_LATENCY-2];
+    end
+  end
+
+  assign rsp_select = dispatch_history[RESPONSE_LATENCY-1];
+
+`ifndef SYNTHESIS
+  // responses exactly where the history expects them
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (rsp_valid == rsp_select)
+        else $error("readout response from banks %b, expected from banks %b", rsp_valid, rsp_select);
+    end
+  end
+`endif
+
   // response queue storage, one clock gate per entry and field
 
   logic [2*SUM_W-1:0] rsp_word;
@@ -236,7 +275,7 @@ module ntff_readout
   always_comb begin
     rsp_word = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (rsp_valid[b]) begin
+      if (rsp_select[b]) begin
         rsp_word = rsp_word | rsp_data[2*SUM_W*b +: 2*SUM_W];
       end
     end

@@ -166,6 +166,24 @@ Runs
      - 0
      - 0 (router)
      - 567,631
+   * - r22
+     - ``ntff_part``, density screen at the channel mouth (dropped)
+     - global route, stopped
+     - +0.055 (after the tree)
+     - 0
+     - n/a
+     - 14,796 gcells over after 60 extra iterations
+     - not routed
+     - n/a
+   * - r22
+     - ``ntff_top`` on the 6:1 strip, partition of r19, one ECO round
+     - GDS, sign-off of slack, electrical, clocks, routing and placement only
+     - -0.009 (sign-off)
+     - -0.009
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router)
+     - 588,809
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -485,7 +485,7 @@ def check_pins(layout, report, ports, plan):
                                 f"({twin_layer}, y {twin_y:.3f})")
 
 
-def check_layers(layout, report):
+def check_layers(layout, report, top=False):
     tech = layout.db.getTech()
     low = tech.findRoutingLayer(layout.block.getMinRoutingLayer())
     high = tech.findRoutingLayer(layout.block.getMaxRoutingLayer())
@@ -498,7 +498,7 @@ def check_layers(layout, report):
             continue
         layers = {wire.getTechLayer().getName() for swire in net.getSWires() for wire in swire.getWires()
                   if not wire.isVia()}
-        if "TopMetal2" in layers:
+        if "TopMetal2" in layers and not top:
             report.miss(f"layers: {net.getName()} has TopMetal2 wiring, which belongs to the top")
         if not layers:
             report.miss(f"supply: {net.getName()} has no grid")
@@ -518,9 +518,135 @@ def check_supplies(layout, report):
         report.miss(f"supply: {len(loose)} supply pins on no supply net, first {loose[0]}")
 
 
+# Top level
+
+PIN_GROUP_TOLERANCE = 40.0
+# place_macro puts a row buffer's pins on the routing tracks, up to one pitch from the planned site.
+MACRO_TOLERANCE = 0.48
+
+
+def top_plan(part_lef):
+    import floorplan_top
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        raise RuntimeError("PDK_ROOT is not set")
+    plan = floorplan_top.plan(part_lef, pdk_root)
+    unit = 1000.0
+    scaled = {}
+    for key, value in plan.items():
+        if key in ("parts", "buffers"):
+            scaled[key] = [(x / unit, y / unit, orient) for x, y, orient in value]
+        else:
+            scaled[key] = tuple(v / unit for v in value)
+    return floorplan_top, scaled
+
+
+def check_top_outline(layout, report, module, plan):
+    check_outline(layout, report, plan)
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    aspect = width / height
+    report.figure("aspect_ratio", f"{aspect:.4f}")
+    if abs(aspect / module.ASPECT - 1) > module.ASPECT_TOLERANCE:
+        report.miss(f"outline: aspect ratio {aspect:.4f} is not {module.ASPECT:g}:1 within "
+                    f"{100 * module.ASPECT_TOLERANCE:g}%")
+
+
+def check_top_macros(layout, report, module, plan):
+    parts = sorted((inst for inst in layout.macros() if inst.getMaster().getName() == module.PART_MASTER),
+                   key=lambda inst: inst.getBBox().xMin())
+    buffers = sorted((inst for inst in layout.macros() if inst.getMaster().getName() == module.BUFFER_MASTER),
+                     key=lambda inst: -inst.getBBox().yMin())
+    if len(parts) != 4 or len(buffers) != 2:
+        report.miss(f"macros: {len(parts)} partitions and {len(buffers)} row buffers, expected 4 and 2")
+        return []
+    for inst, (x, y, orient) in zip(parts + buffers, plan["parts"] + plan["buffers"]):
+        box = layout.box(inst.getBBox())
+        if abs(box[0] - x) > MACRO_TOLERANCE or abs(box[1] - y) > MACRO_TOLERANCE or inst.getOrient() != orient:
+            report.miss(f"macros: {inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) {inst.getOrient()}, "
+                        f"planned ({x:.2f}, {y:.2f}) {orient}")
+    centre = layout.box(parts[2].getBBox())[0] - layout.box(parts[1].getBBox())[2]
+    report.figure("centre_um", f"{centre:.2f}")
+    if centre < module.CENTRE_MIN:
+        report.miss(f"macros: centre region of {centre:.2f} um is under {module.CENTRE_MIN} um")
+    if abs(centre - (plan["centre"][1] - plan["centre"][0])) > EPSILON:
+        report.miss(f"macros: centre region of {centre:.2f} um differs from the floorplan's")
+    return [layout.box(inst.getBBox()) for inst in parts]
+
+
+def check_top_pins(layout, report, plan):
+    x0, y0, x1, y1 = layout.die
+    middle = (x0 + x1) / 2
+    gap_x0, gap_x1 = plan["face_gap"]
+    north = []
+    south = []
+    for name, (kind, shapes) in sorted(layout.pins().items()):
+        if kind in ("POWER", "GROUND"):
+            continue
+        if len(shapes) != 1:
+            report.miss(f"pins: {name} has {len(shapes)} shapes, expected one placed pin")
+            continue
+        layer, box = shapes[0]
+        centre_x = (box[0] + box[2]) / 2
+        if name.startswith("fs_"):
+            if box[3] < y1 - EPSILON:
+                report.miss(f"pins: {name} is not on the north edge")
+            elif not gap_x0 <= centre_x <= gap_x1:
+                report.miss(f"pins: {name} at x {centre_x:.2f} is outside the face port's gap")
+            north.append(centre_x)
+        else:
+            if box[1] > y0 + EPSILON:
+                report.miss(f"pins: {name} is not on the south edge")
+            south.append(centre_x)
+    for side, places in (("north", north), ("south", south)):
+        if not places:
+            report.miss(f"pins: no pins on the {side} edge")
+            continue
+        centre = (min(places) + max(places)) / 2
+        report.figure(f"{side}_pins_centre_um", f"{centre:.2f} (middle {middle:.2f})")
+        if abs(centre - middle) > PIN_GROUP_TOLERANCE:
+            report.miss(f"pins: the {side} group is centred at x {centre:.2f}, over {PIN_GROUP_TOLERANCE:g} um "
+                        f"from the middle at {middle:.2f}")
+
+
+def check_rails(layout, report, part_boxes):
+    overlaps_found = []
+    for net in layout.block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia() or wire.getTechLayer().getName() != "Metal1":
+                    continue
+                shape = layout.box(wire)
+                for part in part_boxes:
+                    if overlaps(shape, part):
+                        overlaps_found.append(f"{net.getName()} at y {shape[1]:.2f} to {shape[3]:.2f}")
+    report.figure("rail_overlaps", len(overlaps_found))
+    if overlaps_found:
+        report.miss(f"rails: {len(overlaps_found)} Metal1 rails overlap a partition, first {overlaps_found[0]}")
+
+
+def check_part(args, report):
+    plan = floorplan.part_floorplan()
+    ports = floorplan.port_widths(args.rtl, args.package)
+    layout = Layout(args.odb)
+    check_outline(layout, report, plan)
+    macro_boxes = check_macros(layout, report, plan["halo"], plan["gap"])
+    keepouts = check_keepouts(layout, report, macro_boxes, plan["halo"])
+    area_layout = Layout(args.area_odb) if args.area_odb else layout
+    before_layout = Layout(args.before_odb) if args.before_odb else None
+    check_utilization(area_layout, report, keepouts, args.util_target, args.util_tolerance, before_layout)
+    check_scan(layout, report)
+    check_chains(layout, report, floorplan.package_parameters(args.package)["PART_CHAINS"])
+    check_pins(layout, report, ports, plan)
+    check_layers(layout, report)
+    check_supplies(layout, report)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["part"])
+    parser.add_argument("level", choices=["part", "top"])
     parser.add_argument("odb", help="legalized database (after detailed placement)")
     parser.add_argument("--area-odb", help="database whose cell area counts: after global placement")
     parser.add_argument("--before-odb", help="database before global placement, whose cells and sizes count")
@@ -529,6 +655,7 @@ def main():
     parser.add_argument("--package", default=os.path.join(floorplan.ROOT, "rtl/ntff_pkg.sv"))
     parser.add_argument("--util-target", type=float, default=52.0, help="standard-cell utilization target, percent")
     parser.add_argument("--util-tolerance", type=float, default=0.5, help="allowed distance from the target, percent")
+    parser.add_argument("--part-lef", help="the partition's abstract, for the top")
     args = parser.parse_args()
 
     report = Report()
@@ -536,20 +663,19 @@ def main():
         if not os.path.exists(args.odb):
             raise RuntimeError(f"no database at {args.odb}")
         check_settings(read_settings(args.config), report)
-        plan = floorplan.part_floorplan()
-        ports = floorplan.port_widths(args.rtl, args.package)
-        layout = Layout(args.odb)
-        check_outline(layout, report, plan)
-        macro_boxes = check_macros(layout, report, plan["halo"], plan["gap"])
-        keepouts = check_keepouts(layout, report, macro_boxes, plan["halo"])
-        area_layout = Layout(args.area_odb) if args.area_odb else layout
-        before_layout = Layout(args.before_odb) if args.before_odb else None
-        check_utilization(area_layout, report, keepouts, args.util_target, args.util_tolerance, before_layout)
-        check_scan(layout, report)
-        check_chains(layout, report, floorplan.package_parameters(args.package)["PART_CHAINS"])
-        check_pins(layout, report, ports, plan)
-        check_layers(layout, report)
-        check_supplies(layout, report)
+        if args.level == "top":
+            if not args.part_lef:
+                raise RuntimeError("the top needs --part-lef")
+            module, plan = top_plan(args.part_lef)
+            layout = Layout(args.odb)
+            check_top_outline(layout, report, module, plan)
+            part_boxes = check_top_macros(layout, report, module, plan)
+            check_top_pins(layout, report, plan)
+            check_rails(layout, report, part_boxes)
+            check_layers(layout, report, top=True)
+            check_supplies(layout, report)
+        else:
+            check_part(args, report)
     except Exception as error:  # a check that cannot run fails
         print(f"check_floorplan: FAIL: {error}")
         sys.exit(1)

@@ -22,10 +22,16 @@ MACRO_SPACING = 20.0
 CHANNEL = 20.0
 CHANNEL_MAX = 40.0
 CORRIDOR = 25.0
-# The top's cells took 72% of the rows of an 800 um centre region after the tree (run r14), and
-# global routing overflowed beside the south row buffer. 920 um brings that to about 60%.
+# The corridor's top row ends on a row edge, and its Metal1 rail reaches 0.22 um above that edge.
+# The partitions stand two tracks higher, so that the rail stays clear of their obstruction.
+RAIL_CLEARANCE = 0.84
+# The die plan leaves a strip of 6:1, and the centre region takes what the partitions leave of it.
+ASPECT = 6.0
+ASPECT_TOLERANCE = 0.005
+# The top's cells took 72% of the rows of an 800 um centre region after the tree (run r14).
 CENTRE_MIN = 920.0
-FACE_GAP_MIN = 60.0
+# the face port's 70 pins take 67.2 um
+FACE_GAP_MIN = 80.0
 PIN_PITCH = 0.96
 PIN_LAYERS = ("Metal2", "Metal4")
 PIN_SIZE = (0.2, 0.72)
@@ -107,41 +113,45 @@ def plan(part_lef, pdk_root):
         fail("partition LEF has no pins on its east edge")
     link_top = max(r[3] for r in inner)
 
-    # partitions along x, relative to the core origin
+    # partitions along y, over the south corridor
+    part_y = snap_up(nm(CORRIDOR), ROW) + nm(RAIL_CLEARANCE)
+    core_h = snap_up(part_y + part_h + nm(EDGE_HALO), ROW)
+    core_x0 = nm(DIE_MARGIN_X)
+    core_y0 = nm(DIE_MARGIN_Y)
+    die_h = core_h + 2 * core_y0
+    die_w = snap_down(round(ASPECT * die_h), X_PITCH)
+    core_w = die_w - 2 * core_x0
+
+    # partitions along x, relative to the core origin, mirrored about the middle
     # The outer margins hold rows for the tie cells of the outer partitions' unused far inputs,
     # beside their pins, and a supply strap pair for those rows.
     part0_x = snap_up(nm(OUTER_MARGIN), X_PITCH)
     part1_x = snap_up(part0_x + part_w + nm(CHANNEL), X_PITCH)
+    part2_x = core_w - part1_x - part_w
+    part3_x = core_w - part0_x - part_w
     centre_x0 = part1_x + part_w
-    centre_w = snap_up(max(nm(CENTRE_MIN), nm(MACRO_SPACING) + buffer_w + nm(FACE_GAP_MIN)), X_PITCH)
-    part2_x = centre_x0 + centre_w
-    part3_x = snap_up(part2_x + part_w + nm(CHANNEL), X_PITCH)
-    core_w = snap_up(part3_x + part_w + nm(OUTER_MARGIN), X_PITCH)
+    centre_w = part2_x - centre_x0
     if part1_x - part0_x - part_w > nm(CHANNEL_MAX):
         fail("channel between partitions is over 40 um")
-
-    # partitions along y, over the south corridor
-    part_y = snap_up(nm(CORRIDOR), ROW)
-    core_h = snap_up(part_y + part_h + nm(EDGE_HALO), ROW)
+    if centre_w < nm(CENTRE_MIN):
+        fail(f"centre region of {um(centre_w)} um is under {CENTRE_MIN} um")
 
     # row buffers: north one R0 with its pins facing south, south one MX with its pins facing north
+    # The face port sits on the middle of the north edge and its bus comes down beside the buffers,
+    # which take the west half of the centre with the averager between them.
+    middle = die_w // 2 - core_x0
     buffer_x = centre_x0 + snap_up(nm(MACRO_SPACING), X_PITCH)
     north_y = snap_down(core_h - nm(EDGE_HALO) - buffer_h, ROW)
     south_y = snap_up(part_y + link_top + nm(MACRO_SPACING), ROW)
-    face_gap = part2_x - buffer_x - buffer_w
-    if face_gap < nm(FACE_GAP_MIN):
-        fail(f"face bus gap of {um(face_gap)} um is under {FACE_GAP_MIN} um")
+    face_x0 = buffer_x + buffer_w
+    face_x1 = max(face_x0 + nm(FACE_GAP_MIN), 2 * middle - face_x0)
+    if face_x0 > middle or face_x1 > part2_x:
+        fail("the face port's gap does not reach the middle of the strip")
     if south_y + buffer_h + nm(MACRO_SPACING) > north_y:
         fail("row buffers do not fit in the north half of the centre region")
 
-    die_x0 = 0
-    die_y0 = 0
-    core_x0 = nm(DIE_MARGIN_X)
-    core_y0 = nm(DIE_MARGIN_Y)
-    die_w = core_w + 2 * core_x0
-    die_h = core_h + 2 * core_y0
     return {
-        "die": (die_x0, die_y0, die_w, die_h),
+        "die": (0, 0, die_w, die_h),
         "core": (core_x0, core_y0, core_x0 + core_w, core_y0 + core_h),
         "parts": [(core_x0 + x, core_y0 + part_y, orient)
                   for x, orient in ((part0_x, "R0"), (part1_x, "R0"), (part2_x, "MY"), (part3_x, "MY"))],
@@ -149,7 +159,7 @@ def plan(part_lef, pdk_root):
         "part_size": (part_w, part_h),
         "buffer_size": (buffer_w, buffer_h),
         "centre": (core_x0 + centre_x0, core_x0 + part2_x),
-        "face_gap": (core_x0 + buffer_x + buffer_w, core_x0 + part2_x),
+        "face_gap": (core_x0 + face_x0, core_x0 + face_x1),
         "corridor": (core_y0, core_y0 + part_y),
     }
 
@@ -178,7 +188,8 @@ def pins(floorplan, ports):
     gap_x0, gap_x1 = (um(v) for v in floorplan["face_gap"])
     if width + 2 * 2.0 > gap_x1 - gap_x0:
         fail(f"{width:.1f} um of face port pins do not fit in the {gap_x1 - gap_x0:.1f} um gap")
-    north = pin_row(pick(r"fs_.*"), (gap_x0 + gap_x1 - width) / 2)
+    middle = um(floorplan["die"][2]) / 2
+    north = pin_row(pick(r"fs_.*"), max(gap_x0 + 2.0, middle - width / 2))
 
     # south: control pins around the middle of the strip, readout to the west, APB to the east, and each
     # side's partition chains beyond them
@@ -189,7 +200,6 @@ def pins(floorplan, ports):
     missing = [p for p in ports if p not in placed_names]
     if missing:
         fail(f"no side for ports {missing[:8]}")
-    middle = um(floorplan["die"][2]) / 2
     control_x = middle - (control.index("clk") + 0.5) * PIN_PITCH
     south = pin_row(control, control_x)
     x = um(south[0][2]) - GROUP_GAP

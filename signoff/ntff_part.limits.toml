@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 1,583.52 x 1,270.08 um, 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2011200

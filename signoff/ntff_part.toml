@@ -9,10 +9,12 @@ gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/ntff_sram_model.sv"]
 
 # the row buffers are in the top, which the partition's testbench builds around it
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ntff_sram_model.sv"]
 
 [[mode]]
 name = "func"
@@ -57,13 +59,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
-
-# In shift mode test_mode opens the reset synchronizer, so that scan controls every flop's reset.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer in scan shift; rst_n is held inactive by the tester while shifting"
 
 [[crossing]]
 scheme = "reset"

@@ -72,3 +72,9 @@ max = 1050
 [[goal]]
 figure = "bench_max_readout_latency"
 max = 10
+
+# outline: the 6:1 strip that the die plan leaves, at the partition height of the RTL freeze
+# (7,892.64 x 1,315.44 um) with room for one more row of height
+[[goal]]
+figure = "die_area_um2"
+max = 10450000

@@ -7,17 +7,30 @@ synth = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/base/1_2_yosys.v"
 odb = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.odb"
 gds = "build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.gds"
 
+# The SRAMs are simulated by a model written from their datasheets. Unlike the kit's model, it
+# reports an enable next to a change of *_BIST_EN, returns an undefined word when both ports
+# meet on one word, and can hold one bit stuck (+sram_stuck).
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/ntff_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ntff_sram_model.sv"]
 
 [[macro]]
 name = "ntff_part"
 lef = "build/flow/ntff_top/part_views/ntff_part.lef"
 gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds"
 lib = { slow = "build/flow/ntff_top/part_views/ntff_part_slow.lib", typical = "build/flow/ntff_top/part_views/ntff_part_typ.lib", fast = "build/flow/ntff_top/part_views/ntff_part_fast.lib" }
+
+# Memory BIST against a stuck SRAM bit, one in a far partition's bank and one in a row buffer.
+# These runs inject a fault, so they stay out of the bench's own list.
+[[extra_bench]]
+top = "ntff_tb"
+files = ["tb/ntff_sb_pkg.sv", "tb/ntff_tb.sv"]
+plusargs = ["+test=mbist_stuck +seed=13 +sram_stuck=u_part0.g_bank0.u_sram_re:1023:31:1",
+            "+test=mbist_stuck +seed=14 +sram_stuck=u_e_buffer:200:3:0"]
 
 [[mode]]
 name = "func"
@@ -51,13 +64,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.rsp_rdata", "u_apb_bridge.rsp_slverr"]
 to = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr"]
 reason = "response words held by the clk side until req_n rises; pclk loads them after the synchronized ack_n"
-
-# In shift mode test_mode opens the reset synchronizers, so that scan controls every flop's reset.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan shift; both resets are held inactive by the tester while shifting"
 
 [[crossing]]
 scheme = "reset"

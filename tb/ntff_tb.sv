@@ -14,11 +14,17 @@ module ntff_tb;
   localparam int READOUT_LATENCY = 9;
   localparam int MAX_OUTSTANDING = 16;
 
+  // Limits of the figures. +step_limit=N and +readout_limit=N lower them to show that the
+  // checks fail.
+  int step_limit = 1050;
+  int readout_limit = 10;
+
   real period = 10.0;
   bit started = 1'b0;
   bit trace_apb = 1'b0;
   real pclk_period = 20.0;
   string test_name = "workload";
+  string test_list[$];
   int seed = 1;
   int errors = 0;
   realtime apb_refusal_max = 0;
@@ -301,7 +307,9 @@ module ntff_tb;
               latency_count++;
               if (latency > latency_max)
                 latency_max = latency;
-              if (latency != READOUT_LATENCY)
+              if (latency > readout_limit)
+                fail($sformatf("idle readout latency %0d cycles, over the limit of %0d", latency, readout_limit));
+              else if (latency != READOUT_LATENCY)
                 fail($sformatf("idle readout latency %0d cycles, expected %0d", latency, READOUT_LATENCY));
             end
           end
@@ -334,6 +342,21 @@ module ntff_tb;
       end
     end
     irq_previous = irq;
+  end
+
+  // APB outputs as the master samples them. The bridge answers no earlier than the access
+  // phase, so apb_ready is never high in a setup phase.
+  always @(pclk_pre) begin
+    if (checks_on && presetn === 1'b1) begin
+      if ($isunknown(apb_ready))
+        fail("apb_ready unknown");
+      else if (apb_ready === 1'b1) begin
+        if ($isunknown({apb_rdata, apb_slverr}))
+          fail($sformatf("apb_rdata %08x or apb_slverr %b unknown with apb_ready high", apb_rdata, apb_slverr));
+        if (apb_sel === 1'b1 && apb_enable !== 1'b1)
+          fail("apb_ready high in a setup phase");
+      end
+    end
   end
 
   // rd_ready always high (0), with random stalls (1) or held low (2)
@@ -1102,9 +1125,17 @@ module ntff_tb;
     wait_steps(4);
     wait_responses();
     worst = 0;
-    for (int n = 0; n < 4; n++)
-      if (int'(irq_rise[n] - step_first[n]) > worst)
-        worst = int'(irq_rise[n] - step_first[n]);
+    if (irq_rise.size() < 4 || step_first.size() < 4)
+      fail($sformatf("step cycles not measured: %0d first beats, %0d irq rises", step_first.size(),
+                     irq_rise.size()));
+    else
+      for (int n = 0; n < 4; n++) begin
+        if (int'(irq_rise[n] - step_first[n]) > step_limit)
+          fail($sformatf("step %0d took %0d cycles, over the limit of %0d", n, irq_rise[n] - step_first[n],
+                         step_limit));
+        if (int'(irq_rise[n] - step_first[n]) > worst)
+          worst = int'(irq_rise[n] - step_first[n]);
+      end
     $display("FIGURE step_cycles %0d", worst);
     stop_run();
     check_regs();
@@ -1646,6 +1677,29 @@ module ntff_tb;
     return offset;
   endfunction
 
+  // Judges an APB answer against a core reset by the pclk edge at which apb_ready rose, one
+  // period before the master saw it. The APB side sees the reset two edges late, so up to 2 pclk
+  // cycles into the reset either the true answer or apb_slverr with zero data is legal. Gives an
+  // empty string for a legal answer. A write's data is not compared, since none is defined.
+  function automatic string core_reset_answer(realtime seen, realtime reset_time, logic slverr,
+                                              logic [31:0] data, bit true_slverr, bit check_data,
+                                              logic [31:0] true_data);
+    real rise;
+    bit  true_answer;
+    bit  cut_answer;
+    rise = seen + PRE - pclk_period - reset_time;
+    true_answer = slverr === true_slverr && (!check_data || data === true_data);
+    cut_answer = slverr === 1'b1 && data === '0;
+    if (rise < 0.0 && !true_answer)
+      return "answered before the reset without its true answer";
+    if (rise >= 0.0 && rise <= 2.0 * pclk_period && !true_answer && !cut_answer)
+      return $sformatf("answered %0.1f ns after the reset with neither its true answer nor apb_slverr and zero data",
+                       rise);
+    if (rise > 2.0 * pclk_period && !cut_answer)
+      return $sformatf("answered %0.1f ns after the reset without apb_slverr and zero data", rise);
+    return "";
+  endfunction
+
   task automatic apb_core_reset_sweep(bit write);
     realtime reset_time;
     realtime released;
@@ -1657,7 +1711,12 @@ module ntff_tb;
     realtime got_time;
     real offset;
     logic [31:0] enable;
+    string problem;
+    string kind;
+    int late_answers;
 
+    kind = write ? "write" : "read";
+    late_answers = 0;
     for (int n = 0; n < 60; n++) begin
       offset = clear_of_pclk(n * 3.3);
       wr(REG_SCALE, 9, 0);
@@ -1702,26 +1761,18 @@ module ntff_tb;
       join
       await_core_apb(released);
 
-      // An access whose apb_ready was already high when the reset started completes with its
-      // normal response, one pclk edge after the reset at the latest.
-      if (got_time < reset_time + pclk_period && !(got_time > reset_time && got_slverr === 1'b1)) begin
-        if (got_slverr !== refused)
-          fail($sformatf("access %03x completed before the core reset with slverr %b, expected %b", address,
-                         got_slverr, refused));
-        if (!write && got !== 32'd9)
-          fail($sformatf("read of SCALE before the core reset returned %08x", got));
-      end
-      else begin
-        if (got_slverr !== 1'b1)
-          fail($sformatf("access %03x cut by a core reset %0.1f ns in completed without slverr", address, offset));
-        if (!write && got !== '0)
-          fail($sformatf("read cut by a core reset returned %08x", got));
-      end
+      problem = core_reset_answer(got_time, reset_time, got_slverr, got, refused, !write, 32'd9);
+      if (problem != "")
+        fail($sformatf("%s %03x with a core reset %0.1f ns in: %s (%08x, slverr %b, expected slverr %b)",
+                       kind, address, offset, problem, got, got_slverr, refused));
+      else if (got_slverr === 1'b0 && got_time + PRE - pclk_period > reset_time)
+        late_answers++;
       rd_check(REG_IRQ_ENABLE);
       rd_check(REG_SCALE);
       rd_check(address);
       rd_check(REG_STATUS);
     end
+    $display("%0d %ss ended without apb_slverr after the core reset had started", late_answers, kind);
   endtask
 
   task automatic test_reset_core();
@@ -2654,6 +2705,68 @@ module ntff_tb;
 
   // memory BIST
 
+  task automatic pulse_mbist_start();
+    mbist_start = 1'b1;
+    clk_wait(1);
+    mbist_start = 1'b0;
+  endtask
+
+  // BIST mode entered and then left while a clear sweep runs. The sums are not defined after
+  // that, but the SRAM model reports any enable on the edges next to a change of *_BIST_EN,
+  // and a CLEAR in functional mode must still zero the sums.
+  task automatic bist_mode_in_sweep();
+    logic [31:0] data;
+    logic [12:0] list[$];
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    clk_wait(random_range(50, 400));
+    mbist_en = 1'b1;
+    clear_sums_wait();
+    clk_wait(20);
+
+    wr(REG_CTRL, {28'd0, CMD_CLEAR}, 0);
+    clk_wait(random_range(50, 400));
+    rd(REG_STATUS, data);
+    if (!data[1])
+      fail("STATUS.SWEEP low during a clear sweep in memory BIST mode");
+    mbist_en = 1'b0;
+    clear_sums_wait();
+
+    model.forget_sums();
+    clear_sums();
+    random_sums(1000, list);
+    read_list(list, 0, 0);
+    wait_responses();
+  endtask
+
+  // A March test cut short by leaving BIST mode, then a whole one, which must pass.
+  task automatic march_cut_short();
+    int waited;
+    mbist_en = 1'b1;
+    clk_wait(10);
+    pulse_mbist_start();
+    clk_wait(random_range(300, 3000));
+    mbist_en = 1'b0;
+    clk_wait(3);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after a March test cut short");
+    clk_wait(100);
+    mbist_en = 1'b1;
+    clk_wait(10);
+    pulse_mbist_start();
+    clk_wait(2);
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 20000) begin
+      clk_wait(1);
+      waited++;
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("memory BIST after one cut short: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    mbist_en = 1'b0;
+    clk_wait(10);
+    model.forget_sums();
+    clear_sums();
+  endtask
+
   task automatic test_bist();
     int waited;
     logic [12:0] list[$];
@@ -2749,6 +2862,8 @@ module ntff_tb;
     model.forget_sums();
     check_regs();
     normal_run();
+    march_cut_short();
+    bist_mode_in_sweep();
   endtask
 
   // random geometries
@@ -2902,17 +3017,613 @@ module ntff_tb;
   endtask
 
 
+  // APB sequences
+
+  // One transfer of a sequence, after idle pclk cycles with apb_sel low, or none for a transfer
+  // that follows the one before it with apb_sel held high.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int          idle;
+  } apb_transfer_t;
+
+  apb_transfer_t transfers[$];
+
+  function automatic void add_transfer(bit write, logic [11:0] address, logic [31:0] data, int idle);
+    apb_transfer_t transfer;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.data = data;
+    transfer.idle = idle;
+    transfers.push_back(transfer);
+  endfunction
+
+  // Drives the sequence and checks each response against the model, in the order of the transfers.
+  task automatic run_sequence();
+    bit          refused;
+    logic [31:0] expected;
+    int          waits;
+    int          back_to_back;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    back_to_back = 0;
+    @(posedge pclk);
+    #(DRIVE);
+    foreach (transfers[i]) begin
+      refused = transfers[i].write ? model.write_reg(transfers[i].address, transfers[i].data) : 1'b0;
+      expected = transfers[i].write ? '0 : model.read_reg(transfers[i].address);
+      if (transfers[i].idle > 0 || i == 0) begin
+        apb_idle();
+        repeat (transfers[i].idle) begin
+          @(posedge pclk);
+          #(DRIVE);
+        end
+      end
+      else
+        back_to_back++;
+
+      // setup phase, then the access phase until apb_ready
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = transfers[i].write;
+      apb_addr = transfers[i].address;
+      apb_wdata = transfers[i].write ? transfers[i].data : $urandom;
+      @(posedge pclk);
+      #(DRIVE);
+      apb_enable = 1'b1;
+      waits = 0;
+      forever begin
+        @(pclk_pre);
+        if (apb_ready === 1'b1 || waits > 2000)
+          break;
+        waits++;
+      end
+      if (waits > 2000)
+        fail($sformatf("transfer %0d to %03x never completed", i, transfers[i].address));
+      else if (apb_slverr !== refused)
+        fail($sformatf("transfer %0d, %s %03x = %08x: slverr %b, expected %b", i, transfers[i].write ? "write" : "read",
+                       transfers[i].address, transfers[i].data, apb_slverr, refused));
+      else if (!transfers[i].write && apb_rdata !== expected)
+        fail($sformatf("transfer %0d, read %03x: %08x, expected %08x", i, transfers[i].address, apb_rdata, expected));
+      if (waits == 0)
+        fail($sformatf("transfer %0d to %03x completed without a wait state", i, transfers[i].address));
+      @(posedge pclk);
+      #(DRIVE);
+      apb_enable = 1'b0;
+    end
+    apb_idle();
+    apb_busy = 1'b0;
+    $display("APB sequence of %0d transfers, %0d of them back to back", transfers.size(), back_to_back);
+    transfers.delete();
+  endtask
+
+  function automatic logic [11:0] random_register(output bit write_only);
+    write_only = 1'b0;
+    case (random_range(0, 13))
+      0: return REG_SCALE;
+      1: return REG_IRQ_ENABLE;
+      2: return REG_NFREQ_ACT;
+      3: return REG_GEOM + 12'(4 * random_range(0, 5));
+      4: return REG_BASE + 12'(4 * random_range(0, 5));
+      5: return REG_MAP + 12'(4 * random_range(0, 5));
+      6: return REG_ID;
+      7: return REG_CONFIG;
+      8: return REG_STATUS;
+      9: return random_range(0, 1) ? REG_ERROR : REG_IRQ_STATUS;
+      10: begin
+        write_only = 1'b1;
+        return REG_STEP_RE + 12'(4 * random_range(0, 15));
+      end
+      11: begin
+        write_only = 1'b1;
+        return REG_SEED + 12'(4 * random_range(0, 31));
+      end
+      12: return random_range(0, 1) ? 12'h030 : 12'h0FC;
+      default: return 12'h400 + 12'(4 * random_range(0, 767));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_value(logic [11:0] address);
+    logic [23:0] map;
+    case (address)
+      REG_SCALE: return with_junk(32'(random_range(0, 31)), 5);
+      REG_IRQ_ENABLE: return with_junk(32'(random_range(0, 7)), 3);
+      REG_NFREQ_ACT: return 32'(random_range(0, NFREQ + 2));
+      REG_ERROR, REG_IRQ_STATUS: return $urandom;
+      default: ;
+    endcase
+    if (address >= REG_GEOM && address < REG_GEOM + 24)
+      return {7'd0, 9'(random_range(1, 257)), 7'd0, 9'(random_range(1, 257))};
+    if (address >= REG_BASE && address < REG_BASE + 24)
+      return with_junk(32'(random_range(0, 1023)), 10);
+    if (address >= REG_MAP && address < REG_MAP + 24) begin
+      map = random_map();
+      if (random_range(0, 2) == 0)
+        map[3*random_range(0, 7) +: 3] = 3'(random_range(0, 7));
+      return {8'd0, map};
+    end
+    return 32'(random_sample(18)) & 32'h3FFFF;
+  endfunction
+
+  task automatic test_apb_sequences();
+    bit          write_only;
+    logic [11:0] address;
+    logic [23:0] map;
+    power_on();
+
+    // read after write, to the same register and to another
+    add_transfer(1'b1, REG_SCALE, 32'd19, 2);
+    add_transfer(1'b0, REG_SCALE, '0, 0);
+    add_transfer(1'b1, REG_IRQ_ENABLE, 32'd5, 0);
+    add_transfer(1'b0, REG_SCALE, '0, 0);
+    add_transfer(1'b0, REG_IRQ_ENABLE, '0, 0);
+
+    // write after read, then read back
+    add_transfer(1'b0, REG_NFREQ_ACT, '0, 0);
+    add_transfer(1'b1, REG_NFREQ_ACT, 32'd3, 0);
+    add_transfer(1'b0, REG_NFREQ_ACT, '0, 0);
+
+    // reads of different registers
+    add_transfer(1'b0, REG_ID, '0, 0);
+    add_transfer(1'b0, REG_CONFIG, '0, 0);
+    add_transfer(1'b0, REG_GEOM + 8, '0, 0);
+    add_transfer(1'b0, REG_MAP + 20, '0, 0);
+    add_transfer(1'b0, 12'h030, '0, 0);
+    add_transfer(1'b0, REG_STEP_RE + 4, '0, 0);
+    add_transfer(1'b0, REG_ID | 12'h3, '0, 0);
+
+    // writes back to back, then their read-back
+    add_transfer(1'b1, REG_BASE + 4, 32'd333, 0);
+    add_transfer(1'b1, REG_BASE + 8, 32'd666, 0);
+    add_transfer(1'b1, REG_GEOM + 12, 32'h0007_0005, 0);
+    add_transfer(1'b0, REG_BASE + 4, '0, 0);
+    add_transfer(1'b0, REG_BASE + 8, '0, 0);
+    add_transfer(1'b0, REG_GEOM + 12, '0, 0);
+
+    // refused writes between taken ones
+    map = MAP_IDENTITY[23:0];
+    map[5:3] = map[2:0];
+    add_transfer(1'b1, REG_NFREQ_ACT, 32'd0, 0);
+    add_transfer(1'b1, REG_SCALE, 32'd7, 0);
+    add_transfer(1'b1, 12'h030, 32'h1, 0);
+    add_transfer(1'b0, REG_SCALE, '0, 0);
+    add_transfer(1'b1, REG_MAP + 4, {8'd0, map}, 0);
+    add_transfer(1'b0, REG_MAP + 4, '0, 0);
+    add_transfer(1'b1, REG_CTRL, 32'h6, 0);
+    add_transfer(1'b1, REG_CTRL, 32'h0, 0);
+    add_transfer(1'b1, REG_CTRL, {28'd0, CMD_STOP}, 0);
+    add_transfer(1'b0, REG_STATUS, '0, 0);
+
+    // a seed write taken, then ARM, after which seed writes are refused
+    add_transfer(1'b1, REG_SEED + 4, 32'h1_2345, 0);
+    add_transfer(1'b1, REG_CTRL, {28'd0, CMD_ARM}, 0);
+    add_transfer(1'b1, REG_SEED + 8, 32'h2_3456, 0);
+    add_transfer(1'b0, REG_STATUS, '0, 0);
+
+    // idle cycles before a transfer
+    add_transfer(1'b1, REG_SCALE, 32'd11, 1);
+    add_transfer(1'b0, REG_SCALE, '0, 2);
+    add_transfer(1'b0, REG_ID, '0, 5);
+    add_transfer(1'b1, REG_IRQ_ENABLE, 32'd2, 17);
+    add_transfer(1'b0, REG_IRQ_ENABLE, '0, 0);
+    add_transfer(1'b0, REG_BASE + 4, '0, 3);
+    run_sequence();
+    check_regs();
+
+    // random registers, values and gaps, half of them back to back
+    repeat (160) begin
+      address = random_register(write_only) | 12'(random_range(0, 3));
+      if (write_only || random_range(0, 1) == 0)
+        add_transfer(1'b1, address, random_value({address[11:2], 2'b00}), random_range(0, 1) ? 0 : random_range(1, 4));
+      else
+        add_transfer(1'b0, address, '0, random_range(0, 1) ? 0 : random_range(1, 4));
+    end
+    run_sequence();
+    check_regs();
+  endtask
+
+  // APB read cut by a core reset
+
+  // Reads of ID and of SCALE, with rst_n asserted in each clk cycle of the read in turn and
+  // just before and after each pclk edge. An access ends with its data or with apb_slverr and
+  // zero data, one answered before the reset with its data, one answered more than 2 pclk cycles
+  // after it with apb_slverr, and apb_rdata is never a partial word.
+  task automatic apb_read_under_reset(input logic [11:0] address, input real offset);
+    logic [31:0] expected;
+    realtime     reset_time;
+    realtime     released;
+    logic [31:0] got;
+    bit          got_slverr;
+    realtime     got_time;
+    string       problem;
+
+    if (address == REG_SCALE)
+      wr(REG_SCALE, 32'h15, 0);
+    expected = model.read_reg(address);
+    fork
+      begin
+        apb_access(1'b0, address, '0);
+        got = apb_last_rdata;
+        got_slverr = apb_last_slverr;
+        got_time = apb_done_time;
+      end
+      begin
+        @(posedge pclk);
+        #(DRIVE + offset);
+        reset_time = $realtime;
+        core_reset_start();
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    while (apb_busy)
+      #(0.1);
+    if (trace_apb)
+      $display("read %03x, reset %0.1f ns into the setup phase: %08x slverr %b, %0.1f ns after the reset", address,
+               offset, got, got_slverr, got_time - reset_time);
+
+    if (got !== expected && got !== '0)
+      fail($sformatf("read %03x cut by a core reset %0.1f ns into it returned %08x, a partial word of %08x", address,
+                     offset, got, expected));
+    else begin
+      problem = core_reset_answer(got_time, reset_time, got_slverr, got, 1'b0, 1'b1, expected);
+      if (problem != "")
+        fail($sformatf("read %03x with a core reset %0.1f ns into it: %s (%08x, slverr %b, expected %08x)", address,
+                       offset, problem, got, got_slverr, expected));
+    end
+    await_core_apb(released);
+    rd_check(REG_SCALE);
+    rd_check(REG_STATUS);
+  endtask
+
+  task automatic test_apb_core_reset();
+    int cases;
+    power_on();
+    cases = 0;
+    for (int target = 0; target < 2; target++) begin
+      for (int slot = 0; slot < 12; slot++)
+        for (int phase = 0; phase < 2; phase++) begin
+          apb_read_under_reset(target ? REG_SCALE : REG_ID, slot * period + (phase ? 6.3 : 1.1));
+          cases++;
+        end
+      for (int edge_count = 1; edge_count <= 6; edge_count++)
+        for (int side = 0; side < 2; side++) begin
+          apb_read_under_reset(target ? REG_SCALE : REG_ID, edge_count * pclk_period - DRIVE + (side ? 0.1 : -0.1));
+          cases++;
+        end
+    end
+    $display("%0d reads cut by a core reset", cases);
+    check_regs();
+  endtask
+
+  // core reset during a run
+
+  // A core reset can change any sum when it comes during a run, so the banks are cleared after
+  // it. Every sum must then read zero, and a new run must match the model.
+  task automatic test_reset_in_run();
+    realtime     released;
+    logic [12:0] list[$];
+    power_on();
+    clear_sums();
+    for (int n = 0; n < 2; n++) begin
+      wr(REG_SCALE, with_junk(32'(random_range(4, 8)), 5), 0);
+      set_random_box(6, random_range(1, 4), 1'($urandom));
+      arm_and_start(model.nfreq_act);
+      random_sums(12, list);
+      request_check = 1'b0;
+      rd_ready_mode = n + 1;
+      fork
+        send_steps(1000, 16);
+        read_list(list, 0, 4);
+        begin
+          // mid-step with responses stalled, or just after the last beat of a step with
+          // responses held
+          if (n == 1)
+            while (model.steps < 2)
+              @(clk_pre);
+          else
+            clk_wait(random_range(150, 600));
+          #(real'($urandom_range(99)) / 10.0);
+          traffic_abort = 1'b1;
+          core_reset_start();
+          #(CORE_RESET_NS);
+        end
+      join
+      rst_n = 1'b1;
+      released = $realtime;
+      traffic_abort = 1'b0;
+      rd_ready_mode = 0;
+      request_check = 1'b1;
+      await_core_apb(released);
+      model.forget_sums();
+      check_regs();
+
+      clear_sums();
+      read_all_sums();
+
+      wr(REG_SCALE, with_junk(32'(random_range(4, 8)), 5), 0);
+      set_random_box(6, random_range(1, NFREQ), 1'($urandom));
+      arm_and_start(model.nfreq_act);
+      run_checked_steps(2, 16);
+      stop_run();
+      read_used(1);
+    end
+    check_regs();
+  endtask
+
+  // stop and restart at the reseed
+
+  // Commands written back to back with apb_sel held high, each again until it is taken. Gives
+  // the writes of the first command and the cycle at which each was taken.
+  task automatic command_burst(input logic [3:0] commands[$], output int first_tries, output longint taken[$]);
+    int tries;
+    int waits;
+    bit refused;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    taken = {};
+    first_tries = 0;
+    @(posedge pclk);
+    #(DRIVE);
+    foreach (commands[i]) begin
+      tries = 0;
+      do begin
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b1;
+        apb_addr = REG_CTRL;
+        apb_wdata = {28'd0, commands[i]};
+        @(posedge pclk);
+        #(DRIVE);
+        apb_enable = 1'b1;
+        waits = 0;
+        forever begin
+          @(pclk_pre);
+          if (apb_ready === 1'b1 || waits > 2000)
+            break;
+          waits++;
+        end
+        refused = apb_slverr !== 1'b0;
+        tries++;
+        @(posedge pclk);
+        #(DRIVE);
+      end while (refused && tries < 60);
+      if (refused)
+        fail($sformatf("command %04b still refused after %0d writes", commands[i], tries));
+      taken.push_back(cycle);
+      if (i == 0)
+        first_tries = tries;
+    end
+    apb_idle();
+    apb_busy = 1'b0;
+  endtask
+
+  // Faces of 2 x 2 samples at F = 2 give steps shorter than ROTATE_CYCLES, so the markers go
+  // 48 cycles apart. Steps 1,023 and 1,024 run back to back across the reseed, and a STOP is
+  // taken during step 1,024. ARM and START follow back to back from its step done,
+  // which is when RUNNING falls, so the load of the START waits for the marker spacing, and
+  // seed writes follow right behind it. The new run's step 0 must use the seeds it armed,
+  // and step 1,024 the reseeded phasors.
+  task automatic test_step1023();
+    int          tries;
+    int          rises;
+    longint      last_beat;
+    longint      taken[$];
+    longint      ready_cycle;
+    power_on();
+    clear_sums();
+    wr(REG_SCALE, 6, 0);
+    for (int f = 0; f < FACE_COUNT; f++) begin
+      set_geometry(f, 2, 2);
+      set_base(f, 2 * f);
+      set_map(f, random_map());
+    end
+    wr(REG_NFREQ_ACT, 2, 0);
+    wr(REG_IRQ_ENABLE, (1 << IRQ_ERROR) | (1 << IRQ_STEP_DONE), 0);
+    set_frequencies(2);
+    wr(REG_CTRL, {28'd0, CMD_ARM}, 0);
+    start_run();
+
+    // seeds of step 1,024, armed early
+    for (int k = 0; k < 2; k++)
+      set_seed(k, random_sample(17), random_sample(17), random_sample(17), random_sample(17));
+    wr(REG_CTRL, {16'd1, 12'd0, CMD_ARM}, 0);
+
+    while (model.steps < 1023) begin
+      send_steps((model.steps + 256 <= 1023) ? 256 : 1023 - model.steps, 12);
+      read_clear_check();
+    end
+
+    // The irq rises at the step done of steps 1,023 and 1,024. Every ARM refused before RUNNING
+    // falls is late. Step 1,024 has ended by the time the START is taken, so the model sees
+    // the steps first.
+    wr(REG_IRQ_STATUS, 1 << IRQ_STEP_DONE, 0);
+    rises = irq_rise.size();
+    fork
+      send_steps(2, 12);
+      begin
+        while (irq_rise.size() == rises)
+          @(clk_pre);
+        apb_access(1'b1, REG_CTRL, {28'd0, CMD_STOP});
+        if (apb_last_slverr !== 1'b0)
+          fail("STOP refused in step 1,024");
+        wr(REG_IRQ_STATUS, 1 << IRQ_STEP_DONE, 0);
+        while (irq_rise.size() < rises + 2)
+          @(clk_pre);
+        command_burst('{CMD_ARM, CMD_START}, tries, taken);
+        model.running = 0;
+        model.stopping = 0;
+        if (tries > 1)
+          model.set_error(ERROR_ARM_LATE);
+        void'(model.command(CMD_ARM));
+        void'(model.command(CMD_START));
+        fork
+          seeds_behind_start();
+          begin
+            while (fs_ready !== 1'b1)
+              @(clk_pre);
+            ready_cycle = cycle;
+          end
+        join
+      end
+    join
+    last_beat = last_beat_cycle;
+    $display("ARM and START taken %0d and %0d cycles after the last beat of step 1,024, fs_ready %0d cycles after START",
+             taken[0] - last_beat, taken[1] - last_beat, ready_cycle - taken[1]);
+
+    // the old run's last two steps, then the new run's first two
+    read_used(1);
+    send_steps(1, 12);
+    read_clear_check();
+    send_steps(1, 12);
+    read_clear_check();
+    stop_run();
+    check_regs();
+  endtask
+
+  // memory BIST with a failing SRAM
+
+  // Needs +sram_stuck=PATH:WORD:BIT:LEVEL, which holds one SRAM bit stuck in the SRAM model.
+  task automatic test_mbist_stuck();
+    string request;
+    int    waited;
+    if (!$value$plusargs("sram_stuck=%s", request)) begin
+      fail("test mbist_stuck needs +sram_stuck=PATH:WORD:BIT:LEVEL");
+      return;
+    end
+    power_on();
+    mbist_en = 1'b1;
+    clk_wait(10);
+    for (int run = 0; run < 2; run++) begin
+      pulse_mbist_start();
+      clk_wait(2);
+      if (mbist_done !== 1'b0)
+        fail("mbist_done still high after mbist_start");
+      waited = 0;
+      while (mbist_done !== 1'b1 && waited < 20000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (mbist_done !== 1'b1)
+        fail("mbist_done never rose");
+      $display("memory BIST with %s took %0d cycles, mbist_fail %b", request, waited, mbist_fail);
+      for (int n = 0; n < 200; n++) begin
+        if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) begin
+          fail($sformatf("memory BIST with a stuck bit: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+          break;
+        end
+        clk_wait(1);
+      end
+    end
+    mbist_en = 1'b0;
+    clk_wait(3);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after mbist_en fell");
+  endtask
+
+
   // main
+
+  // +test=NAME runs one test. A comma-separated list runs several in turn in one simulation, each
+  // from its own power-on reset.
+  typedef enum {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_READOUT,
+    TEST_RESET_CORE,
+    TEST_RESET_APB,
+    TEST_RESET_BOTH,
+    TEST_TINY,
+    TEST_SATURATION,
+    TEST_ERRORS,
+    TEST_RESEED,
+    TEST_BIST,
+    TEST_RANDOM,
+    TEST_APB_SEQUENCES,
+    TEST_APB_CORE_RESET,
+    TEST_RESET_IN_RUN,
+    TEST_STEP1023,
+    TEST_MBIST_STUCK
+  } test_e;
+
+  test_e active_test = TEST_NONE;
+
+  function automatic test_e test_code(string name);
+    case (name)
+      "workload": return TEST_WORKLOAD;
+      "readout": return TEST_READOUT;
+      "reset_core": return TEST_RESET_CORE;
+      "reset_apb": return TEST_RESET_APB;
+      "reset_both": return TEST_RESET_BOTH;
+      "tiny": return TEST_TINY;
+      "saturation": return TEST_SATURATION;
+      "errors": return TEST_ERRORS;
+      "reseed": return TEST_RESEED;
+      "bist": return TEST_BIST;
+      "random": return TEST_RANDOM;
+      "apb_sequences": return TEST_APB_SEQUENCES;
+      "apb_core_reset": return TEST_APB_CORE_RESET;
+      "reset_in_run": return TEST_RESET_IN_RUN;
+      "step1023": return TEST_STEP1023;
+      "mbist_stuck": return TEST_MBIST_STUCK;
+      default: return TEST_NONE;
+    endcase
+  endfunction
+
+  function automatic real test_budget_ns(string name);
+    if (name == "reseed")
+      return 8.0e6;
+    return 3.0e6;
+  endfunction
+
+  // Bench state that a test may leave behind. Nothing here draws a random number, so the first
+  // test of a run sees the same stimulus as when it runs alone.
+  task automatic fresh_bench();
+    model = new(NFREQ);
+    rd_ready_mode = 0;
+    request_check = 1'b1;
+    request_tag = -1;
+    measure_latency = 1'b0;
+    traffic_abort = 1'b0;
+    traffic_stop = 1'b0;
+    fs_allowed = 1'b0;
+    beat_gap = 0;
+    trace_index = -1;
+    step_start = 1'b0;
+    irq_rise.delete();
+    step_first.delete();
+    mbist_en = 1'b0;
+    mbist_start = 1'b0;
+    foreach (hot[f, comp])
+      hot[f][comp] = 1'b0;
+  endtask
 
   initial begin
     real watchdog_ns;
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("step_limit=%d", step_limit));
+    void'($value$plusargs("readout_limit=%d", readout_limit));
     trace_apb = $test$plusargs("trace_apb");
     void'($value$plusargs("print_limit=%d", print_limit));
-    if (test_name.substr(0, 5) == "reset_")
-      pclk_period = 20.06;
+
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    // The reset runs move pclk against clk, so that the reset edges meet every phase of it.
+    foreach (test_list[i])
+      if (test_list[i].substr(0, 5) == "reset_" || test_list[i] == "apb_core_reset")
+        pclk_period = 20.06;
     void'($urandom(seed));
     model = new(NFREQ);
     apb_idle();
@@ -2923,7 +3634,9 @@ module ntff_tb;
       run_pclk();
     join_none
 
-    watchdog_ns = (test_name == "reseed") ? 8.0e6 : 3.0e6;
+    watchdog_ns = 0.0;
+    foreach (test_list[i])
+      watchdog_ns += test_budget_ns(test_list[i]);
     fork
       begin
         #(watchdog_ns);
@@ -2933,100 +3646,122 @@ module ntff_tb;
     join_none
 
     $display("test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns", test_name, seed, period, pclk_period);
-    if (!(test_name inside {"workload", "readout", "reset_core", "reset_apb", "reset_both", "tiny", "saturation", "errors", "reseed", "bist", "random"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
+    foreach (test_list[i])
+      if (test_code(test_list[i]) == TEST_NONE) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        finish_run();
+      end
     started = 1'b1;
   end
 
+  initial begin
+    wait (started);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        $display("test %s", test_list[i]);
+        fresh_bench();
+      end
+      active_test = test_code(test_list[i]);
+      wait (active_test == TEST_NONE);
+    end
+    finish_run();
+  end
+
   // Each test has its own process, which keeps every compiled process small.
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_WORKLOAD);
+    test_workload();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "readout") begin
-      test_readout();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_READOUT);
+    test_readout();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_RESET_CORE);
+    test_reset_core();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "reset_apb") begin
-      test_reset_apb();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_RESET_APB);
+    test_reset_apb();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "reset_both") begin
-      test_reset_both();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_RESET_BOTH);
+    test_reset_both();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "tiny") begin
-      test_tiny();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_TINY);
+    test_tiny();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "saturation") begin
-      test_saturation();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_SATURATION);
+    test_saturation();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "errors") begin
-      test_errors();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_ERRORS);
+    test_errors();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "reseed") begin
-      test_reseed();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_RESEED);
+    test_reseed();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "bist") begin
-      test_bist();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_BIST);
+    test_bist();
+    active_test = TEST_NONE;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "random") begin
-      test_random();
-      finish_run();
-    end
+  initial forever begin
+    wait (active_test == TEST_RANDOM);
+    test_random();
+    active_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == TEST_APB_SEQUENCES);
+    test_apb_sequences();
+    active_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == TEST_APB_CORE_RESET);
+    test_apb_core_reset();
+    active_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == TEST_RESET_IN_RUN);
+    test_reset_in_run();
+    active_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == TEST_STEP1023);
+    test_step1023();
+    active_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == TEST_MBIST_STUCK);
+    test_mbist_stuck();
+    active_test = TEST_NONE;
   end
 
 endmodule

@@ -54,8 +54,112 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUST) {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The routed parasitics are the flow's nominal extraction, and sign-off reads about 11% more at the
+# slow corner. ECO_DESIGN_MARGIN covers that where the level's router has room for the changes: in
+# the partition's channel a margin of 20% changed 138 cells, and the incremental global route of
+# their 269 nets did not finish in 20 minutes (run r23).
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+# Drivers still over a limit
+# repair_design finds a violation on the routed parasitics but sizes and buffers on estimated
+# Steiner wires, so a net that the router detoured stays as it was (run r21: u_front/u_face_avg/_0493_,
+# an xnor2_1 driving 367 um of pins over a far longer route, left at 3.29 ns). Such a driver gets a
+# buffer beside it that takes all of its loads; a driver over its capacitance limit hands its far
+# half of the loads to a buffer at their centre.
+proc eco_violators {} {
+  set report [file join $::env(ECO_OUT) eco_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set drivers {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    # The report may print hierarchical names without their escapes.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set path [split $name /]
+      set instance [string map {[ \\[ ] \\]} [join [lrange $path 0 end-1] /]]
+      set pin [get_pins -quiet $instance/[lindex $path end]]
+    }
+    if {$pin eq ""} {
+      puts "eco: no pin $name in the netlist"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] [get_full_name $net]
+    }
+  }
+  close $stream
+  return $drivers
+}
+
+proc eco_location {pins} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  set count 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {double($x) / $count / $unit}] [expr {double($y) / $count / $unit}]]
+}
+
+set eco_buffers 0
+dict for {driver net} [eco_violators] {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set source [eco_location [get_pins $driver]]
+  if {$source eq ""} {
+    puts "eco: no placed driver for $driver"
+    continue
+  }
+  set far {}
+  if {[llength $loads] > 2} {
+    lassign $source x0 y0
+    set ranked {}
+    foreach load $loads {
+      lassign [eco_location [list $load]] x y
+      lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    foreach item [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+      lappend far [lindex $item 1]
+    }
+  }
+  if {[llength $far] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $far -location [eco_location $far] \
+      -buffer_name eco_split -net_name eco_split
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $loads -location $source \
+      -buffer_name eco_drive -net_name eco_drive
+  }
+  incr eco_buffers
+}
+puts "buffers for drivers over a limit: $eco_buffers"
+
+# ECO_SETUP_MARGIN covers what the slow corner's maximum RC adds over the nominal extraction on the
+# level's long paths.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move: the others are locked while they are legalized, so that

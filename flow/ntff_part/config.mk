@@ -73,6 +73,10 @@ export TNS_END_PERCENT = 100
 # Repairs aim 20% under the slew and capacitance limits, so that routed wires stay within them.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export PRE_RESIZE_TCL = $(NTFF_ROOT)/flow/common/sram_outputs.tcl
+export SRAM_OUTPUT_MASTER = $(NTFF_SRAM)
+export SRAM_OUTPUT_PINS = 128
+export SRAM_OUTPUT_HALO = $(NTFF_PART_HALO)
 export POST_RESIZE_TCL = $(NTFF_PART_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(NTFF_PART_FLOW)/connect_supplies.tcl
 

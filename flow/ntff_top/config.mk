@@ -66,6 +66,10 @@ export IO_PLACER_V = Metal2 Metal4
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
+export PRE_RESIZE_TCL = $(NTFF_ROOT)/flow/common/sram_outputs.tcl
+export SRAM_OUTPUT_MASTER = $(ROW_BUFFER)
+export SRAM_OUTPUT_PINS = 64
+export SRAM_OUTPUT_HALO = 10
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 
@@ -84,8 +88,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Run r15 ended 14 ps short of setup and with 34 pins over the slew limit after extraction, on
 # long single-load wires of the readout that placement estimates had within the limit, and run
 # r16 24 ps short of hold at a row buffer pin with a margin of 0.05 ns.
+# In run r22 the register decode from bus_addr, a chain of small fanout buffers, met setup by 0.49 ns
+# in the flow and missed it by 0.009 ns at sign-off, so setup repair aims 0.4 ns higher.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.4
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 

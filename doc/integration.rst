@@ -8,9 +8,9 @@ ports are in the middle of the south edge. Signals route on Metal1 to Metal5, an
 and TopMetal2, so the chip can route nothing over the block. Ports, registers and their behaviour are
 specified in Interface, and the design in the Specification.
 
-Positions in these notes come from the routed block of run r21 (after its ECO round) and its partition of
-run r19, as ``make handoff`` reads them from those databases. They will move with the next top
-floorplan, and the hand-off tables of a later run replace them.
+Positions in these notes come from the routed block of run r24 on the 6:1 strip, whose floorplan is the
+one of run r22, and its partition of run r23. ``make handoff`` writes the same figures from the routed
+databases of each run.
 
 Outline and placement in the strip
 ----------------------------------
@@ -22,14 +22,11 @@ Outline and placement in the strip
      - Size or position
      - Source
    * - Die of ``ntff_top``
-     - 7,344.48 x 1,315.44 um, about 5.6:1
-     - Run r21
-   * - Die of the next floorplan
      - 7,892.64 x 1,315.44 um, a 6:1 strip
-     - Planned, not yet built
+     - Runs r22 and r24
    * - Core inset from the die
      - 4.80 um in x, 3.78 um in y
-     - Run r21
+     - Runs r22 and r24
    * - Orientation in the chip
      - R0, north edge facing the field-update array
      -
@@ -54,11 +51,11 @@ centre region. Coordinates are those of the die, lower left corners of the place
      - Orientation
    * - ``u_part0``
      - ``ntff_part``
-     - 24.96, 30.24
+     - 24.96, 31.08
      - R0
    * - ``u_part1``
      - ``ntff_part``
-     - 1,628.64, 30.24
+     - 1,628.64, 31.08
      - R0
    * - Row buffer, E samples
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -70,22 +67,24 @@ centre region. Coordinates are those of the die, lower left corners of the place
      - MX
    * - ``u_part2``
      - ``ntff_part``
-     - 4,132.32, 30.24
+     - 4,680.48, 31.08
      - MY
    * - ``u_part3``
      - ``ntff_part``
-     - 5,736.00, 30.24
+     - 6,284.16, 31.08
      - MY
 
-The centre region runs from x = 3,212.16 to 4,132.32 um. The channels between each outer and inner
-partition are 20.16 um wide, and the outer partitions stand 20.16 um inside the core's ends.
+The centre region runs from x = 3,212.16 to 4,680.48 um, and the middle of the strip is at 3,946.32 um.
+The channels between each outer and inner partition are 20.16 um wide, and the outer partitions stand
+20.16 um inside the core's ends. The partitions stand 0.84 um above the corridor's top row, so that its
+Metal1 rail stays clear of their obstruction.
 ``ntff_top_blocks.tsv`` in the hand-off lists the same placements for each run.
 
 Pin sides and orders
 --------------------
 
 Every signal pin is 0.20 um wide along the edge and 0.72 um deep, on a 0.96 um pitch that alternates
-between Metal2 and Metal4. The figures below are from run r21.
+between Metal2 and Metal4. The figures below are from runs r22 and r24.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +94,11 @@ between Metal2 and Metal4. The figures below are from run r21.
      - Pins, west to east
      - Count
    * - North
-     - 4,000.32 to 4,066.56
+     - 3,937.44 to 4,003.68
      - ``fs_valid``, ``fs_ready``, ``fs_data[0:63]``, ``fs_face[0:2]``, ``fs_sof``
      - 70
    * - South
-     - 3,530.40 to 3,804.48
+     - 3,804.48 to 4,078.56
      - ``scan_in`` and ``scan_out`` 0 to 11 in pairs, ``rd_*`` (95), ``mbist_start``, ``mbist_done``,
        ``mbist_fail``, ``irq``, ``test_mode``, ``scan_en``, ``mbist_en``, ``rst_n``, ``clk``, ``pclk``,
        ``presetn``, scan 24 to 29 in pairs, ``apb_*`` (81), scan 12 to 23 in pairs

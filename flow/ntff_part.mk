@@ -11,7 +11,7 @@ PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
   part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
 
 # ORFS redoes a stage by file dates, so when the content of any input has changed we
-# start the level over.
+# start the level over. clean_all leaves the ECO variant, which would then pass for the new one.
 PART_INPUTS = $(NTFF_ROOT)/designs/ntff_part.json \
   $(addprefix $(NTFF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(NTFF_ROOT)/designs/ntff_part.json'))['files']))")) \
   $(sort $(wildcard $(NTFF_ROOT)/flow/ntff_part/*)) $(sort $(wildcard $(NTFF_ROOT)/constraints/ntff_part_*.sdc)) \
@@ -22,6 +22,7 @@ part-fresh:
 	if [ "$$sum" != "$$(cat $(PART_WORK)/inputs.sha1 2>/dev/null)" ]; then \
 		echo "ntff_part: inputs changed, starting over"; \
 		$(PART_ORFS) clean_all > /dev/null; \
+		rm -rf $(addsuffix /ihp-sg13g2/ntff_part/eco,$(addprefix $(PART_WORK)/,results logs reports)); \
 		mkdir -p $(PART_WORK); echo $$sum > $(PART_WORK)/inputs.sha1; \
 	fi
 

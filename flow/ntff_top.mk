@@ -5,7 +5,10 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/base
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=4
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
-PART_FINAL = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco
+# The partition's final database: its ECO variant, or base where a run goes on without the ECO stage
+PART_VARIANT ?= eco
+export PART_VARIANT
+PART_FINAL = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/$(PART_VARIANT)
 PART_VIEWS ?= $(TOP_WORK)/part_views
 
 .PHONY: top-check-floorplan top-check-floorplan-bad top-eco top-clock-skew top-clock-skew-fault top-fresh top-grt top-route top-final top-timing-cts top-part-views top-synth top-floorplan top-place top-cts top-early
@@ -37,6 +40,7 @@ top-fresh:
 	if [ "$$sum" != "$$(cat $(TOP_WORK)/inputs.sha1 2>/dev/null)" ]; then \
 		echo "ntff_top: inputs changed, starting over"; \
 		$(TOP_ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish > /dev/null; \
+		rm -rf $(addsuffix /ihp-sg13g2/ntff_top/eco,$(addprefix $(TOP_WORK)/,results logs reports)); \
 		mkdir -p $(TOP_WORK); echo $$sum > $(TOP_WORK)/inputs.sha1; \
 	fi
 

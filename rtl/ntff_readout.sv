@@ -260,8 +260,13 @@ module ntff_readout
 
 `ifndef SYNTHESIS
   // responses exactly where the history expects them
+  // Gate-level runs start every register at random, so the check waits for a reset to clear both.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (rsp_valid == rsp_select)
         else $error("readout response from banks %b, expected from banks %b", rsp_valid, rsp_select);
     end

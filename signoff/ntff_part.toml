@@ -2,10 +2,14 @@ include = "signoff/ntff_part.limits.toml"
 design = "designs/ntff_part.json"
 patience = 2
 
+# the routed database after the ECO stage, or base (-D variant=base) for a run without it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base/1_2_yosys.v"
-odb = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.odb"
-gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds"
+odb = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/$variant/6_final.odb"
+gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

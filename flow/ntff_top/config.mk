@@ -27,10 +27,11 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ROW_BUFFER = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(ROW_BUFFER).lef $(PART_VIEWS)/ntff_part.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(ROW_BUFFER)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib
-# The partition's own GDS, after its ECO stage, is merged at the end; the views name the
-# database it came from.
+# The partition's own GDS, after its ECO stage unless PART_VARIANT says base, is merged at the
+# end; the views name the database it came from.
+PART_VARIANT ?= eco
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(ROW_BUFFER).gds \
-                        $(NTFF_ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.gds
+                        $(NTFF_ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/$(PART_VARIANT)/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(ROW_BUFFER)_slow_1p08V_125C.lib \

@@ -11,23 +11,20 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_part routed (run r19): four bank SRAMs, the logic channel between them and the inner strip on the east](runs/r19_part_final.png)
 
-The design is **not signed off**. Both levels have been through a whole `signoff` run on their routed
-GDS. The partition (run r19) ends SIGNOFF OPEN: setup and hold are met in every mode and corner, and
-DRC, LVS, equivalence, gate-level simulation, crossings, IR drop, coverage and mutants pass. Its open
-items are 18 pins over the 0.6 ns slew limit, two SRAM outputs over their capacitance limit and one
-net over the antenna limit by 0.45%. The top's whole run (run r21, before its ECO stage) ends SIGNOFF FAIL with
-27 checks passed, DRC and LVS among them; its setup, slew, capacitance and Metal1 rail misses are on
-the pending list, and levels stays open while the partition is; after the ECO stage the top
-misses setup by 0.042 ns on one partition output path. `signoff/pending` lists every open item with
-its figure.
+The design is **not signed off**. This landing moves the top to the 6:1 strip that the die plan
+leaves, fixes the four Metal1 shorts of run r21 at their cause, and rebuilds both levels with their ECO
+stages (partition run r23, top run r24); `signoff/pending` lists every open item with its figure, and
+the section on open items below says what is closed and what is not. The figures below name their run.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
-utilization (runs r09 and r19). The top is 7,344.48 x 1,315.44 um (9,661,220 um2, run r21). Two RTL
-changes came after the freeze, each asked for by a report line: the point FIFO's one-hot read pointer
-(run r07: -4.07 ns at placement on the head select through weak fanout buffers) and the face averager's
-geometry taken from the registered face number (run r17: -1.98 ns at placement from `fs_sof` into the
-geometry registers).
+utilization (runs r09 and r19). The top is the 6:1 strip of 7,892.64 x 1,315.44 um (10,382,294 um2,
+runs r22 and r24). Four RTL changes came after the freeze, each asked for by a report line or a review
+finding: the point FIFO's one-hot read pointer (run r07: -4.07 ns at placement on the head select), the
+face averager's geometry taken from the registered face number (run r17: -1.98 ns at placement from
+`fs_sof`), the readout's response select taken from its own dispatch history (run r21: -0.042 ns from
+`u_part2/ft_rsp_valid[1]` to `rd_data[61]` after the ECO stage, review case 26), and the APB response
+registers kept off the asynchronous core-reset copy (review finding 19).
 
 ## Targets and results
 

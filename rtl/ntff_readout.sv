@@ -260,15 +260,27 @@ module ntff_readout
 
 `ifndef SYNTHESIS
   // responses exactly where the history expects them
-  // Gate-level runs start every register at random, so the check waits for a reset to clear both.
-  bit reset_seen = 1'b0;
+  // Gate-level runs start every register at random, and the core reset synchronizer then gives a
+  // short release that the partitions never see. The check starts after a reset of at least four
+  // cycles, which clears the partitions as well.
+  initial begin
+    int low_cycles;
+    bit armed;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
-      assert (rsp_valid == rsp_select)
-        else $error("readout response from banks %b, expected from banks %b", rsp_valid, rsp_select);
+    low_cycles = 0;
+    armed = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        low_cycles++;
+        armed |= low_cycles >= 4;
+      end else begin
+        low_cycles = 0;
+        if (armed) begin
+          assert (rsp_valid == rsp_select)
+            else $error("readout response from banks %b, expected from banks %b", rsp_valid, rsp_select);
+        end
+      end
     end
   end
 `endif

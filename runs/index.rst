@@ -184,6 +184,24 @@ Runs
      - 0
      - 0 (router)
      - 588,809
+   * - r23
+     - ``ntff_part``, new budgets, buffered SRAM read data; ECO stage stopped
+     - GDS (base), whole sign-off run (FAIL)
+     - +0.197 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0 (KLayout and router)
+     - 569,430
+   * - r24
+     - ``ntff_top`` on the 6:1 strip, partition of r23 (base), one ECO round
+     - GDS, sign-off without DRC and LVS (FAIL on levels only)
+     - +0.152 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 (router); KLayout not run
+     - 588,036
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -9,12 +9,17 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_part routed (run r19): four bank SRAMs, the logic channel between them and the inner strip on the east](runs/r19_part_final.png)
+![ntff_top routed (run r24): the 6:1 strip with four partitions and the centre region between the inner two](runs/r24_top_final.png)
 
-The design is **not signed off**. This landing moves the top to the 6:1 strip that the die plan
-leaves, fixes the four Metal1 shorts of run r21 at their cause, and rebuilds both levels with their ECO
-stages (partition run r23, top run r24); `signoff/pending` lists every open item with its figure, and
-the section on open items below says what is closed and what is not. The figures below name their run.
+The design is **not signed off**. The figures below come from the commit that lands this README, with
+partition run r23 and top run r24. The top passes every check that it ran (setup +0.152 ns and hold
++0.037 ns at sign-off, no pin over a slew or capacitance limit, clean routing, IR drop 0.32%, mutants
+30 of 30), but its run left out DRC and LVS to end in time, and its levels check fails because the
+partition is not signed off. The partition meets timing (+0.197 ns, +0.019 ns), DRC, LVS, antennas and
+the rest, and fails electrical with 277 pins over the 0.6 ns slew limit: its ECO stage, which buffers
+such drivers, did not converge in time, so both levels were built on the partition's base database.
+`signoff/pending` lists every open item with its figure, and the section on open items below says what
+is closed and what is not.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell

@@ -122,7 +122,7 @@ has a supply pin at both ends and nowhere else. The chip grid must connect to th
 
 The block's static IR drop of 2.5% is counted from these pins inward, 1.25% in the top and 1.25% in each
 partition, and the drop of the chip grid up to the pins is not part of it. We plan for about 0.3 W, or
-0.25 A a rail. Sign-off's IR analysis of run r21 (before the ECO round) found 0.31% at the top.
+0.25 A a rail. Sign-off's IR analysis found 0.32% at the top in run r24 and 0.025% in the partition in run r23.
 
 Clocks and entry points
 -----------------------
@@ -180,7 +180,9 @@ The mean at sign-off is the mean arrival at the block's registers in sign-off's 
 the ECO round. The port budgets count from that mean, so the chip should balance the registers that
 talk to the block against it. The trunk holds the means of the top's and the partitions' registers
 within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, against 0.15 ns
-(``make top-clock-skew``, run r18, whose trunk run r21 kept).
+(``make top-clock-skew``, run r18, whose trunk run r21 kept). On the strip of run r24 the partitions'
+means lie 0.166 to 0.221 ns after the top's at the slow corner, over that limit, and the cause is still
+open. Flat timing of run r24, which counts that skew, is met.
 
 Resets
 ------
@@ -248,8 +250,10 @@ rather than timed. ``irq`` is a level and may be synchronized by the interrupt c
 The partitions' own budgets travel with the hand-off as ``ntff_part_budgets.sdc``, resolved on the routed
 partition, for tools that time the block hierarchically. One set serves all four copies, and its header
 lists the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy
-to it. In run r21 that check failed. The partitions' scan inputs arrived up to 7.65 ns after the clock
-against 4.0 ns, and ``rsp_valid``, ``rsp_data`` and ``ovf`` held for 0.089 to 0.112 ns against 0.05 ns.
+to it. In runs r23 and r24 every link and response port keeps its budget in all four copies, and in
+shift mode the scan ports keep their 16 ns. In func and bist mode the scan ports still carry the 4.0 ns
+link budget, which the top's scan wires do not keep (up to 7.79 ns at ``u_part3``), although
+``scan_en`` is 0 there.
 
 Scan chains
 -----------
@@ -258,8 +262,8 @@ There are 30 chains, shifted at 25 MHz on both clocks with ``test_mode`` and ``s
 ``mbist_en`` low. Chains 0 to 23 run through the partitions, six each with ``u_part0`` first, 24 to 28
 cover the top's ``clk`` flops and 29 its ``pclk`` flops. The chains of the west partitions have their
 pins west of the readout port, those of the east partitions east of the APB port, and the top's six
-between ``presetn`` and the APB port. ``make scan-sim`` shifted every chain of both final netlists in run
-r21.
+between ``presetn`` and the APB port. ``make scan-sim`` shifted every chain of both final netlists in runs
+r23 and r24.
 
 .. list-table::
    :header-rows: 1
@@ -344,11 +348,9 @@ The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its t
 which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
 from a sign-off run whose report records the same database, by its sha256, as the one handed off.
 ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
-``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The whole top sign-off of run r21 read the
-database before its ECO round, so until sign-off runs again the hand-off takes the top's parasitics from
-the ``--only slack,electrical`` run on the ECO database::
-
-    make handoff HANDOFF_SIGNOFF_TOP=build/signoff/top_eco_se
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r23 and r24 was built
+with ``make handoff PART_VARIANT=base HANDOFF_RUN=r24``, since the partition's ECO stage did not converge
+in run r23.
 
 .. list-table::
    :header-rows: 1

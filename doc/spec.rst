@@ -613,7 +613,7 @@ partition with 3.2 um straps and a ``VDD`` and ``VSS`` pair every 25.2 um. The T
 partition's supply pins along their full length. Over the macros Metal5 carries only power. The first
 grid had a pair every 50.4 um and an estimated drop of 1.46% on ``VSS``, over the partition's 1.25%. At
 25.2 um the estimate is about 0.33% (run r02, typical corner, 0.2 activity, every TopMetal1 pin a
-source). Sign-off's IR check has not run on either level.
+source). Sign-off's IR check found 0.025% in run r23.
 
 The top has the same rails in the centre region and the corridor, 2.2 um TopMetal1 straps every
 75.6 um, and 5 um TopMetal2 straps with a ``VDD`` and ``VSS`` pair every 20 um across the whole strip.
@@ -818,19 +818,19 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Update latency
      - 12 at every bank
      - 12 at all eight banks, on the RTL and on the final netlists of both levels
-     - ``make latency``, ``make latency-netlist`` (runs r19 and r21)
+     - ``make latency``, ``make latency-netlist`` (runs r23 and r24)
    * - Partition setup slack, slow corner
      - At least 0
-     - +0.174 ns, sign-off, extracted
-     - Run r19
+     - +0.197 ns, sign-off, extracted
+     - Run r23
    * - Partition hold slack, fast corner
      - At least 0
-     - +0.048 ns, sign-off, extracted
-     - Run r19
+     - +0.019 ns, sign-off, extracted
+     - Run r23
    * - Top setup and hold slack
      - At least 0
-     - -0.042 ns (one endpoint) and +0.061 ns after the top's ECO stage, sign-off, extracted
-     - Run r21
+     - +0.152 ns and +0.037 ns after the top's ECO stage, sign-off, extracted
+     - Run r24
    * - Partition utilization at RTL freeze
      - 52%
      - 51.9% before the placer's repairs, frozen outline
@@ -841,8 +841,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.022% in the partition, fed over its TopMetal1 pins; 0.31% at the top, fed at its TopMetal2 pins
-     - Runs r19 and r21
+     - 0.025% in the partition, fed over its TopMetal1 pins; 0.32% at the top, fed at its TopMetal2 pins
+     - Runs r23 and r24
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
@@ -854,8 +854,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
-     - 670 in the partition, 952 at the top
-     - Runs r19 and r21, ``make scan-sim``
+     - 962 at the top
+     - Runs r23 and r24, ``make scan-sim``
 
 What is weak or missing:
 
@@ -883,8 +883,8 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- The scan shift simulation has run on the final netlists of both levels (runs r19 and r21, 30 chains).
+- The scan shift simulation has run on the final netlists of both levels (runs r23 and r24, 30 chains).
   The four-state reset check runs on the RTL only.
-- Flat timing across the levels (``make flat-sta``, runs r19 and r21) shows that the scan ports' and
-  three outputs' hold budgets of the partition do not match the top, and the miss is on the sign-off
-  pending list.
+- Flat timing across the levels (``make flat-sta``, runs r23 and r24) is met in every mode and corner,
+  and every link budget is kept, but in func and bist mode the scan ports still carry the 4.0 ns link
+  budget, which the top's scan wires do not keep. The miss is on the sign-off pending list.

@@ -104,3 +104,32 @@ do not keep, so the check fails there:
 Those paths are not used in either mode (``scan_en`` is 0), so the functional budget on them is
 pessimistic rather than wrong timing. Giving them a budget that says so needs a change to the partition's
 func and bist constraints and a new sign-off run of it.
+
+The project's own checks on the final outputs of runs r23 and r24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``
+     - pass, all 30 chains on the final netlists (top chains of 962 and 90 flops among them)
+   * - ``make latency-netlist``
+     - pass, 12 cycles at all eight banks
+   * - ``make current-density``
+     - pass, worst 12.7% of the limit in the partition and 26.4% in the top (Metal1)
+   * - ``make part-check-floorplan``, ``make top-check-floorplan``
+     - pass
+   * - ``make xprop``
+     - pass
+   * - ``make flat-sta``
+     - fail, on the scan ports' budget in func and bist only (above)
+   * - ``make top-clock-skew``
+     - fail: the partitions' register means lie 0.166 to 0.221 ns after the top's at the slow corner,
+       against 0.15 ns (0.062 ns in run r18); the script stops before the fast corner
+   * - ``make handoff``
+     - pass, both levels, with manifests naming this run and its commit
+
+The clock skew miss is not yet analysed. The trunk in ``flow/ntff_top/clock_trunk.tcl`` balances the
+partitions against the top on the partition's views, and the partition's insertion delay in its views of
+run r23 is 1.74 to 2.30 ns.

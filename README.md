@@ -35,24 +35,26 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles | testbench, test=workload |
-| Readout latency, updates idle | 10 cycles | 9 cycles | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL, and on the final netlists of both levels | `make latency`, `make latency-netlist` (r19, r21) |
-| Partition cells (estimate) | 16,000 | 22,387 logic cells at NFREQ 5 | r19 |
-| Top cells (estimate) | 14,000 | 13,963 logic cells | r01 |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r23 and r24 |
+| Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r23, r24) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r23 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r24 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Channels between partitions | 40 um | 20.16 um | r21 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.174 ns (slow), hold +0.048 ns (fast) | r19 |
-| Partition slew limit (0.6 ns, SDC) | 0 pins over | 18 pins over, worst 1.26 ns | r19 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup -1.363 ns (5 endpoints) before the ECO stage, -0.042 ns (1 endpoint) after it; hold +0.061 ns | r21 |
-| Top placed, before timing repair | WNS >= -0.5 ns | -0.358 ns | r18 |
-| Top slew and capacitance (Liberty) | 0 pins over | 5 slew pins (worst 3.29 ns) and 4 capacitance pins (340 fF) after the ECO stage | r21 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup -1.363 ns (func, slow corner, the top's own path before its ECO stage), hold +0.048 ns (fast corner); the budgets of the scan ports and of three outputs' hold are not kept | r21, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.022%, top 0.31% fed at its TopMetal2 pins | r19, r21 |
-| Current density, LEF DC limits | 100% | partition worst 22.3%, top worst 25.4% of the limit (Metal1) | r21, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 x 670, top 5 x 951 or 952 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists of both levels | r19, r21 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.062 ns (slow), 0.082 ns (fast) | r18, `make top-clock-skew` |
-| DRC and LVS | clean | clean at both levels | r19, r21 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r24 |
+| Channels between partitions | 40 um | 20.16 um | r24 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.197 ns (slow), hold +0.019 ns (fast) | r23 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 277 slew pins (worst 3.02 ns) and 1 capacitance pin, base database without its ECO stage; no SRAM output over its limit | r23 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.152 ns, hold +0.037 ns | r24 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r24 |
+| Top routing | clean | clean; the Metal1 shorts of r21 are gone | r24 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.152 ns (func, slow), hold +0.019 ns (fast); link, response and shift-mode scan budgets kept; the scan ports' 4.0 ns budget in func and bist is not | r23, r24, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.025%, top 0.32% fed at its TopMetal2 pins | r23, r24 |
+| Current density, LEF DC limits | 100% | partition worst 12.7%, top worst 26.4% of the limit (Metal1) | r23, r24, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r23, r24 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.221 ns (slow corner; fast not reached) | r24, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r23, r24 |
+| DRC and LVS | clean | partition clean; top not run on r24 (clean in r21) | r23 |
 
 ## Layout of the repository
 
@@ -92,11 +94,12 @@ with its planted faults.
 | `make part-place`, `part-cts`, `part-route` | the partition through ORFS |
 | `make top-part-views`, `top-place`, `top-cts` | the partition's views, then the top |
 | `make part-early`, `top-early` | `signoff --early` on each placed level |
-| `make part-check-floorplan` | the floorplan and scan targets on the placed partition |
+| `make part-check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets on the placed partition, and the top's outline, macro sites, pin groups and Metal1 rails |
+| `make bench-bounds` | the bench's step and readout limits, each failing once on a lowered limit |
 | `make xprop`, `make markers` | four-state reset check in Icarus, step-marker spacing at every partition |
 | `make part-final`, `make part-eco` | the partition to GDS, and the ECO stage on its routed database |
 | `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and resolved SDCs of both levels |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDCs, budgets, pin tables and a manifest of both levels (`PART_VARIANT=base` for a partition without its ECO stage) |
 | `make scan-sim` | shift through every chain of the layout netlists |
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
@@ -107,28 +110,28 @@ machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Partition electrical (run r19): 18 pins over the 0.6 ns slew limit and two SRAM outputs at 69 and
-  73 fF against 64 fF, on nets that the router detours round the channel's inner end, after one ECO
-  round. One clock-gate enable is over the antenna limit (ratio 200.9 against 200) because that ECO
-  round ran without an antenna round. The ECO stage now runs one, which cleared the net on a copy of
-  the database, but the partition has not been rebuilt with it.
-- Top (run r21): the whole sign-off run was of the database before the ECO stage. After the ECO stage
-  (`make top-eco`, slack and electrical only) one path from a partition output misses setup by
-  0.042 ns, and 5 slew and 4 capacitance pins in the face averager and the point FIFO are over their
-  Liberty limits. The corridor's top Metal1 rail overlaps each partition's abstract obstruction by
-  0.22 um along its south edge, which the routing check reports as four shorts.
-- Flat timing shows that the scan ports' budgets do not match the top: the top gives the partitions'
-  scan inputs up to 7.65 ns where the partition assumes 4.0 ns, and three partition outputs see up to
-  0.112 ns of hold against a budget of 0.05 ns.
-- `make signoff`, the rebuild of every level from a clean checkout, has not been run end to end; its
-  steps were run one by one for runs r19 and r21.
-- Three mutants survive on the top's draw (29 of 30, 18 of 20): `mbist_fail` stuck at 0 (the kit's SRAM
-  model never fails), the SRAM wrapper's enable blanking (it matters only across a change of
-  `mbist_en`, which the interface rules out), and bit 16 of step control's reseed count stuck at 1,
-  which shows only after 65,536 reseeds. On the partition's draw 26 of 30 and 15 of 20 are caught.
+- Partition electrical (run r23): 277 pins over the 0.6 ns slew limit and one register output at
+  467 fF, mostly scan links and phasor nets that the router detours round the channel's inner end. The
+  ECO stage now buffers every driver that the routed parasitics leave over a limit, but on this
+  partition its detailed routing went from 13,757 violations to 962 in 55 minutes and was stopped, so
+  both levels were built and signed off on the partition's base database (`PART_VARIANT=base`,
+  `-D variant=base`). A density screen at the channel's mouth (run r22) made global routing diverge and
+  was dropped.
+- The top's run r24 left out DRC and LVS, and its levels check fails because the partition is not
+  signed off. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
+  been run; its steps were run one by one for runs r23 and r24.
+- `make top-clock-skew` fails: the partitions' registers are 0.17 to 0.22 ns later than the top's on
+  average (limit 0.15 ns, 0.062 ns in run r18). Its cause has not been analysed yet; flat timing,
+  which counts that skew, is met.
+- `make flat-sta` fails only on the scan ports' budget in func and bist, where `scan_en` is 0 and the
+  4.0 ns link budget still applies.
+- One control mutant survives on the top's draw: bit 16 of step control's reseed count stuck at 1,
+  which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
+  only in an extra bench run. On the partition's draw 27 of 30 and 17 of 20 are caught.
+- The bench is two-state, so an unknown or partial `apb_rdata` across a core reset cannot show in
+  simulation; sign-off's crossing check covers the structure.
 - The reference model is untimed, and the Murphi models use cut-down path lengths; their headers say what
   they leave out. The bank model keeps the plain arm bit; the step named by `ARM` is checked by the
   testbench and the model tests only.
-- Review findings 19 (APB response registers take the asynchronous core-reset copy) and 20 (no OCV
-  margin in the link budget) are open.
-- The partition is 40% over its cell estimate with `NFREQ` at its lowest useful value.
+- The partition is about 47% over its cell estimate with `NFREQ` at its lowest useful value, within
+  the specification's ceiling of 32,000.

@@ -200,7 +200,7 @@ Runs
      - 0
      - +0.037 (sign-off)
      - 0
-     - 0 (router); KLayout not run
+     - 0 (router); KLayout DRC not run, LVS clean
      - 588,036
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the

@@ -25,6 +25,8 @@ time for this landing. It passed 28 checks:
    FAIL  levels       0 of 1 items passed
          fail ntff_part: build/signoff/ntff_part/report.json says FAIL, but changed since: rtl/ntff_readout.sv
 
+LVS then passed in a run of its own (``--only lvs``, 20 minutes). DRC has not run on this database.
+
 The levels check fails because the partition is not signed off (its electrical check is open, run r23)
 and because the readout's simulation-only assertion changed after the partition's run. That change
 makes the assertion wait for a reset of four cycles, since gate-level runs start every register at

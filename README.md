@@ -14,7 +14,8 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 The design is **not signed off**. The figures below come from the commit that lands this README, with
 partition run r23 and top run r24. The top passes every check that it ran (setup +0.152 ns and hold
 +0.037 ns at sign-off, no pin over a slew or capacitance limit, clean routing, IR drop 0.32%, mutants
-30 of 30), but its run left out DRC and LVS to end in time, and its levels check fails because the
+30 of 30), but its run left out DRC and LVS to end in time (LVS passed in a run of its own, DRC was not run),
+and its levels check fails because the
 partition is not signed off. The partition meets timing (+0.197 ns, +0.019 ns), DRC, LVS, antennas and
 the rest, and fails electrical with 277 pins over the 0.6 ns slew limit: its ECO stage, which buffers
 such drivers, did not converge in time, so both levels were built on the partition's base database.
@@ -54,7 +55,7 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 | Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r23, r24 |
 | Top clock skew, top against partition registers | 0.15 ns | 0.221 ns (slow corner; fast not reached) | r24, `make top-clock-skew` |
 | Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r23, r24 |
-| DRC and LVS | clean | partition clean; top not run on r24 (clean in r21) | r23 |
+| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on r24 (clean in r21) | r23, r24 |
 
 ## Layout of the repository
 
@@ -117,8 +118,8 @@ machine; CI starts with an empty one.
   both levels were built and signed off on the partition's base database (`PART_VARIANT=base`,
   `-D variant=base`). A density screen at the channel's mouth (run r22) made global routing diverge and
   was dropped.
-- The top's run r24 left out DRC and LVS, and its levels check fails because the partition is not
-  signed off. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
+- The top's run r24 left out DRC and LVS; LVS then passed in a run of its own (`--only lvs`), and DRC
+  has not run on the 6:1 strip. Its levels check fails because the partition is not signed off. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
   been run; its steps were run one by one for runs r23 and r24.
 - `make top-clock-skew` fails: the partitions' registers are 0.17 to 0.22 ns later than the top's on
   average (limit 0.15 ns, 0.062 ns in run r18). Its cause has not been analysed yet; flat timing,

@@ -19,7 +19,12 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $base/6_final.odb
 read_sdc $base/6_final.sdc
-source $platform/setRC.tcl
+# wire values for the nets that the repairs add: the level's fitted ones where it has them
+if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
+  source $::env(ECO_LAYER_RC)
+} else {
+  source $platform/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef

@@ -27,6 +27,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Synthesis maps against the slow corner, where the design has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics before detailed routing
+# The platform's values came from small designs. Fitted to run r23's routed partition against its
+# sign-off extraction, long nets carry 1.8 times the capacitance that they give (Metal5, which
+# carries 60% of those nets' length, 2.6 times), so the repairs left 277 pins over the slew
+# limit at sign-off that their own estimate put under it. layer_rc.tcl holds the fitted values.
+export LAYER_PARASITICS_FILE = $(NTFF_PART_FLOW)/layer_rc.tcl
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
@@ -97,4 +104,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # and they leave hold met where run r19 without them missed by 0.10 ns at sign-off.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(NTFF_PART_FLOW)/global_route.tcl
+# The stage's hold repair, power recovery and antenna repair reroute nets after its repair_design
+# (34 pins over the slew limit on its own parasitics at the end of run r23's stage): repair them.
+export POST_GLOBAL_ROUTE_TCL = $(NTFF_PART_FLOW)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

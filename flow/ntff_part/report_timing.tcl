@@ -10,7 +10,8 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(PART_ODB)
 read_sdc $::env(PART_SDC)
-source $platform/setRC.tcl
+# the partition's wire values, fitted to its extraction
+source [file dirname [info script]]/layer_rc.tcl
 estimate_parasitics -placement
 
 # summary

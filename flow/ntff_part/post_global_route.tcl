@@ -1,0 +1,55 @@
+# Repairs on the final global routes (POST_GLOBAL_ROUTE_TCL)
+#
+# The stage repairs slew and capacitance once, and then its hold repair, power recovery and
+# antenna repair reroute the nets that they touch, some of them round the channel's inner end.
+# Each round here repairs what the last routes left and routes the changed nets again, until a
+# round finds nothing to do. Sourced inside a procedure: shared names carry '::'.
+
+proc ::ntff_drv_count {} {
+  estimate_parasitics -global_routing
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set ::ntff_repair_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+lassign [::ntff_drv_count] slew cap
+puts "post global route: $slew slew and $cap capacitance pins over their limits"
+for {set round 1} {$round <= 3} {incr round} {
+  set before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  repair_design {*}$::ntff_repair_args
+  detailed_placement
+  global_route -end_incremental
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+  lassign [::ntff_drv_count] slew cap
+  puts "post global route round $round: $added cells added; $slew slew and $cap capacitance pins over their limits"
+  if {$added == 0} {
+    break
+  }
+}
+
+# Timing on the new routes: repaired once more where it misses, then slew as above.
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  puts "post global route: timing repair (setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3])"
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  repair_design {*}$::ntff_repair_args
+  detailed_placement
+  global_route -end_incremental
+  lassign [::ntff_drv_count] slew cap
+  puts "post global route after timing repair: $slew slew and $cap capacitance pins over their limits"
+}
+
+# The new wires get the stage's antenna repair too.
+if {[check_antennas] > 0} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_guides $::env(RESULTS_DIR)/route.guide

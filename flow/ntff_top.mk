@@ -80,7 +80,7 @@ top-eco: $(TOP_RESULTS)/6_final.odb
 	    $(TOP_ROW_BUFFER_LIB)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib" \
 	  ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	    $(TOP_ROW_BUFFER_LIB)_fast_1p32V_m55C.lib $(PART_VIEWS)/ntff_part_fast.lib" \
-	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ECO_SETUP_MARGIN=0.5 ECO_DESIGN_MARGIN=20 \
+	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ECO_LAYER_RC=$(ROOT)/flow/ntff_top/layer_rc.tcl ECO_SETUP_MARGIN=0.5 ECO_DESIGN_MARGIN=20 \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads 4 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -41,6 +41,14 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
                         $(PART_VIEWS)/ntff_part_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics before detailed routing
+# Fitted to run r24's routed top against its sign-off extraction. With the platform's values the
+# placement estimate put the clock trunk and the centre's tree 0.2 to 0.3 ns later than extraction
+# did, the tree more than the trunk, so that a trunk balanced on the estimate left the partitions
+# 0.17 to 0.22 ns after the top's registers at the slow corner (run r24). layer_rc.tcl holds the
+# fitted values.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1

@@ -13,7 +13,8 @@ read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_liberty -corner fast $views/ntff_part_fast.lib
 read_db $::env(TOP_ODB)
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+# the top's wire values, fitted to its extraction
+source [file dirname [info script]]/layer_rc.tcl
 estimate_parasitics -placement
 
 # summary

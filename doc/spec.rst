@@ -522,6 +522,22 @@ From run r19 the partition is placed with timing weights, and the placer repairs
 its second global placement. The utilization is still counted before that repair, on the cells and
 sizes of the first placement and the port buffers, and stays at 51.9%.
 
+Wire parasitics before detailed routing come from per-layer values fitted to a routed partition
+(``scripts/fit_layer_rc.py``, written to ``flow/ntff_part/layer_rc.tcl``). Against run r23's routed
+database and its sign-off extraction at the slow corner, the platform's values gave the nets of 300 um
+or more 0.55 of their extracted capacitance at the median; Metal5, which carries 60% of those nets'
+length, has 0.221 fF/um against the platform's 0.086. The repairs therefore judged 277 pins under the
+0.6 ns slew limit that sign-off found over it. With the fitted values the partition's own final report
+counts 12 such pins (run r25) where it counted 179 (run r23). The top has its own fit, from run r24
+(``flow/ntff_top/layer_rc.tcl``).
+
+The channel's inner end, where the north arm meets lane 1's real SRAM pins, is the partition's
+narrowest routing: every net between the channel and the north arm crosses a neck of 170 um on
+Metal2 and Metal4, beside 80 clock nets of the phasor unit's gated registers. Global routing keeps
+a reserve of 0.6 on Metal2 and 0.35 on Metal3 and none on Metal4 and Metal5, which carry about a
+quarter of their tracks (run r25: with 0.1 and 0.05 there, 19 gcells of the neck stayed over after 30
+extra iterations).
+
 .. list-table::
    :header-rows: 1
 

@@ -3,7 +3,7 @@
 TOP_WORK = $(ROOT)/build/flow/ntff_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/base
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ntff_top/config.mk \
-	WORK_HOME=$(TOP_WORK) NUM_CORES=4
+	WORK_HOME=$(TOP_WORK) NUM_CORES=8
 PART_RESULTS = $(ROOT)/build/flow/ntff_part/results/ihp-sg13g2/ntff_part/base
 # The partition's final database: its ECO variant, or base where a run goes on without the ECO stage
 PART_VARIANT ?= eco
@@ -82,7 +82,7 @@ top-eco: $(TOP_RESULTS)/6_final.odb
 	    $(TOP_ROW_BUFFER_LIB)_fast_1p32V_m55C.lib $(PART_VIEWS)/ntff_part_fast.lib" \
 	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ECO_LAYER_RC=$(ROOT)/flow/ntff_top/layer_rc.tcl ECO_SETUP_MARGIN=0.5 ECO_DESIGN_MARGIN=20 \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -exit -threads 4 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
+	  openroad -no_init -exit -threads 8 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # outline, macro sites, pin groups and Metal1 rails against scripts/floorplan_top.py

@@ -60,9 +60,9 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUST) {
 remove_fillers
 global_route -start_incremental
 # The routed parasitics are the flow's nominal extraction, and sign-off reads about 11% more at the
-# slow corner. ECO_DESIGN_MARGIN covers that where the level's router has room for the changes: in
-# the partition's channel a margin of 20% changed 138 cells, and the incremental global route of
-# their 269 nets did not finish in 20 minutes (run r23).
+# slow corner. ECO_DESIGN_MARGIN covers that. In run r23 a margin of 20% changed 138 cells of a
+# partition base with 277 sign-off slew misses, and the incremental global route of their 269 nets
+# did not finish in 20 minutes; from run r25, with 11 misses on the base, the partition takes 20% too.
 set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 

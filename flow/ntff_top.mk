@@ -72,10 +72,21 @@ top-final: top-fresh
 # setup repair aims 0.5 ns higher.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/ntff_top/eco
 TOP_ROW_BUFFER_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+# The clock pads in front of the centre's tree come from the routed base's own skew at both corners.
 top-eco: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/ihp-sg13g2/ntff_top/eco $(TOP_WORK)/reports/ihp-sg13g2/ntff_top/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
+	cd $(ROOT) && for corner in slow fast; do \
+		TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_RESULTS)/6_final.sdc PART_VIEWS=$(PART_VIEWS) \
+		TOP_SPEF=$(TOP_RESULTS)/6_final.spef CORNER=$$corner CLOCK_SKEW_REPORT=$(TOP_ECO)/clock_skew_base_$$corner.rpt \
+		openroad -no_init -exit -threads 4 scripts/clock_skew.tcl > $(TOP_ECO)/clock_skew_base_$$corner.log 2>&1; \
+		grep -q '^clock_skew: \(PASS\|FAIL\)' $(TOP_ECO)/clock_skew_base_$$corner.log || { tail -5 $(TOP_ECO)/clock_skew_base_$$corner.log; exit 1; }; \
+	done
+	cd $(ROOT) && python3 scripts/clock_pads.py $(TOP_ECO)/clock_skew_base_slow.log $(TOP_ECO)/clock_skew_base_fast.log \
+	  > $(TOP_ECO)/clock_pads.txt 2> $(TOP_ECO)/clock_pads.log || { cat $(TOP_ECO)/clock_pads.log; exit 1; }; \
+	  cat $(TOP_ECO)/clock_pads.log
 	cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE=$(TOP_RESULTS) ECO_OUT=$(TOP_ECO) \
+	  ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ntff_top/clock_pads.tcl ECO_CLOCK_PADS=$$(cat $(TOP_ECO)/clock_pads.txt) \
 	  ECO_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(TOP_ROW_BUFFER_LIB)_slow_1p08V_125C.lib $(PART_VIEWS)/ntff_part_slow.lib" \
 	  ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
   set routed_master([$inst getName]) [[$inst getMaster] getName]
 }
 
+# the level's own edits, ahead of the repairs (ECO_PRE_REPAIR_TCL)
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # repairs
 set_routing_layers -signal Metal2-Metal5
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUST) {
@@ -200,6 +205,11 @@ foreach net [$block getNets] {
         break
       }
     }
+  }
+  # ECO_REROUTE_ALL routes every signal net again from its guide, where the router does not
+  # converge around the changed nets alone.
+  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) && [$net getSigType] ne "CLOCK"} {
+    set changed 1
   }
   if {$changed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

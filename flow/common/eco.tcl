@@ -206,11 +206,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  # ECO_REROUTE_ALL routes every signal net again from its guide, where the router does not
-  # converge around the changed nets alone.
-  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) && [$net getSigType] ne "CLOCK"} {
-    set changed 1
-  }
   if {$changed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted

@@ -62,7 +62,7 @@ part-eco: $(PART_RESULTS)/6_final.odb
 	  ECO_FAST_LIBS="$(ECO_STDCELL)_fast_1p32V_m40C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" \
 	  ECO_LAYER_ADJUST="Metal2 0.6 Metal3 0.35 Metal4 0.0 Metal5 0.0" ECO_LAYER_RC=$(NTFF_ROOT)/flow/ntff_part/layer_rc.tcl ECO_DESIGN_MARGIN=20 \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -exit -threads 8 -log $(PART_ECO)/eco.log flow/common/eco.tcl
+	  openroad -no_init -exit -threads 10 -log $(PART_ECO)/eco.log flow/common/eco.tcl
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session

@@ -181,8 +181,32 @@ the ECO round. The port budgets count from that mean, so the chip should balance
 talk to the block against it. The trunk holds the means of the top's and the partitions' registers
 within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, against 0.15 ns
 (``make top-clock-skew``, run r18, whose trunk run r21 kept). On the strip of run r24 the partitions'
-means lie 0.166 to 0.221 ns after the top's at the slow corner, over that limit, and the cause is still
-open. Flat timing of run r24, which counts that skew, is met.
+means lay 0.166 to 0.221 ns after the top's at the slow corner, over that limit: the trunk was balanced on
+placement parasitics, which put the centre's tree later than extraction did. From run r26 the top's ECO
+stage pads the centre's tree from the routed top's own skew at both corners (one ``sg13g2_buf_2`` in run
+r26), and the means of run r26 lie within 0.050 ns of each other at the slow corner and 0.121 ns at the
+fast one (``make top-clock-skew``, extracted). Run r26's registers, as that check reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, run r26
+     - Top registers (ns)
+     - Partition clock pins (ns)
+     - Partition insertion, view (ns)
+     - Partitions' means from the top's (ns)
+   * - Slow, 1.08 V, 125 C
+     - 3.296 to 3.601, mean 3.479
+     - 1.333 to 1.384
+     - 1.798 to 2.460
+     - -0.016 to +0.034
+   * - Fast, 1.32 V, -40 C
+     - 1.501 to 1.676, mean 1.590
+     - 0.609 to 0.633
+     - 0.901 to 1.254
+     - +0.097 to +0.121
+
+Run r26 was built on the partition's base database of run r25, whose views give the insertion above.
 
 Resets
 ------

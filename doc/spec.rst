@@ -626,10 +626,12 @@ The block has one ``VDD`` and one ``VSS``. The macros' ``VDD!`` and ``VDDARRAY!`
 A partition has Metal1 rails along the rows, 2.0 um Metal5 straps every 20.16 um over the macros that
 cross their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and a TopMetal1 grid over the whole
 partition with 3.2 um straps and a ``VDD`` and ``VSS`` pair every 25.2 um. The TopMetal1 straps are the
-partition's supply pins along their full length. Over the macros Metal5 carries only power. The first
+partition's supply pins along their full length. Over the macros the grid puts only power on Metal5, but
+the router also runs signal wires there between the straps (run r23: ``u_phasor/net10796`` crossed lane
+1's real SRAM on Metal5), which the plan did not foresee and no check holds. The first
 grid had a pair every 50.4 um and an estimated drop of 1.46% on ``VSS``, over the partition's 1.25%. At
 25.2 um the estimate is about 0.33% (run r02, typical corner, 0.2 activity, every TopMetal1 pin a
-source). Sign-off's IR check found 0.025% in run r23.
+source). Sign-off's IR check found 0.031% in run r25.
 
 The top has the same rails in the centre region and the corridor, 2.2 um TopMetal1 straps every
 75.6 um, and 5 um TopMetal2 straps with a ``VDD`` and ``VSS`` pair every 20 um across the whole strip.
@@ -834,19 +836,19 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Update latency
      - 12 at every bank
      - 12 at all eight banks, on the RTL and on the final netlists of both levels
-     - ``make latency``, ``make latency-netlist`` (runs r23 and r24)
+     - ``make latency``, ``make latency-netlist`` (runs r25 and r26)
    * - Partition setup slack, slow corner
      - At least 0
-     - +0.197 ns, sign-off, extracted
-     - Run r23
+     - +0.694 ns, sign-off, extracted
+     - Run r25 (base database)
    * - Partition hold slack, fast corner
      - At least 0
-     - +0.019 ns, sign-off, extracted
-     - Run r23
+     - +0.027 ns, sign-off, extracted
+     - Run r25 (base database)
    * - Top setup and hold slack
      - At least 0
-     - +0.152 ns and +0.037 ns after the top's ECO stage, sign-off, extracted
-     - Run r24
+     - +0.058 ns and +0.050 ns after the top's ECO stage, sign-off, extracted
+     - Run r26
    * - Partition utilization at RTL freeze
      - 52%
      - 51.9% before the placer's repairs, frozen outline
@@ -857,8 +859,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.025% in the partition, fed over its TopMetal1 pins; 0.32% at the top, fed at its TopMetal2 pins
-     - Runs r23 and r24
+     - 0.031% in the partition, fed over its TopMetal1 pins; 0.31% at the top, fed at its TopMetal2 pins
+     - Runs r25 and r26
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
@@ -871,7 +873,7 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Longest scan chain
      - About 1,000 flops
      - 962 at the top
-     - Runs r23 and r24, ``make scan-sim``
+     - Runs r25 and r26, ``make scan-sim``
 
 What is weak or missing:
 
@@ -899,8 +901,10 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- The scan shift simulation has run on the final netlists of both levels (runs r23 and r24, 30 chains).
+- The scan shift simulation has run on the final netlists of both levels (runs r25 and r26, 30 chains).
   The four-state reset check runs on the RTL only.
-- Flat timing across the levels (``make flat-sta``, runs r23 and r24) is met in every mode and corner,
-  and every link budget is kept, but in func and bist mode the scan ports still carry the 4.0 ns link
-  budget, which the top's scan wires do not keep. The miss is on the sign-off pending list.
+- Flat timing across the levels (``make flat-sta``, runs r25 and r26) is met in every mode and corner,
+  and every link input budget is kept, but in func and bist mode the scan ports still carry the 4.0 ns
+  link budget, which the top's scan wires do not keep, and since run r26's clock pad the top's capture
+  registers need the BIST and response outputs to hold 0.217 to 0.249 ns, over their budgets of 0.05 and
+  0.15 ns. Both misses are on the sign-off pending list.

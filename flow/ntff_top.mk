@@ -116,14 +116,16 @@ top-timing-cts: $(TOP_RESULTS)/4_cts.odb
 
 # clock arrival at the top's registers against the partitions' registers, from the latest tree
 CLOCK_SKEW_FAULT ?=
+# The top's latest database: its ECO stage's when there is one, else the latest stage of the base flow.
 top-clock-skew:
-	@cd $(ROOT) && stage=$$(for s in 6_final 5_route 4_cts; do \
-		[ -f $(TOP_RESULTS)/$$s.odb ] && echo $$s && break; done); \
-	[ -n "$$stage" ] || { echo "no ntff_top database after the tree in $(TOP_RESULTS)"; exit 1; }; \
+	@cd $(ROOT) && db=$$(for s in $(TOP_ECO)/6_final $(addprefix $(TOP_RESULTS)/,6_final 5_route 4_cts); do \
+		[ -f $$s.odb ] && echo $$s && break; done); \
+	[ -n "$$db" ] || { echo "no ntff_top database after the tree in $(TOP_RESULTS) or $(TOP_ECO)"; exit 1; }; \
+	echo "clock_skew on $$db"; \
 	for corner in slow fast; do \
 		log=$(TOP_WORK)/clock_skew_$$corner.log; \
-		TOP_ODB=$(TOP_RESULTS)/$$stage.odb TOP_SDC=$(TOP_RESULTS)/$$stage.sdc PART_VIEWS=$(PART_VIEWS) \
-		TOP_SPEF=$$([ -f $(TOP_RESULTS)/$$stage.spef ] && echo $(TOP_RESULTS)/$$stage.spef) \
+		TOP_ODB=$$db.odb TOP_SDC=$$db.sdc PART_VIEWS=$(PART_VIEWS) \
+		TOP_SPEF=$$([ -f $$db.spef ] && echo $$db.spef) \
 		CORNER=$$corner CLOCK_SKEW_REPORT=$(TOP_WORK)/clock_skew_$$corner.rpt CLOCK_SKEW_FAULT=$(CLOCK_SKEW_FAULT) \
 		openroad -no_init -exit -threads 4 scripts/clock_skew.tcl > $$log 2>&1; status=$$?; \
 		grep '^clock_skew' $$log; \

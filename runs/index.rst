@@ -202,6 +202,24 @@ Runs
      - 0
      - 0 (router); KLayout DRC not run, LVS clean
      - 588,036
+   * - r25
+     - ``ntff_part`` on wire values fitted to its extraction, no reserve on Metal4 and Metal5
+     - GDS (base), whole sign-off run (FAIL: 12 slew pins, 2 clock-slew pins); ECO stage not finished
+     - +0.694 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0 (19 gcells before the reserve change)
+     - 0 (KLayout and router)
+     - 577,308
+   * - r26
+     - ``ntff_top`` on fitted wire values, partition of r25 (base), ECO stage with one clock pad
+     - GDS, sign-off without DRC (levels open), LVS clean in a run of its own
+     - +0.058 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router); KLayout DRC not run
+     - 588,386
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

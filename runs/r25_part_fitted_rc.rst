@@ -113,3 +113,70 @@ Detailed routing took 38 minutes on 8 threads and ended clean after one round of
    * - Standard-cell area
      - 569,430 um2
      - 577,308 um2
+
+.. image:: r25_part_final.png
+
+ECO stage
+---------
+
+The ECO stage now repairs at a 20% margin, as the top's does, since the base has few misses left. It
+resized 5 cells, inserted 4 buffers, put a buffer beside 2 drivers that the routed parasitics left over a
+limit and 3 hold buffers, so 23 nets lost their wires. Detailed routing of those went from 2,276
+violations to none, but slowly: 28 iterations and 96 minutes on 8 threads, on a machine that was also
+building the top. The run then stopped in its last lines with ``STA-0562``, on a copy of
+``flow/common/eco.tcl`` that had been edited while it ran: the failing command, ``write_sdc -global_routing``,
+is spliced from two lines of the old and new files, so the script is read as it runs. It wrote no database. A second run on 10 threads did not end in time for this landing. The base database is
+therefore what the top of run r26 and this landing's sign-off use (``PART_VARIANT=base``,
+``-D variant=base``).
+
+Sign-off of the base database
+-----------------------------
+
+The whole sign-off run ended SIGNOFF FAIL with 27 checks passed: electrical open, clocks failed, and
+record failed only because ``runs/signoff.csv`` still held run r23's figures (it now holds these).
+
+.. code-block:: text
+
+   OPEN  electrical   19 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 12 pins over; worst u_phasor/_09575_/A 1.623 ns (at most 0.6), u_phasor/_09816_/A 1.088 ns (at most 0.6)
+         fail slew/func/fast_1p32V_m40C: 2 pins over; worst u_phasor/_09575_/A 1.004 ns (at most 0.6), g_bank[1].u_sram_re/g_1024.u_macro/A_BIST_BM[20] 0.52 ns (at most 0.38)
+   FAIL  clocks       12 of 15 items passed
+         fail slew/func/typ_1p20V_25C: 180.31 ps (at most 150), u_phasor/g_freq[0].g_config[3].value[1]$_DFF_PN0_/CLK; 2 of 4019 pins over
+
+The worst slew pin is again a detour past the neck: ``u_phasor/net9108`` runs 2,478 um for pins about
+400 um apart, since one of its loads (``_09575_``) stands in the north arm beside lane 1's real SRAM. The
+two clock pins are a gated clock of the phasor's configuration registers in the north arm. The ECO stage
+does not repair clock nets; that, and the north arm's placement, are the next steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - r23 (base)
+     - r25 (base)
+   * - Setup, slow corner
+     - +0.197 ns
+     - +0.694 ns
+   * - Hold, fast corner
+     - +0.019 ns
+     - +0.027 ns
+   * - Pins over 0.6 ns of slew, slow corner
+     - 277, worst 3.02 ns
+     - 12, worst 1.623 ns
+   * - Pins over a capacitance limit
+     - 1
+     - 0
+   * - Clock pins over 150 ps, typical corner
+     - 0
+     - 2, 180 ps
+   * - Standard-cell area
+     - 569,430 um2
+     - 577,308 um2
+   * - Power, IR drop
+     - 29.95 mW, 0.025%
+     - 30.09 mW, 0.031%
+   * - Mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+DRC, LVS, antennas, gate-level simulation, equivalence and crossings pass.

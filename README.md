@@ -9,18 +9,19 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_top routed (run r24): the 6:1 strip with four partitions and the centre region between the inner two](runs/r24_top_final.png)
+![ntff_top routed (run r26): the 6:1 strip with four partitions and the centre region between the inner two](runs/r26_top_final.png)
 
 The design is **not signed off**. The figures below come from the commit that lands this README, with
-partition run r23 and top run r24. The top passes every check that it ran (setup +0.152 ns and hold
-+0.037 ns at sign-off, no pin over a slew or capacitance limit, clean routing, IR drop 0.32%, mutants
-30 of 30), but its run left out DRC and LVS to end in time (LVS passed in a run of its own, DRC was not run),
-and its levels check fails because the
-partition is not signed off. The partition meets timing (+0.197 ns, +0.019 ns), DRC, LVS, antennas and
-the rest, and fails electrical with 277 pins over the 0.6 ns slew limit: its ECO stage, which buffers
-such drivers, did not converge in time, so both levels were built on the partition's base database.
-`signoff/pending` lists every open item with its figure, and the section on open items below says what
-is closed and what is not.
+partition run r25 (its base database) and top run r26. The partition now meets timing (setup +0.694 ns,
+hold +0.027 ns), DRC, LVS, antennas, IR drop, gate-level simulation and mutants at sign-off, and fails on
+12 pins over the 0.6 ns slew limit (277 in run r23) and 2 clock pins over the 150 ps clock slew limit at
+the typical corner. The flow now estimates wires with values fitted to the partition's own extraction,
+which took the slew misses from 277 to 12; the ECO stage that buffers the rest routed clean in 96
+minutes in a first run that was lost, and its second run did not end in time for this landing. The top
+passes every check that it ran (setup +0.058 ns, hold +0.050 ns, no pin over a limit, clean routing and
+LVS, clock skew within 0.15 ns at both corners); DRC was not run on it, and its levels check fails because
+the partition is not signed off. `signoff/pending` lists every open item with its figure, and the
+section on open items below says what is closed and what is not.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -36,26 +37,27 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r23 and r24 |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r25 and r26 |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r23, r24) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r23 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r24 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r25, r26) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r25 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r26 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r24 |
-| Channels between partitions | 40 um | 20.16 um | r24 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.197 ns (slow), hold +0.019 ns (fast) | r23 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 277 slew pins (worst 3.02 ns) and 1 capacitance pin, base database without its ECO stage; no SRAM output over its limit | r23 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.152 ns, hold +0.037 ns | r24 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r24 |
-| Top routing | clean | clean; the Metal1 shorts of r21 are gone | r24 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.152 ns (func, slow), hold +0.019 ns (fast); link, response and shift-mode scan budgets kept; the scan ports' 4.0 ns budget in func and bist is not | r23, r24, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.025%, top 0.32% fed at its TopMetal2 pins | r23, r24 |
-| Current density, LEF DC limits | 100% | partition worst 12.7%, top worst 26.4% of the limit (Metal1) | r23, r24, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r23, r24 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.221 ns (slow corner; fast not reached) | r24, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r23, r24 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on r24 (clean in r21) | r23, r24 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r26 |
+| Channels between partitions | 40 um | 20.16 um | r26 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.694 ns (slow), hold +0.027 ns (fast) | r25 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 12 slew pins at the slow corner (worst 1.623 ns; 277 in r23), one SRAM BIST input at the fast corner (0.52 ns against 0.38 ns), no capacitance pin; base database without its ECO stage | r25 |
+| Partition clock slew, typical corner | 150 ps | 180 ps at 2 of 4,019 clock pins | r25 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.058 ns (`bus_addr[1]` to `pairs[7]`), hold +0.050 ns | r26 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r26 |
+| Top routing | clean | clean | r26 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.058 ns (func, slow), hold +0.027 ns (fast); link input budgets and shift-mode scan budgets kept; not kept: the scan ports' 4.0 ns budget in func and bist, and the hold budgets of the BIST and response outputs (0.217 to 0.249 ns needed against 0.05 and 0.15) | r25, r26, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r25, r26 |
+| Current density, LEF DC limits | 100% | partition worst 13.3%, top worst 19.1% of the limit (Metal1) | r25, r26, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r25, r26 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.050 ns slow, 0.121 ns fast (0.221 ns slow in r24) | r26, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r25, r26 |
+| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on r26 (last run on r21, clean) | r25, r26 |
 
 ## Layout of the repository
 
@@ -67,7 +69,7 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 | `tests/` | model tests and the floorplan check's planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `scripts/` | floorplan generators, floorplan check, latency script, layout picture |
+| `scripts/` | floorplan generators, floorplan check, latency script, layout picture, wire-value fit, clock pad choice |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
@@ -99,7 +101,7 @@ with its planted faults.
 | `make bench-bounds` | the bench's step and readout limits, each failing once on a lowered limit |
 | `make xprop`, `make markers` | four-state reset check in Icarus, step-marker spacing at every partition |
 | `make part-final`, `make part-eco` | the partition to GDS, and the ECO stage on its routed database |
-| `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database |
+| `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database, with clock pads chosen from its own skew |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDCs, budgets, pin tables and a manifest of both levels (`PART_VARIANT=base` for a partition without its ECO stage) |
 | `make scan-sim` | shift through every chain of the layout netlists |
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
@@ -111,21 +113,25 @@ machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Partition electrical (run r23): 277 pins over the 0.6 ns slew limit and one register output at
-  467 fF, mostly scan links and phasor nets that the router detours round the channel's inner end. The
-  ECO stage now buffers every driver that the routed parasitics leave over a limit, but on this
-  partition its detailed routing went from 13,757 violations to 962 in 55 minutes and was stopped, so
-  both levels were built and signed off on the partition's base database (`PART_VARIANT=base`,
-  `-D variant=base`). A density screen at the channel's mouth (run r22) made global routing diverge and
-  was dropped.
-- The top's run r24 left out DRC and LVS; LVS then passed in a run of its own (`--only lvs`), and DRC
-  has not run on the 6:1 strip. Its levels check fails because the partition is not signed off. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
-  been run; its steps were run one by one for runs r23 and r24.
-- `make top-clock-skew` fails: the partitions' registers are 0.17 to 0.22 ns later than the top's on
-  average (limit 0.15 ns, 0.062 ns in run r18). Its cause has not been analysed yet; flat timing,
-  which counts that skew, is met.
-- `make flat-sta` fails only on the scan ports' budget in func and bist, where `scan_en` is 0 and the
-  4.0 ns link budget still applies.
+- Partition electrical (run r25, base database): 12 pins over the 0.6 ns slew limit at the slow corner
+  (277 in run r23) and lane 1's real SRAM BIST input `A_BIST_BM[20]` at 0.52 ns against its 0.38 ns at
+  the fast corner. They are nets detoured past the neck between the north arm and the channel, beside
+  lane 1's real SRAM. The flow now estimates wires with values fitted to the partition's extraction
+  (`flow/ntff_part/layer_rc.tcl`), which took the misses from 277 to 12. The ECO stage that buffers the
+  rest changed 23 nets and routed clean in 96 minutes, but that run was lost in its last lines to a
+  script edited while it ran, and its second run did not end in time; both levels were built and signed
+  off on the partition's base database (`PART_VARIANT=base`, `-D variant=base`).
+- Partition clocks (run r25): 2 of 4,019 clock pins at 180 ps against the 150 ps clock slew limit at the
+  typical corner, on a gated clock of the phasor's configuration registers in the north arm. The ECO
+  stage does not repair clock nets.
+- The top's run r26 left out DRC (last run on the top of run r21, clean); LVS passed in a run of its own.
+  Its levels check is open because the partition is not signed off. `make signoff`, the rebuild of every
+  level from a clean checkout in one command, has not been run; its steps were run one by one for runs
+  r25 and r26.
+- `make flat-sta` fails on budgets while every flat slack is met: the scan ports' 4.0 ns budget in func
+  and bist, where `scan_en` is 0, and, since run r26's clock pad put the top's registers later, the hold
+  budgets of the partition's BIST and response outputs (0.217 to 0.249 ns needed at the slow corner
+  against 0.05 and 0.15 ns). `make top-clock-skew` passes (0.050 ns slow, 0.121 ns fast).
 - One control mutant survives on the top's draw: bit 16 of step control's reseed count stuck at 1,
   which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
   only in an extra bench run. On the partition's draw 27 of 30 and 17 of 20 are caught.

@@ -9,7 +9,7 @@ and TopMetal2, so the chip can route nothing over the block. Ports, registers an
 specified in Interface, and the design in the Specification.
 
 Positions in these notes come from the routed block of run r24 on the 6:1 strip, whose floorplan is the
-one of run r22, and its partition of run r23. ``make handoff`` writes the same figures from the routed
+one of run r22 and of run r26, and its partition of run r23, whose outline and pins run r25 keeps. ``make handoff`` writes the same figures from the routed
 databases of each run.
 
 Outline and placement in the strip
@@ -372,9 +372,9 @@ The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its t
 which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
 from a sign-off run whose report records the same database, by its sha256, as the one handed off.
 ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
-``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r23 and r24 was built
-with ``make handoff PART_VARIANT=base HANDOFF_RUN=r24``, since the partition's ECO stage did not converge
-in run r23.
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r25 and r26 was built
+with ``make handoff PART_VARIANT=base HANDOFF_RUN=r26``, since the partition's ECO stage did not end in
+time in run r25; its GDS check passed at both levels.
 
 .. list-table::
    :header-rows: 1

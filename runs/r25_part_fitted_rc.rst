@@ -180,3 +180,23 @@ does not repair clock nets; that, and the north arm's placement, are the next st
      - 27 of 30, 17 of 20
 
 DRC, LVS, antennas, gate-level simulation, equivalence and crossings pass.
+
+ECO stage, second run
+---------------------
+
+The second run of the ECO stage (10 threads) made the same 23 changes and routed them clean after
+103 minutes of detailed routing; it ended after this landing's sign-off runs. Sign-off of that database,
+``--only`` the physical checks (no mutants, gate-level simulation, DRC or LVS on it yet):
+
+.. code-block:: text
+
+   PASS  antenna, parasitics, corners, slack, routing
+   FAIL  electrical   28 of 29 items passed
+         fail pending/*: nothing fails under the pending row ntff_part:electrical: remove the row
+   OPEN  clocks       12 of 15 items passed
+         fail slew/func/typ_1p20V_25C: 178.18 ps (at most 150), u_phasor/g_freq[0].g_config[3].value[1]$_DFF_PN0_/CLK; 1 of 4019 pins over
+   figures: wire_length_um=2.0669e+06 period_ns=10 setup_slack_ns=0.69567 hold_slack_ns=0.046854
+
+No pin is over a slew or capacitance limit at any corner, so the electrical row has left the pending list.
+The one clock pin remains. The top of run r26 and the landed sign-off figures are still those of the
+base database; the next top is to be built on this one (``PART_VARIANT=eco``, the default).

@@ -17,7 +17,9 @@ hold +0.027 ns), DRC, LVS, antennas, IR drop, gate-level simulation and mutants 
 12 pins over the 0.6 ns slew limit (277 in run r23) and 2 clock pins over the 150 ps clock slew limit at
 the typical corner. The flow now estimates wires with values fitted to the partition's own extraction,
 which took the slew misses from 277 to 12; the ECO stage that buffers the rest routed clean in 96
-minutes in a first run that was lost, and its second run did not end in time for this landing. The top
+minutes in a first run that was lost; its second run ended after the sign-off runs, and its database
+has no pin over a slew or capacitance limit at any corner (sign-off `--only` the physical checks), but
+the top and the figures below still rest on the base database. The top
 passes every check that it ran (setup +0.058 ns, hold +0.050 ns, no pin over a limit, clean routing and
 LVS, clock skew within 0.15 ns at both corners); DRC was not run on it, and its levels check fails because
 the partition is not signed off. `signoff/pending` lists every open item with its figure, and the
@@ -119,10 +121,13 @@ machine; CI starts with an empty one.
   lane 1's real SRAM. The flow now estimates wires with values fitted to the partition's extraction
   (`flow/ntff_part/layer_rc.tcl`), which took the misses from 277 to 12. The ECO stage that buffers the
   rest changed 23 nets and routed clean in 96 minutes, but that run was lost in its last lines to a
-  script edited while it ran, and its second run did not end in time; both levels were built and signed
-  off on the partition's base database (`PART_VARIANT=base`, `-D variant=base`).
-- Partition clocks (run r25): 2 of 4,019 clock pins at 180 ps against the 150 ps clock slew limit at the
-  typical corner, on a gated clock of the phasor's configuration registers in the north arm. The ECO
+  script edited while it ran. Its second run ended after this landing's sign-off runs: on that database no
+  pin is over a slew or capacitance limit at any corner, setup +0.696 ns and hold +0.047 ns, routing
+  clean (`--only` the physical checks; mutants, gate-level simulation, DRC and LVS not yet run on it).
+  Both levels were built and signed off on the base database (`PART_VARIANT=base`, `-D variant=base`),
+  and the top has yet to be rebuilt on the ECO database.
+- Partition clocks (run r25): 2 of 4,019 clock pins at 180 ps (1 at 178 ps on the ECO database) against
+  the 150 ps clock slew limit at the typical corner, on a gated clock of the phasor's configuration registers in the north arm. The ECO
   stage does not repair clock nets.
 - The top's run r26 left out DRC (last run on the top of run r21, clean); LVS passed in a run of its own.
   Its levels check is open because the partition is not signed off. `make signoff`, the rebuild of every

@@ -44,17 +44,41 @@ set link_outputs [get_ports {rsp_* ovf bist_done bist_fail
 set_output_delay {*}$outside -max 6.1 $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
 
-# The top's response register sits up to 0.15 ns of clock later than the partition's, so the
-# responses hold 0.1 ns past the edge.
-set_output_delay {*}$outside -min -0.1 [get_ports {rsp_* ovf ft_rsp_* ft_ovf}]
+# Hold of the responses and BIST results. The top's readout and BIST registers sit later in
+# the clock than the partition's reference register since its trunk is padded to the partitions'
+# insertion delay (run r26): flat timing of runs r25 and r26 needs rsp_data to hold 0.249 ns past
+# the reference edge, ovf 0.226 and bist_done and bist_fail 0.219, at the slow corner. The
+# partition gives at least 0.297 (rsp_data[57], fast corner), 0.40 (ovf) and 0.35 (bist_fail).
+# With the 0.05 ns hold uncertainty, these budgets are 0.27 and 0.25 ns.
+set_output_delay {*}$outside -min -0.22 [get_ports {rsp_* ovf}]
+set_output_delay {*}$outside -min -0.20 [get_ports {bist_done bist_fail}]
+# The neighbour copy's link registers sit up to 0.15 ns of clock later than this one's, so the
+# onward responses hold 0.1 ns past the edge.
+set_output_delay {*}$outside -min -0.1 [get_ports {ft_rsp_* ft_ovf}]
 
 # The outer copy's rdq_* inputs take 3.1 ns, so its receiver needs 7.1 ns.
 set_output_delay {*}$outside -max 7.1 [get_ports far_rdq_*]
 set_output_delay {*}$outside -min 0.0 [get_ports far_rdq_*]
 
-# test controls and scan
-set test_inputs [get_ports {scan_en test_mode mbist_en scan_in ft_scan_in ret_scan_in}]
+# test controls
+set test_inputs [get_ports {scan_en test_mode mbist_en}]
 set_input_delay {*}$outside -max 4.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports {scan_out ft_scan_out ret_scan_out}]
+
+# scan at the functional period
+# Shift mode gives the scan ports budgets of its own. In func and bist, scan_en is 0 and no scan
+# data is captured, but the flops' scan-data checks are still timed at 10 ns. The chains run
+# through the top from copy to copy on wires of up to 7.9 mm, so the period is split as those
+# wires need it (flat timing of runs r25 and r26, slow corner): the top delivers scan_in by
+# 7.14 ns and ft_scan_in by 6.46, and wants scan_out by 2.63 ns, ft_scan_out by 7.97 and
+# ret_scan_out by 3.52 before the next edge is counted from. Inside, scan_in reaches its first
+# flop in 1.0 ns, the last flop drives scan_out 1.1 ns after its edge, and each feedthrough
+# takes 1.0 ns (ECO database of run r25).
+set_input_delay {*}$outside -max 7.5 [get_ports scan_in]
+set_output_delay {*}$outside -max 7.5 [get_ports scan_out]
+set_input_delay {*}$outside -max 6.7 [get_ports ft_scan_in]
+set_output_delay {*}$outside -max 1.85 [get_ports ft_scan_out]
+set_input_delay {*}$outside -max 2.0 [get_ports ret_scan_in]
+set_output_delay {*}$outside -max 6.5 [get_ports ret_scan_out]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in ft_scan_in ret_scan_in}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out ft_scan_out ret_scan_out}]

@@ -315,8 +315,11 @@ through from the requirements and the plan alone, with the figures of the last w
        timing.
      - Serious
      - In shift mode the scan ports get their own budget of 16 ns on either side of the partition,
-       derived from the 40 ns period. The link ports keep their functional budgets.
-     - ``make flat-sta`` budget check in shift mode, and the partition's sign-off in shift
+       derived from the 40 ns period. The link ports keep their functional budgets. In func and bist
+       mode ``scan_en`` is 0, but the flops' scan-data checks are still timed at 10 ns, and flat timing
+       of runs r25 and r26 showed the 4.0 ns budget broken there too (``scan_in`` at 7.14 ns): the
+       scan ports now split that period as the top's chain wires need it (7.5 ns on ``scan_in``).
+     - ``make flat-sta`` budget check in every mode, and the partition's sign-off in every mode
    * - 28
      - The south pins (``rd_``, ``apb_``, scan and BIST, at x 3,530 to 3,804 um) were centred on the old
        strip. Left in place they would sit 142 to 416 um west of the new middle at 3,946 um and double

@@ -274,10 +274,11 @@ rather than timed. ``irq`` is a level and may be synchronized by the interrupt c
 The partitions' own budgets travel with the hand-off as ``ntff_part_budgets.sdc``, resolved on the routed
 partition, for tools that time the block hierarchically. One set serves all four copies, and its header
 lists the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy
-to it. In runs r23 and r24 every link and response port keeps its budget in all four copies, and in
-shift mode the scan ports keep their 16 ns. In func and bist mode the scan ports still carry the 4.0 ns
-link budget, which the top's scan wires do not keep (up to 7.79 ns at ``u_part3``), although
-``scan_en`` is 0 there.
+to it. The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist,
+where ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period
+that the top's chain wires between the copies need (Specification, Partitions). The responses and BIST
+results hold 0.27 and 0.25 ns past the edge, for the top's readout and BIST registers, which sit later
+in the clock than the partitions' since the top's trunk is padded.
 
 Scan chains
 -----------

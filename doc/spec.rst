@@ -389,9 +389,10 @@ partitions be timed like a path inside one.
 
 Every partition port is registered on both sides (Interface, Partition ports), except ``rdq_*``, which
 runs straight to the lane's SRAM address register. Budgets count from the mean clock arrival at the port
-registers, and one set serves all four placements. A link is split as 3.7 ns from the sending register
-to its pin, 0.3 ns for the channel and 5.7 ns from the receiving pin to its register, plus the 0.3 ns
-setup uncertainty, which adds up to the 10 ns cycle. The receiver gets the larger share because the far
+registers, and one set serves all four placements. A link is split as 3.6 ns from the sending register
+to its pin, 0.3 ns for the channel and 5.6 ns from the receiving pin to its register, plus the 0.3 ns
+setup uncertainty and 0.1 ns on each side for the 5% OCV on the clock paths that two copies do not
+share, which adds up to the 10 ns cycle. The receiver gets the larger share because the far
 links cross a whole inner copy, up to about 1.7 mm of wire, before they reach the outer copy's input
 registers.
 
@@ -402,17 +403,33 @@ registers.
      - Input delay
      - Output delay
    * - Registered links in and out
-     - 4.0 ns
-     - 6.0 ns
+     - 4.1 ns
+     - 6.1 ns
    * - ``rdq_*`` in, ``far_rdq_*`` out
-     - 3.0 ns
-     - 7.0 ns
-   * - Test controls and scan
+     - 3.1 ns
+     - 7.1 ns
+   * - Test controls
      - 4.0 ns
-     - 4.0 ns
+     -
+   * - Scan, func and bist modes: ``scan_*``, ``ft_scan_*``, ``ret_scan_*``
+     - 7.5, 6.7 and 2.0 ns
+     - 7.5, 1.85 and 6.5 ns
+   * - Scan, shift mode
+     - 16 ns
+     - 16 ns
+
+Outputs that the top captures hold past the edge: ``rsp_*`` and ``ovf`` 0.27 ns, ``bist_done`` and
+``bist_fail`` 0.25 ns, the onward links to the neighbour copy 0.15 ns and the rest 0.05 ns, with the
+0.05 ns hold uncertainty included. The top's readout and BIST registers sit later in the clock than the
+partition's reference register since its trunk is padded to the partitions' insertion delay (run r26),
+which sets the first two. In func and bist the scan ports carry no data (``scan_en`` is 0), but the
+flops' scan-data checks are timed at the functional period, so the period is split as the top's chain
+wires need it: up to 7.9 mm between copies, which deliver ``scan_in`` by 7.14 ns and want
+``ret_scan_out`` 3.52 ns after the edge at the slow corner (flat timing of runs r25 and r26). Inside,
+each feedthrough takes 1.0 ns and the last flop of a chain drives ``scan_out`` 1.1 ns after its edge.
 
 ``rdq_*`` gets one more nanosecond inside the partition because the lane's address register can be up to
-1.3 mm from the pin. The inner copy gives that nanosecond back by driving ``far_rdq_*`` within 2.7 ns.
+1.3 mm from the pin. The inner copy gives that nanosecond back by driving ``far_rdq_*`` within 2.6 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the project's wrapper, on the phasor tables, the seeds, the
 configuration registers and idle lanes. ``test_mode`` forces them open.

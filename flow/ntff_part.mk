@@ -14,8 +14,11 @@ PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 # start the level over. clean_all leaves the ECO variant, which would then pass for the new one.
 PART_INPUTS = $(NTFF_ROOT)/designs/ntff_part.json \
   $(addprefix $(NTFF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(NTFF_ROOT)/designs/ntff_part.json'))['files']))")) \
-  $(sort $(wildcard $(NTFF_ROOT)/flow/ntff_part/*)) $(sort $(wildcard $(NTFF_ROOT)/constraints/ntff_part_*.sdc)) \
-  $(sort $(wildcard $(NTFF_ROOT)/flow/common/*)) $(NTFF_ROOT)/scripts/floorplan.py
+  $(filter-out $(PART_ECO_INPUTS),$(sort $(wildcard $(NTFF_ROOT)/flow/ntff_part/*))) \
+  $(sort $(wildcard $(NTFF_ROOT)/constraints/ntff_part_*.sdc)) \
+  $(filter-out $(PART_ECO_INPUTS),$(sort $(wildcard $(NTFF_ROOT)/flow/common/*))) $(NTFF_ROOT)/scripts/floorplan.py
+# read by the ECO stage alone, which runs whenever it is asked for
+PART_ECO_INPUTS = $(NTFF_ROOT)/flow/common/eco.tcl $(wildcard $(NTFF_ROOT)/flow/ntff_part/eco_*.tcl)
 
 part-fresh:
 	@sum=$$(cat $(PART_INPUTS) | sha1sum | cut -c1-40); \
@@ -61,6 +64,7 @@ part-eco: $(PART_RESULTS)/6_final.odb
 	  ECO_SLOW_LIBS="$(ECO_STDCELL)_slow_1p08V_125C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	  ECO_FAST_LIBS="$(ECO_STDCELL)_fast_1p32V_m40C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" \
 	  ECO_LAYER_ADJUST="Metal2 0.6 Metal3 0.35 Metal4 0.0 Metal5 0.0" ECO_LAYER_RC=$(NTFF_ROOT)/flow/ntff_part/layer_rc.tcl ECO_DESIGN_MARGIN=20 \
+	  ECO_PRE_REPAIR_TCL=$(NTFF_ROOT)/flow/ntff_part/eco_clock_leaves.tcl \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads 10 -log $(PART_ECO)/eco.log flow/common/eco.tcl
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -276,7 +276,7 @@ partition, for tools that time the block hierarchically. One set serves all four
 lists the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy
 to it. The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist,
 where ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period
-that the top's chain wires between the copies need (Specification, Partitions). The responses and BIST
+that the top's chain wires between the copies need (Specification, Clocks and modes). The responses and BIST
 results hold 0.27 and 0.25 ns past the edge, for the top's readout and BIST registers, which sit later
 in the clock than the partitions' since the top's trunk is padded.
 

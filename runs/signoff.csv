@@ -1,19 +1,19 @@
 name,figure,value
 ntff_part,bench_readout_latency,9
 ntff_part,bench_step_cycles,1019
-ntff_part,cell_area_um2,577308
+ntff_part,cell_area_um2,577525
 ntff_part,core_area_um2,1.9968e+06
 ntff_part,die_area_um2,2.0112e+06
 ntff_part,excepted_endpoints,16
 ntff_part,exceptions,10
-ntff_part,hold_slack_ns,0.026677
+ntff_part,hold_slack_ns,0.026973
 ntff_part,max_delays_ns,10
 ntff_part,period_ns,10
-ntff_part,power_mw,30.089
-ntff_part,setup_slack_ns,0.694374
+ntff_part,power_mw,30.0853
+ntff_part,setup_slack_ns,0.166372
 ntff_part,synth_cells,23563
 ntff_part,timed_endpoints,34860
-ntff_part,wire_length_um,2.0693e+06
+ntff_part,wire_length_um,2.06533e+06
 ntff_top,bench_readout_latency,9
 ntff_top,bench_step_cycles,1019
 ntff_top,cell_area_um2,588386

@@ -46,6 +46,24 @@ output_ns = [0.0, 7.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
+# In func and bist the scan chains' feedthroughs are a 1.0 ns segment of a chain wire that runs from
+# copy to copy through the top, and no scan data is captured (scan_en is 0). The period is split as
+# that wire needs it (Specification, Clocks and modes), which leaves the inward return and the onward
+# feedthrough less than the link ports' 4.0 ns.
+[[timing.port]]
+name = "ret_scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "ft_scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 1.85]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 [[timing.port]]
 name = "*scan_out*"
 output_ns = [0.0, 4.0]

@@ -44,14 +44,28 @@ set link_outputs [get_ports {rsp_* ovf bist_done bist_fail
 set_output_delay {*}$outside -max 6.1 $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
 
-# Hold of the responses and BIST results. The top's readout and BIST registers sit later in
-# the clock than the partition's reference register since its trunk is padded to the partitions'
-# insertion delay (run r26): flat timing of runs r25 and r26 needs rsp_data to hold 0.249 ns past
-# the reference edge, ovf 0.226 and bist_done and bist_fail 0.219, at the slow corner. The
-# partition gives at least 0.297 (rsp_data[57], fast corner), 0.40 (ovf) and 0.35 (bist_fail).
-# With the 0.05 ns hold uncertainty, these budgets are 0.27 and 0.25 ns.
-set_output_delay {*}$outside -min -0.22 [get_ports {rsp_* ovf}]
-set_output_delay {*}$outside -min -0.20 [get_ports {bist_done bist_fail}]
+# Hold of the responses and BIST results. The top's readout and BIST registers sit later in the
+# clock than the partition's reference register since its trunk is padded to the partitions'
+# insertion delay (runs r26 and r28), and the skew differs by corner: flat timing of runs r27 and r28
+# needs rsp_data to hold 0.352 ns past the reference edge at the slow corner and 0.141 ns at the fast
+# one (ovf 0.341 and 0.137, bist_fail 0.337 and 0.136), while the partition gives at least 0.748 and
+# 0.297 ns (rsp_data[57], run r27). No one figure lies between both corners, so sign-off's slow corner
+# (SIGNOFF_CORNER) takes a budget of 0.40 ns, and its other corners and the flow 0.27 ns for rsp_* and
+# ovf and 0.25 ns for bist_done and bist_fail, the 0.05 ns hold uncertainty included. make flat-sta
+# reads the same budgets by corner.
+if {[info exists ::env(SIGNOFF_CORNER)] && [string match slow* $::env(SIGNOFF_CORNER)]} {
+  set_output_delay {*}$outside -min -0.35 [get_ports {rsp_* ovf bist_done bist_fail}]
+} else {
+  set_output_delay {*}$outside -min -0.22 [get_ports {rsp_* ovf}]
+  set_output_delay {*}$outside -min -0.20 [get_ports {bist_done bist_fail}]
+}
+
+# The far banks' responses leave the inner copy on ft_rsp_* and cross the top's centre to the
+# readout's output register (review case 26), which needs them 3.567 ns after the reference edge at
+# the slow corner (run r28). The feedthrough register drives them 2.05 ns after its edge (run r27), so
+# they get 3.1 ns.
+set_output_delay {*}$outside -max 6.6 [get_ports ft_rsp_*]
+
 # The neighbour copy's link registers sit up to 0.15 ns of clock later than this one's, so the
 # onward responses hold 0.1 ns past the edge.
 set_output_delay {*}$outside -min -0.1 [get_ports {ft_rsp_* ft_ovf}]

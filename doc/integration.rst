@@ -183,30 +183,33 @@ within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, a
 (``make top-clock-skew``, run r18, whose trunk run r21 kept). On the strip of run r24 the partitions'
 means lay 0.166 to 0.221 ns after the top's at the slow corner, over that limit: the trunk was balanced on
 placement parasitics, which put the centre's tree later than extraction did. From run r26 the top's ECO
-stage pads the centre's tree from the routed top's own skew at both corners (one ``sg13g2_buf_2`` in run
-r26), and the means of run r26 lie within 0.050 ns of each other at the slow corner and 0.121 ns at the
-fast one (``make top-clock-skew``, extracted). Run r26's registers, as that check reads them:
+stage pads the centre's tree from the routed top's own skew at both corners (one ``sg13g2_buf_2`` in runs
+r26 and r28). In run r28, built on the partition's ECO database of run r27, the means lie within 0.096 ns
+of each other at the slow corner and 0.072 ns at the fast one (``make top-clock-skew``, extracted, on the
+top's ECO database). Run r28's registers, as that check reads them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, run r26
+   * - Corner, run r28
      - Top registers (ns)
      - Partition clock pins (ns)
      - Partition insertion, view (ns)
      - Partitions' means from the top's (ns)
    * - Slow, 1.08 V, 125 C
-     - 3.296 to 3.601, mean 3.479
-     - 1.333 to 1.384
-     - 1.798 to 2.460
-     - -0.016 to +0.034
+     - 3.369 to 3.689, mean 3.565
+     - 1.339 to 1.366
+     - 1.798 to 2.463
+     - -0.096 to -0.068
    * - Fast, 1.32 V, -40 C
-     - 1.501 to 1.676, mean 1.590
-     - 0.609 to 0.633
-     - 0.901 to 1.254
-     - +0.097 to +0.121
+     - 1.530 to 1.724, mean 1.631
+     - 0.611 to 0.625
+     - 0.901 to 1.255
+     - +0.058 to +0.072
 
-Run r26 was built on the partition's base database of run r25, whose views give the insertion above.
+Before its pad, the routed top of run r28 had the partitions 0.056 to 0.084 ns after its registers at
+the slow corner and 0.123 to 0.137 ns at the fast one; the pad's choice (``scripts/clock_pads.py``) takes
+the lower spread at the worse corner, 0.096 ns against 0.137 ns.
 
 Resets
 ------

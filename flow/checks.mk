@@ -84,17 +84,31 @@ signoff-top:
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
 # Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own
-# checks. Every step runs, so the list shows all results, and any failure fails the target.
+# checks. Every step runs, so the list shows all results, and any failure fails the target. The
+# partition's sign-off runs beside the top's flow, which reads only its views; the top's sign-off,
+# whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs, since its
+# DRC takes most of the machine's memory.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top scan-sim xprop latency-netlist \
   flat-sta current-density top-clock-skew part-check-floorplan top-check-floorplan
+JOBS_TOP ?= 3
 
 signoff:
 	@$(MAKE) --no-print-directory part-clean
 	@rm -rf $(TOP_WORK) $(SIGNOFF_PART) $(SIGNOFF_TOP) $(CHECKS_WORK)
 	@mkdir -p $(CHECKS_WORK); \
 	: > $(CHECKS_WORK)/signoff.txt; \
-	for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step > $(CHECKS_WORK)/make_$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
-		printf '%-22s %s  build/checks/make_%s.log\n' $$step $$result $$step | tee -a $(CHECKS_WORK)/signoff.txt; \
+	step() { name=$$1; shift; \
+		if $(MAKE) --no-print-directory $$name "$$@" > $(CHECKS_WORK)/make_$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		printf '%-22s %s  build/checks/make_%s.log\n' $$name $$result $$name | tee -a $(CHECKS_WORK)/signoff.txt; }; \
+	step part-final; step part-eco; \
+	step signoff-part & \
+	step top-part-views; step top-final; step top-eco; \
+	wait; \
+	step signoff-top JOBS=$(JOBS_TOP); \
+	for name in $(filter-out part-final part-eco top-part-views top-final top-eco signoff-part signoff-top,$(SIGNOFF_STEPS)); do \
+		step $$name; \
+	done; \
+	for name in $(SIGNOFF_STEPS); do \
+		grep -q "^$$name " $(CHECKS_WORK)/signoff.txt || { echo "$$name did not run"; exit 1; }; \
 	done; \
 	! grep -q ' FAIL ' $(CHECKS_WORK)/signoff.txt

@@ -204,7 +204,7 @@ Runs
      - 588,036
    * - r25
      - ``ntff_part`` on wire values fitted to its extraction, no reserve on Metal4 and Metal5
-     - GDS (base), whole sign-off run (FAIL: 12 slew pins, 2 clock-slew pins); ECO stage not finished
+     - GDS (base), whole sign-off run (FAIL: 12 slew pins, 2 clock-slew pins); ECO stage finished after it
      - +0.694 (sign-off)
      - 0
      - +0.027 (sign-off)
@@ -220,6 +220,15 @@ Runs
      - 0
      - 0 (router); KLayout DRC not run
      - 588,386
+   * - r27
+     - ``ntff_part`` ECO stage again on r25's base, with a clock leaf split; port budgets for the padded top
+     - GDS (ECO), whole sign-off run: SIGNOFF PASS
+     - +0.166 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0 (r25)
+     - 0 (KLayout and router)
+     - 577,525
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

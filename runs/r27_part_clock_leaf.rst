@@ -102,3 +102,50 @@ every clocked port, so it would have failed there.
 The base stages of this run were built with the old budget set (run r25); the ECO stage and sign-off
 read the new one. The base database already kept the new budgets, so a rebuild from the committed files
 is not expected to differ in them, but it has not been run.
+
+Sign-off
+--------
+
+The first whole run on the ECO database failed only on two items: the stale pending row for clock slew
+(nothing failed under it) and the sdc check's port bars, which held every port to at least 4.0 ns, so
+that ``ret_scan_in`` (2.0 ns in) and ``ft_scan_out`` (1.85 ns out) in func and bist were below them. The
+partition's own configuration now gives those two feedthrough ends the bars of the split, in func and
+bist only, with the reason. The second whole run (``signoff run signoff/ntff_part.toml -j 4 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ntff_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_step_cycles=1019 bench_readout_latency=9 synth_cells=23563 die_area_um2=2.0112e+06 core_area_um2=1.9968e+06 cell_area_um2=5.7753e+05 wire_length_um=2.0653e+06 power_mw=30.085 period_ns=10 setup_slack_ns=0.16637 hold_slack_ns=0.026973 timed_endpoints=34860 exceptions=10 excepted_endpoints=16 max_delays_ns=10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - r25 (base)
+     - r27 (ECO)
+   * - Setup, slow corner
+     - +0.694 ns
+     - +0.166 ns (``ft_scan_in[1]`` to ``ft_scan_out[1]``, the new scan split); +0.570 ns to a register
+   * - Hold, fast corner
+     - +0.027 ns
+     - +0.027 ns (``rsp_data[57]`` against its new 0.27 ns budget); +0.047 ns to a register
+   * - Pins over a slew or capacitance limit
+     - 12 slew pins (slow), 1 (fast)
+     - 0 at every corner; worst slew 0.578 ns of 0.6 (slow)
+   * - Clock pins over 150 ps, typical corner
+     - 2, 180 ps
+     - 0, worst 107.7 ps
+   * - Standard-cell area
+     - 577,308 um2
+     - 577,525 um2
+   * - Power, IR drop
+     - 30.09 mW, 0.031%
+     - 30.09 mW, 0.031%
+   * - Mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+DRC (862 rules, no marker), LVS, antennas, routing, gate-level simulation on the synthesised and final
+netlists from four starts each, equivalence, the RTL check and crossings pass.
+
+.. image:: r27_part_final.png

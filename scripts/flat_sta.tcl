@@ -53,6 +53,9 @@ set libs [list $platform/lib/sg13g2_stdcell_$corner_name.lib \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib]
 set part_netlist $part_out/layout/final.v
 set top_netlist $top_out/layout/final.v
+# The corner and mode as sign-off names them, for constraints that differ by corner
+set ::env(SIGNOFF_CORNER) $corner_name
+set ::env(SIGNOFF_MODE) $mode
 set part_spef $part_out/parasitics/$corner_name.spef
 set top_spef $top_out/parasitics/$corner_name.spef
 set top_sdc $root/constraints/ntff_top_$mode.sdc

@@ -6,7 +6,7 @@ SIGNOFF_TOP = $(ROOT)/build/signoff/ntff_top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 
-.PHONY: flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
+.PHONY: top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
   signoff signoff-part signoff-top
 
 # flat timing, one session for each mode and corner
@@ -72,6 +72,25 @@ latency-netlist-bad:
 	  { tail $(CHECKS_WORK)/latency_netlist_bad.log; echo "latency-netlist-bad: bank 2 was not the one bank off"; exit 1; }; \
 	echo "latency-netlist-bad: PASS, the bypassed balance register failed"
 
+# Minimum-area markers of the top's DRC, measured again on the top's GDS with the partitions merged.
+# Sign-off checks the top with its partitions as black boxes, keeping their metal near their edges and
+# none of their vias, so a partition wire that ends in a via stack there is marked as too small.
+TOP_DRC_GDS = $(ROOT)/build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.gds
+top-drc-area:
+	@reports=$$(ls $(SIGNOFF_TOP)/drc/*.lyrdb 2>/dev/null); \
+	[ -n "$$reports" ] || { echo "top-drc-area: no DRC report in $(SIGNOFF_TOP)/drc"; exit 1; }; \
+	cd $(ROOT) && $(PYTHON_EXE) scripts/drc_area_markers.py $(TOP_DRC_GDS) ntff_top $$reports 2>&1 | grep -v '^Warning'; \
+	exit $${PIPESTATUS[0]}
+
+# The same markers on sign-off's own copy of the GDS, where the partitions' vias are left out, must fail.
+top-drc-area-bad:
+	@reports=$$(ls $(SIGNOFF_TOP)/drc/*.lyrdb 2>/dev/null); \
+	[ -n "$$reports" ] && [ -f $(SIGNOFF_TOP)/drc/checked.gds ] || { echo "top-drc-area-bad: no DRC run in $(SIGNOFF_TOP)/drc"; exit 1; }; \
+	cd $(ROOT) && ! $(PYTHON_EXE) scripts/drc_area_markers.py $(SIGNOFF_TOP)/drc/checked.gds ntff_top $$reports \
+	  > $(CHECKS_WORK)/drc_area_bad.log 2>&1 || { echo "top-drc-area-bad: the markers passed on sign-off's copy"; exit 1; }; \
+	grep -q '^DRC_AREA FAIL' $(CHECKS_WORK)/drc_area_bad.log || { tail -3 $(CHECKS_WORK)/drc_area_bad.log; exit 1; }; \
+	echo "top-drc-area-bad: PASS, the markers fail on sign-off's copy of the GDS"
+
 # sign-off runs of each level into its own folder; only SIGNOFF PASS counts
 signoff-part:
 	@mkdir -p $(CHECKS_WORK)
@@ -89,7 +108,7 @@ signoff-top:
 # whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs, since its
 # DRC takes most of the machine's memory.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top scan-sim xprop latency-netlist \
-  flat-sta current-density top-clock-skew part-check-floorplan top-check-floorplan
+  flat-sta current-density top-clock-skew top-drc-area part-check-floorplan top-check-floorplan
 JOBS_TOP ?= 3
 
 signoff:

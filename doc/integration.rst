@@ -280,8 +280,9 @@ lists the placements it applies to. ``make flat-sta`` times the assembled block 
 to it. The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist,
 where ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period
 that the top's chain wires between the copies need (Specification, Clocks and modes). The responses and BIST
-results hold 0.27 and 0.25 ns past the edge, for the top's readout and BIST registers, which sit later
-in the clock than the partitions' since the top's trunk is padded.
+results hold 0.40 ns past the edge at the slow corner and 0.27 and 0.25 ns at the others, for the top's
+readout and BIST registers, which sit after the partitions' at the slow corner since the top's trunk is
+padded. In runs r27 and r28 every copy keeps every budget in every mode at the slow and fast corners.
 
 Scan chains
 -----------

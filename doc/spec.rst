@@ -418,15 +418,21 @@ registers.
      - 16 ns
      - 16 ns
 
-Outputs that the top captures hold past the edge: ``rsp_*`` and ``ovf`` 0.27 ns, ``bist_done`` and
-``bist_fail`` 0.25 ns, the onward links to the neighbour copy 0.15 ns and the rest 0.05 ns, with the
+Outputs that the top captures hold past the edge: ``rsp_*``, ``ovf``, ``bist_done`` and ``bist_fail``
+0.40 ns at the slow corner, and at the other corners ``rsp_*`` and ``ovf`` 0.27 ns and ``bist_done`` and
+``bist_fail`` 0.25 ns; the onward links to the neighbour copy 0.15 ns and the rest 0.05 ns, with the
 0.05 ns hold uncertainty included. The top's readout and BIST registers sit later in the clock than the
-partition's reference register since its trunk is padded to the partitions' insertion delay (run r26),
-which sets the first two. In func and bist the scan ports carry no data (``scan_en`` is 0), but the
-flops' scan-data checks are timed at the functional period, so the period is split as the top's chain
-wires need it: up to 7.9 mm between copies, which deliver ``scan_in`` by 7.14 ns and want
-``ret_scan_out`` 3.52 ns after the edge at the slow corner (flat timing of runs r25 and r26). Inside,
-each feedthrough takes 1.0 ns and the last flop of a chain drives ``scan_out`` 1.1 ns after its edge.
+partition's reference register at the slow corner since its trunk is padded to the partitions'
+insertion delay, and earlier at the fast one (run r28: 0.068 to 0.096 ns after and 0.058 to 0.072 ns
+before the partitions' means). The top then needs up to 0.352 ns of hold at the slow corner, more than
+the partition gives at the fast one (0.297 ns), so the budget follows the corner. The far responses,
+which the inner copy forwards on ``ft_rsp_*`` across the top's centre to the readout's output register,
+leave the pin within 3.1 ns (output delay 6.6 ns). In func and bist the scan ports carry no data
+(``scan_en`` is 0), but the flops' scan-data checks are timed at the functional period, so the period is
+split as the top's chain wires need it: up to 7.9 mm between copies, which deliver ``scan_in`` by 7.14 ns
+and want ``ret_scan_out`` 3.52 ns after the edge at the slow corner (flat timing of runs r25 and r26).
+Inside, each feedthrough takes 1.0 ns and the last flop of a chain drives ``scan_out`` 1.1 ns after its
+edge.
 
 ``rdq_*`` gets one more nanosecond inside the partition because the lane's address register can be up to
 1.3 mm from the pin. The inner copy gives that nanosecond back by driving ``far_rdq_*`` within 2.6 ns.
@@ -853,19 +859,24 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Update latency
      - 12 at every bank
      - 12 at all eight banks, on the RTL and on the final netlists of both levels
-     - ``make latency``, ``make latency-netlist`` (runs r25 and r26)
+     - ``make latency``, ``make latency-netlist`` (runs r27 and r28)
    * - Partition setup slack, slow corner
      - At least 0
-     - +0.694 ns, sign-off, extracted
-     - Run r25 (base database)
+     - +0.166 ns (a scan feedthrough against its split budget), +0.570 ns to a register, sign-off,
+       extracted
+     - Run r27 (ECO database, SIGNOFF PASS)
    * - Partition hold slack, fast corner
      - At least 0
-     - +0.027 ns, sign-off, extracted
-     - Run r25 (base database)
+     - +0.027 ns (``rsp_data`` against its budget), +0.047 ns to a register, sign-off, extracted
+     - Run r27
    * - Top setup and hold slack
      - At least 0
-     - +0.058 ns and +0.050 ns after the top's ECO stage, sign-off, extracted
-     - Run r26
+     - +0.217 ns and +0.072 ns after the top's ECO stage, sign-off, extracted
+     - Run r28
+   * - Flat setup and hold across both levels, every mode
+     - At least 0, every partition budget kept
+     - +0.217 ns (slow) and +0.047 ns (fast), every budget kept
+     - Runs r27 and r28, ``make flat-sta``
    * - Partition utilization at RTL freeze
      - 52%
      - 51.9% before the placer's repairs, frozen outline
@@ -876,8 +887,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.031% in the partition, fed over its TopMetal1 pins; 0.31% at the top, fed at its TopMetal2 pins
-     - Runs r25 and r26
+     - 0.031% in the partition, fed over its TopMetal1 pins; TOPIR at the top, fed at its TopMetal2 pins
+     - Runs r27 and r28
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
@@ -890,7 +901,7 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Longest scan chain
      - About 1,000 flops
      - 962 at the top
-     - Runs r25 and r26, ``make scan-sim``
+     - Runs r27 and r28, ``make scan-sim``
 
 What is weak or missing:
 
@@ -918,10 +929,10 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- The scan shift simulation has run on the final netlists of both levels (runs r25 and r26, 30 chains).
+- The scan shift simulation has run on the final netlists of both levels (runs r27 and r28, 30 chains).
   The four-state reset check runs on the RTL only.
-- Flat timing across the levels (``make flat-sta``, runs r25 and r26) is met in every mode and corner,
-  and every link input budget is kept, but in func and bist mode the scan ports still carry the 4.0 ns
-  link budget, which the top's scan wires do not keep, and since run r26's clock pad the top's capture
-  registers need the BIST and response outputs to hold 0.217 to 0.249 ns, over their budgets of 0.05 and
-  0.15 ns. Both misses are on the sign-off pending list.
+- Flat timing across the levels (``make flat-sta``, runs r27 and r28) is met in every mode at the slow
+  and fast corners with every partition budget kept. The hold budgets of the responses and BIST results
+  differ by corner (0.40 ns at the slow corner, 0.27 and 0.25 ns elsewhere), since the top's registers
+  sit after the partitions' at the slow corner and before them at the fast one; flat timing is not run
+  at the typical corner.

@@ -149,3 +149,39 @@ DRC (862 rules, no marker), LVS, antennas, routing, gate-level simulation on the
 netlists from four starts each, equivalence, the RTL check and crossings pass.
 
 .. image:: r27_part_final.png
+
+Budgets again, on the top of run r28
+------------------------------------
+
+``make flat-sta`` on runs r27 and r28 met every path (setup +0.217 ns at the slow corner, hold +0.047 ns
+at the fast one) and failed on budgets again:
+
+.. code-block:: text
+
+   FAIL: bist_done (out) hold uses 0.328 ns at u_part1 against a budget of 0.250 ns
+   FAIL: bist_fail (out) hold uses 0.337 ns at u_part2 against a budget of 0.250 ns
+   FAIL: ft_rsp_data (out) setup uses 3.567 ns at u_part1 against a budget of 3.600 ns
+   FAIL: ovf (out) hold uses 0.341 ns at u_part2 against a budget of 0.270 ns
+   FAIL: rsp_data (out) hold uses 0.352 ns at u_part1 against a budget of 0.270 ns
+
+The top of run r28 has its registers 0.068 to 0.096 ns after the partitions' means at the slow corner and
+0.058 to 0.072 ns before them at the fast one (its pad adds 0.156 and 0.066 ns). So the hold that the top
+needs at the slow corner (0.352 ns for ``rsp_data``) is more than the partition gives at the fast corner
+(0.297 ns), while at its own corner each side has plenty (the top needs 0.141 ns at the fast corner, the
+partition gives 0.748 ns at the slow one). No single figure lies between both, so the hold budgets of
+``rsp_*``, ``ovf``, ``bist_done`` and ``bist_fail`` now follow the corner: 0.40 ns at sign-off's slow
+corner (``SIGNOFF_CORNER``), 0.27 and 0.25 ns at the others and in the flow; ``make flat-sta`` sets the
+same variable, so it reads the budget of the corner that it times. The far responses, which cross the
+top's centre from the inner copy's ``ft_rsp_*`` to the readout's output register, now get 3.1 ns to the
+pin (output delay 6.6 ns); the feedthrough register drives them 2.05 ns after its edge.
+
+The third whole run, on the same ECO database with these budgets, into its own folder while the top's
+ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntff_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Output hold to spare: 0.348 ns (slow, against 0.40), 0.187 ns (typical) and 0.027 ns (fast), all on
+``rsp_data[57]``; setup is unchanged at +0.166 ns. It replaced the second run's folder after the top's
+run, whose levels check read the second run (the same GDS and RTL).

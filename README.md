@@ -9,21 +9,22 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_top routed (run r26): the 6:1 strip with four partitions and the centre region between the inner two](runs/r26_top_final.png)
+![ntff_top routed (run r28): the 6:1 strip with four partitions and the centre region between the inner two](runs/r28_top_final.png)
 
-The design is **not signed off**. The figures below come from the commit that lands this README, with
-partition run r25 (its base database) and top run r26. The partition now meets timing (setup +0.694 ns,
-hold +0.027 ns), DRC, LVS, antennas, IR drop, gate-level simulation and mutants at sign-off, and fails on
-12 pins over the 0.6 ns slew limit (277 in run r23) and 2 clock pins over the 150 ps clock slew limit at
-the typical corner. The flow now estimates wires with values fitted to the partition's own extraction,
-which took the slew misses from 277 to 12; the ECO stage that buffers the rest routed clean in 96
-minutes in a first run that was lost; its second run ended after the sign-off runs, and its database
-has no pin over a slew or capacitance limit at any corner (sign-off `--only` the physical checks), but
-the top and the figures below still rest on the base database. The top
-passes every check that it ran (setup +0.058 ns, hold +0.050 ns, no pin over a limit, clean routing and
-LVS, clock skew within 0.15 ns at both corners); DRC was not run on it, and its levels check fails because
-the partition is not signed off. `signoff/pending` lists every open item with its figure, and the
-section on open items below says what is closed and what is not.
+The partition is **signed off**: its whole sign-off run on the ECO database of run r27 ends SIGNOFF PASS
+(setup +0.166 ns, hold +0.027 ns, no pin over a slew, capacitance or clock-slew limit, DRC, LVS,
+antennas, IR drop, gate-level simulation and mutants). The top of run r28, built on that partition's
+views, is **not signed off**: every check of its whole run passes except DRC, which marks five
+partition wires under the minimum metal area. Sign-off reads the partitions at the top as black boxes,
+with their metal near the edges and none of their vias, and those five wires end in via stacks there;
+in the top's GDS, merged with their via pads, they meet the rule (`make top-drc-area`), and the
+partition's own DRC passes on the same GDS. They stand in `signoff/pending` as tool items, so the top's
+verdict is SIGNOFF OPEN. Flat timing across both levels passes in every mode and corner with every
+partition budget kept (`make flat-sta`). The figures below come from the commit that lands this
+README, with partition run r27 and top run r28. `make signoff`, the rebuild of every level from a clean
+checkout in one command, has not been run: its steps were run one by one for these runs, and release
+1.0 has not been cut. `signoff/pending` lists every open item with its figure, and the section on open
+items below says what is closed and what is not.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -115,28 +116,27 @@ machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Partition electrical (run r25, base database): 12 pins over the 0.6 ns slew limit at the slow corner
-  (277 in run r23) and lane 1's real SRAM BIST input `A_BIST_BM[20]` at 0.52 ns against its 0.38 ns at
-  the fast corner. They are nets detoured past the neck between the north arm and the channel, beside
-  lane 1's real SRAM. The flow now estimates wires with values fitted to the partition's extraction
-  (`flow/ntff_part/layer_rc.tcl`), which took the misses from 277 to 12. The ECO stage that buffers the
-  rest changed 23 nets and routed clean in 96 minutes, but that run was lost in its last lines to a
-  script edited while it ran. Its second run ended after this landing's sign-off runs: on that database no
-  pin is over a slew or capacitance limit at any corner, setup +0.696 ns and hold +0.047 ns, routing
-  clean (`--only` the physical checks; mutants, gate-level simulation, DRC and LVS not yet run on it).
-  Both levels were built and signed off on the base database (`PART_VARIANT=base`, `-D variant=base`),
-  and the top has yet to be rebuilt on the ECO database.
-- Partition clocks (run r25): 2 of 4,019 clock pins at 180 ps (1 at 178 ps on the ECO database) against
-  the 150 ps clock slew limit at the typical corner, on a gated clock of the phasor's configuration registers in the north arm. The ECO
-  stage does not repair clock nets.
-- The top's run r26 left out DRC (last run on the top of run r21, clean); LVS passed in a run of its own.
-  Its levels check is open because the partition is not signed off. `make signoff`, the rebuild of every
-  level from a clean checkout in one command, has not been run; its steps were run one by one for runs
-  r25 and r26.
-- `make flat-sta` fails on budgets while every flat slack is met: the scan ports' 4.0 ns budget in func
-  and bist, where `scan_en` is 0, and, since run r26's clock pad put the top's registers later, the hold
-  budgets of the partition's BIST and response outputs (0.217 to 0.249 ns needed at the slow corner
-  against 0.05 and 0.15 ns). `make top-clock-skew` passes (0.050 ns slow, 0.121 ns fast).
+- Top DRC (run r28): five minimum-area markers (four `M3.d`, one `M2.d`), each on a partition wire of
+  0.57 x 0.20 um that ends in a via stack 1.8 to 2.8 um inside a copy's edge. Sign-off checks the top
+  with the partitions as black boxes: it keeps their metal near the edges and leaves their vias out, so
+  these wires lose their via pads in its copy of the GDS. In the top's own GDS, merged with the pads,
+  each polygon is 0.146 um2 against the 0.144 um2 rule (`make top-drc-area`, which
+  `make top-drc-area-bad` shows failing on sign-off's copy), and the partition's DRC, which reads the
+  same partition GDS with its vias, passes. They are listed as tool items in `signoff/pending`.
+- The top's DRC leaves out the kit's extra rule set (`[decks] extra_rules = false`), as sign-off does
+  at a release of over 10,000 cells: in the first whole run of run r28 its latch-up pair LU.c and LU.c1
+  had not ended after 100 minutes over the flat strip. The main rule set runs in full; the partition's
+  DRC runs the extra rules too.
+- `make signoff`, the rebuild of every level from a clean checkout in one command, has not been run. Its
+  steps were run one by one for runs r27 and r28: the partition's ECO stage on the base database of run
+  r25, whose stages before the ECO were built with the earlier port budgets (the base already kept the
+  new ones), then the views, the top, its ECO stage and both sign-off runs. Release 1.0 has not been
+  cut. `make signoff` now runs the partition's sign-off beside the top's flow and the top's sign-off at
+  three jobs; that order has not been run yet.
+- The partition's hold budgets on the responses and BIST results differ by corner (0.40 ns at the slow
+  corner, 0.27 and 0.25 ns elsewhere), because the top's registers sit after the partitions' at the
+  slow corner and before them at the fast one. Flat timing holds both sides to them at the slow and
+  fast corners only; the typical corner takes the fast corner's figure.
 - One control mutant survives on the top's draw: bit 16 of step control's reseed count stuck at 1,
   which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
   only in an extra bench run. On the partition's draw 27 of 30 and 17 of 20 are caught.

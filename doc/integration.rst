@@ -9,7 +9,8 @@ and TopMetal2, so the chip can route nothing over the block. Ports, registers an
 specified in Interface, and the design in the Specification.
 
 Positions in these notes come from the routed block of run r24 on the 6:1 strip, whose floorplan is the
-one of run r22 and of run r26, and its partition of run r23, whose outline and pins run r25 keeps. ``make handoff`` writes the same figures from the routed
+one of run r22 and of runs r26 and r28, and its partition of run r23, whose outline and pins runs r25
+and r27 keep. ``make handoff`` writes the same figures from the routed
 databases of each run.
 
 Outline and placement in the strip
@@ -377,9 +378,10 @@ The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its t
 which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
 from a sign-off run whose report records the same database, by its sha256, as the one handed off.
 ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
-``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r25 and r26 was built
-with ``make handoff PART_VARIANT=base HANDOFF_RUN=r26``, since the partition's ECO stage did not end in
-time in run r25; its GDS check passed at both levels.
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r27 and r28 was built
+with ``make handoff HANDOFF_RUN=r28`` from the partition's ECO database and the top's, both signed off,
+at commit e27541c with the documents still being edited (its manifest says ``dirty``); its GDS check
+passed at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -887,7 +887,7 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.031% in the partition, fed over its TopMetal1 pins; TOPIR at the top, fed at its TopMetal2 pins
+     - 0.031% in the partition, fed over its TopMetal1 pins; 0.29% at the top, fed at its TopMetal2 pins
      - Runs r27 and r28
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)

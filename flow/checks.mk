@@ -82,14 +82,17 @@ top-drc-area:
 	cd $(ROOT) && $(PYTHON_EXE) scripts/drc_area_markers.py $(TOP_DRC_GDS) ntff_top $$reports 2>&1 | grep -v '^Warning'; \
 	exit $${PIPESTATUS[0]}
 
-# The same markers on sign-off's own copy of the GDS, where the partitions' vias are left out, must fail.
+# The five markers of run r28 (tests/cases/drc_area_r28_markers.lyrdb) on sign-off's own copy of the
+# GDS, where the partitions' vias are left out, must fail as too small.
 top-drc-area-bad:
-	@reports=$$(ls $(SIGNOFF_TOP)/drc/*.lyrdb 2>/dev/null); \
-	[ -n "$$reports" ] && [ -f $(SIGNOFF_TOP)/drc/checked.gds ] || { echo "top-drc-area-bad: no DRC run in $(SIGNOFF_TOP)/drc"; exit 1; }; \
-	cd $(ROOT) && ! $(PYTHON_EXE) scripts/drc_area_markers.py $(SIGNOFF_TOP)/drc/checked.gds ntff_top $$reports \
-	  > $(CHECKS_WORK)/drc_area_bad.log 2>&1 || { echo "top-drc-area-bad: the markers passed on sign-off's copy"; exit 1; }; \
-	grep -q '^DRC_AREA FAIL' $(CHECKS_WORK)/drc_area_bad.log || { tail -3 $(CHECKS_WORK)/drc_area_bad.log; exit 1; }; \
-	echo "top-drc-area-bad: PASS, the markers fail on sign-off's copy of the GDS"
+	@[ -f $(SIGNOFF_TOP)/drc/checked.gds ] || { echo "top-drc-area-bad: no DRC run in $(SIGNOFF_TOP)/drc"; exit 1; }; \
+	mkdir -p $(CHECKS_WORK); \
+	cd $(ROOT) && ! $(PYTHON_EXE) scripts/drc_area_markers.py $(SIGNOFF_TOP)/drc/checked.gds ntff_top \
+	  tests/cases/drc_area_r28_markers.lyrdb > $(CHECKS_WORK)/drc_area_bad.log 2>&1 || \
+	  { echo "top-drc-area-bad: the markers passed on sign-off's copy"; exit 1; }; \
+	[ $$(grep -c 'merged polygon .* under 0.144' $(CHECKS_WORK)/drc_area_bad.log) -eq 5 ] || \
+	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
+	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
 # sign-off runs of each level into its own folder; only SIGNOFF PASS counts
 signoff-part:

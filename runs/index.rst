@@ -229,6 +229,15 @@ Runs
      - 0 (r25)
      - 0 (KLayout and router)
      - 577,525
+   * - r28
+     - ``ntff_top`` on the views of r27's ECO database, ECO stage with one clock pad
+     - GDS, whole sign-off run: SIGNOFF PASS (extra DRC rule set left out, as at a release)
+     - +0.217 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 588,883
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -16,16 +16,16 @@ ntff_part,timed_endpoints,34860
 ntff_part,wire_length_um,2.06533e+06
 ntff_top,bench_readout_latency,9
 ntff_top,bench_step_cycles,1019
-ntff_top,cell_area_um2,588386
+ntff_top,cell_area_um2,588883
 ntff_top,core_area_um2,1.03101e+07
 ntff_top,die_area_um2,1.03823e+07
 ntff_top,excepted_endpoints,536
 ntff_top,exceptions,15
-ntff_top,hold_slack_ns,0.050343
+ntff_top,hold_slack_ns,0.071792
 ntff_top,max_delays_ns,10
 ntff_top,period_ns,10
-ntff_top,power_mw,157.285
-ntff_top,setup_slack_ns,0.057797
+ntff_top,power_mw,157.229
+ntff_top,setup_slack_ns,0.217157
 ntff_top,synth_cells,21304
 ntff_top,timed_endpoints,42481
-ntff_top,wire_length_um,2.21547e+06
+ntff_top,wire_length_um,2.21701e+06

@@ -123,8 +123,8 @@ command = "bash scripts/latency.sh"
 says = "LATENCY FAIL"
 
 # The kit's extra rule set (its maximum runset) is left out at the top, as sign-off does at a release
-# of over 10,000 cells. In run r28 its latch-up pair LU.c and LU.c1 had not ended after 100 minutes on
-# one thread over the flat 10.4 mm2 strip, where the partition's own DRC runs the whole set in 12
-# minutes on its layout. The main rule set runs in full.
+# of over 10,000 cells. In run r28 its latch-up pair LU.c and LU.c1 had not ended after 107 minutes on
+# one thread over the flat 10.4 mm2 strip, where the partition's own DRC runs the whole set in at most
+# 17 minutes a rule file on its layout. The main rule set runs in full.
 [decks]
 extra_rules = false

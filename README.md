@@ -11,20 +11,19 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r28): the 6:1 strip with four partitions and the centre region between the inner two](runs/r28_top_final.png)
 
-The partition is **signed off**: its whole sign-off run on the ECO database of run r27 ends SIGNOFF PASS
-(setup +0.166 ns, hold +0.027 ns, no pin over a slew, capacitance or clock-slew limit, DRC, LVS,
-antennas, IR drop, gate-level simulation and mutants). The top of run r28, built on that partition's
-views, is **not signed off**: every check of its whole run passes except DRC, which marks five
-partition wires under the minimum metal area. Sign-off reads the partitions at the top as black boxes,
-with their metal near the edges and none of their vias, and those five wires end in via stacks there;
-in the top's GDS, merged with their via pads, they meet the rule (`make top-drc-area`), and the
-partition's own DRC passes on the same GDS. They stand in `signoff/pending` as tool items, so the top's
-verdict is SIGNOFF OPEN. Flat timing across both levels passes in every mode and corner with every
-partition budget kept (`make flat-sta`). The figures below come from the commit that lands this
-README, with partition run r27 and top run r28. `make signoff`, the rebuild of every level from a clean
-checkout in one command, has not been run: its steps were run one by one for these runs, and release
-1.0 has not been cut. `signoff/pending` lists every open item with its figure, and the section on open
-items below says what is closed and what is not.
+Both levels are **signed off** on their final databases: the partition's whole sign-off run on the ECO
+database of run r27 and the top's whole run of run r28, built on that partition's views, end SIGNOFF
+PASS. The partition meets setup +0.166 ns and hold +0.027 ns with no pin over a slew, capacitance or
+clock-slew limit; the top meets setup +0.217 ns and hold +0.072 ns; DRC, LVS, antennas, IR drop,
+gate-level simulation and mutants pass at both levels. Flat timing across both levels passes in every
+mode at the slow and fast corners with every partition budget kept (`make flat-sta`), and the project's
+own checks pass on these runs. The top's DRC runs the kit's main rule set but not its extra one, as
+sign-off does at a release of over 10,000 cells; with the extra set, sign-off's black-box view of the
+partitions marked five of their wires, which `make top-drc-area` finds clean in the top's GDS (see the
+open items). The figures below come from the commit that lands this README, with partition run r27 and
+top run r28. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
+been run: its steps were run one by one for these runs, and release 1.0 has not been cut.
+`signoff/pending` is empty; the section on open items below says what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -40,27 +39,27 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r25 and r26 |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r27 and r28 |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r25, r26) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r25 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r26 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r27, r28) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r27 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r28 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r26 |
-| Channels between partitions | 40 um | 20.16 um | r26 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.694 ns (slow), hold +0.027 ns (fast) | r25 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 12 slew pins at the slow corner (worst 1.623 ns; 277 in r23), one SRAM BIST input at the fast corner (0.52 ns against 0.38 ns), no capacitance pin; base database without its ECO stage | r25 |
-| Partition clock slew, typical corner | 150 ps | 180 ps at 2 of 4,019 clock pins | r25 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.058 ns (`bus_addr[1]` to `pairs[7]`), hold +0.050 ns | r26 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r26 |
-| Top routing | clean | clean | r26 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.058 ns (func, slow), hold +0.027 ns (fast); link input budgets and shift-mode scan budgets kept; not kept: the scan ports' 4.0 ns budget in func and bist, and the hold budgets of the BIST and response outputs (0.217 to 0.249 ns needed against 0.05 and 0.15) | r25, r26, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r25, r26 |
-| Current density, LEF DC limits | 100% | partition worst 13.3%, top worst 19.1% of the limit (Metal1) | r25, r26, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r25, r26 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.050 ns slow, 0.121 ns fast (0.221 ns slow in r24) | r26, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r25, r26 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on r26 (last run on r21, clean) | r25, r26 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r28 |
+| Channels between partitions | 40 um | 20.16 um | r28 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.166 ns (slow, a scan feedthrough against its split budget; +0.570 ns to a register), hold +0.027 ns (fast, `rsp_data` against its budget) | r27 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.578 ns, slow) | r27 |
+| Partition clock slew, typical corner | 150 ps | 107.7 ps worst of 4,019 clock pins (178 ps before the ECO stage split one leaf) | r27 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.217 ns (slow, `u_readout/rsp_select[0]` to `rd_data[40]`), hold +0.072 ns (fast) | r28 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r28 |
+| Top routing | clean | clean | r28 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.217 ns (func, slow), hold +0.047 ns (fast), every partition budget kept in every copy and mode | r27, r28, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.29% fed at its TopMetal2 pins | r27, r28 |
+| Current density, LEF DC limits | 100% | partition worst 13.3%, top worst 15.6% of the limit (Metal1) | r27, r28, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r27, r28 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.096 ns slow, 0.072 ns fast | r28, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r27, r28 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r27, r28 |
 
 ## Layout of the repository
 
@@ -109,24 +108,24 @@ with its planted faults.
 | `make scan-sim` | shift through every chain of the layout netlists |
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each, and the own checks |
+| `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
+| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=3), and the own checks |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
 
 ## Open items and known weaknesses
 
-- Top DRC (run r28): five minimum-area markers (four `M3.d`, one `M2.d`), each on a partition wire of
-  0.57 x 0.20 um that ends in a via stack 1.8 to 2.8 um inside a copy's edge. Sign-off checks the top
-  with the partitions as black boxes: it keeps their metal near the edges and leaves their vias out, so
-  these wires lose their via pads in its copy of the GDS. In the top's own GDS, merged with the pads,
-  each polygon is 0.146 um2 against the 0.144 um2 rule (`make top-drc-area`, which
-  `make top-drc-area-bad` shows failing on sign-off's copy), and the partition's DRC, which reads the
-  same partition GDS with its vias, passes. They are listed as tool items in `signoff/pending`.
 - The top's DRC leaves out the kit's extra rule set (`[decks] extra_rules = false`), as sign-off does
-  at a release of over 10,000 cells: in the first whole run of run r28 its latch-up pair LU.c and LU.c1
-  had not ended after 100 minutes over the flat strip. The main rule set runs in full; the partition's
-  DRC runs the extra rules too.
+  at a release of over 10,000 cells. In the first whole run of run r28, with the set, its latch-up pair
+  LU.c and LU.c1 had not ended after 107 minutes over the flat strip, and its minimum-area rules marked
+  five partition wires (four `M3.d`, one `M2.d`) of 0.57 x 0.20 um that end in a via stack 1.8 to 2.8 um
+  inside a copy's edge. Sign-off checks the top with the partitions as black boxes, keeping their metal
+  near the edges and none of their vias, so in its copy of the GDS these wires lose their via pads. In
+  the top's own GDS, merged with the pads, each polygon is 0.146 um2 against the rule's 0.144 um2
+  (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
+  partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
+  set runs in full at the top and passes.
 - `make signoff`, the rebuild of every level from a clean checkout in one command, has not been run. Its
   steps were run one by one for runs r27 and r28: the partition's ECO stage on the base database of run
   r25, whose stages before the ECO were built with the earlier port budgets (the base already kept the

@@ -106,13 +106,13 @@ signoff-top:
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
 # Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own
-# checks. Every step runs, so the list shows all results, and any failure fails the target. The
+# checks. The list shows every step's result, and any failure fails the target. The
 # partition's sign-off runs beside the top's flow, which reads only its views; the top's sign-off,
-# whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs, since its
-# DRC takes most of the machine's memory.
+# whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs. A step
+# whose inputs come from a failed step is not run, and fails.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top scan-sim xprop latency-netlist \
   flat-sta current-density top-clock-skew top-drc-area part-check-floorplan top-check-floorplan
-JOBS_TOP ?= 3
+JOBS_TOP ?= 6
 
 signoff:
 	@$(MAKE) --no-print-directory part-clean
@@ -122,11 +122,14 @@ signoff:
 	step() { name=$$1; shift; \
 		if $(MAKE) --no-print-directory $$name "$$@" > $(CHECKS_WORK)/make_$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
 		printf '%-22s %s  build/checks/make_%s.log\n' $$name $$result $$name | tee -a $(CHECKS_WORK)/signoff.txt; }; \
-	step part-final; step part-eco; \
-	step signoff-part & \
-	step top-part-views; step top-final; step top-eco; \
+	after() { before=$$1; shift; \
+		if grep -q "^$$before *PASS" $(CHECKS_WORK)/signoff.txt; then step "$$@"; \
+		else printf '%-22s FAIL  not run, since %s failed\n' $$1 $$before | tee -a $(CHECKS_WORK)/signoff.txt; fi; }; \
+	step part-final; after part-final part-eco; \
+	after part-eco signoff-part & \
+	after part-eco top-part-views; after top-part-views top-final; after top-final top-eco; \
 	wait; \
-	step signoff-top JOBS=$(JOBS_TOP); \
+	after top-eco signoff-top JOBS=$(JOBS_TOP); \
 	for name in $(filter-out part-final part-eco top-part-views top-final top-eco signoff-part signoff-top,$(SIGNOFF_STEPS)); do \
 		step $$name; \
 	done; \

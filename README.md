@@ -109,7 +109,7 @@ with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=3), and the own checks |
+| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.

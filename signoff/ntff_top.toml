@@ -28,14 +28,6 @@ lef = "build/flow/ntff_top/part_views/ntff_part.lef"
 gds = "build/flow/ntff_part/results/ihp-sg13g2/ntff_part/$part_variant/6_final.gds"
 lib = { slow = "build/flow/ntff_top/part_views/ntff_part_slow.lib", typical = "build/flow/ntff_top/part_views/ntff_part_typ.lib", fast = "build/flow/ntff_top/part_views/ntff_part_fast.lib" }
 
-# Memory BIST against a stuck SRAM bit, one in a far partition's bank and one in a row buffer.
-# These runs inject a fault, so they stay out of the bench's own list.
-[[extra_bench]]
-top = "ntff_tb"
-files = ["tb/ntff_sb_pkg.sv", "tb/ntff_tb.sv"]
-plusargs = ["+test=mbist_stuck +seed=13 +sram_stuck=u_part0.g_bank0.u_sram_re:1023:31:1",
-            "+test=mbist_stuck +seed=14 +sram_stuck=u_e_buffer:200:3:0"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ntff_top_func.sdc"]

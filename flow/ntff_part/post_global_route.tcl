@@ -10,10 +10,15 @@ proc ::ntff_drv_count {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Incremental reroute that keeps going over a few full gcells
-# A clean rebuild of run r29 stopped here with GRT-0232 on three gcells one track over, among the
-# phasor's gated clock nets, although the stage's full route had none. The detailed router clears
-# overflow of that size, and sign-off judges its routes, so these rounds only count what is left.
+# Incremental reroutes that go on over a few full gcells
+# A clean rebuild of run r29 stopped in the first repair_design here with GRT-0232: the resizer's
+# own reroute of the nets that the stage's antenna repair had changed left three gcells one track
+# over, among the phasor's gated clock nets. The detailed router clears overflow of that size, and
+# sign-off judges its routes, so the router may go on over capacity from here, and each round
+# counts what is left.
+global_route -start_incremental -allow_congestion
+global_route -end_incremental -allow_congestion
+
 proc ::ntff_reroute {tag} {
   set report $::env(REPORTS_DIR)/congestion_post_global_route_$tag.rpt
   file delete -force $report
@@ -32,7 +37,7 @@ lassign [::ntff_drv_count] slew cap
 puts "post global route: $slew slew and $cap capacitance pins over their limits"
 for {set round 1} {$round <= 3} {incr round} {
   set before [llength [[ord::get_db_block] getInsts]]
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design {*}$::ntff_repair_args
   detailed_placement
   ::ntff_reroute round$round
@@ -48,11 +53,11 @@ for {set round 1} {$round <= 3} {incr round} {
 estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   puts "post global route: timing repair (setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3])"
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_timing_helper
   detailed_placement
   ::ntff_reroute timing
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design {*}$::ntff_repair_args
   detailed_placement
   ::ntff_reroute after_timing

@@ -66,7 +66,7 @@
       "+test=reset_apb,apb_sequences,mbist_stuck +seed=4 +sram_stuck=u_e_buffer:200:3:0",
       "+test=reset_both,reset_in_run +seed=5",
       "+test=tiny,step1023 +seed=6",
-      "+test=saturation,mbist_stuck +seed=7 +sram_stuck=u_part0.g_bank0.u_sram_re:1023:31:1",
+      "+test=saturation,mbist_stuck +seed=7 +sram_stuck=u_part0.*g_bank0.u_sram_re:1023:31:1",
       "+test=errors +seed=8",
       "+test=reseed +seed=9",
       "+test=bist +seed=10",

@@ -476,7 +476,8 @@ Test ports
      - Valid with ``mbist_done``: high if any SRAM failed.
 
 Entering and leaving BIST mode without ``mbist_start`` keeps every sum. ``test_mode`` and ``scan_en`` are low in functional and BIST modes. In BIST mode the APB port works as
-usual.
+usual. ``rst_n`` must stay high while a March test runs, from ``mbist_start`` to ``mbist_done``,
+because a core reset then drops the SRAMs' BIST enables and their port enables in the same cycle.
 
 Partition ports
 ---------------

@@ -807,12 +807,13 @@ same list with the top around the partition, so all four copies are tested.
      - Faces that sample a linear field at the Yee positions, each point compared with the field at
        its cell centre, then random geometries and frequency counts, faces of 256 x 2 and 2 x 256
        samples, overlapping index ranges, gaps between beats and ``rd_ready`` held low.
-   * - ``test=mbist_stuck`` (two seeds, extra bench of the top)
-     - Memory BIST with one SRAM bit held stuck by the SRAM model (``+sram_stuck``), bit 31 of word
-       1,023 at 1 in the real SRAM of ``u_part0``'s bank 0 and bit 3 of word 200 at 0 in the E row
-       buffer. Two March tests in turn must each end with ``mbist_done`` and ``mbist_fail`` high, and
-       ``mbist_done`` must fall with ``mbist_en``. These runs plant a fault, so they count for coverage
-       and mutants only and stay out of the bench's own list.
+   * - ``test=mbist_stuck`` (after ``saturation`` and after ``apb_sequences``)
+     - Memory BIST with one SRAM bit held stuck by the SRAM model (``+sram_stuck``) for the whole run,
+       bit 31 of word 1,023 at 1 in the real SRAM of ``u_part0``'s bank 0 (after ``saturation``, which
+       uses sums below index 48) and bit 3 of word 200 at 0 in the E row buffer (after
+       ``apb_sequences``, whose faces are at most 6 wide). The March test must end with ``mbist_done``
+       and ``mbist_fail`` high, and ``mbist_done`` must fall with ``mbist_en``. The tests before it
+       never touch the stuck word, so the fault joins two of the bench's own runs.
 
 The bench also holds two figures to their limits. A workload step over 1,050 cycles fails
 ``test=workload``, and an idle readout over 10 cycles fails any run that measures one, which is every
@@ -895,8 +896,7 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Runs r03 and r04
    * - Mutants caught
      -
-     - 30 of 30 over all modules, 19 of 20 in control logic (29 of 30 and 19 of 20 by the bench's own
-       runs)
+     - 30 of 30 over all modules, 19 of 20 in control logic, by the bench's own runs
      - ``make mutants``
    * - Longest scan chain
      - About 1,000 flops
@@ -905,10 +905,23 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
 
 What is weak or missing:
 
-- One mutant survives. Bit 16 of step control's reseed count stuck at 1 shows only after 65,536 reseeds
-  (about 2^26 steps), which no simulation reaches. ``mbist_fail`` stuck at 0 is caught only by
-  ``test=mbist_stuck``, which is an extra bench and does not count at a release, where the bench's own
-  runs catch 29 of 30.
+- One mutant survives on the top's draw. Bit 16 of step control's reseed count stuck at 1 shows only
+  after 65,536 reseeds (about 2^26 steps), which no simulation reaches.
+- Six mutants survive on the partition's draw, because the bench reaches the partition only through the
+  top, whose registers mask them. The partition's reset synchronizer with its first stage stuck at 1,
+  or with ``test_mode`` stuck at 1, releases the partition 1 to 3 edges early, while every input that
+  could act then comes from a top register still held in reset. An inverted clock at the gate of a
+  frequency's step phasor loads it half a cycle early, and the rotator reads it within 8 cycles of a
+  marker, long after the APB write. ``in_cfg_valid`` inverted writes each configuration word a cycle
+  late, which shows only with two writes in one cycle or a load right after a write, and the APB
+  bridge takes one transfer in 10 cycles. ``far_cfg_valid`` and an SRAM wrapper's ``bist_enable``
+  without their resets differ only while ``rst_n`` is low, when nothing writes or reads. A bench at the
+  partition's own pins could reach the first four, but it would be an extra bench, which does not count
+  at a release.
+- A core reset during a running March test is not supported. The reset clears the SRAM wrapper's
+  ``bist_enable`` and the engine's enables in the same cycle, so a port can be enabled on an edge next
+  to a change of its ``*_BIST_EN``, which the SRAM model flags. No run asserts ``rst_n`` in BIST mode,
+  and the Interface does not allow for it.
 - The bench runs in Verilator, which has two states, so an X or a partial word can never show at a
   port. A core reset that leaves ``apb_rdata`` partly loaded or ``apb_slverr`` metastable needs real
   delays, which neither the RTL nor sign-off's gate-level simulation has, and is left to sign-off's

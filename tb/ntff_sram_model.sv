@@ -83,7 +83,8 @@ module ntff_sram_model #(
   // stuck bit
   // +sram_stuck=PATH:WORD:BIT:LEVEL holds one bit of one word at LEVEL in every instance whose
   // path contains PATH. Brackets are dropped from the path first, so g_bank[0] is given as
-  // g_bank0 and the plusarg needs no quoting in a shell.
+  // g_bank0 and the plusarg needs no quoting in a shell. A '*' in PATH stands for any text, since
+  // a gate-level simulation renames generate scopes (u_part0.u_g_bank0 for u_part0.g_bank0).
   string path;
   int    stuck_word = -1;
   int    stuck_bit;
@@ -98,11 +99,27 @@ module ntff_sram_model #(
     return result;
   endfunction
 
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+  function automatic bit contains(string text, string pattern);
+    int    start;
+    int    found;
+    string part;
+    start = 0;
+    part = "";
+    for (int p = 0; p <= pattern.len(); p++)
+      if (p == pattern.len() || pattern[p] == "*") begin
+        found = -1;
+        for (int i = start; i + part.len() <= text.len() && found < 0; i++)
+          if (text.substr(i, i + part.len() - 1) == part)
+            found = i;
+        if (part.len() > 0 && found < 0)
+          return 1'b0;
+        if (part.len() > 0)
+          start = found + part.len();
+        part = "";
+      end
+      else
+        part = {part, pattern.substr(p, p)};
+    return 1'b1;
   endfunction
 
   string request;

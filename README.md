@@ -138,7 +138,12 @@ machine; CI starts with an empty one.
   fast corners only; the typical corner takes the fast corner's figure.
 - One control mutant survives on the top's draw: bit 16 of step control's reseed count stuck at 1,
   which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
-  only in an extra bench run. On the partition's draw 27 of 30 and 17 of 20 are caught.
+  in two of the bench's own runs. On the partition's draw 27 of 30 and 17 of 20 are caught: the six
+  survivors change only the partition's reset release, a gated phasor load, a configuration write's
+  cycle, or registers while reset is held, which the top's registers mask (Specification, section
+  Verification). They stay listed, since a bench at the partition's pins would not count at a release.
+- A core reset during a running March test drops the SRAMs' BIST and port enables in the same cycle;
+  the Interface now asks that `rst_n` stay high from `mbist_start` to `mbist_done`, and no run tries it.
 - The bench is two-state, so an unknown or partial `apb_rdata` across a core reset cannot show in
   simulation; sign-off's crossing check covers the structure.
 - The reference model is untimed, and the Murphi models use cut-down path lengths; their headers say what

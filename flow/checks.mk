@@ -94,15 +94,17 @@ top-drc-area-bad:
 	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
 	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
-# sign-off runs of each level into its own folder; only SIGNOFF PASS counts
+# sign-off runs of each level into its own folder; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--release
+# for the release bars)
+SIGNOFF_RUN_FLAGS ?=
 signoff-part:
 	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_part.toml --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
+	cd $(ROOT) && signoff run signoff/ntff_part.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_part.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_top.toml --out $(SIGNOFF_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top.txt
+	cd $(ROOT) && signoff run signoff/ntff_top.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
 # Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own

@@ -65,11 +65,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   puts "post global route after timing repair: $slew slew and $cap capacitance pins over their limits"
 }
 
-# The new wires get the stage's antenna repair too.
-if {[check_antennas] > 0} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-}
+# Antennas on the new wires are left to the repair after detailed routing. In the clean rebuild of
+# run r29 a repair here, with the router allowed over capacity, stalled for over ten minutes
+# rerouting the diodes' nets among the phasor's gated clocks.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

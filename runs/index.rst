@@ -238,6 +238,15 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 588,883
+   * - r29
+     - both, ``make signoff`` from a clean clone (attempt d, commit 9da73df)
+     - ``ntff_part`` base to GDS; ECO stage stalled in its incremental global route; top not reached
+     - +0.135 (base, flow's final report)
+     - 0 (base)
+     - +0.017 (base, flow's final report)
+     - 0 (global route)
+     - 0 (router, base)
+     - 582,858 (base)
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -11,19 +11,26 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r28): the 6:1 strip with four partitions and the centre region between the inner two](runs/r28_top_final.png)
 
-Both levels are **signed off** on their final databases: the partition's whole sign-off run on the ECO
-database of run r27 and the top's whole run of run r28, built on that partition's views, end SIGNOFF
-PASS. The partition meets setup +0.166 ns and hold +0.027 ns with no pin over a slew, capacitance or
+Both levels pass sign-off on the final databases of runs r27 and r28: the partition's whole sign-off
+run on the ECO database of run r27 and the top's whole run of run r28, built on that partition's views,
+end SIGNOFF PASS. The partition meets setup +0.166 ns and hold +0.027 ns with no pin over a slew, capacitance or
 clock-slew limit; the top meets setup +0.217 ns and hold +0.072 ns; DRC, LVS, antennas, IR drop,
 gate-level simulation and mutants pass at both levels. Flat timing across both levels passes in every
 mode at the slow and fast corners with every partition budget kept (`make flat-sta`), and the project's
 own checks pass on these runs. The top's DRC runs the kit's main rule set but not its extra one, as
 sign-off does at a release of over 10,000 cells; with the extra set, sign-off's black-box view of the
 partitions marked five of their wires, which `make top-drc-area` finds clean in the top's GDS (see the
-open items). The figures below come from the commit that lands this README, with partition run r27 and
-top run r28. `make signoff`, the rebuild of every level from a clean checkout in one command, has not
-been run: its steps were run one by one for these runs, and release 1.0 has not been cut.
-`signoff/pending` is empty; the section on open items below says what else is open.
+open items). The figures below come from partition run r27 and top run r28, whose steps were run one by one.
+
+`make signoff`, the rebuild of every level from a clean checkout in one command, has not yet passed,
+so the design is not signed off from a clean build and release 1.0 has not been cut. Run r29 started
+it four times from clean clones. Three attempts stopped in the partition's global route, each on a
+fault of the flow's hook that is now fixed. The fourth (commit 9da73df) routed the partition's base
+database clean, with setup met, after 2 h 11 min of detailed routing, and its ECO stage then stalled
+in the global router's reroute among the phasor's clocks, where the partition now routes about twice
+as crowded as in run r25 (see the open items and the run's record). Neither level has been signed off
+from that clean build. `signoff/pending` is empty; the section on open items below says what else is
+open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -109,7 +116,7 @@ with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks |
+| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS="--release --record"` at a release |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -126,12 +133,15 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- `make signoff`, the rebuild of every level from a clean checkout in one command, has not been run. Its
-  steps were run one by one for runs r27 and r28: the partition's ECO stage on the base database of run
-  r25, whose stages before the ECO were built with the earlier port budgets (the base already kept the
-  new ones), then the views, the top, its ECO stage and both sign-off runs. Release 1.0 has not been
-  cut. `make signoff` now runs the partition's sign-off beside the top's flow and the top's sign-off at
-  three jobs; that order has not been run yet.
+- `make signoff` from a clean checkout has not passed (run r29). The partition's base database is
+  rebuilt clean with the current port budgets, but its channel's north-east corner, where the phasor's
+  gated configuration clocks run, now has 856 gcells over 90% of their tracks against 463 in run r25.
+  Detailed routing took 27 iterations and 2 h 11 min, the global-route hook needed two fixes, and the
+  ECO stage's reroute of 136 nets stalled there, taking the non-default rule off one clock net after
+  another. A placement density screen over that corner, and fewer repair rounds at global route, are
+  the next steps. Runs r27 and r28, which pass sign-off, were built step by step: the partition's ECO
+  stage ran on a base database of run r25, built before the last port budgets (the base already met
+  them). Release 1.0 has not been cut, and `make handoff` was last built from runs r27 and r28.
 - The partition's hold budgets on the responses and BIST results differ by corner (0.40 ns at the slow
   corner, 0.27 and 0.25 ns elsewhere), because the top's registers sit after the partitions' at the
   slow corner and before them at the fast one. Flat timing holds both sides to them at the slow and

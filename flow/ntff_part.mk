@@ -2,10 +2,13 @@
 
 NTFF_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PART_WORK = $(NTFF_ROOT)/build/flow/ntff_part
+# Threads of the partition's flow and ECO stage. They run alone in make signoff, and detailed
+# routing is most of their time. The flow gave the same results at 4 and 8 threads.
+PART_CORES ?= 14
 PART_CONFIG = $(NTFF_ROOT)/flow/ntff_part/config.mk
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ntff_part/base
 PART_ORFS = cd $(NTFF_ROOT) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
-  WORK_HOME=$(PART_WORK) NUM_CORES=8
+  WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_CORES)
 
 .PHONY: part-fresh part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract \
   part-timing-place part-timing-cts part-check-floorplan part-check-floorplan-bad part-early part-clean
@@ -66,7 +69,7 @@ part-eco: $(PART_RESULTS)/6_final.odb
 	  ECO_LAYER_ADJUST="Metal2 0.6 Metal3 0.35 Metal4 0.0 Metal5 0.0" ECO_LAYER_RC=$(NTFF_ROOT)/flow/ntff_part/layer_rc.tcl ECO_DESIGN_MARGIN=20 \
 	  ECO_PRE_REPAIR_TCL=$(NTFF_ROOT)/flow/ntff_part/eco_clock_leaves.tcl \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -exit -threads 10 -log $(PART_ECO)/eco.log flow/common/eco.tcl
+	  openroad -no_init -exit -threads $(PART_CORES) -log $(PART_ECO)/eco.log flow/common/eco.tcl
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session

@@ -26,3 +26,21 @@ check_placement -verbose
 
 # new tree and repair cells onto the grid
 global_connect
+
+# No double-spacing rule on the phasor unit's gated clocks
+# The tree builder gives the root nets of every gated tree its non-default rule (double spacing).
+# The phasor unit's gated configuration and next-value clocks are small trees of five or six
+# registers each, and 104 of the partition's 118 nets with the rule are theirs, all in the
+# channel's north-east corner, where the partition routes hardest. From the CTS database of run
+# r29's attempt d, without the rule on those nets: gcells over 90% of their tracks at the final
+# global route 856 -> 564, slew pins through the global-route hook's rounds 66, 110, 72, 88, 79
+# -> 53, 31, 20, 22, 10, and no GRT-0273 (rule dropped for congestion). Without the rule on any
+# clock net the rounds diverged (setup -1.26 ns), so the main tree's nets keep it.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match *u_phasor* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "phasor clock nets without the non-default rule: $ndr_nets"

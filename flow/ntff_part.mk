@@ -56,6 +56,9 @@ part-final: part-fresh
 
 # ECO on the routed database: repairs with the routed wires' parasitics, then the stock final
 # report and GDS of the flow variant eco
+# After its routing, a round on the extracted wires buffers each driver still over a limit, and on
+# slew over 0.54 ns: sign-off's slow-corner extraction reads about 11% more than the flow's nominal
+# one, and run r27's worst sign-off slew was 0.578 ns against the 0.6 ns limit.
 PART_ECO = $(PART_WORK)/results/ihp-sg13g2/ntff_part/eco
 ECO_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 ECO_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -68,6 +71,7 @@ part-eco: $(PART_RESULTS)/6_final.odb
 	  ECO_FAST_LIBS="$(ECO_STDCELL)_fast_1p32V_m40C.lib $(ECO_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" \
 	  ECO_LAYER_ADJUST="Metal2 0.6 Metal3 0.35 Metal4 0.0 Metal5 0.0" ECO_LAYER_RC=$(NTFF_ROOT)/flow/ntff_part/layer_rc.tcl ECO_DESIGN_MARGIN=20 \
 	  ECO_PRE_REPAIR_TCL=$(NTFF_ROOT)/flow/ntff_part/eco_clock_leaves.tcl \
+	  ECO_EXTRACTED_ROUND=1 ECO_EXTRACTED_SLEW_NS=0.54 ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads $(PART_CORES) -log $(PART_ECO)/eco.log flow/common/eco.tcl
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

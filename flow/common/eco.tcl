@@ -44,13 +44,21 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-foreach net [$block getNets] {
-  set routed_pins([$net getName]) [net_pins $net]
+proc eco_snapshot {} {
+  global routed_pins routed_at routed_master
+  array unset routed_pins
+  array unset routed_at
+  array unset routed_master
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set routed_pins([$net getName]) [net_pins $net]
+  }
+  foreach inst [$block getInsts] {
+    set routed_at([$inst getName]) [$inst getLocation]
+    set routed_master([$inst getName]) [[$inst getMaster] getName]
+  }
 }
-foreach inst [$block getInsts] {
-  set routed_at([$inst getName]) [$inst getLocation]
-  set routed_master([$inst getName]) [[$inst getMaster] getName]
-}
+eco_snapshot
 
 # the level's own edits, ahead of the repairs (ECO_PRE_REPAIR_TCL)
 if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
@@ -131,40 +139,49 @@ proc eco_location {pins} {
   return [list [expr {double($x) / $count / $unit}] [expr {double($y) / $count / $unit}]]
 }
 
-set eco_buffers 0
-dict for {driver net} [eco_violators] {
-  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set source [eco_location [get_pins $driver]]
-  if {$source eq ""} {
-    puts "eco: no placed driver for $driver"
-    continue
-  }
-  set far {}
-  if {[llength $loads] > 2} {
-    lassign $source x0 y0
-    set ranked {}
-    foreach load $loads {
-      lassign [eco_location [list $load]] x y
-      lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+# Each driver over a limit gets a buffer. With split, its far half of the loads go to a buffer at their
+# centre when it has more than two, and else a buffer beside it takes all of its loads; with both, a
+# buffer beside it also takes what the split leaves it.
+proc eco_buffer_drivers {{mode split}} {
+  set eco_buffers 0
+  dict for {driver net} [eco_violators] {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
     }
-    set ranked [lsort -real -index 0 $ranked]
-    foreach item [lrange $ranked [expr {[llength $ranked] / 2}] end] {
-      lappend far [lindex $item 1]
+    set source [eco_location [get_pins $driver]]
+    if {$source eq ""} {
+      puts "eco: no placed driver for $driver"
+      continue
+    }
+    set far {}
+    if {[llength $loads] > 2} {
+      lassign $source x0 y0
+      set ranked {}
+      foreach load $loads {
+        lassign [eco_location [list $load]] x y
+        lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      foreach item [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+        lappend far [lindex $item 1]
+      }
+    }
+    if {[llength $far] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $far -location [eco_location $far] \
+        -buffer_name eco_split -net_name eco_split
+      incr eco_buffers
+    }
+    if {[llength $far] == 0 || $mode eq "both"} {
+      set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $loads -location $source \
+        -buffer_name eco_drive -net_name eco_drive
+      incr eco_buffers
     }
   }
-  if {[llength $far] > 0} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $far -location [eco_location $far] \
-      -buffer_name eco_split -net_name eco_split
-  } else {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $loads -location $source \
-      -buffer_name eco_drive -net_name eco_drive
-  }
-  incr eco_buffers
+  return $eco_buffers
 }
-puts "buffers for drivers over a limit: $eco_buffers"
+puts "buffers for drivers over a limit: [eco_buffer_drivers]"
 
 # ECO_SETUP_MARGIN covers what the slow corner's maximum RC adds over the nominal extraction on the
 # level's long paths.
@@ -174,56 +191,121 @@ repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move: the others are locked while they are legalized, so that
 # few routed nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists routed_master($name)]
-      && $routed_master($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of nets whose pins changed or moved are removed and routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![info exists routed_at([$inst getName])] || $routed_at([$inst getName]) ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
+proc eco_legalize {} {
+  global routed_master
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists routed_master($name)]
+        && $routed_master($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires of nets whose pins changed or moved are removed and routed again.
+proc eco_unroute_changed {} {
+  global routed_pins routed_at
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![info exists routed_at([$inst getName])] || $routed_at([$inst getName]) ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "nets to route again: $rerouted"
+}
+
+proc eco_antennas {} {
+  # Rerouted nets can break the antenna rule again (run r19: one clock-gate enable at a ratio of
+  # 200.9), so the router's antenna rounds follow, as in the base flow.
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
   }
 }
-puts "nets to route again: $rerouted"
+
+eco_legalize
+eco_unroute_changed
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 detailed_route -output_drc $out/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # antennas
-# Rerouted nets can break the antenna rule again (run r19: one clock-gate enable at a ratio of
-# 200.9), so the router's antenna rounds follow, as in the base flow.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
+eco_antennas
+
+# A round on extracted wires (ECO_EXTRACTED_ROUND = 1)
+# repair_design above sizes and buffers with no wire on the nets that it makes, since they have no
+# routed parasitics yet (EST-0027), and legalising beside locked cells can move a new cell far. In
+# run r29 it put a sg13g2_buf_1 on a phasor net; legalised 148 um away, it drove 0.13 pF at 0.84 ns
+# against the 0.6 ns limit (8 pins in the final report). The routed result is extracted as the final
+# report does, and each driver still over a limit, or over ECO_EXTRACTED_SLEW_NS on slew, gets a
+# sg13g2_buf_8 beside it and, with more than two loads, one at the centre of its far half; only the
+# changed nets are routed again.
+if {[info exists ::env(ECO_EXTRACTED_ROUND)] && $::env(ECO_EXTRACTED_ROUND) == 1} {
+  # Extraction leaves wires that the detailed router then rejects (DRT-1010, non-orthogonal wire),
+  # so it runs in a session of its own on a copy of the database.
+  write_db $out/eco_routed.odb
+  set extract [open $out/eco_extract.tcl w]
+  puts $extract "read_db $out/eco_routed.odb"
+  puts $extract "define_process_corner -ext_model_index 0 X"
+  puts $extract "extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)"
+  puts $extract "write_spef $out/eco_extracted.spef"
+  close $extract
+  exec openroad -no_init -exit -threads [ord::thread_count] $out/eco_extract.tcl > $out/eco_extract.log 2>@1
+  read_spef -corner slow $out/eco_extracted.spef
+  read_spef -corner fast $out/eco_extracted.spef
+  # the level's own limit, from its SDC, is set back after the round
+  set sdc_stream [open $base/6_final.sdc]
+  set design_slew [regexp -inline {set_max_transition\s+([-\d.]+)\s+\[current_design\]} [read $sdc_stream]]
+  close $sdc_stream
+  if {[info exists ::env(ECO_EXTRACTED_SLEW_NS)]} {
+    if {[llength $design_slew] != 2} {
+      error "ECO_EXTRACTED_SLEW_NS is set, but $base/6_final.sdc sets no max_transition on the design"
+    }
+    set_max_transition $::env(ECO_EXTRACTED_SLEW_NS) [current_design]
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $out/eco_extracted.rpt
+  eco_snapshot
+  global_route -start_incremental
+  # A split alone would leave a weak driver on the wire to the far half, and a buffer beside the
+  # driver alone a long resistive wire to the far loads.
+  set extracted_buffers [eco_buffer_drivers both]
+  puts "extracted round: buffers for drivers over a limit: $extracted_buffers"
+  if {[info exists ::env(ECO_EXTRACTED_SLEW_NS)]} {
+    set_max_transition [lindex $design_slew 1] [current_design]
+  }
+  if {$extracted_buffers > 0} {
+    eco_legalize
+    eco_unroute_changed
+    global_route -end_incremental -congestion_report_file $out/eco_congestion_extracted.rpt
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_antennas
+  } else {
+    global_route -end_incremental
+  }
 }
 
 # fill and supplies

@@ -6,7 +6,7 @@ SIGNOFF_TOP = $(ROOT)/build/signoff/ntff_top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 
-.PHONY: top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
+.PHONY: release-part release-top top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
   signoff signoff-part signoff-top
 
 # flat timing, one session for each mode and corner
@@ -94,13 +94,27 @@ top-drc-area-bad:
 	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
 	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
-# sign-off runs of each level into its own folder; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--release
-# for the release bars)
+# sign-off runs of each level into its own folder; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
+# writes the figures of a rebuilt design to runs/signoff.csv; signoff takes it only without --release)
 SIGNOFF_RUN_FLAGS ?=
 signoff-part:
 	@mkdir -p $(CHECKS_WORK)
 	cd $(ROOT) && signoff run signoff/ntff_part.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_part.txt | grep -q '^SIGNOFF PASS'
+
+# The release bars, on the figures of a whole run that runs/signoff.csv holds: each level's sign-off with
+# --release, into folders of their own, after make signoff SIGNOFF_RUN_FLAGS=--record.
+RELEASE_PART = $(ROOT)/build/signoff/release_ntff_part
+RELEASE_TOP = $(ROOT)/build/signoff/release_ntff_top
+release-part:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_part.toml --release --out $(RELEASE_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part.txt
+	@tail -1 $(CHECKS_WORK)/release_ntff_part.txt | grep -q '^SIGNOFF PASS'
+
+release-top:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_top.toml --release --out $(RELEASE_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top.txt
+	@tail -1 $(CHECKS_WORK)/release_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	@mkdir -p $(CHECKS_WORK)

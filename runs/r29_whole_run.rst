@@ -198,9 +198,9 @@ nets. Its incremental global route then ran 21 minutes on one thread, taking the
        Completing 70% with 13583 violations.
 
 Its detailed routing started from 13,583 violations (2,912 in run r27's ECO stage) and was still
-running when this record was written, so the partition's ECO database, its views, the top, both
-sign-off runs and the own checks were not reached. The run was left going, and its results are not
-used here.
+running when the session that started it ended. It was ended with that session, in its 2nd
+optimization iteration with 10,167 violations, so the partition's ECO database, its views, the top,
+both sign-off runs and the own checks were not reached. Its results are not used here.
 
 Spreading the partition is no way out. A side run of placement at ``PLACE_DENSITY`` 0.50 gave the same
 database as 0.55, because the placer raises any target under 0.56 to 0.56 for this partition:
@@ -215,6 +215,144 @@ to 1,040 um stopped detailed placement with DPL-0036 on the phasor's configurati
 needs fewer wires through it rather than fewer cells in it: the hook's repair rounds, whose slew count
 does not fall, and the non-default rule on the phasor's many gated-clock nets, which the router takes
 off anyway, are where to look next.
+
+Attempt e: the phasor's gated clocks without the double-spacing rule
+--------------------------------------------------------------------
+
+The tree builder gives the root nets of every gated tree its non-default rule (double spacing). Of
+the partition's 118 nets with the rule, 104 belong to the phasor unit's gated configuration and
+next-value clocks, small trees of five or six registers each, and all of them run in the crowded
+north-east corner of the channel. Attempt d's ECO stage saw the router take the rule off 46 of them to
+fit. Three side runs of the global-route stage from attempt d's CTS database, at five threads each,
+judged the idea before any detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side run
+     - Slew pins through the hook (start, rounds 1 to 3, after timing repair)
+     - Setup before the hook's timing repair
+     - Gcells over 90%
+   * - Attempt d as built
+     - 66, 110, 72, 88, 79
+     - -0.120
+     - 856
+   * - No rule on the phasor's clock nets (104)
+     - 53, 31, 20, 22, 10
+     - -0.074
+     - 564
+   * - No rule on any clock net (118)
+     - 71, 33, 134, 64, ...
+     - -1.258
+     - not read
+   * - No rule on the phasor's clock nets, one repair round
+     - 53, 31, then 22 after timing repair
+     - -0.105
+     - 547
+
+Without the rule on the main tree's nets the rounds diverged, and one round left twice the slew pins
+of three. ``flow/ntff_part/cts.tcl`` now takes the rule off the phasor's clock nets at the end of the
+clock-tree stage (commit b92a1b2), and the hook keeps its three rounds. The map counts guides and not
+tracks, so it shows the rule's width only through the repairs that it caused:
+
+.. image:: r29e_part_grt_congestion.png
+   :width: 45%
+
+The same commit runs the partition's flow and ECO stage at 14 threads, since nothing runs beside them
+in ``make signoff``. The clean clone's global-route stage reproduced the side run exactly (the same
+slew counts and slack at 14 threads as at 5).
+
+Commit b92a1b2, ``make signoff "SIGNOFF_RUN_FLAGS=--release --record"`` in a clean clone with its own
+empty ``build/``, started at 14:12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, partition base database
+     - Attempt d
+     - Attempt e
+   * - Detailed routing
+     - 27 + 8 iterations, 2 h 11 min at 8 threads
+     - 17 + 4 iterations, 29 min at 14 threads
+   * - Violations after iterations 0 to 4
+     - not kept
+     - 13,372, 3,898, 3,647, 721, 236
+   * - Setup worst slack (flow's final report)
+     - +0.135
+     - +0.268
+   * - Hold worst slack (flow's final report)
+     - +0.017
+     - +0.013
+   * - Pins over the slew limit, left for the ECO stage
+     - 57
+     - 1
+   * - Standard-cell area
+     - 582,858 um2
+     - 582,232 um2
+
+The ECO stage then split the same clock leaf (152.5 ps at the slow corner, against 175.0), repaired
+19 slew pins with 9 buffers and 20 hold endpoints with 10 buffers, and routed 42 nets again (136 in
+attempt d), with no GRT-0273. Its detailed routing started from 2,076 violations.
+
+Its detailed routing took 16 iterations to no violation, then 3 after one antenna repair; the stage
+ended 29 minutes after the base flow. The flow's final report of the ECO database:
+setup +0.251 ns, hold +0.022 ns, no capacitance pin over, and 8 pins over the 0.6 ns slew limit, all on
+two phasor nets:
+
+.. code-block:: text
+
+   u_phasor/place10299/A                   0.60    0.84   -0.24 (VIOLATED)
+   ...
+   u_phasor/wire15548/X                    0.60    0.83   -0.23 (VIOLATED)
+   u_phasor/_10215_/B                      0.60    0.83   -0.23 (VIOLATED)
+   ANTENNA_22/A                            0.60    0.83   -0.23 (VIOLATED)
+
+The partition's sign-off step stopped at once, since ``signoff run`` takes ``--record`` only in a run
+without ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So did the top's, and the own checks that read sign-off's outputs failed for want of them
+(``latency-netlist``, ``flat-sta``, ``current-density``, ``top-drc-area``). The top's flow and ECO
+stage passed on the partition's views (flow's final report of the top's ECO database: setup +0.769 ns,
+hold +0.062 ns, no slew or capacitance pin over), and ``scan-sim``, ``xprop``, ``top-clock-skew`` and
+both floorplan checks passed. A whole run now records its figures (``SIGNOFF_RUN_FLAGS=--record``),
+and the release bars are a run of their own on the recorded figures.
+
+The partition's sign-off, run by hand on this clone with ``--record``, failed on slew alone:
+
+.. code-block:: text
+
+   FAIL  electrical   22 of 28 items passed, 332 s
+           fail slew/func/slow_1p08V_125C: 10 pins over; worst u_phasor/_10215_/B 0.9305 ns (at most 0.6), ANTENNA_22/A 0.9303 ns (at most 0.6)
+           fail slew/func/typ_1p20V_25C: 2 pins over; worst u_phasor/_10215_/B 0.6967 ns (at most 0.6), ANTENNA_22/A 0.6965 ns (at most 0.6)
+   SIGNOFF FAIL ntff_part (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup (+0.190 ns) and hold (+0.025 ns), DRC, LVS, antennas, IR drop, gate-level simulation and the
+rest passed. The cause is in the ECO stage itself: its ``repair_design`` repaired 19 slew pins on the
+routed parasitics, but sized and buffered the nets that it made with no wire at all, since those nets
+had no routed parasitics yet (EST-0027). It put ``u_phasor/wire15548``, a ``sg13g2_buf_1``, on a
+phasor net, and legalising it beside the locked cells of the crowded corner moved it 148 um east, so
+that it drove 0.13 pF (0.114 pF of wire to five loads up to 280 um away). ``place10646``, a
+``sg13g2_buf_2``, drove the second net, 0.55 ns at its pin and 0.83 ns at the far loads.
+
+The ECO stage now ends with a round on the extracted wires (commit c7e7192): the routed result is
+extracted as the final report does, in a session of its own, and each driver over a limit or over
+0.54 ns of slew at the slow corner gets a ``sg13g2_buf_8`` beside it and, with more than two loads,
+one at the centre of its far half; only their nets are routed again. The 0.54 ns leaves the 11% by
+which sign-off's slow-corner extraction reads over the flow's nominal one. Extraction inside the ECO's
+own session left wires that the detailed router rejected, so it runs apart:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1326.72, 869.53) end=(1327.2, 837.9), layer Metal3 on net net687
+
+A side run of only this round on attempt e's ECO database found the two drivers, placed four buffers
+(43 um the largest move), and routed them with no DRT-1010.
+
+ATTEMPT_F_PLACEHOLDER
 
 What was not run
 ----------------

@@ -116,7 +116,8 @@ with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS="--release --record"` at a release |
+| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes a rebuilt design's figures to `runs/signoff.csv` |
+| `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.

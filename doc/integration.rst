@@ -185,28 +185,28 @@ within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, a
 means lay 0.166 to 0.221 ns after the top's at the slow corner, over that limit: the trunk was balanced on
 placement parasitics, which put the centre's tree later than extraction did. From run r26 the top's ECO
 stage pads the centre's tree from the routed top's own skew at both corners (one ``sg13g2_buf_2`` in runs
-r26 and r28). In run r28, built on the partition's ECO database of run r27, the means lie within 0.096 ns
-of each other at the slow corner and 0.072 ns at the fast one (``make top-clock-skew``, extracted, on the
-top's ECO database). Run r28's registers, as that check reads them:
+r26, r28 and r29). In run r29, the whole run from a clean build, the means lie within 0.092 ns of each
+other at the slow corner and 0.062 ns at the fast one (``make top-clock-skew``, extracted, on the top's
+ECO database). Run r29's registers, as that check reads them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, run r28
+   * - Corner, run r29
      - Top registers (ns)
      - Partition clock pins (ns)
      - Partition insertion, view (ns)
      - Partitions' means from the top's (ns)
    * - Slow, 1.08 V, 125 C
-     - 3.369 to 3.689, mean 3.565
-     - 1.339 to 1.366
-     - 1.798 to 2.463
-     - -0.096 to -0.068
+     - 3.358 to 3.658, mean 3.527
+     - 1.321 to 1.366
+     - 1.791 to 2.436
+     - -0.092 to -0.047
    * - Fast, 1.32 V, -40 C
-     - 1.530 to 1.724, mean 1.631
-     - 0.611 to 0.625
-     - 0.901 to 1.255
-     - +0.058 to +0.072
+     - 1.525 to 1.701, mean 1.612
+     - 0.604 to 0.626
+     - 0.895 to 1.202
+     - +0.041 to +0.062
 
 Before its pad, the routed top of run r28 had the partitions 0.056 to 0.084 ns after its registers at
 the slow corner and 0.123 to 0.137 ns at the fast one; the pad's choice (``scripts/clock_pads.py``) takes
@@ -283,7 +283,7 @@ where ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns,
 that the top's chain wires between the copies need (Specification, Clocks and modes). The responses and BIST
 results hold 0.40 ns past the edge at the slow corner and 0.27 and 0.25 ns at the others, for the top's
 readout and BIST registers, which sit after the partitions' at the slow corner since the top's trunk is
-padded. In runs r27 and r28 every copy keeps every budget in every mode at the slow and fast corners.
+padded. In run r29 every copy keeps every budget in every mode at the slow and fast corners.
 
 Scan chains
 -----------
@@ -378,10 +378,9 @@ The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its t
 which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
 from a sign-off run whose report records the same database, by its sha256, as the one handed off.
 ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
-``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of runs r27 and r28 was built
-with ``make handoff HANDOFF_RUN=r28`` from the partition's ECO database and the top's, both signed off,
-at commit e27541c with the documents still being edited (its manifest says ``dirty``); its GDS check
-passed at both levels.
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of run r29 was built with
+``make handoff HANDOFF_RUN=r29`` in the clean clone of the whole run, from the partition's ECO database
+and the top's, both signed off, at commit c7e7192; its GDS check passed at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -860,24 +860,23 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Update latency
      - 12 at every bank
      - 12 at all eight banks, on the RTL and on the final netlists of both levels
-     - ``make latency``, ``make latency-netlist`` (runs r27 and r28)
+     - ``make latency``, ``make latency-netlist`` (run r29)
    * - Partition setup slack, slow corner
      - At least 0
-     - +0.166 ns (a scan feedthrough against its split budget), +0.570 ns to a register, sign-off,
-       extracted
-     - Run r27 (ECO database, SIGNOFF PASS)
+     - +0.208 ns, sign-off, extracted
+     - Run r29 (ECO database from a clean build, SIGNOFF PASS)
    * - Partition hold slack, fast corner
      - At least 0
-     - +0.027 ns (``rsp_data`` against its budget), +0.047 ns to a register, sign-off, extracted
-     - Run r27
+     - +0.025 ns, sign-off, extracted
+     - Run r29
    * - Top setup and hold slack
      - At least 0
-     - +0.217 ns and +0.072 ns after the top's ECO stage, sign-off, extracted
-     - Run r28
+     - +0.412 ns and +0.088 ns after the top's ECO stage, sign-off, extracted
+     - Run r29
    * - Flat setup and hold across both levels, every mode
      - At least 0, every partition budget kept
-     - +0.217 ns (slow) and +0.047 ns (fast), every budget kept
-     - Runs r27 and r28, ``make flat-sta``
+     - +0.412 ns (slow) and +0.025 ns (fast), every budget kept
+     - Run r29, ``make flat-sta``
    * - Partition utilization at RTL freeze
      - 52%
      - 51.9% before the placer's repairs, frozen outline
@@ -888,8 +887,8 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
      - Run r04
    * - Static IR drop
      - 1.25% at each level
-     - 0.031% in the partition, fed over its TopMetal1 pins; 0.29% at the top, fed at its TopMetal2 pins
-     - Runs r27 and r28
+     - 0.031% in the partition, fed over its TopMetal1 pins; 0.31% at the top, fed at its TopMetal2 pins
+     - Run r29
    * - Hold buffers
      - 550 a partition and 300 at the top (budget)
      - 449 in the partition, 367 at the top, after the clock tree
@@ -901,7 +900,7 @@ Results so far are below, from the sign-off runs of both levels unless the sourc
    * - Longest scan chain
      - About 1,000 flops
      - 962 at the top
-     - Runs r27 and r28, ``make scan-sim``
+     - Run r29, ``make scan-sim``
 
 What is weak or missing:
 
@@ -942,9 +941,9 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
-- The scan shift simulation has run on the final netlists of both levels (runs r27 and r28, 30 chains).
+- The scan shift simulation has run on the final netlists of both levels (run r29, 30 chains).
   The four-state reset check runs on the RTL only.
-- Flat timing across the levels (``make flat-sta``, runs r27 and r28) is met in every mode at the slow
+- Flat timing across the levels (``make flat-sta``, run r29) is met in every mode at the slow
   and fast corners with every partition budget kept. The hold budgets of the responses and BIST results
   differ by corner (0.40 ns at the slow corner, 0.27 and 0.25 ns elsewhere), since the top's registers
   sit after the partitions' at the slow corner and before them at the fast one; flat timing is not run

@@ -239,14 +239,41 @@ Runs
      - 0 (KLayout main rule set and router)
      - 588,883
    * - r29
-     - both, ``make signoff`` from a clean clone (attempt d, commit 9da73df)
-     - ``ntff_part`` base to GDS; ECO stage stalled in its incremental global route; top not reached
+     - both, ``make signoff`` from a clean clone (attempts a to d, commits e7d7155 to 9da73df)
+     - ``ntff_part`` base to GDS in attempt d; ECO stage not finished; top not reached
      - +0.135 (base, flow's final report)
      - 0 (base)
      - +0.017 (base, flow's final report)
      - 0 (global route)
      - 0 (router, base)
      - 582,858 (base)
+   * - r29
+     - ``ntff_part``, clean clone (attempt e, commit b92a1b2)
+     - both levels to GDS; the partition's sign-off failed on 10 slew pins (0.93 ns), the top's on its levels check alone
+     - +0.190 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0
+     - 582,548
+   * - r29
+     - ``ntff_part``, ``make signoff`` from a clean clone (attempt f, commit c7e7192)
+     - sign-off, SIGNOFF PASS
+     - +0.208 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 582,642
+   * - r29
+     - ``ntff_top``, ``make signoff`` from a clean clone (attempt f, commit c7e7192)
+     - sign-off, SIGNOFF PASS; own checks pass
+     - +0.412 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 588,272
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

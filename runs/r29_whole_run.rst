@@ -2,10 +2,13 @@ r29: the whole run, ``make signoff`` from a clean checkout, and release 1.0
 ============================================================================
 
 Runs r27 and r28 were signed off step by step, with the partition's ECO stage on a base database of
-run r25 that predates the last port budgets. This run rebuilds both levels from a clean clone of the
-repository with ``make signoff``, to cut release 1.0. Three attempts stopped in the partition's global
-route. The fourth routed the partition's base database and had not finished the partition's ECO stage
-when this record was written. Each attempt started from an empty ``build/``.
+run r25 that predates the last port budgets. This run rebuilds both levels from clean clones of the
+repository with ``make signoff``. Three attempts stopped in the partition's global route, the fourth in
+the partition's ECO stage, which routed slowly among the phasor's clocks. The fifth, with the phasor's
+gated clocks off the tree's double-spacing rule, routed both levels and failed the partition's
+sign-off on slew. The sixth, with a round on extracted wires at the end of the ECO stage, passed:
+both levels SIGNOFF PASS and every own check, from a clean clone of commit c7e7192. Each attempt
+started from an empty ``build/``.
 
 Attempt a: GRT-0232 in the repair rounds
 ----------------------------------------
@@ -352,11 +355,137 @@ own session left wires that the detailed router rejected, so it runs apart:
 A side run of only this round on attempt e's ECO database found the two drivers, placed four buffers
 (43 um the largest move), and routed them with no DRT-1010.
 
-ATTEMPT_F_PLACEHOLDER
+Attempt f: the whole run
+------------------------
+
+A second clean clone, started at 15:28 beside attempt e's top, ran ``make signoff
+SIGNOFF_RUN_FLAGS=--record PART_CORES=6`` (six threads for the partition, so that both fitted on the
+machine). It started at commit b92a1b2 and was moved to commit c7e7192 while its partition's base flow
+was in detailed routing, before its ECO stage began. The two commits differ only in
+``flow/common/eco.tcl`` and the ECO recipe in ``flow/ntff_part.mk``, which the base flow does not read
+and which are not among its inputs, so the run is what a clean checkout of c7e7192 gives. The
+partition's base database came out the same as attempt e's, at 6 threads against 14:
+
+.. code-block:: text
+
+   attempt e: setup 0.267687  hold 0.0133824  stdcell 582232  slew pins 1
+   attempt f: setup 0.267687  hold 0.0133824  stdcell 582232  slew pins 1
+
+``part-final`` took 54 minutes (detailed routing 38 min at 6 threads) and ``part-eco`` 96 minutes.
+The ECO's first round was attempt e's (42 nets routed again, 16 + 3 iterations); the extracted round
+found the same two drivers, placed four ``sg13g2_buf_8`` (43 um the largest move), routed 2 nets
+again, and took 20 iterations to no violation, the stubborn-tile iterations five to six minutes each.
+The flow's final report of the ECO database: setup +0.268 ns, hold +0.022 ns, no pin over the slew
+or capacitance limits (the worst slew 12% inside the limit, about 0.53 ns against 0.6 ns).
+
+The top then took about 30 minutes to its ECO database (the flow's final report: setup +0.873 ns,
+hold +0.090 ns, no slew or capacitance pin over; one clock pad in front of the centre's tree, by its
+own skew). ``make signoff`` ended with exit status 0 at 19:07, 3 h 39 min after it started:
+
+.. code-block:: text
+
+   part-final             PASS  build/checks/make_part-final.log
+   part-eco               PASS  build/checks/make_part-eco.log
+   top-part-views         PASS  build/checks/make_top-part-views.log
+   top-final              PASS  build/checks/make_top-final.log
+   signoff-part           PASS  build/checks/make_signoff-part.log
+   top-eco                PASS  build/checks/make_top-eco.log
+   signoff-top            PASS  build/checks/make_signoff-top.log
+   scan-sim               PASS  build/checks/make_scan-sim.log
+   xprop                  PASS  build/checks/make_xprop.log
+   latency-netlist        PASS  build/checks/make_latency-netlist.log
+   flat-sta               PASS  build/checks/make_flat-sta.log
+   current-density        PASS  build/checks/make_current-density.log
+   top-clock-skew         PASS  build/checks/make_top-clock-skew.log
+   top-drc-area           PASS  build/checks/make_top-drc-area.log
+   part-check-floorplan   PASS  build/checks/make_part-check-floorplan.log
+   top-check-floorplan    PASS  build/checks/make_top-check-floorplan.log
+
+The two sign-off runs, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntff_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ntff_top: 30 passed; not applicable: lock, frozen, rebuilt, record
+
+``lock`` was not applicable because the clone stands alone, without the locked limits beside it; the
+limits in ``signoff/`` are the locked ones, copied unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off unless named
+     - ``ntff_part``
+     - ``ntff_top``
+   * - Setup worst slack, slow corner, all modes
+     - +0.208 ns
+     - +0.412 ns
+   * - Hold worst slack, fast corner, all modes
+     - +0.025 ns
+     - +0.088 ns
+   * - Worst slew, slow corner (limit)
+     - 0.580 ns (0.6), ``u_phasor/_08587_/A_N``
+     - 0.440 ns (0.595), an SRAM's ``A_BIST_REN``
+   * - Worst clock slew, typical corner (limit 150 ps)
+     - 83.2 ps
+     - 103.9 ps
+   * - Standard-cell area
+     - 582,642 um2
+     - 588,272 um2
+   * - Wire length
+     - 2,119,387 um
+     - 2,214,381 um
+   * - Static IR drop
+     - 0.031%
+     - 0.31%
+   * - Power (sign-off's workload)
+     - 30.6 mW
+     - 159.3 mW
+   * - Mutants, all and control
+     - 27 of 30, 17 of 20
+     - 30 of 30, 19 of 20
+   * - Flat timing, every copy and mode (``make flat-sta``)
+     - n/a
+     - setup +0.412 ns (func, slow), hold +0.025 ns (fast), every budget kept
+   * - Current density, worst of the limit (``make current-density``)
+     - 13.9% (Metal1)
+     - 21.5% (Metal1)
+   * - Clock means, partitions against the top (``make top-clock-skew``)
+     - n/a
+     - 0.092 ns slow, 0.062 ns fast (limit 0.15)
+
+``make latency-netlist`` gave 12 cycles at the nearest and the farthest bank on the final netlists,
+and ``make scan-sim`` shifted all 30 chains (the longest 962 flops). ``make handoff HANDOFF_RUN=r29``
+then built the hand-off in the same clone, and its GDS check passed at both levels.
+
+.. image:: r29_part_final.png
+   :width: 45%
+.. image:: r29_top_final.png
+   :width: 100%
+
+Release 1.0
+-----------
+
+On the same clone, after the whole run, each level's sign-off with ``--release`` compared its figures
+with the ones that the whole run had recorded (the command lines of ``make release-part`` and
+``make release-top``, which came in a later commit):
+
+.. code-block:: text
+
+   signoff run signoff/ntff_part.toml --release --out build/signoff/release_ntff_part -j 4
+   SIGNOFF PASS ntff_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff run signoff/ntff_top.toml --release --out build/signoff/release_ntff_top -j 6
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
+
+The release is the commit tagged ``v1.0``, whose design and flow files are those of c7e7192, and
+``runs/signoff.csv`` holds the whole run's figures at both levels.
 
 What was not run
 ----------------
 
-``make signoff`` has not passed, so neither level is signed off from a clean build, ``runs/signoff.csv``
-still holds runs r27 and r28, release 1.0 has not been cut, and the hand-off was not rebuilt. Runs r27
-and r28, built step by step, remain the signed-off databases.
+Attempts a to d and the sign-off steps of attempt e did not pass, as above; only attempt f's figures are
+used. Attempt e's top was built on a partition that later changed, and is not used. The kit's extra
+DRC rule set was left out at the top, as sign-off does at a release of over 10,000 cells, and
+``make top-drc-area`` stands in for its five minimum-area markers. No run repeated attempt f at 14
+threads, so the time at 14 threads is known for the partition's base flow only (attempt e).

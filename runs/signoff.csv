@@ -1,31 +1,31 @@
 name,figure,value
 ntff_part,bench_readout_latency,9
 ntff_part,bench_step_cycles,1019
-ntff_part,cell_area_um2,577525
+ntff_part,cell_area_um2,582642
 ntff_part,core_area_um2,1.9968e+06
 ntff_part,die_area_um2,2.0112e+06
 ntff_part,excepted_endpoints,16
 ntff_part,exceptions,10
-ntff_part,hold_slack_ns,0.026973
+ntff_part,hold_slack_ns,0.025116
 ntff_part,max_delays_ns,10
 ntff_part,period_ns,10
-ntff_part,power_mw,30.0853
-ntff_part,setup_slack_ns,0.166372
+ntff_part,power_mw,30.6129
+ntff_part,setup_slack_ns,0.207653
 ntff_part,synth_cells,23563
 ntff_part,timed_endpoints,34860
-ntff_part,wire_length_um,2.06533e+06
+ntff_part,wire_length_um,2.11939e+06
 ntff_top,bench_readout_latency,9
 ntff_top,bench_step_cycles,1019
-ntff_top,cell_area_um2,588883
+ntff_top,cell_area_um2,588272
 ntff_top,core_area_um2,1.03101e+07
 ntff_top,die_area_um2,1.03823e+07
 ntff_top,excepted_endpoints,536
 ntff_top,exceptions,15
-ntff_top,hold_slack_ns,0.071792
+ntff_top,hold_slack_ns,0.087966
 ntff_top,max_delays_ns,10
 ntff_top,period_ns,10
-ntff_top,power_mw,157.229
-ntff_top,setup_slack_ns,0.217157
+ntff_top,power_mw,159.314
+ntff_top,setup_slack_ns,0.412404
 ntff_top,synth_cells,21304
 ntff_top,timed_endpoints,42481
-ntff_top,wire_length_um,2.21701e+06
+ntff_top,wire_length_um,2.21438e+06

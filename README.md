@@ -9,28 +9,36 @@ phasor and read-modify-writes the sum. A readout port streams the sums to DMA, a
 behind APB. It is built as a top level, `ntff_top`, with four copies of one hardened partition,
 `ntff_part`, each holding two banks.
 
-![ntff_top routed (run r28): the 6:1 strip with four partitions and the centre region between the inner two](runs/r28_top_final.png)
+![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Both levels pass sign-off on the final databases of runs r27 and r28: the partition's whole sign-off
-run on the ECO database of run r27 and the top's whole run of run r28, built on that partition's views,
-end SIGNOFF PASS. The partition meets setup +0.166 ns and hold +0.027 ns with no pin over a slew, capacitance or
-clock-slew limit; the top meets setup +0.217 ns and hold +0.072 ns; DRC, LVS, antennas, IR drop,
-gate-level simulation and mutants pass at both levels. Flat timing across both levels passes in every
-mode at the slow and fast corners with every partition budget kept (`make flat-sta`), and the project's
-own checks pass on these runs. The top's DRC runs the kit's main rule set but not its extra one, as
-sign-off does at a release of over 10,000 cells; with the extra set, sign-off's black-box view of the
-partitions marked five of their wires, which `make top-drc-area` finds clean in the top's GDS (see the
-open items). The figures below come from partition run r27 and top run r28, whose steps were run one by one.
+Both levels are signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
+PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
+on the partition's views with its ECO stage, ran `signoff` on each level, and ran the project's own
+checks. The partition's and the top's sign-off runs ended SIGNOFF PASS, and every own check passed
+(see the run's record for the list). The partition meets setup +0.208 ns and hold +0.025 ns, with
+no pin over a slew, capacitance or clock-slew limit (worst slew 0.580 ns against 0.6 ns). The top
+meets setup +0.412 ns and hold +0.088 ns. DRC, LVS, antennas, IR drop, gate-level simulation and
+mutants pass at both levels. Flat timing across both levels passes in every mode at the slow and fast
+corners with every partition budget kept (`make flat-sta`). The top's DRC runs the kit's main rule
+set but not its extra one, as sign-off does at a release of over 10,000 cells; with the extra set,
+sign-off's black-box view of the partitions marked five of their wires, which `make top-drc-area`
+finds clean in the top's GDS (see the open items). The figures below come from run r29 unless a row
+says otherwise, and `runs/signoff.csv` holds its figures at both levels.
 
-`make signoff`, the rebuild of every level from a clean checkout in one command, has not yet passed,
-so the design is not signed off from a clean build and release 1.0 has not been cut. Run r29 started
-it four times from clean clones. Three attempts stopped in the partition's global route, each on a
-fault of the flow's hook that is now fixed. The fourth (commit 9da73df) routed the partition's base
-database clean, with setup met, after 2 h 11 min of detailed routing, and its ECO stage then stalled
-in the global router's reroute among the phasor's clocks, where the partition now routes about twice
-as crowded as in run r25 (see the open items and the run's record). Neither level has been signed off
-from that clean build. `signoff/pending` is empty; the section on open items below says what else is
-open.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow scripts and sign-off
+configurations are those of commit c7e7192, which the whole run built; the commits after it add the
+release targets, the run's records and figures, and the documents. On the whole run's databases and
+its recorded figures, `signoff run signoff/NAME.toml --release` at each level (the command lines of
+`make release-part` and `make release-top`, run by hand in the clone, which predates those targets)
+ended:
+
+    SIGNOFF PASS ntff_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
+
+`lock` is not applicable in a checkout that stands alone; the limits in `signoff/` are the locked ones.
+`make handoff HANDOFF_RUN=r29` built the hand-off views of both levels in the same clone.
+
+`signoff/pending` is empty; the section on open items below says what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -46,27 +54,27 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r27 and r28 |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r29 at both levels |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r27, r28) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 | r27 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r28 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r29) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r29 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r29 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r28 |
-| Channels between partitions | 40 um | 20.16 um | r28 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.166 ns (slow, a scan feedthrough against its split budget; +0.570 ns to a register), hold +0.027 ns (fast, `rsp_data` against its budget) | r27 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.578 ns, slow) | r27 |
-| Partition clock slew, typical corner | 150 ps | 107.7 ps worst of 4,019 clock pins (178 ps before the ECO stage split one leaf) | r27 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.217 ns (slow, `u_readout/rsp_select[0]` to `rd_data[40]`), hold +0.072 ns (fast) | r28 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over | r28 |
-| Top routing | clean | clean | r28 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.217 ns (func, slow), hold +0.047 ns (fast), every partition budget kept in every copy and mode | r27, r28, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.29% fed at its TopMetal2 pins | r27, r28 |
-| Current density, LEF DC limits | 100% | partition worst 13.3%, top worst 15.6% of the limit (Metal1) | r27, r28, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r27, r28 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.096 ns slow, 0.072 ns fast | r28, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r27, r28 |
-| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r27, r28 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r29 |
+| Channels between partitions | 40 um | 20.16 um | r29 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.208 ns (slow), hold +0.025 ns (fast) | r29 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.580 ns, slow) | r29 |
+| Partition clock slew, typical corner | 150 ps | 83.2 ps worst of 4,019 clock pins | r29 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.412 ns (slow), hold +0.088 ns (fast) | r29 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.440 ns, slow) | r29 |
+| Top routing | clean | clean | r29 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.412 ns (func, slow), hold +0.025 ns (fast), every partition budget kept in every copy and mode | r29, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r29 |
+| Current density, LEF DC limits | 100% | partition worst 13.9%, top worst 21.5% of the limit (Metal1) | r29, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r29 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.092 ns slow, 0.062 ns fast | r29, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r29 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r29 |
 
 ## Layout of the repository
 
@@ -116,7 +124,7 @@ with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes a rebuilt design's figures to `runs/signoff.csv` |
+| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes a rebuilt design's figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
 | `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
@@ -134,15 +142,14 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- `make signoff` from a clean checkout has not passed (run r29). The partition's base database is
-  rebuilt clean with the current port budgets, but its channel's north-east corner, where the phasor's
-  gated configuration clocks run, now has 856 gcells over 90% of their tracks against 463 in run r25.
-  Detailed routing took 27 iterations and 2 h 11 min, the global-route hook needed two fixes, and the
-  ECO stage's reroute of 136 nets stalled there, taking the non-default rule off one clock net after
-  another. A placement density screen over that corner, and fewer repair rounds at global route, are
-  the next steps. Runs r27 and r28, which pass sign-off, were built step by step: the partition's ECO
-  stage ran on a base database of run r25, built before the last port budgets (the base already met
-  them). Release 1.0 has not been cut, and `make handoff` was last built from runs r27 and r28.
+- The whole run takes about four hours with the partition at 6 threads (run r29, attempt f): the
+  partition's base flow 54 minutes, its ECO stage 96, the top about 30, and sign-off and the own checks
+  the rest. The ECO stage's round on extracted wires took 20 detailed-routing iterations for four
+  buffers, the stubborn-tile passes five to six minutes each over the whole partition. The partition's
+  worst slew at sign-off is 0.580 ns against 0.6 ns, at `u_phasor/_08587_/A_N`; the phasor's corner
+  of the channel is still the most crowded (564 gcells over 90% of their tracks at global route). The
+  round aims at 0.54 ns on the flow's nominal extraction, which sign-off's slow corner reads about 11%
+  higher, so that margin is thin.
 - The partition's hold budgets on the responses and BIST results differ by corner (0.40 ns at the slow
   corner, 0.27 and 0.25 ns elsewhere), because the top's registers sit after the partitions' at the
   slow corner and before them at the fast one. Flat timing holds both sides to them at the slow and

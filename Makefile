@@ -61,6 +61,7 @@ pictures:
 -include flow/ntff_top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf build/*

@@ -121,18 +121,24 @@ signoff-top:
 	cd $(ROOT) && signoff run signoff/ntff_top.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
-# Whole sign-off from a clean build: both levels to GDS, sign-off of each, then the project's own
-# checks. The list shows every step's result, and any failure fails the target. The
-# partition's sign-off runs beside the top's flow, which reads only its views; the top's sign-off,
+# Whole sign-off from a clean build: release 1.0's layout of both levels, checked against run r29's,
+# then release 1.1's ECO on it, sign-off of each patched level, and the project's own checks on the
+# patched levels. The list shows every step's result, and any failure fails the target. The
+# partition's sign-off runs beside the top's patch, which reads only its views; the top's sign-off,
 # whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs. A step
 # whose inputs come from a failed step is not run, and fails.
-SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top scan-sim xprop latency-netlist \
-  flat-sta current-density top-clock-skew top-drc-area part-check-floorplan top-check-floorplan
+PATCHED = SIGNOFF_PART=$(SIGNOFF_PART_PATCH) SIGNOFF_TOP=$(SIGNOFF_TOP_PATCH) TOP_ECO=$(TOP_PATCH) PART_VARIANT=patch \
+  PART_VIEWS=$(PATCH_VIEWS) TOP_DRC_GDS=$(TOP_PATCH)/6_final.gds
+SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco start-check part-patch top-patch-views top-patch \
+  signoff-part-patch signoff-top-patch scan-sim xprop-patch latency-netlist flat-sta current-density top-clock-skew \
+  top-drc-area part-check-floorplan top-check-floorplan
+SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco start-check part-patch top-patch-views top-patch \
+  signoff-part-patch signoff-top-patch
 JOBS_TOP ?= 6
 
 signoff:
 	@$(MAKE) --no-print-directory part-clean
-	@rm -rf $(TOP_WORK) $(SIGNOFF_PART) $(SIGNOFF_TOP) $(CHECKS_WORK)
+	@rm -rf $(TOP_WORK) $(ROOT)/build/signoff $(CHECKS_WORK) $(ROOT)/build/eco
 	@mkdir -p $(CHECKS_WORK); \
 	: > $(CHECKS_WORK)/signoff.txt; \
 	step() { name=$$1; shift; \
@@ -142,12 +148,15 @@ signoff:
 		if grep -q "^$$before *PASS" $(CHECKS_WORK)/signoff.txt; then step "$$@"; \
 		else printf '%-22s FAIL  not run, since %s failed\n' $$1 $$before | tee -a $(CHECKS_WORK)/signoff.txt; fi; }; \
 	step part-final; after part-final part-eco; \
-	after part-eco signoff-part & \
 	after part-eco top-part-views; after top-part-views top-final; after top-final top-eco; \
+	after top-eco start-check; \
+	after top-eco part-patch; \
+	after part-patch signoff-part-patch & \
+	after part-patch top-patch-views; after top-patch-views top-patch; \
 	wait; \
-	after top-eco signoff-top JOBS=$(JOBS_TOP); \
-	for name in $(filter-out part-final part-eco top-part-views top-final top-eco signoff-part signoff-top,$(SIGNOFF_STEPS)); do \
-		step $$name; \
+	after top-patch signoff-top-patch JOBS=$(JOBS_TOP); \
+	for name in $(filter-out $(SIGNOFF_CHAIN),$(SIGNOFF_STEPS)); do \
+		step $$name $(PATCHED); \
 	done; \
 	for name in $(SIGNOFF_STEPS); do \
 		grep -q "^$$name " $(CHECKS_WORK)/signoff.txt || { echo "$$name did not run"; exit 1; }; \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset check of ntff_top in Icarus; --fault PATCH runs it on a patched copy of the RTL
+# Four-state reset check of ntff_top in Icarus; --patch (the ECO's) and --fault run it on a patched copy of the RTL
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,12 +8,18 @@ fail() {
   exit 1
 }
 
-FAULT=""
-if [ $# -gt 0 ]; then
-  [ "$1" = "--fault" ] && [ $# -eq 2 ] || fail "usage: $0 [--fault tests/cases/NAME.patch]"
-  FAULT=$2
-  [ -f "$FAULT" ] || fail "no patch $FAULT"
-fi
+PATCHES=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --patch) [ $# -ge 2 ] || fail "--patch needs a file"; PATCHES+=("$2"); shift ;;
+    --fault) [ $# -ge 2 ] || fail "--fault needs a file"; PATCHES+=("$2"); shift ;;
+    *) fail "usage: $0 [--patch eco/NAME.patch] [--fault tests/cases/NAME.patch]" ;;
+  esac
+  shift
+done
+for file in "${PATCHES[@]}"; do
+  [ -f "$file" ] || fail "no patch $file"
+done
 
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
@@ -24,10 +30,12 @@ mkdir -p "$OUT"
 
 # RTL in design.json order, from the repository or from a patched copy
 RTL_DIR=rtl
-if [ -n "$FAULT" ]; then
+if [ ${#PATCHES[@]} -gt 0 ]; then
   mkdir -p "$OUT/fault"
   cp -r rtl "$OUT/fault/"
-  patch -s -p1 -d "$OUT/fault" < "$FAULT" || fail "patch $FAULT does not apply"
+  for file in "${PATCHES[@]}"; do
+    patch -s -p1 -d "$OUT/fault" < "$file" || fail "patch $file does not apply"
+  done
   RTL_DIR=$OUT/fault/rtl
 fi
 RTL=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || fail "design.json unreadable"

@@ -346,3 +346,16 @@ through from the requirements and the plan alone, with the figures of the last w
        placed beside it, and the ECO stage buffers any driver that the router's detours leave over a
        limit.
      - The top's sign-off electrical check
+   * - 31
+     - A core reset during a March test cleared each SRAM wrapper's ``bist_enable`` and the engine's
+       enables at the same moment, anywhere in the cycle. On the edge before the reset a port could be
+       enabled, and the next edge saw its ``*_BIST_EN`` changed, which the SRAM datasheet forbids. The
+       SRAM model flags it (release 1.0 allowed no core reset during a test).
+     - Serious
+     - Release 1.1. ``bist_enable`` has no reset and follows ``mbist_en`` on every edge, in reset too,
+       so a core reset only drops the enables and never changes the BIST select. The test ends,
+       ``mbist_done`` and ``mbist_fail`` read 0, and a new ``mbist_start`` runs a whole test (Interface,
+       Test ports). Made as a metal-only ECO on the routed databases of release 1.0.
+     - ``test=bist_reset`` (reset in a read element, in a write element, in the first and last cycle of
+       an element and in the cycle after ``mbist_start``, each followed by a whole test, then a clear and
+       a workload step) and the stuck-bit run

@@ -464,10 +464,10 @@ Test ports
        from their BIST ports.
    * - ``mbist_start``
      - in
-     - In BIST mode, a high level for at least one ``clk`` cycle starts a March C- test of all 18 SRAMs.
-       It is taken no sooner than 8 ``clk`` cycles after ``mbist_en`` rises, since the SRAM enables are
-       held low around the change of mode. The test takes about 6,200 cycles and destroys the SRAM
-       contents.
+     - In BIST mode, a rising ``mbist_start`` held high for at least one ``clk`` cycle starts a March C-
+       test of all 18 SRAMs. It is taken no sooner than 8 ``clk`` cycles after ``mbist_en`` rises, since
+       the SRAM enables are held low around the change of mode, and no sooner than 8 ``clk`` cycles after
+       ``rst_n`` rises. The test takes about 6,200 cycles and destroys the SRAM contents.
    * - ``mbist_done``
      - out
      - High once every SRAM has been tested, until the next start or until ``mbist_en`` falls.
@@ -476,8 +476,14 @@ Test ports
      - Valid with ``mbist_done``: high if any SRAM failed.
 
 Entering and leaving BIST mode without ``mbist_start`` keeps every sum. ``test_mode`` and ``scan_en`` are low in functional and BIST modes. In BIST mode the APB port works as
-usual. ``rst_n`` must stay high while a March test runs, from ``mbist_start`` to ``mbist_done``,
-because a core reset then drops the SRAMs' BIST enables and their port enables in the same cycle.
+usual.
+
+A core reset may come at any cycle of a March test. It ends the test: every SRAM port is disabled with
+the reset, while each SRAM stays in BIST mode for as long as ``mbist_en`` is high, so no port is enabled
+next to a change of its BIST select. ``mbist_done`` and ``mbist_fail`` read 0 from the reset until the end
+of the next whole test. The SRAMs hold whatever part of the March pattern was written, so the banks must
+be cleared before the next run. ``mbist_start`` must be low when ``rst_n`` rises, and the next test starts
+on its next rise, no sooner than 8 ``clk`` cycles after the release.
 
 Partition ports
 ---------------

@@ -448,8 +448,16 @@ Resets
 The APB side also keeps its own copy of ``rst_n``, synchronized to ``pclk`` and asserted asynchronously.
 That copy passes two more ``pclk`` flops before it reaches any register of the APB side, and while it is
 low there every access is answered with ``apb_slverr``. Every flop but the bridge's core-side response
-words has an asynchronous reset, so assertion clears every pipeline and FIFO at once. In ``test_mode``
-the synchronizers are bypassed and the tester drives the resets directly.
+words and the SRAM wrappers' BIST selects has an asynchronous reset, so assertion clears every pipeline
+and FIFO at once. In ``test_mode`` the synchronizers are bypassed and the tester drives the resets
+directly.
+
+The core reset drops every SRAM enable at whatever point of the cycle it comes. Each wrapper's BIST
+select (``bist_enable``, which drives ``A_BIST_EN`` and ``B_BIST_EN``) therefore takes no reset and
+follows ``mbist_en`` on every edge, in reset too, because the SRAM datasheet allows no enable on the edges
+next to a change of ``*_BIST_EN``. Up to release 1.0 the select was reset with the rest, so a core reset
+during a March test could change it next to an enabled edge, and the Interface then forbade such a reset.
+Release 1.1 changed this as an ECO on the layout of 1.0 (see Memory BIST under Design for test).
 
 Every APB output comes straight from a register. The first top run had ``apb_rdata`` decoded from the
 synchronized core reset and missed by 1.19 ns on that path (run r04). After that change the response
@@ -686,7 +694,7 @@ Design for test
 ---------------
 
 Every flop is a scan flop with asynchronous reset from the floorplan on (``sg13g2_sdfrbpq_1`` and
-``sg13g2_sdfrbp_1``). Chains stay within one clock domain and hold about 1,000 flops or fewer, which
+``sg13g2_sdfrbp_1``), with the reset pin tied high on the 18 BIST selects. Chains stay within one clock domain and hold about 1,000 flops or fewer, which
 load in 40 us at 25 MHz. ``flow/common/scan_stitch.tcl`` stitches them after global placement, at both
 levels, before the repairs, so that the resizer buffers ``scan_en`` and the chain wires like any other
 net. It cuts each domain's flops into bands across the edge that holds the scan pins, one band a
@@ -730,6 +738,11 @@ a controller at the top tests the row buffers, starts the partition engines and 
 March C- has six elements. The engine reads a word on port A and writes it on port B in the same cycle,
 so each element takes one cycle a word and a bank macro takes 6 x 1,024 = 6,144 cycles plus the
 pipeline. Every macro runs at once, and ``test=bist`` measures 6,156 cycles, about 62 us at 100 MHz.
+
+A core reset may come at any cycle of a test. It clears the engines and the controller, so the test ends
+with ``mbist_done`` and ``mbist_fail`` low, while the BIST selects stay set for as long as ``mbist_en`` is
+high. The SRAMs keep a partly written March pattern. The next rise of ``mbist_start`` runs a whole test
+again (Interface, Test ports).
 
 Verification
 ------------

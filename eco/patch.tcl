@@ -68,6 +68,7 @@ foreach {layer adjustment} $::env(PATCH_LAYER_ADJUST) {
 global_route -start_incremental
 
 set touched {}
+set patched {}
 set stream [open $::env(PATCH_CHANGES)]
 set changes [split [string trim [read $stream]] "\n"]
 close $stream
@@ -104,6 +105,7 @@ foreach change $changes {
     [expr {double($distance) / $unit}]]
   $iterm disconnect
   $iterm connect $tie_net
+  lappend patched "cell [$inst getName]" "cell [$tie getName]"
   foreach net [list $old_net $tie_net] {
     if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
       lappend touched $net
@@ -118,6 +120,12 @@ foreach net $touched {
   }
 }
 puts "patch: nets to route again: [llength $touched]"
+foreach net $touched {
+  lappend patched "net [$net getName]"
+}
+set listing [open $out/patched.txt w]
+puts $listing [join $patched "\n"]
+close $listing
 global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
 detailed_route -output_drc $out/patch_drc.rpt -droute_end_iter 64 -verbose 1
 

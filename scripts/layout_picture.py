@@ -1,6 +1,8 @@
 """Small PNG of a database for the run records: macros, blocks and standard-cell density.
 
-openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PX]
+openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PX [MARKED.txt]]
+
+MARKED.txt lists cells to ring in red, one 'cell NAME' line each (eco/patch.tcl writes patched.txt).
 """
 import struct
 import sys
@@ -51,6 +53,23 @@ for box in macros:
         for x in range(x0, x1 + 1):
             edge = x in (x0, x1) or y in (y0, y1)
             pixels[y][x] = (40, 40, 40) if edge else (170, 170, 170)
+
+# marked cells
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as listing:
+        names = [line.split(None, 1)[1].strip() for line in listing if line.startswith("cell ")]
+    for name in names:
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"no cell {name} in {sys.argv[1]}")
+        box = inst.getBBox()
+        cx = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+        cy = int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale)
+        for radius in (6, 7):
+            for d in range(-radius, radius + 1):
+                for x, y in ((cx + d, cy - radius), (cx + d, cy + radius), (cx - radius, cy + d), (cx + radius, cy + d)):
+                    if 0 <= x < width and 0 <= y < height:
+                        pixels[y][x] = (220, 0, 0)
 
 # die edge
 for x in range(width):

@@ -8,10 +8,8 @@ ports are in the middle of the south edge. Signals route on Metal1 to Metal5, an
 and TopMetal2, so the chip can route nothing over the block. Ports, registers and their behaviour are
 specified in Interface, and the design in the Specification.
 
-Positions in these notes come from the routed block of run r24 on the 6:1 strip, whose floorplan is the
-one of run r22 and of runs r26 and r28, and its partition of run r23, whose outline and pins runs r25
-and r27 keep. ``make handoff`` writes the same figures from the routed
-databases of each run.
+The figures below belong to release 1.0, the 6:1 strip built and signed off in run r29, and each names
+the run it comes from.
 
 Outline and placement in the strip
 ----------------------------------
@@ -24,10 +22,10 @@ Outline and placement in the strip
      - Source
    * - Die of ``ntff_top``
      - 7,892.64 x 1,315.44 um, a 6:1 strip
-     - Runs r22 and r24
+     - Run r29, sign-off
    * - Core inset from the die
      - 4.80 um in x, 3.78 um in y
-     - Runs r22 and r24
+     - Run r29, sign-off
    * - Orientation in the chip
      - R0, north edge facing the field-update array
      -
@@ -41,7 +39,8 @@ Partition placements
 From west to east the block holds ``u_part0``, ``u_part1``, the centre region, ``u_part2`` and
 ``u_part3``. The four copies of ``ntff_part`` (1,583.52 x 1,270.08 um each) stand on a 26.46 um corridor
 along the south edge, and the two row buffer macros of the face averager sit in the north half of the
-centre region. Coordinates are those of the die, lower left corners of the placed outlines.
+centre region. Coordinates are those of the die, lower left corners of the placed outlines, as the
+hand-off's ``ntff_top_blocks.tsv`` of run r29 lists them.
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +74,16 @@ centre region. Coordinates are those of the die, lower left corners of the place
      - 6,284.16, 31.08
      - MY
 
-The centre region runs from x = 3,212.16 to 4,680.48 um, and the middle of the strip is at 3,946.32 um.
-The channels between each outer and inner partition are 20.16 um wide, and the outer partitions stand
-20.16 um inside the core's ends. The partitions stand 0.84 um above the corridor's top row, so that its
-Metal1 rail stays clear of their obstruction.
-``ntff_top_blocks.tsv`` in the hand-off lists the same placements for each run.
+In run r29 the centre region runs from x = 3,212.16 to 4,680.48 um, and the middle of the strip is at
+3,946.32 um. The channels between each outer and inner partition are 20.16 um wide, and the outer
+partitions stand 20.16 um inside the core's ends. The partitions stand 0.84 um above the corridor's top
+row, so that its Metal1 rail stays clear of their obstruction.
 
 Pin sides and orders
 --------------------
 
 Every signal pin is 0.20 um wide along the edge and 0.72 um deep, on a 0.96 um pitch that alternates
-between Metal2 and Metal4. The figures below are from runs r22 and r24.
+between Metal2 and Metal4. The figures below come from the hand-off's pin table of run r29.
 
 .. list-table::
    :header-rows: 1
@@ -118,12 +116,14 @@ Supply connection
 
 The block has one supply, ``VDD`` and ``VSS``, with the SRAM arrays on ``VDD``. It is fed only at the ends
 of its TopMetal2 straps on the west and east edges. These are 5 um straps with a ``VDD`` and ``VSS`` pair
-every 20 um, 65 ``VDD`` and 66 ``VSS`` straps from y = 8.78 to 1,308.78 um (centres, run r21), and each
-has a supply pin at both ends and nowhere else. The chip grid must connect to these pins on both sides.
+every 20 um, 65 ``VDD`` straps from y = 18.78 to 1,298.78 um and 66 ``VSS`` straps from y = 8.78 to
+1,308.78 um (centres, in the top's routed database of run r29). Each strap runs the whole length of the
+block and has a supply pin, 10 um long, at both ends and nowhere else. The chip grid must connect to
+these pins on both sides.
 
 The block's static IR drop of 2.5% is counted from these pins inward, 1.25% in the top and 1.25% in each
 partition, and the drop of the chip grid up to the pins is not part of it. We plan for about 0.3 W, or
-0.25 A a rail. Sign-off's IR analysis found 0.32% at the top in run r24 and 0.025% in the partition in run r23.
+0.25 A a rail. Sign-off's IR analysis of run r29 found 0.31% at the top and 0.031% in the partition.
 
 Clocks and entry points
 -----------------------
@@ -132,62 +132,72 @@ Clocks and entry points
    :header-rows: 1
 
    * - Port
-     - Pin (run r21)
+     - Pin (run r29)
      - Frequency
      - Source and use
    * - ``clk``
-     - South, x = 3,672.00 um, Metal2
+     - South, x = 3,946.08 um, Metal2
      - 100 MHz, 25 MHz in scan shift
      - The controller clock of the chip's SDR DRAM. It times the face, readout and test ports.
    * - ``pclk``
-     - South, x = 3,672.96 um, Metal4
+     - South, x = 3,947.04 um, Metal4
      - 50 MHz, 25 MHz in scan shift
      - The APB clock, asynchronous to ``clk``. It times only the APB port and scan chain 29.
 
-From the ``clk`` pin the trunk runs inside the block along the corridor at the south edge and reaches
-the four partitions' ``clk`` pins, each of which feeds the partition's own tree. ``pclk`` reaches only
-the APB side of the bridge, about 100 flops in the south half of the centre region. The bridge is the only crossing between the two clocks, so the
-chip needs no phase relation between them.
+The static test controls and the resets sit beside the clocks, in the middle of the south pin group:
+``test_mode``, ``scan_en``, ``mbist_en`` and ``rst_n`` at x = 3,942.24 to 3,945.12 um and ``presetn``
+at 3,948.00 um (run r29). From the ``clk`` pin the trunk runs inside the block along the corridor at the
+south edge and reaches the four partitions' ``clk`` pins, at x = 1,522.08, 3,125.76, 4,766.88 and
+6,370.56 um and y = 31.48 um (run r29). Each feeds the partition's own tree from its pin on the south
+edge of the R0 master, x = 1,497.12 um on Metal4. ``pclk`` reaches only the APB side of the bridge, 90
+flops in the south half of the centre region (run r29). The bridge is the only crossing between the two
+clocks, so the chip needs no phase relation between them.
 
 Insertion delay and skew
 ------------------------
 
 The Liberty view of the block carries the insertion of each clock as its minimum and maximum clock tree
 path. They count the partitions' own trees, and the hand-off writes them from ``report_clock_latency``
-because ``write_timing_model`` leaves a macro's internal latency out. The figures below were written from
-the routed database of run r21 after its ECO round, rise edge.
+because ``write_timing_model`` leaves a macro's internal latency out. The figures below are release
+1.0's views, written by ``make handoff`` from the routed top of run r29, rise edge.
+
+The port budgets count from the mean arrival at the top's own registers, as sign-off reads it, so the
+chip balances the registers that talk to the block against that mean. It is measured on sign-off's
+extraction and from a ``sg13g2_buf_2`` driving the clock pin, as the top's SDC assumes at every input,
+while the views count from the pin itself. On ``pclk``, whose tree is short, that puts sign-off's
+registers 0.16 ns after the view's at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - ``clk`` min to max (ns)
-     - ``pclk`` min to max (ns)
-     - ``clk`` mean at sign-off (ns)
+   * - Corner, run r29
+     - ``clk``, view min to max (ns)
+     - ``clk``, mean at sign-off (ns)
+     - ``pclk``, view min to max (ns)
+     - ``pclk``, mean at sign-off (ns)
    * - Slow, 1.08 V, 125 C
-     - 2.895 to 3.465
-     - 0.343 to 0.356
-     - 3.30
+     - 3.026 to 3.717
+     - 3.585
+     - 0.357 to 0.365
+     - 0.520
    * - Typical, 1.20 V, 25 C
-     - 1.931 to 2.344
-     - 0.223 to 0.235
-     - 2.12
+     - 2.016 to 2.484
+     - 2.292
+     - 0.232 to 0.240
+     - 0.328
    * - Fast, 1.32 V, -40 C
-     - 1.387 to 1.744
-     - 0.157 to 0.169
-     - 1.47
+     - 1.466 to 1.795
+     - 1.585
+     - 0.162 to 0.171
+     - 0.217
 
-The mean at sign-off is the mean arrival at the block's registers in sign-off's run of run r21, before
-the ECO round. The port budgets count from that mean, so the chip should balance the registers that
-talk to the block against it. The trunk holds the means of the top's and the partitions' registers
-within 0.062 ns of each other at the slow corner and 0.082 ns at the fast one, against 0.15 ns
-(``make top-clock-skew``, run r18, whose trunk run r21 kept). On the strip of run r24 the partitions'
-means lay 0.166 to 0.221 ns after the top's at the slow corner, over that limit: the trunk was balanced on
-placement parasitics, which put the centre's tree later than extraction did. From run r26 the top's ECO
-stage pads the centre's tree from the routed top's own skew at both corners (one ``sg13g2_buf_2`` in runs
-r26, r28 and r29). In run r29, the whole run from a clean build, the means lie within 0.092 ns of each
-other at the slow corner and 0.062 ns at the fast one (``make top-clock-skew``, extracted, on the top's
-ECO database). Run r29's registers, as that check reads them:
+Sign-off's top registers on ``clk`` span 3.414 to 3.727 ns at the slow corner and 1.500 to 1.668 ns at
+the fast one, and its ``pclk`` registers lie within 0.009 ns of each other (run r29). The trunk holds the
+means of the top's and the partitions' registers within 0.15 ns of each other. The top's ECO stage pads
+the centre's tree from the routed top's own skew at both corners (``scripts/clock_pads.py``). Before its
+pad, the routed top of run r29 had the means 0.107 ns apart at the slow corner and 0.129 ns at the fast
+one, and the stage put one ``sg13g2_buf_2`` in front of the centre's tree. On the top's ECO database
+``make top-clock-skew`` then read the registers below (extracted, run r29):
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +218,8 @@ ECO database). Run r29's registers, as that check reads them:
      - 0.895 to 1.202
      - +0.041 to +0.062
 
-Before its pad, the routed top of run r28 had the partitions 0.056 to 0.084 ns after its registers at
-the slow corner and 0.123 to 0.137 ns at the fast one; the pad's choice (``scripts/clock_pads.py``) takes
-the lower spread at the worse corner, 0.096 ns against 0.137 ns.
+The partition's own spread of 0.645 ns at the slow corner (run r29) comes from the gated branches of
+its phasor unit (Specification, Clocks and modes).
 
 Resets
 ------
@@ -241,8 +250,7 @@ Port budgets
 
 Delays count from the mean clock arrival at the block's port registers. They hold for a driver as strong
 as ``sg13g2_buf_2`` and a load of up to 20 fF on every port. Every data port is registered inside the
-block, and ``fs_ready``, the readout outputs and the APB outputs come straight from registers. In run r04
-the top met these budgets with +0.096 ns of setup slack (placement estimate, slow corner).
+block, and ``fs_ready``, the readout outputs and the APB outputs come straight from registers.
 
 .. list-table::
    :header-rows: 1
@@ -275,15 +283,79 @@ the top met these budgets with +0.096 ns of setup slack (placement estimate, slo
 ``test_mode``, ``scan_en`` and ``mbist_en`` are static in each mode and are held by case analysis
 rather than timed. ``irq`` is a level and may be synchronized by the interrupt controller.
 
-The partitions' own budgets travel with the hand-off as ``ntff_part_budgets.sdc``, resolved on the routed
-partition, for tools that time the block hierarchically. One set serves all four copies, and its header
-lists the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy
-to it. The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist,
-where ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period
-that the top's chain wires between the copies need (Specification, Clocks and modes). The responses and BIST
-results hold 0.40 ns past the edge at the slow corner and 0.27 and 0.25 ns at the others, for the top's
-readout and BIST registers, which sit after the partitions' at the slow corner since the top's trunk is
-padded. In run r29 every copy keeps every budget in every mode at the slow and fast corners.
+Sign-off of run r29 met these budgets with the slack below, the worst of the func and bist modes at
+the three corners, with the port that sets it. Setup binds at the slow corner and hold at the fast one.
+In scan shift every port keeps at least +24.678 ns of setup slack, and hold is as in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, run r29 (ns)
+     - Hold slack, run r29 (ns)
+   * - ``fs_*``
+     - +0.678, ``fs_sof``
+     - +0.095, ``fs_face[2]``
+   * - ``rd_*``
+     - +0.730, ``rd_req_valid``
+     - +0.098, ``rd_data[13]``
+   * - ``apb_*``, ``scan_in[29]``, ``scan_out[29]``
+     - +7.442, ``apb_sel``
+     - +0.124, ``apb_write``
+   * - ``irq``, ``mbist_*``, ``scan_in`` and ``scan_out`` 0 to 28
+     - +1.176, ``scan_in[19]``
+     - +0.151, ``scan_out[24]``
+
+The partitions' own budgets travel with the hand-off for tools that time the block hierarchically, one
+file a corner: ``ntff_part_budgets_slow.sdc``, ``ntff_part_budgets_typ.sdc`` and
+``ntff_part_budgets_fast.sdc``, each resolved on the routed partition with that corner's Liberty. Each
+corner must be timed with its own file. One set serves all four copies, and each file's header lists
+the placements it applies to. ``make flat-sta`` times the assembled block flat and holds every copy to
+them. The files differ only in the reference register and in the hold of the responses and BIST
+results (``rsp_*``, ``ovf``, ``bist_done``, ``bist_fail``). These hold 0.40 ns past the edge at the slow
+corner, a minimum output delay of -0.35 ns with the 0.05 ns hold uncertainty, and 0.27 and 0.25 ns at
+the others, for the top's readout and BIST registers, which sit after the partitions' at the slow corner
+since the top's trunk is padded. ``make handoff`` checks every file's hold budgets against the port SDC.
+Release 1.0's hand-off predates the files per corner and carries one file, ``ntff_part_budgets.sdc``,
+with the typical and fast figures, so a receiver of that release times these ports at the slow corner
+with -0.35 ns.
+
+The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist, where
+``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period that
+the top's chain wires between the copies need (Specification, Clocks and modes). In run r29 every copy
+keeps every budget in every mode at the slow and fast corners (``make flat-sta``).
+
+The partition's own sign-off of run r29 met its budgets with the slack below, the worst of the func and
+bist modes at the three corners. Against the slow corner's 0.40 ns, the responses hold with +0.486 ns
+(``rsp_data[13]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Setup slack, run r29 (ns)
+     - Hold slack, run r29 (ns)
+   * - Registered links in
+     - +3.593, ``ft_upd_sample[14]``
+     - +0.133, ``bist_start``
+   * - ``rdq_*``
+     - +2.787, ``rdq_valid[0]``
+     - +0.155, ``rdq_silent[1]``
+   * - ``rsp_*``, ``ovf``, ``bist_done``, ``bist_fail``
+     - +1.818, ``rsp_data[16]``
+     - +0.091, ``rsp_data[96]``
+   * - ``ft_rsp_*``, ``ft_ovf``, ``ft_bist_done``, ``ft_bist_fail``
+     - +1.441, ``ft_rsp_data[72]``
+     - +0.144, ``ft_rsp_data[79]``
+   * - ``far_`` links out
+     - +2.424, ``far_cfg_addr[6]``
+     - +0.116, ``far_upd_sample[25]``
+   * - ``far_rdq_*``
+     - +1.477, ``far_rdq_index[8]``
+     - +0.114, ``far_rdq_index[5]``
+   * - Scan ports, func and bist
+     - +0.208, ``ft_scan_in[4]``
+     - +0.128, ``scan_in[5]``
 
 Scan chains
 -----------
@@ -292,26 +364,26 @@ There are 30 chains, shifted at 25 MHz on both clocks with ``test_mode`` and ``s
 ``mbist_en`` low. Chains 0 to 23 run through the partitions, six each with ``u_part0`` first, 24 to 28
 cover the top's ``clk`` flops and 29 its ``pclk`` flops. The chains of the west partitions have their
 pins west of the readout port, those of the east partitions east of the APB port, and the top's six
-between ``presetn`` and the APB port. ``make scan-sim`` shifted every chain of both final netlists in runs
-r23 and r24.
+between ``presetn`` and the APB port. ``make scan-sim`` shifted every chain of both final netlists in
+run r29.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops a chain (run r21)
+     - Flops a chain (run r29)
    * - 0 to 23
      - ``clk``
      - 669 or 670
    * - 24 to 28
      - ``clk``
-     - 951 or 952
+     - 962 or 963
    * - 29
      - ``pclk``
      - 90
 
-A full load takes 952 shift cycles, about 38 us. In scan mode the clock gates are open and the resets go
+A full load takes 963 shift cycles, about 39 us. In scan mode the clock gates are open and the resets go
 straight from the ports to the flops.
 
 Memory BIST
@@ -319,9 +391,9 @@ Memory BIST
 
 For memory BIST, ``mbist_en`` is set while the block is idle and held. A high level on ``mbist_start``
 for at least one ``clk`` cycle, no sooner than 8 cycles after ``mbist_en`` rises, then runs a March C-
-test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in the testbench, and ``mbist_fail`` is valid
-once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port works as usual during
-BIST, and the face and readout ports are idle.
+test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in sign-off's bench of run r29, and
+``mbist_fail`` is valid once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port
+works as usual during BIST, and the face and readout ports are idle.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +450,7 @@ The flow extracts one SPEF, so the hand-off takes sign-off's parasitics at its t
 which scale the extracted capacitance by 1.12 (slow), 1.0 (typical) and 0.88 (fast). They are taken only
 from a sign-off run whose report records the same database, by its sha256, as the one handed off.
 ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` name the sign-off output folders and default to
-``build/signoff/ntff_part`` and ``build/signoff/ntff_top``. The hand-off of run r29 was built with
-``make handoff HANDOFF_RUN=r29`` in the clean clone of the whole run, from the partition's ECO database
-and the top's, both signed off, at commit c7e7192; its GDS check passed at both levels.
+``build/signoff/ntff_part`` and ``build/signoff/ntff_top``.
 
 .. list-table::
    :header-rows: 1
@@ -398,16 +468,27 @@ and the top's, both signed off, at commit c7e7192; its GDS check passed at both 
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``, and ``ntff_part_budgets.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``, and the partition's budgets
+       ``ntff_part_budgets_slow.sdc``, ``ntff_part_budgets_typ.sdc``, ``ntff_part_budgets_fast.sdc``
    * - Pins and placements
      - ``LEVEL_pins.tsv``, ``LEVEL_pins.rst``, ``LEVEL_blocks.tsv``
    * - Manifest
      - ``MANIFEST.tsv``, every file with its size, sha1, source, run and commit
 
 The manifest records the run name (``HANDOFF_RUN``), the commit and whether the tree had local changes.
-The target stops when a routed database or a sign-off SPEF of the
-same database is missing, when the top was assembled from partition views other than those of the routed
-partition, or when the top's GDS lacks a cell or macro that either netlist names or holds a partition
-that differs from the partition's own GDS. ``make handoff-gds-bad`` shows the GDS check failing on a copy
-of the top's netlist in which one cell was upsized to a size the GDS does not hold. The design is not
-signed off, so no view has been delivered yet.
+The target stops when a routed database or a sign-off SPEF of the same database is missing, when the
+top was assembled from partition views other than those of the routed partition, when the top's GDS
+lacks a cell or macro that either netlist names or holds a partition that differs from the partition's
+own GDS, when a corner's budget file lacks the hold budgets that the port SDC gives at that corner, or
+when a level's folder holds a file that is not a listed view. ``make handoff-gds-bad`` shows the GDS
+check failing on a copy of the top's netlist in which one cell was upsized to a size the GDS does not
+hold, and ``make handoff-budgets-bad`` shows the budget check failing on a slow file that carries the
+typical corner's hold budgets.
+
+Release 1.0 was delivered as the hand-off of run r29. ``make handoff HANDOFF_RUN=r29`` built it in the
+clean clone of the whole run at commit c7e7192, from the partition's and the top's ECO databases, both
+signed off, with sign-off's parasitics of the same databases, and its GDS check passed at both levels.
+Both manifests name run r29 and commit c7e7192 and mark the tree as changed, because the run had written
+its figures to ``runs/signoff.csv``, which no view reads. Its partition budgets are the single
+``ntff_part_budgets.sdc`` of the typical and fast corners (Port budgets). Written again from the same
+databases by the current ``make handoff``, every other view comes out the same by sha1.

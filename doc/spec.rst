@@ -440,6 +440,97 @@ edge.
 Clock gates are ``sg13g2_slgcp_1`` behind the project's wrapper, on the phasor tables, the seeds, the
 configuration registers and idle lanes. ``test_mode`` forces them open.
 
+Run r29 built the trees below, rise edge. The views are release 1.0's Liberty views, written on the
+flow's extraction from the clock pin. Sign-off's figures are the midpoints of early and late arrival at
+each level's own registers, on sign-off's extraction and with the SDC's driving cell on the clock pin.
+The top's view counts the partitions' registers behind the trunk, and its sign-off figures do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, corner (run r29)
+     - Insertion, view (ns)
+     - Registers at sign-off (ns)
+     - Spread at sign-off (ns)
+   * - ``ntff_part`` ``clk``, slow
+     - 1.791 to 2.436
+     - 1.863 to 2.561, mean 2.105
+     - 0.698
+   * - ``ntff_part`` ``clk``, fast
+     - 0.895 to 1.202
+     - 0.882 to 1.165, mean 0.985
+     - 0.283
+   * - ``ntff_top`` ``clk``, slow
+     - 3.026 to 3.717
+     - 3.414 to 3.727, mean 3.585
+     - 0.312
+   * - ``ntff_top`` ``clk``, fast
+     - 1.466 to 1.795
+     - 1.500 to 1.668, mean 1.585
+     - 0.168
+   * - ``ntff_top`` ``pclk``, slow
+     - 0.357 to 0.365
+     - 0.517 to 0.524, mean 0.520
+     - 0.007
+   * - ``ntff_top`` ``pclk``, fast
+     - 0.162 to 0.171
+     - 0.214 to 0.223, mean 0.217
+     - 0.009
+
+The partition's view spreads its registers over 0.645 ns at the slow corner, 6.5% of the period, in a
+partition of 1.58 x 1.27 mm. The spread comes from the gated branches behind the phasor unit's 51 clock
+gates. On run r29's routed partition at the slow corner, on the view's extraction, the sinks group as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, slow corner (run r29)
+     - Count
+     - Arrival (ns)
+     - Mean (ns)
+   * - Registers on the free tree
+     - 2,745
+     - 1.791 to 2.047
+     - 1.936
+   * - Registers on the leaf that the ECO stage split
+     - 14
+     - 2.083 to 2.199
+     - 2.189
+   * - Registers behind the phasor's clock gates
+     - 1,260
+     - 1.905 to 2.436
+     - 2.210
+   * - SRAM clock pins
+     - 8
+     - 1.954 to 2.259
+     - 2.053
+   * - Clock gates
+     - 51
+     - 1.063 to 1.566
+     - 1.480
+
+The gates hang at different depths of the tree, and each one drives a subtree of its own. The 50 gates
+of the frequencies' configuration and next-value tables clock 18 registers each behind two or three
+levels of ``sg13g2_buf_16``, and 40 of them have their registers spread over 500 to 640 um of the
+channel. The gate of the current phasor table clocks 360 registers behind five or six levels. The tree
+builder balances these branches against the free tree only coarsely, so the gated groups' means lie
+from 1.917 to 2.407 ns. The SRAM clock pins sit inside the registers' range, the wire from the ``clk``
+pin to the root is shared by every sink, and hold repair adds no clock cell, so none of these widens
+the spread.
+
+The spread costs hold cells only on paths between branches. The partition's final netlist of run r29
+holds 1,253 hold cells (1,244 ``sg13g2_dlygate4sd3_1`` and 9 ``sg13g2_buf_2``), 20,400 um2 or 3.5% of
+its cell area. Taking each endpoint's worst hold path at the fast corner, where hold binds, 424 of them
+serve the port budgets, 376 the SRAM inputs, 369 the paths that start or end at a gated register and 5
+the paths between free registers. The other 79 lie on no endpoint's worst path. On the gated paths the
+capture clock comes at most 0.21 ns after the launch clock, 0.07 ns on average, which pays for about
+100 cells of 0.25 ns each. The SRAM clock pins' lateness pays for about 50 more. These counts are
+estimates from the clock arrivals alone. A tree that balanced the gated branches would save about
+1,600 um2, 0.3% of the cell area, so we keep the tree as it is. The thinnest hold lies elsewhere.
+Sign-off's three worst hold endpoints (+0.025 to +0.035 ns, fast corner) are registers on the leaf that
+the ECO stage split, which arrive 0.13 to 0.14 ns after their launching registers at the fast corner.
+
 Resets
 ------
 

@@ -13,7 +13,7 @@ HANDOFF_INPUTS = $(foreach results,$(PART_FINAL) $(TOP_ECO),$(addprefix $(result
 HANDOFF_LEVEL_FILES = .gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.spef) \
   _pins.tsv _pins.rst _blocks.tsv
 HANDOFF_FILES = $(foreach level,ntff_part ntff_top,$(addprefix $(level)/$(level),$(HANDOFF_LEVEL_FILES)) $(level)/MANIFEST.tsv) \
-  ntff_part/ntff_part_budgets.sdc
+  $(HANDOFF_CORNERS:%=ntff_part/ntff_part_budgets_%.sdc)
 
 # The wires of a level change in every ECO round, so its SPEF comes only from a sign-off run that
 # read the database handed off. Point these at another sign-off output folder when that run is there.
@@ -23,7 +23,8 @@ HANDOFF_SIGNOFF_TOP = $(ROOT)/build/signoff/ntff_top
 HANDOFF_COMMIT = $(shell git -C $(ROOT) rev-parse HEAD)
 HANDOFF_TREE = $(if $(shell git -C $(ROOT) --no-optional-locks status --porcelain),dirty,clean)
 
-.PHONY: handoff handoff-inputs handoff-part handoff-top handoff-files handoff-sdc-check handoff-gds-bad
+.PHONY: handoff handoff-inputs handoff-part handoff-top handoff-files handoff-sdc-check handoff-gds-bad \
+  handoff-budgets handoff-budgets-check handoff-budgets-bad
 
 handoff: handoff-top
 	@for level in ntff_part ntff_top; do \
@@ -58,7 +59,7 @@ HANDOFF_PART_LIBERTY = $(HANDOFF_STDCELL) $(wildcard $(HANDOFF_SRAM)/RM_IHPSG13_
 HANDOFF_TOP_LIBERTY = $(HANDOFF_STDCELL) $(HANDOFF_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PART_VIEWS)/ntff_part_slow.lib
 HANDOFF_SDCS = $(foreach level,ntff_part ntff_top,$(HANDOFF_MODES:%=$(HANDOFF)/$(level)/$(level)_%.sdc)) \
-  $(HANDOFF)/ntff_part/ntff_part_budgets.sdc
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/ntff_part/ntff_part_budgets_%.sdc)
 
 handoff_sdc_check = status=0; \
 	for sdc in $(1); do \
@@ -165,42 +166,88 @@ handoff-gds-bad:
 	echo "handoff-gds-bad: PASS, the unmerged cell failed"
 
 # partition budgets
-# The delays, loads and drivers of the partition's ports as one file, resolved on the routed partition
-# with the functional clock, under a header that lists where ntff_top places the copies.
+# The hold budgets of rsp_*, ovf, bist_done and bist_fail follow sign-off's corner (SIGNOFF_CORNER in
+# constraints/ntff_part_ports.sdc), so each corner gets a file of its own, resolved with that corner's
+# Liberty on the routed partition with the functional clock, under a header that lists where ntff_top
+# places the copies.
 HANDOFF_BUDGET_KEEP = create_clock set_propagated_clock set_input_delay set_output_delay set_load set_driving_cell
+HANDOFF_SIGNOFF_slow = slow_1p08V_125C
+HANDOFF_SIGNOFF_typ = typ_1p20V_25C
+HANDOFF_SIGNOFF_fast = fast_1p32V_m40C
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+handoff_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(HANDOFF_SIGNOFF_$(1)).lib \
+  $(wildcard $(HANDOFF_SRAM)/RM_IHPSG13_2P_*_$(HANDOFF_SRAM_$(1)).lib)
 
-.PHONY: handoff-budgets
-handoff-budgets:
-	@grep -E '^[[:space:]]*create_clock[[:space:]]' $(ROOT)/constraints/ntff_part_func.sdc > $(HANDOFF)/logs/ntff_part_budgets_source.sdc
-	@echo "source constraints/ntff_part_ports.sdc" >> $(HANDOFF)/logs/ntff_part_budgets_source.sdc
-	@{ echo "# ntff_part port budgets, resolved on the routed partition from constraints/ntff_part_ports.sdc"; \
-	  echo "#"; \
-	  echo "# Each delay counts from the mean clock arrival at the partition's registers, which is the"; \
-	  echo "# -reference_pin given with it. One set serves every copy. The flat timing of the assembled block"; \
-	  echo "# (make flat-sta) holds each copy to it at its placement in ntff_top:"; \
-	  echo "#"; \
-	  awk -F '\t' '$$2 == "ntff_part" { printf "#   %-8s %-3s at x %9s um, y %7s um, %s half\n", $$1, $$7, $$3, $$4, $$8 }' \
+handoff_budget_header = { \
+	  echo "\# ntff_part port budgets at the $(1) corner ($(HANDOFF_SIGNOFF_$(1))), resolved on the routed partition"; \
+	  echo "\# from constraints/ntff_part_ports.sdc"; \
+	  echo "\#"; \
+	  echo "\# The hold budgets of rsp_*, ovf, bist_done and bist_fail differ by corner, so every corner has a"; \
+	  echo "\# file of its own: $(foreach corner,$(HANDOFF_CORNERS),ntff_part_budgets_$(corner).sdc)."; \
+	  echo "\# Time each corner with its own file."; \
+	  echo "\#"; \
+	  echo "\# Each delay counts from the mean clock arrival at the partition's registers, which is the"; \
+	  echo "\# -reference_pin given with it. One set serves every copy. The flat timing of the assembled block"; \
+	  echo "\# (make flat-sta) holds each copy to it at its placement in ntff_top:"; \
+	  echo "\#"; \
+	  awk -F '\t' '$$2 == "ntff_part" { printf "\#   %-8s %-3s at x %9s um, y %7s um, %s half\n", $$1, $$7, $$3, $$4, $$8 }' \
 	    $(HANDOFF)/ntff_top/ntff_top_blocks.tsv; \
-	  echo "#"; \
-	} > $(HANDOFF)/logs/ntff_part_budgets.header
-	@[ $$(grep -c '^#   u_part' $(HANDOFF)/logs/ntff_part_budgets.header) = 4 ] || \
+	  echo "\#"; \
+	} > $(HANDOFF)/logs/ntff_part_budgets_$(1).header; \
+	[ $$(grep -c '^\#   u_part' $(HANDOFF)/logs/ntff_part_budgets_$(1).header) = 4 ] || \
 	  { echo "handoff: ntff_top does not place four copies of ntff_part"; exit 1; }
-	@echo "ntff_part budgets"
-	@cd $(ROOT) && SDC_LIBERTY="$(HANDOFF_PART_LIBERTY)" SDC_ODB=$(PART_FINAL)/6_final.odb SDC_SPEF=$(PART_FINAL)/6_final.spef \
-	  SDC_MODE=$(HANDOFF)/logs/ntff_part_budgets_source.sdc SDC_OUT=$(HANDOFF)/ntff_part/ntff_part_budgets.sdc \
-	  SDC_KEEP="$(HANDOFF_BUDGET_KEEP)" SDC_HEADER=$(HANDOFF)/logs/ntff_part_budgets.header \
-	  $(HANDOFF_OPENROAD) flow/write_sdc.tcl > $(HANDOFF)/logs/ntff_part_budgets.log 2>&1 || \
-	  { tail $(HANDOFF)/logs/ntff_part_budgets.log; exit 1; }
-	@$(call handoff_sdc_check,$(HANDOFF)/ntff_part/ntff_part_budgets.sdc)
-	@budgets=$(HANDOFF)/ntff_part/ntff_part_budgets.sdc; \
+
+handoff_budget = echo "ntff_part budgets $(1)"; \
+	$(call handoff_budget_header,$(1)); \
+	budgets=$(HANDOFF)/ntff_part/ntff_part_budgets_$(1).sdc; \
+	cd $(ROOT) && SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_$(1)) SDC_LIBERTY="$(call handoff_liberty,$(1))" \
+	  SDC_ODB=$(PART_FINAL)/6_final.odb SDC_SPEF=$(PART_FINAL)/6_final.spef \
+	  SDC_MODE=$(HANDOFF)/logs/ntff_part_budgets_source.sdc SDC_OUT=$$budgets \
+	  SDC_KEEP="$(HANDOFF_BUDGET_KEEP)" SDC_HEADER=$(HANDOFF)/logs/ntff_part_budgets_$(1).header \
+	  $(HANDOFF_OPENROAD) flow/write_sdc.tcl > $(HANDOFF)/logs/ntff_part_budgets_$(1).log 2>&1 || \
+	  { tail $(HANDOFF)/logs/ntff_part_budgets_$(1).log; exit 1; }; \
+	$(call handoff_sdc_check,$$budgets) || exit 1; \
 	grep -q '^set_input_delay' $$budgets && grep -q '^set_output_delay' $$budgets && grep -q '^set_load' $$budgets && \
 	  grep -q '^set_driving_cell' $$budgets || { echo "handoff: $$budgets lacks delays, loads or drivers"; exit 1; }; \
 	if grep -E '^set_(in|out)put_delay' $$budgets | grep -vq -- '-reference_pin'; then \
 		echo "handoff: $$budgets has delays without a -reference_pin"; exit 1; \
-	fi
-	@printf '%s\t%s\n' ntff_part_budgets.sdc "openroad flow/write_sdc.tcl constraints/ntff_part_ports.sdc" >> $(HANDOFF)/logs/ntff_part.sources
+	fi; \
+	printf '%s\t%s\n' ntff_part_budgets_$(1).sdc "openroad flow/write_sdc.tcl constraints/ntff_part_ports.sdc $(1)" \
+	  >> $(HANDOFF)/logs/ntff_part.sources
 
-# table of the views, which fails on a missing or empty one
+handoff-budgets:
+	@rm -f $(HANDOFF)/ntff_part/ntff_part_budgets*.sdc
+	@touch $(HANDOFF)/logs/ntff_part.sources && sed -i '/^ntff_part_budgets/d' $(HANDOFF)/logs/ntff_part.sources
+	@grep -E '^[[:space:]]*create_clock[[:space:]]' $(ROOT)/constraints/ntff_part_func.sdc > $(HANDOFF)/logs/ntff_part_budgets_source.sdc
+	@echo "source constraints/ntff_part_ports.sdc" >> $(HANDOFF)/logs/ntff_part_budgets_source.sdc
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_budget,$(corner));)
+	@$(MAKE) --no-print-directory handoff-budgets-check
+
+# each corner's hold budgets as the port SDC gives them there
+handoff-budgets-check:
+	@cd $(ROOT) && python3 scripts/handoff_budgets.py --sdc constraints/ntff_part_ports.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/ntff_part/ntff_part_budgets_$(corner).sdc)
+
+# The check must fail on a slow budget file that carries the typical corner's hold budgets, as one
+# written without the corner does, and on no other file.
+handoff-budgets-bad:
+	@mkdir -p $(HANDOFF)/faults
+	@python3 $(ROOT)/tests/cases/budgets_slow_without_corner.py $(HANDOFF)/ntff_part/ntff_part_budgets_slow.sdc \
+	  $(HANDOFF)/ntff_part/ntff_part_budgets_typ.sdc $(HANDOFF)/faults/ntff_part_budgets_slow.sdc
+	@cd $(ROOT) && python3 scripts/handoff_budgets.py --sdc constraints/ntff_part_ports.sdc \
+	  slow=$(HANDOFF)/faults/ntff_part_budgets_slow.sdc typ=$(HANDOFF)/ntff_part/ntff_part_budgets_typ.sdc \
+	  fast=$(HANDOFF)/ntff_part/ntff_part_budgets_fast.sdc > $(HANDOFF)/faults/budgets.log 2>&1 && \
+	  { echo "handoff-budgets-bad: the fault passed"; exit 1; }; \
+	grep '^FAIL' $(HANDOFF)/faults/budgets.log; \
+	grep -q '^handoff budgets: typ: ' $(HANDOFF)/faults/budgets.log && grep -q '^handoff budgets: fast: ' $(HANDOFF)/faults/budgets.log && \
+	  [ "$$(grep -c '^FAIL' $(HANDOFF)/faults/budgets.log)" = "$$(grep -c '^FAIL: slow: .* at slow_1p08V_125C$$' $(HANDOFF)/faults/budgets.log)" ] && \
+	  [ "$$(grep -c '^FAIL' $(HANDOFF)/faults/budgets.log)" -ge 1 ] || \
+	  { cat $(HANDOFF)/faults/budgets.log; echo "handoff-budgets-bad: the slow corner's hold budgets were not the only failure"; exit 1; }; \
+	echo "handoff-budgets-bad: PASS, the slow file without its corner failed"
+
+# table of the views, which fails on a missing or empty one and on a file that is not listed
 HANDOFF_LIST = status=0; \
 	printf '%-34s %12s\n' file bytes; \
 	for file in $(HANDOFF_FILES); do \
@@ -208,7 +255,12 @@ HANDOFF_LIST = status=0; \
 		printf '%-34s %12s\n' $$file $$size; \
 		[ "$$size" != missing ] && [ "$$size" -gt 0 ] || status=1; \
 	done; \
-	[ $$status -eq 0 ] || { echo "handoff: a view is missing or empty"; exit 1; }
+	[ $$status -eq 0 ] || { echo "handoff: a view is missing or empty"; exit 1; }; \
+	for path in $(HANDOFF)/ntff_part/* $(HANDOFF)/ntff_top/*; do \
+		file=$$(basename $$(dirname $$path))/$$(basename $$path); \
+		case " $(strip $(HANDOFF_FILES)) " in *" $$file "*) ;; *) echo "handoff: $$file is not among HANDOFF_FILES"; status=1;; esac; \
+	done; \
+	[ $$status -eq 0 ] || exit 1
 
 handoff-files:
 	@$(HANDOFF_LIST)

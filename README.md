@@ -25,18 +25,7 @@ sign-off's black-box view of the partitions marked five of their wires, which `m
 finds clean in the top's GDS (see the open items). The figures below come from run r29 unless a row
 says otherwise, and `runs/signoff.csv` holds its figures at both levels.
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow scripts and sign-off
-configurations are those of commit c7e7192, which the whole run built; the commits after it add the
-release targets, the run's records and figures, and the documents. On the whole run's databases and
-its recorded figures, `signoff run signoff/NAME.toml --release` at each level (the command lines of
-`make release-part` and `make release-top`, run by hand in the clone, which predates those targets)
-ended:
-
-    SIGNOFF PASS ntff_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
-
-`lock` is not applicable in a checkout that stands alone; the limits in `signoff/` are the locked ones.
-`make handoff HANDOFF_RUN=r29` built the hand-off views of both levels in the same clone.
+Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
 `signoff/pending` is empty; the section on open items below says what else is open.
 
@@ -49,6 +38,31 @@ face averager's geometry taken from the registered face number (run r17: -1.98 n
 `fs_sof`), the readout's response select taken from its own dispatch history (run r21: -0.042 ns from
 `u_part2/ft_rsp_valid[1]` to `rd_data[61]` after the ECO stage, review case 26), and the APB response
 registers kept off the asynchronous core-reset copy (review finding 19).
+
+## Releases
+
+A release is named by two commits: the one whose design and flow files were built and signed off, and
+the one that holds that run's records (`runs/signoff.csv`, this file and the documents), which changes
+no design or flow file. Clones carry no tags, so releases are named by these commits. A later release
+adds a row.
+
+| Release | Built from | Records | What it changed | `ntff_part` sign-off | `ntff_top` sign-off |
+|---|---|---|---|---|---|
+| 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
+
+Release 1.0 comes from run r29, attempt f: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a
+clean clone of c7e7192. Its sign-off runs with `--record` passed 28 checks at the partition and 30 at
+the top. On the run's databases and recorded figures, `signoff run signoff/NAME.toml --release` at each
+level then ended as below. These are the command lines of `make release-part` and `make release-top`,
+run by hand in the clone, which predates those targets.
+
+    SIGNOFF PASS ntff_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
+
+`lock` is not applicable in a checkout that stands alone; the limits in `signoff/` are the locked ones.
+The commits between c7e7192 and bcafc94 add the release targets, the run's records and figures, and the
+documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both levels in the same clone
+(Integration notes, Hand-off views).
 
 ## Targets and results
 
@@ -83,7 +97,7 @@ registers kept off the asynchronous core-reset copy (review finding 19).
 | `rtl/` | SystemVerilog, one module per file; `ntff_pkg.sv` holds the shared sizes |
 | `tb/` | the self-checking top-level testbench and the update-latency probe bench |
 | `model/` | Python reference model and the Murphi models (`make model`) |
-| `tests/` | model tests and the floorplan check's planted faults |
+| `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | floorplan generators, floorplan check, latency script, layout picture, wire-value fit, clock pad choice |
@@ -107,7 +121,7 @@ with its planted faults.
 
 | Target | What it does |
 |---|---|
-| `make test` | reference-model tests |
+| `make test` | reference-model and script tests |
 | `make bench`, `make mutants` | `signoff` function checks on the RTL |
 | `make latency` | update latency at every bank, by hierarchical probes |
 | `make model` | the Murphi models, outside CI |
@@ -119,7 +133,8 @@ with its planted faults.
 | `make xprop`, `make markers` | four-state reset check in Icarus, step-marker spacing at every partition |
 | `make part-final`, `make part-eco` | the partition to GDS, and the ECO stage on its routed database |
 | `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database, with clock pads chosen from its own skew |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDCs, budgets, pin tables and a manifest of both levels (`PART_VARIANT=base` for a partition without its ECO stage) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDCs, the partition's budgets per corner, pin tables and a manifest of both levels (`PART_VARIANT=base` for a partition without its ECO stage) |
+| `make handoff-budgets-check`, `make handoff-budgets-bad` | each corner's budget file against the port SDC's hold budgets, and the check failing on a slow file without its corner |
 | `make scan-sim` | shift through every chain of the layout netlists |
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
@@ -153,7 +168,9 @@ machine; CI starts with an empty one.
 - The partition's hold budgets on the responses and BIST results differ by corner (0.40 ns at the slow
   corner, 0.27 and 0.25 ns elsewhere), because the top's registers sit after the partitions' at the
   slow corner and before them at the fast one. Flat timing holds both sides to them at the slow and
-  fast corners only; the typical corner takes the fast corner's figure.
+  fast corners only; the typical corner takes the fast corner's figure. Release 1.0's hand-off has one
+  budget file with the typical and fast figures only. `make handoff` now writes a budget file for each
+  corner and checks every file's hold budgets against the port SDC.
 - One control mutant survives on the top's draw: bit 16 of step control's reseed count stuck at 1,
   which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
   in two of the bench's own runs. On the partition's draw 27 of 30 and 17 of 20 are caught: the six

@@ -485,8 +485,8 @@ check failing on a copy of the top's netlist in which one cell was upsized to a 
 hold, and ``make handoff-budgets-bad`` shows the budget check failing on a slow file that carries the
 typical corner's hold budgets.
 
-Release 1.0 was delivered as the hand-off of run r29. ``make handoff HANDOFF_RUN=r29`` built it in the
-clean clone of the whole run at commit c7e7192, from the partition's and the top's ECO databases, both
+Release 1.0 was delivered as the hand-off of run r29, the views in the table above with one budget file
+in place of three. ``make handoff HANDOFF_RUN=r29`` built it in the clean clone of the whole run at commit c7e7192, from the partition's and the top's ECO databases, both
 signed off, with sign-off's parasitics of the same databases, and its GDS check passed at both levels.
 Both manifests name run r29 and commit c7e7192 and mark the tree as changed, because the run had written
 its figures to ``runs/signoff.csv``, which no view reads. Its partition budgets are the single

@@ -679,7 +679,7 @@ extra iterations).
      - ``far_`` links (124 out, 134 in), ``ft_scan_out``, ``ret_scan_in``
      - Metal3
      - 270
-   * - South, in the inner strip (x 1,535.04 to 1,573.44)
+   * - South, in the inner strip (x 1,477.92 to 1,516.32 in run r29)
      - ``rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, and ``clk``
      - Metal2, ``clk`` on Metal4
      - 5

@@ -907,6 +907,15 @@ same list with the top around the partition, so all four copies are tested.
      - Memory BIST over sums that are not zero, ``mbist_done`` and ``mbist_fail``, APB access during
        BIST, a March test cut short by leaving BIST mode and then a whole one that must pass, and BIST
        mode entered and left during a clear sweep, after which a ``CLEAR`` must zero every sum.
+   * - ``test=bist_reset`` (after ``bist``, release 1.1)
+     - A core reset at its minimum length during a March test, at five points counted from the edge that
+       takes ``mbist_start``: that edge, word 200 of up w0 (write only), the first and the last cycle of
+       up r0 w1, and word 76 of the last up r0 (read only), in the partitions' engines. The row buffers'
+       shorter test is hit in up w0 and in the last cycle of down r0 w1. The SRAM model must flag no
+       enable next to a change of ``*_BIST_EN``, ``mbist_done`` and ``mbist_fail`` must stay low through
+       the reset and 8 cycles after it, and each reset is followed by a whole test that must pass and
+       take as long as the first. Then BIST mode is left, and a ``CLEAR`` and two workload steps are
+       checked against the model.
    * - ``test=random`` (two seeds)
      - Faces that sample a linear field at the Yee positions, each point compared with the field at
        its cell centre, then random geometries and frequency counts, faces of 256 x 2 and 2 x 256
@@ -915,9 +924,11 @@ same list with the top around the partition, so all four copies are tested.
      - Memory BIST with one SRAM bit held stuck by the SRAM model (``+sram_stuck``) for the whole run,
        bit 31 of word 1,023 at 1 in the real SRAM of ``u_part0``'s bank 0 (after ``saturation``, which
        uses sums below index 48) and bit 3 of word 200 at 0 in the E row buffer (after
-       ``apb_sequences``, whose faces are at most 6 wide). The March test must end with ``mbist_done``
-       and ``mbist_fail`` high, and ``mbist_done`` must fall with ``mbist_en``. The tests before it
-       never touch the stuck word, so the fault joins two of the bench's own runs.
+       ``apb_sequences``, whose faces are at most 6 wide). From release 1.1 the first March test is cut by
+       a core reset after the engines have read the stuck word, and the next whole test must end with
+       ``mbist_done`` and ``mbist_fail`` high, as must a second one right after it, and ``mbist_done``
+       must fall with ``mbist_en``. The tests before it never touch the stuck word, so the fault joins two
+       of the bench's own runs.
 
 The bench also holds two figures to their limits. A workload step over 1,050 cycles fails
 ``test=workload``, and an idle readout over 10 cycles fails any run that measures one, which is every
@@ -1021,10 +1032,14 @@ What is weak or missing:
   without their resets differ only while ``rst_n`` is low, when nothing writes or reads. A bench at the
   partition's own pins could reach the first four, but it would be an extra bench, which does not count
   at a release.
-- A core reset during a running March test is not supported. The reset clears the SRAM wrapper's
-  ``bist_enable`` and the engine's enables in the same cycle, so a port can be enabled on an edge next
-  to a change of its ``*_BIST_EN``, which the SRAM model flags. No run asserts ``rst_n`` in BIST mode,
-  and the Interface does not allow for it.
+- ``test=bist_reset`` places its resets by cycle counts from the start, so a change of a cycle in the
+  engines' or links' latency would move the first-cycle and last-cycle points without the bench
+  noticing. Every reset is at the minimum length, 1 ns after an edge. The row buffers' engine, which
+  ends after 1,540 cycles, is reset only in its first and fourth elements, and no reset comes while
+  ``mbist_done`` is already high. On release 1.0's RTL only the SRAM model's check fails.
+- Faults planted by hand in the wrapper of release 1.1 (not mutants of sign-off's draw) were all caught
+  but two: ``bist_changed`` without its reset, and reset to 1. Both change only the cycle after a reset,
+  when every enable is already low, so we take them as changing no port.
 - The bench runs in Verilator, which has two states, so an X or a partial word can never show at a
   port. A core reset that leaves ``apb_rdata`` partly loaded or ``apb_slverr`` metastable needs real
   delays, which neither the RTL nor sign-off's gate-level simulation has, and is left to sign-off's

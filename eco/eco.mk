@@ -13,7 +13,7 @@ PATCH_VIEWS = $(TOP_WORK)/part_views_patch
 PATCH_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit
 
 .PHONY: eco-src start-check start-check-bad part-patch top-patch-views top-patch signoff-part-patch signoff-top-patch \
-  release-part-patch release-top-patch bench-patch mutants-patch xprop-patch
+  release-part-patch release-top-patch bench-patch mutants-patch xprop-patch handoff-patch
 
 eco-src:
 	cd $(ROOT) && python3 eco/sources.py --out $(ECO_SRC) $(ECO_PATCHES)
@@ -105,3 +105,8 @@ xprop-patch:
 	cd $(ROOT) && bash scripts/xprop.sh --patch eco/rtl.patch
 	cd $(ROOT) && ! bash scripts/xprop.sh --patch eco/rtl.patch --fault tests/cases/apb_ready_without_reset.patch > build/xprop_fault.log 2>&1
 	grep -q "XPROP FAIL" $(ROOT)/build/xprop_fault.log
+
+# hand-off views of both patched levels, with the parasitics of their sign-off runs
+handoff-patch:
+	$(MAKE) --no-print-directory -C $(ROOT) handoff $(PATCHED) HANDOFF_SIGNOFF_PART=$(SIGNOFF_PART_PATCH) \
+	  HANDOFF_SIGNOFF_TOP=$(SIGNOFF_TOP_PATCH) HANDOFF_RUN=$(HANDOFF_RUN)

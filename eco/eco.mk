@@ -13,7 +13,7 @@ PATCH_VIEWS = $(TOP_WORK)/part_views_patch
 PATCH_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit
 
 .PHONY: eco-src start-check start-check-bad part-patch top-patch-views top-patch signoff-part-patch signoff-top-patch \
-  release-part-patch release-top-patch bench-patch mutants-patch xprop-patch handoff-patch
+  bench-patch mutants-patch xprop-patch handoff-patch
 
 eco-src:
 	cd $(ROOT) && python3 eco/sources.py --out $(ECO_SRC) $(ECO_PATCHES)
@@ -77,7 +77,7 @@ top-patch: eco-src
 	  $(PATCH_OPENROAD) -threads 8 -log $(TOP_PATCH)/patch.log eco/patch.tcl
 	$(TOP_PATCH_ORFS) do-6_final.sdc do-6_report do-gds
 
-# sign-off of the patched levels, and their release bars
+# sign-off of the patched levels (make release-part and release-top apply the release bars to them)
 SIGNOFF_PART_PATCH = $(ROOT)/build/signoff/ntff_part_patch
 SIGNOFF_TOP_PATCH = $(ROOT)/build/signoff/ntff_top_patch
 signoff-part-patch:
@@ -89,16 +89,6 @@ signoff-top-patch:
 	@mkdir -p $(CHECKS_WORK)
 	cd $(ROOT) && signoff run signoff/ntff_top_patch.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP_PATCH) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top_patch.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top_patch.txt | grep -q '^SIGNOFF PASS'
-
-release-part-patch:
-	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_part_patch.toml --release --out $(ROOT)/build/signoff/release_ntff_part_patch -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part_patch.txt
-	@tail -1 $(CHECKS_WORK)/release_ntff_part_patch.txt | grep -q '^SIGNOFF PASS'
-
-release-top-patch:
-	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_top_patch.toml --release --out $(ROOT)/build/signoff/release_ntff_top_patch -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top_patch.txt
-	@tail -1 $(CHECKS_WORK)/release_ntff_top_patch.txt | grep -q '^SIGNOFF PASS'
 
 # four-state reset check of the patched RTL, and the same with a flop that has lost its reset
 xprop-patch:

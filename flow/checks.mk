@@ -94,7 +94,7 @@ top-drc-area-bad:
 	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
 	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
-# sign-off runs of each level into its own folder; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
+# sign-off runs of release 1.0's levels into their own folders; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
 # writes the figures of a rebuilt design to runs/signoff.csv; signoff takes it only without --release)
 SIGNOFF_RUN_FLAGS ?=
 signoff-part:
@@ -102,18 +102,19 @@ signoff-part:
 	cd $(ROOT) && signoff run signoff/ntff_part.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_part.txt | grep -q '^SIGNOFF PASS'
 
-# The release bars, on the figures of a whole run that runs/signoff.csv holds: each level's sign-off with
-# --release, into folders of their own, after make signoff SIGNOFF_RUN_FLAGS=--record.
+# The release bars of the current release (1.1, the patched levels), on the figures of a whole run that
+# runs/signoff.csv holds: each level's sign-off with --release, into folders of their own, after make
+# signoff SIGNOFF_RUN_FLAGS=--record.
 RELEASE_PART = $(ROOT)/build/signoff/release_ntff_part
 RELEASE_TOP = $(ROOT)/build/signoff/release_ntff_top
 release-part:
 	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_part.toml --release --out $(RELEASE_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part.txt
+	cd $(ROOT) && signoff run signoff/ntff_part_patch.toml --release --out $(RELEASE_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part.txt
 	@tail -1 $(CHECKS_WORK)/release_ntff_part.txt | grep -q '^SIGNOFF PASS'
 
 release-top:
 	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_top.toml --release --out $(RELEASE_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top.txt
+	cd $(ROOT) && signoff run signoff/ntff_top_patch.toml --release --out $(RELEASE_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top.txt
 	@tail -1 $(CHECKS_WORK)/release_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:

@@ -274,6 +274,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 588,272
+   * - r30
+     - ``ntff_part``, release 1.1 patch on run r29's database (attempt a)
+     - sign-off, all but ``record`` pass (no row yet)
+     - +0.208 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 582,642
+   * - r30
+     - ``ntff_top``, release 1.1 patch on run r29's database (attempt a)
+     - sign-off, all but ``levels`` and ``record`` pass
+     - +0.412 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 588,272
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

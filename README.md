@@ -11,7 +11,19 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Both levels are signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
+Release 1.1 is the current release. It makes a core reset during memory BIST safe (Interface, Test
+ports) by a functional ECO on the routed layout of release 1.0: the SRAM wrappers' BIST select
+registers lose their reset, which in the layout ties the reset pins of four flops in each partition and
+two in the top to the nearest tie cell, in metal only. Nothing else of 1.0 changed. The RTL, bench and
+flow of 1.0 stay in the repository as they were, and the change lives in `eco/` as patches that make
+applies to a copy (`eco/rtl.patch`, `eco/tb.patch`). `make signoff` rebuilds release 1.0's layout of
+both levels from a clean checkout, checks that its final DEFs equal run r29's, patches both levels, and
+signs them off with their own configurations (`signoff/ntff_part_patch.toml`,
+`signoff/ntff_top_patch.toml`), which hold each level to 1.0's database with `[frozen]` and prove the
+patched netlists against the new RTL's with `equiv`. Run r30 records it, and `runs/signoff.csv` holds
+its figures.
+
+Release 1.0 was signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
 PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
 on the partition's views with its ECO stage, ran `signoff` on each level, and ran the project's own
 checks. The partition's and the top's sign-off runs ended SIGNOFF PASS, and every own check passed
@@ -22,8 +34,7 @@ mutants pass at both levels. Flat timing across both levels passes in every mode
 corners with every partition budget kept (`make flat-sta`). The top's DRC runs the kit's main rule
 set but not its extra one, as sign-off does at a release of over 10,000 cells; with the extra set,
 sign-off's black-box view of the partitions marked five of their wires, which `make top-drc-area`
-finds clean in the top's GDS (see the open items). The figures below come from run r29 unless a row
-says otherwise, and `runs/signoff.csv` holds its figures at both levels.
+finds clean in the top's GDS (see the open items).
 
 Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
@@ -101,7 +112,8 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | floorplan generators, floorplan check, latency script, layout picture, wire-value fit, clock pad choice |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 (`NAME.toml`) and of release 1.1's patched levels (`NAME_patch.toml`), their shared parts (`NAME.common.toml`), the locked limits and the pending list |
+| `eco/` | release 1.1's ECO: the RTL and bench patches, the make targets, the register-cone comparison, the metal patch script, and release 1.0's final DEF digests |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
 
@@ -115,14 +127,15 @@ sign-off: only its SIGNOFF PASS signs the design off.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model
-tests, the testbench with coverage and mutants through `signoff`, the four-state and step-marker
-checks, both levels through placement with their early constraint checks, and the floorplan check
-with its planted faults.
+tests, the testbench with coverage and mutants through `signoff` on the current release's RTL (1.0's
+with `eco/rtl.patch` and `eco/tb.patch` applied), the four-state check on that RTL, the step-marker
+check, both levels of release 1.0 through placement with their early constraint checks, and the
+floorplan check with its planted faults.
 
 | Target | What it does |
 |---|---|
 | `make test` | reference-model and script tests |
-| `make bench`, `make mutants` | `signoff` function checks on the RTL |
+| `make bench`, `make mutants` | `signoff` function checks on release 1.0's RTL and bench |
 | `make latency` | update latency at every bank, by hierarchical probes |
 | `make model` | the Murphi models, outside CI |
 | `make part-place`, `part-cts`, `part-route` | the partition through ORFS |
@@ -139,8 +152,14 @@ with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | every level from a clean build to GDS, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes a rebuilt design's figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
-| `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
+| `make signoff` | release 1.0's layout of both levels from a clean build, `make start-check`, release 1.1's patch of both levels, `signoff` on each patched level (the partition's beside the top's patch, the top's at `JOBS_TOP`=6), and the own checks on the patched levels; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes the figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
+| `make release-part`, `make release-top` | each patched level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
+| `make signoff-part`, `make signoff-top` | sign-off of release 1.0's levels (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
+| `make eco-src` | copies the RTL and bench into `build/eco/src` and applies `eco/rtl.patch` and `eco/tb.patch` |
+| `make bench-patch`, `make mutants-patch`, `make xprop-patch` | the testbench, coverage and mutants, and the four-state check, on the patched RTL |
+| `make start-check`, `make start-check-bad` | release 1.0's final DEFs of both levels against run r29's by sha1, and the check failing on a DEF with one cell moved |
+| `make part-patch`, `make top-patch-views`, `make top-patch` | synthesis of the patched RTL, its register cones against 1.0's, and the patch in metal on 1.0's final database, then the final report and GDS (flow variant `patch`); the partition's views from the patched database, whose LEF must equal 1.0's |
+| `make signoff-part-patch`, `make signoff-top-patch`, `make handoff-patch` | sign-off of the patched levels, and their hand-off |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.

@@ -9,7 +9,8 @@ and TopMetal2, so the chip can route nothing over the block. Ports, registers an
 specified in Interface, and the design in the Specification.
 
 The figures below belong to release 1.0, the 6:1 strip built and signed off in run r29, and each names
-the run it comes from.
+the run it comes from. Release 1.1 changed six registers' reset pins in metal on that layout (run r30),
+which moves none of these figures; the last section says which views changed.
 
 Outline and placement in the strip
 ----------------------------------
@@ -395,6 +396,11 @@ test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in sign-off's bench of
 ``mbist_fail`` is valid once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port
 works as usual during BIST, and the face and readout ports are idle.
 
+From release 1.1 the chip may apply a core reset at any cycle of a test. The test ends with
+``mbist_done`` and ``mbist_fail`` low, and ``mbist_start`` must be low when ``rst_n`` rises. The next
+rise of ``mbist_start``, no sooner than 8 cycles after the release, runs a whole test again. Release 1.0
+needs ``rst_n`` held high from ``mbist_start`` to ``mbist_done``.
+
 .. list-table::
    :header-rows: 1
 
@@ -492,3 +498,33 @@ Both manifests name run r29 and commit c7e7192 and mark the tree as changed, bec
 its figures to ``runs/signoff.csv``, which no view reads. Its partition budgets are the single
 ``ntff_part_budgets.sdc`` of the typical and fast corners (Port budgets). Written again from the same
 databases by the current ``make handoff``, every other view comes out the same by sha1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the reset pins of six flops in metal (four in each partition, two in the top) and
+nothing else of the layout, so the block's outline, pins, placements, clock trees and port budgets are
+those of release 1.0. ``make handoff-patch`` writes its views from the patched databases, with the
+parasitics of their sign-off runs. Against release 1.0's hand-off of run r29, by sha1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Release 1.1
+   * - LEF, pin tables, block placements, the partition's three mode SDCs, the top's BIST SDC
+     - Unchanged, so the floorplan and the top's pin assignment stand
+   * - GDS and Verilog netlists of both levels
+     - Changed, and must be taken again
+   * - SPEF of both levels at every corner
+     - Changed, six reset nets and six tie nets rerouted, with the neighbours that the router moved
+   * - Liberty of both levels at every corner
+     - Changed by at most 2.1 ps at the partition and 7.3 ps at the top
+   * - The top's functional and shift SDCs
+     - Changed only in the register that each port delay is referred to, the one nearest the mean clock
+       arrival, since the mean moved by 0.1 ps when the router moved wires around the patched nets
+   * - The partition's budgets
+     - One file per corner (Port budgets), from release 1.1 on
+
+A chip that was timed with release 1.0's views should be timed again with release 1.1's, although no
+port budget or pin moved.

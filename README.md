@@ -196,8 +196,15 @@ machine; CI starts with an empty one.
   survivors change only the partition's reset release, a gated phasor load, a configuration write's
   cycle, or registers while reset is held, which the top's registers mask (Specification, section
   Verification). They stay listed, since a bench at the partition's pins would not count at a release.
-- A core reset during a running March test drops the SRAMs' BIST and port enables in the same cycle;
-  the Interface now asks that `rst_n` stay high from `mbist_start` to `mbist_done`, and no run tries it.
+- Release 1.1's `test=bist_reset` places its five resets by cycle counts from the start, at the
+  minimum reset length, so a change of latency would move its first-cycle and last-cycle points unseen.
+  The row buffers' shorter test is reset only in its first and fourth elements. Sign-off drew no mutant
+  in the SRAM wrapper; of eight faults planted there by hand, `bist_changed` without its reset and
+  reset to 1 survive, since they change only a cycle in which every enable is already low.
+- The patched flops keep their release 1.0 instance names, whose suffix `$_DFF_PN0_` names a flop with
+  a reset. `eco/register_cones.py` and `eco/patch.tcl` handle only a register pin whose cone became a
+  constant, and stop on any other change; a later functional ECO that changes logic needs spare cells
+  or free sites, which the layout of 1.0 does not set aside.
 - The bench is two-state, so an unknown or partial `apb_rdata` across a core reset cannot show in
   simulation; sign-off's crossing check covers the structure.
 - The reference model is untimed, and the Murphi models use cut-down path lengths; their headers say what

@@ -1028,10 +1028,13 @@ What is weak or missing:
   frequency's step phasor loads it half a cycle early, and the rotator reads it within 8 cycles of a
   marker, long after the APB write. ``in_cfg_valid`` inverted writes each configuration word a cycle
   late, which shows only with two writes in one cycle or a load right after a write, and the APB
-  bridge takes one transfer in 10 cycles. ``far_cfg_valid`` and an SRAM wrapper's ``bist_enable``
-  without their resets differ only while ``rst_n`` is low, when nothing writes or reads. A bench at the
-  partition's own pins could reach the first four, but it would be an extra bench, which does not count
-  at a release.
+  bridge takes one transfer in 10 cycles. ``far_cfg_valid`` without its reset differs only while
+  ``rst_n`` is low, when nothing writes or reads. Release 1.0's draw also held an SRAM wrapper's
+  ``bist_enable`` without its reset, which release 1.1 made the design. In its place the draw of run r30
+  holds the partition engine's ``start_seen`` stuck at 0, which makes the engine start on every cycle
+  that its start input is high, but the top's controller sends one-cycle pulses, so no port of the top
+  can show it. A bench at the partition's own pins could reach the first four and the last, but it
+  would be an extra bench, which does not count at a release.
 - ``test=bist_reset`` places its resets by cycle counts from the start, so a change of a cycle in the
   engines' or links' latency would move the first-cycle and last-cycle points without the bench
   noticing. Every reset is at the minimum length, 1 ns after an edge. The row buffers' engine, which

@@ -292,6 +292,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 588,272
+   * - r30
+     - ``ntff_part``, release 1.1, ``make signoff`` from a clean clone (attempt b, commit 9452d10)
+     - sign-off, SIGNOFF PASS; own checks pass
+     - +0.208 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 582,642
+   * - r30
+     - ``ntff_top``, release 1.1, ``make signoff`` from a clean clone (attempt b, commit 9452d10)
+     - sign-off, SIGNOFF PASS; own checks pass
+     - +0.412 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 588,272
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -180,3 +180,82 @@ partition's report said FAIL for that reason. The partition's sign-off ran with 
 
 The 8 and 4 endpoints fewer are the recovery and removal checks of the four and two flops that lost
 their reset.
+
+Attempt b: the whole run
+------------------------
+
+A clean clone of commit 7adc07e ran ``make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8`` from an
+empty ``build/``, starting at 00:45. The clone was moved to commit 9452d10 at 01:36, while the
+partition's ECO stage of release 1.0 was running. The commits between change no input of release 1.0's
+flows (the input digests of both levels were the same) and no recipe of the whole run; they add the
+bench patch, the hand-off targets and documents, so every step from ``start-check`` on ran on 9452d10,
+the commit that release 1.1 was built from.
+
+Release 1.0's layout came out exactly as run r29's, at 8 threads against 6:
+
+.. code-block:: text
+
+   build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.def: OK
+   build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.def: OK
+
+The partition's base flow took 46 minutes and its ECO stage 75, the top 21 and 8. The patch of the
+partition took 6 minutes with its final report and GDS, the top's 8, with the same lines as attempt a.
+
+``make signoff`` ended with exit status 0 at 04:27, 3 h 42 min after it started, with the machine
+shared by other work:
+
+.. code-block:: text
+
+   part-final             PASS  build/checks/make_part-final.log
+   part-eco               PASS  build/checks/make_part-eco.log
+   top-part-views         PASS  build/checks/make_top-part-views.log
+   top-final              PASS  build/checks/make_top-final.log
+   top-eco                PASS  build/checks/make_top-eco.log
+   start-check            PASS  build/checks/make_start-check.log
+   part-patch             PASS  build/checks/make_part-patch.log
+   top-patch-views        PASS  build/checks/make_top-patch-views.log
+   top-patch              PASS  build/checks/make_top-patch.log
+   signoff-part-patch     PASS  build/checks/make_signoff-part-patch.log
+   signoff-top-patch      PASS  build/checks/make_signoff-top-patch.log
+   scan-sim               PASS  build/checks/make_scan-sim.log
+   xprop-patch            PASS  build/checks/make_xprop-patch.log
+   latency-netlist        PASS  build/checks/make_latency-netlist.log
+   flat-sta               PASS  build/checks/make_flat-sta.log
+   current-density        PASS  build/checks/make_current-density.log
+   top-clock-skew         PASS  build/checks/make_top-clock-skew.log
+   top-drc-area           PASS  build/checks/make_top-drc-area.log
+   part-check-floorplan   PASS  build/checks/make_part-check-floorplan.log
+   top-check-floorplan    PASS  build/checks/make_top-check-floorplan.log
+
+   SIGNOFF PASS ntff_part_patch: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS ntff_top_patch: 31 passed; not applicable: lock, rebuilt, record
+
+Both patched databases equal attempt a's by their final DEFs, and every sign-off figure is attempt a's,
+so the before-and-after table above holds for the whole run. ``frozen`` passed at both levels with
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers`` kept
+and no exception, and ``equiv`` proved each patched netlist against the new RTL's. ``lock`` was not
+applicable because the clone stands alone. Now with the new bench, the partition's mutant survivors
+are release 1.0's but one: ``bist_enable`` without its reset is gone from the RTL, and the draw holds the
+engine's ``start_seen`` stuck at 0 instead, which the top's one-cycle start pulses mask (Specification,
+section Verification). The own checks gave run r29's figures: flat timing +0.412 ns setup and +0.025 ns
+hold, clock skew 0.092 ns slow and 0.062 ns fast, current density 13.9% and 21.5% of the limit, and all
+30 chains shifting.
+
+In the same clone, ``make release-part`` and ``make release-top`` then applied the release bars to the
+recorded figures, and ``make handoff-patch HANDOFF_RUN=r30`` built the hand-off, whose GDS and budget
+checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntff_part_patch: 30 passed; not applicable: lock, rebuilt, levels, faults
+   RELEASE_TOP_LINE
+
+.. image:: r30_part_patch.png
+   :alt: ntff_part of release 1.1, with the four patched flops and their tie cells ringed in red at the SRAMs' pin edges
+
+.. image:: r30_top_patch.png
+   :alt: ntff_top of release 1.1, with the two patched flops and their tie cells ringed in red at the row buffers
+
+Not run or not checked: ``lock`` (no locked limits beside the clone), the kit's extra DRC rule set at
+the top (as in release 1.0, ``make top-drc-area`` stands in), and a whole run from commit 9452d10
+alone. Faults planted in the wrapper by hand were run on a scratch copy, not by sign-off.

@@ -60,12 +60,28 @@ adds a row.
 | Release | Built from | Records | What it changed | `ntff_part` sign-off | `ntff_top` sign-off |
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
+| 1.1 | 9452d10 | the commit that adds run r30's records, named below | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, RELTOP passed) |
+
+Release 1.1 comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
+clean clone, which rebuilt release 1.0's layout of both levels equal to run r29's by their final DEFs,
+patched it, and signed off both patched levels with `[frozen]` and `equiv` passing (the clone moved from
+7adc07e to 9452d10 during release 1.0's partition ECO stage, as the record says). Its sign-off runs
+with `--record` and then `make release-part` and `make release-top` in the same clone ended:
+
+    SIGNOFF PASS ntff_part_patch: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS ntff_top_patch: 31 passed; not applicable: lock, rebuilt, record
+    SIGNOFF PASS ntff_part_patch: 30 passed; not applicable: lock, rebuilt, levels, faults
+    RELEASE_TOP_LINE
+
+`make handoff-patch HANDOFF_RUN=r30` built the hand-off of both patched levels in the same clone
+(Integration notes, Release 1.1).
 
 Release 1.0 comes from run r29, attempt f: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a
 clean clone of c7e7192. Its sign-off runs with `--record` passed 28 checks at the partition and 30 at
 the top. On the run's databases and recorded figures, `signoff run signoff/NAME.toml --release` at each
-level then ended as below. These are the command lines of `make release-part` and `make release-top`,
-run by hand in the clone, which predates those targets.
+level then ended as below. These are the command lines that `make release-part` and `make release-top`
+had for release 1.0, run by hand in the clone, which predates those targets. The targets now apply to
+the current release.
 
     SIGNOFF PASS ntff_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
@@ -194,8 +210,8 @@ machine; CI starts with an empty one.
   which shows only after 65,536 reseeds. `mbist_fail` stuck at 0 is caught by the stuck-bit SRAM model
   in two of the bench's own runs. On the partition's draw 27 of 30 and 17 of 20 are caught: the six
   survivors change only the partition's reset release, a gated phasor load, a configuration write's
-  cycle, or registers while reset is held, which the top's registers mask (Specification, section
-  Verification). They stay listed, since a bench at the partition's pins would not count at a release.
+  cycle, a register while reset is held, or the BIST engine's start edge, which the top's registers and
+  controller mask (Specification, section Verification). They stay listed, since a bench at the partition's pins would not count at a release.
 - Release 1.1's `test=bist_reset` places its five resets by cycle counts from the start, at the
   minimum reset length, so a change of latency would move its first-cycle and last-cycle points unseen.
   The row buffers' shorter test is reset only in its first and fourth elements. Sign-off drew no mutant

@@ -505,7 +505,8 @@ Release 1.1
 Release 1.1 changes the reset pins of six flops in metal (four in each partition, two in the top) and
 nothing else of the layout, so the block's outline, pins, placements, clock trees and port budgets are
 those of release 1.0. ``make handoff-patch`` writes its views from the patched databases, with the
-parasitics of their sign-off runs. Against release 1.0's hand-off of run r29, by sha1:
+parasitics of their sign-off runs. Run r30's hand-off (``make handoff-patch HANDOFF_RUN=r30``) against
+release 1.0's of run r29, by sha1:
 
 .. list-table::
    :header-rows: 1

@@ -248,7 +248,7 @@ checks passed:
 .. code-block:: text
 
    SIGNOFF PASS ntff_part_patch: 30 passed; not applicable: lock, rebuilt, levels, faults
-   RELEASE_TOP_LINE
+   SIGNOFF PASS ntff_top_patch: 32 passed; not applicable: lock, rebuilt
 
 .. image:: r30_part_patch.png
    :alt: ntff_part of release 1.1, with the four patched flops and their tie cells ringed in red at the SRAMs' pin edges

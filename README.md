@@ -60,7 +60,7 @@ adds a row.
 | Release | Built from | Records | What it changed | `ntff_part` sign-off | `ntff_top` sign-off |
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
-| 1.1 | 9452d10 | the commit that adds run r30's records, named below | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, RELTOP passed) |
+| 1.1 | 9452d10 | the commit that adds run r30's records, named below | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 
 Release 1.1 comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
 clean clone, which rebuilt release 1.0's layout of both levels equal to run r29's by their final DEFs,
@@ -71,7 +71,7 @@ with `--record` and then `make release-part` and `make release-top` in the same 
     SIGNOFF PASS ntff_part_patch: 29 passed; not applicable: lock, rebuilt, levels, faults, record
     SIGNOFF PASS ntff_top_patch: 31 passed; not applicable: lock, rebuilt, record
     SIGNOFF PASS ntff_part_patch: 30 passed; not applicable: lock, rebuilt, levels, faults
-    RELEASE_TOP_LINE
+    SIGNOFF PASS ntff_top_patch: 32 passed; not applicable: lock, rebuilt
 
 `make handoff-patch HANDOFF_RUN=r30` built the hand-off of both patched levels in the same clone
 (Integration notes, Release 1.1).
@@ -93,29 +93,32 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 ## Targets and results
 
+The figures come from run r30, the whole run of release 1.1, which gave run r29's figures of release
+1.0 in every row; rows that name an earlier run were measured there.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r29 at both levels |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r30 at both levels |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r29) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r29 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r29 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r30) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r30 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r30 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r29 |
-| Channels between partitions | 40 um | 20.16 um | r29 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.208 ns (slow), hold +0.025 ns (fast) | r29 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.580 ns, slow) | r29 |
-| Partition clock slew, typical corner | 150 ps | 83.2 ps worst of 4,019 clock pins | r29 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.412 ns (slow), hold +0.088 ns (fast) | r29 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.440 ns, slow) | r29 |
-| Top routing | clean | clean | r29 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.412 ns (func, slow), hold +0.025 ns (fast), every partition budget kept in every copy and mode | r29, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r29 |
-| Current density, LEF DC limits | 100% | partition worst 13.9%, top worst 21.5% of the limit (Metal1) | r29, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r29 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.092 ns slow, 0.062 ns fast | r29, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r29 |
-| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r29 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r30 |
+| Channels between partitions | 40 um | 20.16 um | r30 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.208 ns (slow), hold +0.025 ns (fast) | r30 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.580 ns, slow) | r30 |
+| Partition clock slew, typical corner | 150 ps | 83.2 ps worst of 4,019 clock pins | r30 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.412 ns (slow), hold +0.088 ns (fast) | r30 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.440 ns, slow) | r30 |
+| Top routing | clean | clean | r30 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.412 ns (func, slow), hold +0.025 ns (fast), every partition budget kept in every copy and mode | r30, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r30 |
+| Current density, LEF DC limits | 100% | partition worst 13.9%, top worst 21.5% of the limit (Metal1) | r30, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r30 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.092 ns slow, 0.062 ns fast | r30, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r30 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r30 |
 
 ## Layout of the repository
 
@@ -192,14 +195,17 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- The whole run takes about four hours with the partition at 6 threads (run r29, attempt f): the
-  partition's base flow 54 minutes, its ECO stage 96, the top about 30, and sign-off and the own checks
-  the rest. The ECO stage's round on extracted wires took 20 detailed-routing iterations for four
-  buffers, the stubborn-tile passes five to six minutes each over the whole partition. The partition's
-  worst slew at sign-off is 0.580 ns against 0.6 ns, at `u_phasor/_08587_/A_N`; the phasor's corner
-  of the channel is still the most crowded (564 gcells over 90% of their tracks at global route). The
-  round aims at 0.54 ns on the flow's nominal extraction, which sign-off's slow corner reads about 11%
-  higher, so that margin is thin.
+- The whole run takes about four hours (run r30, attempt b, 3 h 42 min with the partition at 8
+  threads on a shared machine): release 1.0's partition base flow 46 minutes, its ECO stage 75, the top
+  about 30, release 1.1's patches 14, and sign-off and the own checks the rest. Release 1.0's ECO stage's
+  round on extracted wires took 19 detailed-routing iterations for four buffers. The partition's worst
+  slew at sign-off is 0.580 ns against 0.6 ns, at `u_phasor/_08587_/A_N`; the phasor's corner of the
+  channel is still the most crowded (564 gcells over 90% of their tracks at global route). The round
+  aims at 0.54 ns on the flow's nominal extraction, which sign-off's slow corner reads about 11% higher,
+  so that margin is thin.
+- Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.
+  No input of the base flows and no recipe of the whole run differ between them, and `make start-check`
+  found release 1.0's layout equal to run r29's, but no whole run started from 9452d10 alone.
 - The partition's hold budgets on the responses and BIST results differ by corner (0.40 ns at the slow
   corner, 0.27 and 0.25 ns elsewhere), because the top's registers sit after the partitions' at the
   slow corner and before them at the fast one. Flat timing holds both sides to them at the slow and

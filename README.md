@@ -60,9 +60,10 @@ adds a row.
 | Release | Built from | Records | What it changed | `ntff_part` sign-off | `ntff_top` sign-off |
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
-| 1.1 | 9452d10 | the commit that adds run r30's records, named below | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
+| 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 
-Release 1.1 comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
+Release 1.1 was built from commit 9452d10 and is recorded in commit 754b2de; the commit after it only
+names that commit here. It comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
 clean clone, which rebuilt release 1.0's layout of both levels equal to run r29's by their final DEFs,
 patched it, and signed off both patched levels with `[frozen]` and `equiv` passing (the clone moved from
 7adc07e to 9452d10 during release 1.0's partition ECO stage, as the record says). Its sign-off runs

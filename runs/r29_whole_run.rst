@@ -455,7 +455,7 @@ limits in ``signoff/`` are the locked ones, copied unchanged.
      - 0.092 ns slow, 0.062 ns fast (limit 0.15)
 
 ``make latency-netlist`` gave 12 cycles at the nearest and the farthest bank on the final netlists,
-and ``make scan-sim`` shifted all 30 chains (the longest 962 flops). ``make handoff HANDOFF_RUN=r29``
+and ``make scan-sim`` shifted all 30 chains (the longest 963 flops). ``make handoff HANDOFF_RUN=r29``
 then built the hand-off in the same clone, and its GDS check passed at both levels.
 
 .. image:: r29_part_final.png
@@ -478,7 +478,7 @@ with the ones that the whole run had recorded (the command lines of ``make relea
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ntff_top: 31 passed; not applicable: lock, frozen, rebuilt
 
-The release is the commit tagged ``v1.0``, whose design and flow files are those of c7e7192, and
+Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94, whose
 ``runs/signoff.csv`` holds the whole run's figures at both levels.
 
 What was not run

@@ -9,8 +9,7 @@ JOBS ?= 4
 help:
 	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
 	@echo "         top-part-views top-place top-check-floorplan top-early pictures"
-	@echo "         signoff; release 1.1's ECO: eco-src bench-patch mutants-patch part-patch top-patch-views top-patch"
-	@echo "         signoff-part-patch signoff-top-patch release-part-patch release-top-patch start-check"
+	@echo "         signoff release-part release-top spare-check pin-check start-check start-digests"
 
 # reference model and project scripts
 test:
@@ -27,11 +26,10 @@ bench:
 mutants:
 	signoff run signoff/ntff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(JOBS)
 
-# What CI runs on every landing: model tests, the testbench of the current release (release 1.0's RTL
-# and bench with the ECO's patches) with coverage and mutants, the four-state reset check of that RTL,
-# both levels of release 1.0 placed with their early constraint checks, and the floorplan check with
-# its planted faults.
-ci: test mutants-patch xprop-patch markers bench-bounds part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-check-floorplan top-check-floorplan-bad top-early
+# What CI runs on every landing: model tests, the testbench with coverage and mutants, the four-state
+# reset check, both levels placed with their early constraint checks, and the floorplan checks with
+# their planted faults.
+ci: test mutants xprop markers bench-bounds part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-check-floorplan top-check-floorplan-bad top-early
 
 latency:
 	bash scripts/latency.sh
@@ -65,7 +63,6 @@ pictures:
 -include flow/ntff_top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 clean:
 	rm -rf build/*

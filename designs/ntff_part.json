@@ -57,7 +57,7 @@
       "+test=saturation,mbist_stuck +seed=7 +sram_stuck=u_part0.*g_bank0.u_sram_re:1023:31:1",
       "+test=errors +seed=8",
       "+test=reseed +seed=9",
-      "+test=bist +seed=10",
+      "+test=bist,bist_reset +seed=10",
       "+test=random +seed=11",
       "+test=random +seed=12"
     ],

@@ -36,11 +36,11 @@ work=$(cd "$work" && pwd)
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_libs=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# Newest of the final netlists (the ECO stages' too) and the routed, clocked and placed databases
+# Newest of the final netlists (the ECO stage's too) and the routed, clocked and placed databases
 netlist_of() {
   local home=$1 design=$2 results newest="" file
   results=$home/results/ihp-sg13g2/$design/base
-  for file in $home/results/ihp-sg13g2/$design/{patch,eco}/6_final.v $results/6_final.v $results/5_route.odb \
+  for file in $home/results/ihp-sg13g2/$design/eco/6_final.v $results/6_final.v $results/5_route.odb \
       $results/4_cts.odb $results/3_place.odb; do
     if [ -f "$file" ] && { [ -z "$newest" ] || [ "$file" -nt "$newest" ]; }; then
       newest=$file

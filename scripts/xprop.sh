@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset check of ntff_top in Icarus; --patch (the ECO's) and --fault run it on a patched copy of the RTL
+# Four-state reset check of ntff_top in Icarus; --fault runs it on a patched copy of the RTL
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,9 +11,8 @@ fail() {
 PATCHES=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --patch) [ $# -ge 2 ] || fail "--patch needs a file"; PATCHES+=("$2"); shift ;;
     --fault) [ $# -ge 2 ] || fail "--fault needs a file"; PATCHES+=("$2"); shift ;;
-    *) fail "usage: $0 [--patch eco/NAME.patch] [--fault tests/cases/NAME.patch]" ;;
+    *) fail "usage: $0 [--fault tests/cases/NAME.patch]" ;;
   esac
   shift
 done

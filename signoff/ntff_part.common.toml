@@ -1,4 +1,4 @@
-# Macros, modes, port budgets and crossings of ntff_part, shared by release 1.0 and its ECO
+# Macros, modes, port budgets and crossings of ntff_part
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -1,4 +1,4 @@
-# Macros, modes, port budgets, crossings and faults of ntff_top, shared by release 1.0 and its ECO
+# Macros, modes, port budgets, crossings and faults of ntff_top
 
 # The SRAMs are simulated by a model written from their datasheets. Unlike the kit's model, it
 # reports an enable next to a change of *_BIST_EN, returns an undefined word when both ports

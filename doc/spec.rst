@@ -803,20 +803,19 @@ clock, or a flop or scan pin left out.
      - Per chain
    * - 0 to 23
      - ``clk``, six in each partition, ``u_part0`` first
-     - 4,019 a partition
-     - 669 or 670
+     - 4,179 a partition, 160 of them spares
+     - 696 or 697
    * - 24 to 28
      - ``clk``, top
-     - 4,775
-     - 955
+     - 4,957, 146 of them spares
+     - 991 or 992
    * - 29
      - ``pclk``, top
      - 90
      - 90
 
 The outer partitions' chains run through the inner partition on plain wires both ways (Floorplan). The
-top's ``clk`` chains are 45 flops under the limit, so about 225 more top flops would need a sixth top
-chain. ``make scan-sim`` shifts a walking one and a pseudo-random stream through every chain of both
+top's ``clk`` chains are 8 or 9 flops under the limit, so any more top flops need a sixth top chain. ``make scan-sim`` shifts a walking one and a pseudo-random stream through every chain of both
 levels' layout netlists in Verilator, with cell models built from the kit's Liberty, and checks each
 ``scan_out`` at the chain's length. It must fail with one chain cut.
 
@@ -834,6 +833,103 @@ A core reset may come at any cycle of a test. It clears the engines and the cont
 with ``mbist_done`` and ``mbist_fail`` low, while the BIST selects stay set for as long as ``mbist_en`` is
 high. The SRAMs keep a partly written March pattern. The next rise of ``mbist_start`` runs a whole test
 again (Interface, Test ports).
+
+Spare cells
+-----------
+
+A change of logic after the base layers are fixed needs gates and flops that are already placed, so
+both levels carry groups of spare cells from release 2.0 on. Release 1.1 could be made in metal only
+because every changed pin became a constant.
+
+A group holds what the likeliest changes of this design need. A lane's forwarding compare is an
+exclusive OR a bit and a NAND or NOR tree, a saturation is a select and an AND-OR term, a control state
+machine's next state is an AND-OR or OR-AND term with an inverter and a flop, a register field is a flop
+and a select, and a BIST or reset fix like release 1.1's is a tie, an inverter or a NAND on a reset or
+enable. Two buffers repair the new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Width (um)
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1.92
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 2.88
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 2.88
+   * - ``sg13g2_a21oi_2`` (AND-OR)
+     - 1
+     - 3.84
+   * - ``sg13g2_o21ai_1`` (OR-AND)
+     - 1
+     - 2.40
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 5.28
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+   * - ``sg13g2_buf_4``
+     - 2
+     - 3.84
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80
+   * - ``sg13g2_tielo``
+     - 4
+     - 1.92
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+
+The gates' 23 inputs and the flops' data pins are tied low, at most 7 pins to a ``sg13g2_tielo``, and
+the flops' reset pins high on the ``sg13g2_tiehi``, so no tie net reaches the library's default fanout
+limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2, packed into four rows about 24 um
+wide, and leaks about 4.2 nW in the typical Liberty.
+
+The spare flops are scan flops on ``clk`` like every other flop, so the tree reaches them and the chains
+take them in. In capture they load 0 and in shift they pass the chain's data. A change that uses one
+moves its data and reset pins onto the new logic and changes neither the tree nor the chains. The
+gates, ties and tie nets are held against every repair (``dont_touch``). The flops are not, because the
+tree builder stops on a held flop.
+
+``flow/common/spares.tcl`` puts the groups in after global placement, ahead of the chain stitching. It
+takes the points of a square grid, offset by half a pitch from the core's corner, and drops each point
+whose group would come within 2 um of a macro's halo, or within 20 um of the core's edge, where the pins
+and their access lie. Detailed placement then legalizes the groups with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Groups
+     - Spare flops
+     - Area
+     - Share of the free core
+   * - Partition
+     - 100 um
+     - 80
+     - 160
+     - 24,676 um2
+     - 2.9%
+   * - Top
+     - 150 um
+     - 73
+     - 146
+     - 22,513 um2
+     - 1.2% of the centre
+
+On a square grid of pitch P every point lies within P of the nearest grid point, counted along x and y.
+Beside a halo or the core's edge band a point is dropped, which adds up to half a pitch, and the cells
+of a group spread over about 25 um. Every register must therefore have a spare of each type within
+2 P: 200 um in a partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
+limit. ``make spare-check`` holds each level's final database to this plan.
 
 Verification
 ------------

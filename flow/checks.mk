@@ -7,7 +7,7 @@ FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 
 .PHONY: release-part release-top top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
-  signoff signoff-part signoff-top
+  signoff signoff-part signoff-top start-digests start-check start-check-bad spare-check spare-check-bad pin-check pin-check-bad
 
 # flat timing, one session for each mode and corner
 flat-sta:
@@ -94,7 +94,7 @@ top-drc-area-bad:
 	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
 	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
-# sign-off runs of release 1.0's levels into their own folders; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
+# sign-off runs of both levels into their own folders; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
 # writes the figures of a rebuilt design to runs/signoff.csv; signoff takes it only without --release)
 SIGNOFF_RUN_FLAGS ?=
 signoff-part:
@@ -102,44 +102,59 @@ signoff-part:
 	cd $(ROOT) && signoff run signoff/ntff_part.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_part.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_part.txt | grep -q '^SIGNOFF PASS'
 
-# The release bars of the current release (1.1, the patched levels), on the figures of a whole run that
-# runs/signoff.csv holds: each level's sign-off with --release, into folders of their own, after make
-# signoff SIGNOFF_RUN_FLAGS=--record.
-RELEASE_PART = $(ROOT)/build/signoff/release_ntff_part
-RELEASE_TOP = $(ROOT)/build/signoff/release_ntff_top
-release-part:
-	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_part_patch.toml --release --out $(RELEASE_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part.txt
-	@tail -1 $(CHECKS_WORK)/release_ntff_part.txt | grep -q '^SIGNOFF PASS'
-
-release-top:
-	@mkdir -p $(CHECKS_WORK)
-	cd $(ROOT) && signoff run signoff/ntff_top_patch.toml --release --out $(RELEASE_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top.txt
-	@tail -1 $(CHECKS_WORK)/release_ntff_top.txt | grep -q '^SIGNOFF PASS'
-
 signoff-top:
 	@mkdir -p $(CHECKS_WORK)
 	cd $(ROOT) && signoff run signoff/ntff_top.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/signoff_ntff_top.txt
 	@tail -1 $(CHECKS_WORK)/signoff_ntff_top.txt | grep -q '^SIGNOFF PASS'
 
-# Whole sign-off from a clean build: release 1.0's layout of both levels, checked against run r29's,
-# then release 1.1's ECO on it, sign-off of each patched level, and the project's own checks on the
-# patched levels. The list shows every step's result, and any failure fails the target. The
-# partition's sign-off runs beside the top's patch, which reads only its views; the top's sign-off,
+# The release bars on the figures of a whole run that runs/signoff.csv holds: each level's sign-off
+# with --release, into folders of their own, after make signoff SIGNOFF_RUN_FLAGS=--record.
+RELEASE_PART = $(ROOT)/build/signoff/release_ntff_part
+RELEASE_TOP = $(ROOT)/build/signoff/release_ntff_top
+release-part:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_part.toml --release --out $(RELEASE_PART) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_part.txt
+	@tail -1 $(CHECKS_WORK)/release_ntff_part.txt | grep -q '^SIGNOFF PASS'
+
+release-top:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && signoff run signoff/ntff_top.toml --release --out $(RELEASE_TOP) -j $(JOBS) 2>&1 | tee $(CHECKS_WORK)/release_ntff_top.txt
+	@tail -1 $(CHECKS_WORK)/release_ntff_top.txt | grep -q '^SIGNOFF PASS'
+
+# Digests of both levels' final DEFs. A later ECO rebuilds its start with make signoff and shows
+# with start-check that it equals the signed-off layout, whose digests flow/release.sha1 holds.
+FINAL_DEFS = build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/6_final.def \
+  build/flow/ntff_top/results/ihp-sg13g2/ntff_top/eco/6_final.def
+start-digests:
+	@mkdir -p $(CHECKS_WORK)
+	cd $(ROOT) && sha1sum $(FINAL_DEFS) > $(CHECKS_WORK)/release.sha1
+	@cat $(CHECKS_WORK)/release.sha1
+
+start-check:
+	cd $(ROOT) && sha1sum -c flow/release.sha1
+
+# The check must fail on a start with one cell moved.
+start-check-bad:
+	@mkdir -p $(CHECKS_WORK)/start_bad; \
+	cd $(ROOT) && sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(PART_FINAL)/6_final.def > $(CHECKS_WORK)/start_bad/6_final.def; \
+	sed 's|build/flow/ntff_part/results/ihp-sg13g2/ntff_part/eco/|build/checks/start_bad/|' flow/release.sha1 \
+	  | grep start_bad | sha1sum -c > $(CHECKS_WORK)/start_bad/check.log 2>&1 && { echo "start-check-bad: the moved cell passed"; exit 1; }; \
+	grep -q 'FAILED' $(CHECKS_WORK)/start_bad/check.log && echo "start-check-bad: PASS, the moved cell failed"
+
+# Whole sign-off from a clean build: both levels to GDS with their ECO stages, sign-off of each, and
+# the project's own checks. The list shows every step's result, and any failure fails the target. The
+# partition's sign-off runs beside the top's flow, which reads only its views; the top's sign-off,
 # whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs. A step
 # whose inputs come from a failed step is not run, and fails.
-PATCHED = SIGNOFF_PART=$(SIGNOFF_PART_PATCH) SIGNOFF_TOP=$(SIGNOFF_TOP_PATCH) TOP_ECO=$(TOP_PATCH) PART_VARIANT=patch \
-  PART_VIEWS=$(PATCH_VIEWS) TOP_DRC_GDS=$(TOP_PATCH)/6_final.gds
-SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco start-check part-patch top-patch-views top-patch \
-  signoff-part-patch signoff-top-patch scan-sim xprop-patch latency-netlist flat-sta current-density top-clock-skew \
-  top-drc-area part-check-floorplan top-check-floorplan
-SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco start-check part-patch top-patch-views top-patch \
-  signoff-part-patch signoff-top-patch
+SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests \
+  scan-sim xprop latency-netlist flat-sta current-density top-clock-skew top-drc-area part-check-floorplan \
+  top-check-floorplan spare-check pin-check
+SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests
 JOBS_TOP ?= 6
 
 signoff:
 	@$(MAKE) --no-print-directory part-clean
-	@rm -rf $(TOP_WORK) $(ROOT)/build/signoff $(CHECKS_WORK) $(ROOT)/build/eco
+	@rm -rf $(TOP_WORK) $(ROOT)/build/signoff $(CHECKS_WORK)
 	@mkdir -p $(CHECKS_WORK); \
 	: > $(CHECKS_WORK)/signoff.txt; \
 	step() { name=$$1; shift; \
@@ -149,17 +164,100 @@ signoff:
 		if grep -q "^$$before *PASS" $(CHECKS_WORK)/signoff.txt; then step "$$@"; \
 		else printf '%-22s FAIL  not run, since %s failed\n' $$1 $$before | tee -a $(CHECKS_WORK)/signoff.txt; fi; }; \
 	step part-final; after part-final part-eco; \
+	after part-eco signoff-part & \
 	after part-eco top-part-views; after top-part-views top-final; after top-final top-eco; \
-	after top-eco start-check; \
-	after top-eco part-patch; \
-	after part-patch signoff-part-patch & \
-	after part-patch top-patch-views; after top-patch-views top-patch; \
 	wait; \
-	after top-patch signoff-top-patch JOBS=$(JOBS_TOP); \
+	after top-eco signoff-top JOBS=$(JOBS_TOP); \
+	after top-eco start-digests; \
 	for name in $(filter-out $(SIGNOFF_CHAIN),$(SIGNOFF_STEPS)); do \
-		step $$name $(PATCHED); \
+		step $$name; \
 	done; \
 	for name in $(SIGNOFF_STEPS); do \
 		grep -q "^$$name " $(CHECKS_WORK)/signoff.txt || { echo "$$name did not run"; exit 1; }; \
 	done; \
 	! grep -q ' FAIL ' $(CHECKS_WORK)/signoff.txt
+
+# Pins and outline of both levels against release 1.1's, which tests/cases holds. The integrator's
+# floorplan depends on them, so a new layout must keep every pin, side, layer and position.
+# make pin-reference REFERENCE_PART=... REFERENCE_TOP=... wrote the tables from run r30's patched
+# databases of release 1.1 (pins equal to release 1.0's by the [frozen] check of that run).
+PIN_LEVELS = ntff_part ntff_top
+PIN_WORK = $(CHECKS_WORK)/pins
+pin_final_ntff_part = $(PART_FINAL)
+pin_final_ntff_top = $(TOP_ECO)
+pin-reference:
+	@[ -n "$(REFERENCE_PART)" ] && [ -n "$(REFERENCE_TOP)" ] || { echo "pin-reference: set REFERENCE_PART and REFERENCE_TOP to a results folder"; exit 1; }
+	@mkdir -p $(PIN_WORK)
+	@for level in $(PIN_LEVELS); do \
+		folder=$$([ $$level = ntff_part ] && echo $(REFERENCE_PART) || echo $(REFERENCE_TOP)); \
+		cd $(ROOT) && $(HANDOFF_PYTHON) scripts/pin_table.py $$folder/6_final.odb $(PIN_WORK)/$$level.tsv $(PIN_WORK)/$$level.rst \
+		  > $(PIN_WORK)/$$level.log 2>&1 || { tail $(PIN_WORK)/$$level.log; exit 1; }; \
+		{ echo "# release 1.1 pins of $$level, written by make pin-reference from $$folder/6_final.odb"; \
+		  grep -m1 '^DIEAREA' $$folder/6_final.def | sed 's/^/# /'; cat $(PIN_WORK)/$$level.tsv; } > tests/cases/$${level}_pins_1.1.tsv; \
+	done
+
+# compare_pins TABLE REFERENCE DEF: the same rows in any order, and the same die
+compare_pins = diff <(grep -v '^\#' $(2) | sort) <(sort $(1)) > $(1).diff && \
+  [ "$$(grep -m1 '^\# DIEAREA' $(2))" = "\# $$(grep -m1 '^DIEAREA' $(3))" ]
+
+pin-check:
+	@mkdir -p $(PIN_WORK); status=0; \
+	for level in $(PIN_LEVELS); do \
+		folder=$$([ $$level = ntff_part ] && echo $(pin_final_ntff_part) || echo $(pin_final_ntff_top)); \
+		cd $(ROOT) && $(HANDOFF_PYTHON) scripts/pin_table.py $$folder/6_final.odb $(PIN_WORK)/$$level.tsv $(PIN_WORK)/$$level.rst \
+		  > $(PIN_WORK)/$$level.log 2>&1 || { tail $(PIN_WORK)/$$level.log; status=1; continue; }; \
+		if $(call compare_pins,$(PIN_WORK)/$$level.tsv,tests/cases/$${level}_pins_1.1.tsv,$$folder/6_final.def); then \
+			echo "$$level: $$(grep -vc '^#' tests/cases/$${level}_pins_1.1.tsv) rows and the outline equal release 1.1's"; \
+		else echo "$$level: FAIL, pins or outline differ from release 1.1's"; head -6 $(PIN_WORK)/$$level.tsv.diff; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "pin-check: PASS" || { echo "pin-check: FAIL"; exit 1; }
+
+# The check must fail on a copy of the partition's table with one pin moved by one track.
+pin-check-bad: pin-check
+	@cd $(ROOT) && awk -F'\t' -v OFS='\t' '!done && $$3 == "signal" { $$7 = sprintf("%.3f", $$7 + 0.42); done = 1 } 1' \
+	  $(PIN_WORK)/ntff_part.tsv > $(PIN_WORK)/moved.tsv; \
+	if $(call compare_pins,$(PIN_WORK)/moved.tsv,tests/cases/ntff_part_pins_1.1.tsv,$(pin_final_ntff_part)/6_final.def); then \
+		echo "pin-check-bad: the moved pin passed"; exit 1; fi; \
+	echo "pin-check-bad: PASS, the moved pin failed:"; cat $(PIN_WORK)/moved.tsv.diff
+
+# Spare cells of both levels' final databases against the plans that spares.tcl wrote at placement
+# The distance bar is two pitches of each level's grid: a register among four grid points is at most one
+# pitch from the nearest, and the keep-outs round the macros and along the core edge take points away.
+SPARE_WORK = $(CHECKS_WORK)/spares
+SPARE_LEVELS = ntff_part ntff_top
+spare_final_ntff_part = $(PART_FINAL)
+spare_final_ntff_top = $(TOP_ECO)
+spare_base_ntff_part = $(PART_RESULTS)
+spare_base_ntff_top = $(TOP_RESULTS)
+spare_distance_ntff_part = 200
+spare_distance_ntff_top = 300
+
+# spare_check LEVEL: the check's command on the level's final database, with the guide of its base flow
+spare_check = $(HANDOFF_PYTHON) scripts/spare_check.py --design $(1) --odb $(spare_final_$(1))/6_final.odb \
+  --plan $(subst /results/,/reports/,$(spare_base_$(1)))/3_spares.rpt --guide $(spare_base_$(1))/route.guide \
+  --spares flow/common/spares.tcl --max-distance $(spare_distance_$(1))
+
+spare-check:
+	@mkdir -p $(SPARE_WORK); status=0; \
+	$(foreach level,$(SPARE_LEVELS), \
+	cd $(ROOT) && $(call spare_check,$(level)) > $(SPARE_WORK)/$(level).log 2>&1 || status=1; \
+	grep -E '^(FIGURE|FAIL:)' $(SPARE_WORK)/$(level).log | sed 's/^/$(level): /'; \
+	grep -q '^SPARE_CHECK PASS' $(SPARE_WORK)/$(level).log || { status=1; echo "$(level): FAIL, see $(SPARE_WORK)/$(level).log"; };) \
+	[ $$status -eq 0 ] && echo "spare-check: PASS" || { echo "spare-check: FAIL"; exit 1; }
+
+# Each fault, planted in memory in the partition's final database, must fail with its own line.
+SPARE_FAULTS = missing_group loaded_output tie_fanout
+spare_fault_missing_group = ^FAIL: groups: spare_[0-9]* is planned but not in the database
+spare_fault_loaded_output = ^FAIL: gates: spare_[0-9]*_[a-z0-9_]* output [A-Z]* is loaded
+spare_fault_tie_fanout = ^FAIL: tie fanout: spare_[0-9]*_low_[0-9]* drives 9 loads
+
+spare-check-bad:
+	@mkdir -p $(SPARE_WORK); status=0; \
+	$(foreach fault,$(SPARE_FAULTS), \
+	log=$(SPARE_WORK)/bad_$(fault).log; \
+	if cd $(ROOT) && $(call spare_check,ntff_part) --fault $(fault) > $$log 2>&1; then \
+		echo "spare-check-bad: $(fault) passed"; status=1; \
+	elif grep -q '$(spare_fault_$(fault))' $$log; then \
+		echo "$(fault): $$(grep -m1 '$(spare_fault_$(fault))' $$log)"; \
+	else tail -4 $$log; echo "spare-check-bad: $(fault) failed without its line, see $$log"; status=1; fi;) \
+	[ $$status -eq 0 ] && echo "spare-check-bad: PASS, every planted fault failed" || { echo "spare-check-bad: FAIL"; exit 1; }

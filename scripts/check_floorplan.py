@@ -24,6 +24,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
+SPARE = re.compile(r"spare_\d+_")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 SYNC_FIRST_STAGE = re.compile(r"sync/stage1")
 MAX_CHAIN_LENGTH = 1000
@@ -212,8 +213,14 @@ def check_utilization(layout, report, keepouts, target, tolerance, before=None):
         masters = {inst.getName(): inst.getMaster() for inst in before.cells()}
     area = 0
     repaired = 0
+    spare_cells = 0
+    spare_area = 0
     for inst in cells:
         master = inst.getMaster()
+        if SPARE.match(inst.getName()):
+            spare_cells += 1
+            spare_area += master.getWidth() * master.getHeight()
+            continue
         if before is not None:
             if inst.getName() in masters:
                 master = masters[inst.getName()]
@@ -224,6 +231,9 @@ def check_utilization(layout, report, keepouts, target, tolerance, before=None):
     area /= layout.unit ** 2
     if before is not None:
         report.figure("repair_cells_left_out", repaired)
+    # Spare groups are counted apart, since the target is the logic's.
+    report.figure("spare_cells", spare_cells)
+    report.figure("spare_area_um2", f"{spare_area / layout.unit ** 2:.0f}")
     core = layout.core
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area([clip(box, core) for box in keepouts])
     utilization = 100.0 * area / free

@@ -2,7 +2,7 @@
 
 openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PX [MARKED.txt]]
 
-MARKED.txt lists cells to ring in red, one 'cell NAME' line each (eco/patch.tcl writes patched.txt).
+MARKED.txt lists cells to ring in red, one 'cell NAME' line each (the spare groups' tie cells, for example).
 """
 import struct
 import sys

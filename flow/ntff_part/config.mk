@@ -63,9 +63,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-# Chains are stitched by location once the cells have their first places, ahead of the
-# repairs, so that the resizer buffers scan_en and the chain wires with the rest.
-export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/scan_stitch.tcl
+# Spare groups go in once the cells have their first places, and the chains are stitched by
+# location after them, ahead of the repairs, so that the resizer buffers scan_en and the chain
+# wires with the rest. The spare plan is derived in the Specification (Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_global_place.tcl
+export SPARE_PITCH = 100
+export SPARE_EDGE = 20
+export SPARE_HALO = 12
 export SCAN_CHAINS = clk:0-5
 # Without timing weights the placer put the phasor unit over lane 1's macros and split lane 1
 # between the channel and the strip's south arm, and lane 1's forward-and-add cycle missed
@@ -85,7 +89,7 @@ export SRAM_OUTPUT_MASTER = $(NTFF_SRAM)
 export SRAM_OUTPUT_PINS = 128
 export SRAM_OUTPUT_HALO = $(NTFF_PART_HALO)
 export POST_RESIZE_TCL = $(NTFF_PART_FLOW)/resize.tcl
-export POST_DETAIL_PLACE_TCL = $(NTFF_PART_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_detail_place.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds clock buffers too.

@@ -80,10 +80,14 @@ export SRAM_OUTPUT_MASTER = $(ROW_BUFFER)
 export SRAM_OUTPUT_PINS = 64
 export SRAM_OUTPUT_HALO = 10
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_detail_place.tcl
 
-# scan chains 24 to 28 on clk and 29 on pclk, stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/scan_stitch.tcl
+# spare groups, then scan chains 24 to 28 on clk and 29 on pclk, stitched by location after
+# global placement
+export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_global_place.tcl
+export SPARE_PITCH = 150
+export SPARE_EDGE = 20
+export SPARE_HALO = 12
 export SCAN_CHAINS = clk:24-28 pclk:29
 
 # clock tree

@@ -359,3 +359,55 @@ through from the requirements and the plan alone, with the figures of the last w
      - ``test=bist_reset`` (reset in a read element, in a write element, in the first and last cycle of
        an element and in the cycle after ``mbist_start``, each followed by a whole test, then a clear and
        a workload step) and the stuck-bit run
+   * - 32
+     - Release 1.1 could be made in metal only because each changed pin became a constant. A change of
+       logic, such as a new term in a lane's forwarding compare or a state machine's next state, found
+       no gate or flop in release 1.0's layout and would have needed a new base layout.
+     - Serious
+     - From release 2.0 each level carries groups of 19 spare cells on a square grid, at a pitch of
+       100 um in a partition (82 groups) and 150 um at the top (73), with every register within two pitches of
+       each spare type (Specification, Spare cells).
+     - ``make spare-check`` on both levels' final databases, and ``make spare-check-bad`` failing on
+       a removed group
+   * - 33
+     - The first insertion left the spare flops' clocks open, because the clock pin's type is CLOCK and
+       the script tied only SIGNAL pins, and 2,720 supply pins unconnected, because ``global_connect``
+       skips cells held with ``dont_touch``. A later legalization then moved 581 spare cells, one tie
+       cell 305 um from its group.
+     - Serious
+     - The clock pin is connected with the other inputs, supplies are connected before the cells are
+       held, and every spare cell is fixed once detailed placement has legalized it.
+     - ``make spare-check`` (every spare flop's clock traced to ``clk``, supply pins, each group's
+       cells under 90% routing use)
+   * - 34
+     - A spare flop outside the chains, with its clock tied, fails the floorplan check and shifts
+       nothing in ``make scan-sim``. A later change that used one would add a sink to the tree.
+     - Minor
+     - Spare flops are scan flops on ``clk`` with data tied low and reset tied high, stitched into the
+       chains with the rest: 164 in a partition and 146 at the top, whose chains end at 991 or 992
+       flops against the limit of 1,000.
+     - ``make part-check-floorplan`` (chains), ``make scan-sim``, ``make spare-check`` (each spare
+       flop's clock, enable, chain and ties)
+   * - 35
+     - A group has 23 gate inputs and two flop data pins to tie low. One tie cell for all of them drives
+       25 loads, over the library's default fanout limit of 8, which sign-off's electrical check holds
+       on every net.
+     - Minor
+     - Each ``sg13g2_tielo`` takes at most 7 pins, four to a group, and the flops' resets share a
+       ``sg13g2_tiehi``.
+     - ``make spare-check`` (largest tie fanout 7), and ``make spare-check-bad`` failing on a tie net
+       with 9 loads
+   * - 36
+     - A new base layout can move a pin without any check noticing, since each level's own floorplan
+       check judges only its plan, and the integrator's floorplan depends on release 1.1's pins.
+     - Serious
+     - ``tests/cases`` holds release 1.1's pin table and outline of both levels, written from run r30's
+       databases by ``make pin-reference``, and every final database is compared with them.
+     - ``make pin-check``, and ``make pin-check-bad`` failing on one pin moved by a track
+   * - 37
+     - A later ECO on release 2.0 starts from a rebuilt layout. Without the signed-off layout's digests
+       it cannot show that the rebuilt start is the layout that was signed off.
+     - Minor
+     - The whole run writes the digests of both levels' final DEFs (``make start-digests``), and
+       ``flow/release.sha1`` holds those of the release.
+     - ``make start-check``, and ``make start-check-bad`` failing on a DEF with one cell moved

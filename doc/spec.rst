@@ -640,9 +640,14 @@ area and moves it from the strip into the channel. A strip of 170 um still holds
 1,581.60 x 468.91 = 741,600 um2. The core is 1,581.60 x 1,262.52 = 1,996,800 um2, which leaves
 852,864 um2 free and a utilization of 51.9% (run r09).
 
-From run r19 the partition is placed with timing weights, and the placer repairs the netlist inside
-its second global placement. The utilization is still counted before that repair, on the cells and
-sizes of the first placement and the port buffers, and stays at 51.9%.
+From run r19 the partition is placed with timing weights. Left to them, the phasor unit took the
+channel's inner end and the north arm, where its tables' wires and gated clocks crowded the neck
+(564 gcells over 90% of their tracks at global route in run r29). For global placement it is now
+fenced to x = 600 to 1,210 um, its share of the channel's free area, between lane 0 with the
+feedthrough registers and lane 1 with the link registers. The fence is taken away before the repairs,
+whose cells join no group, and the placer's own repair inside global placement only weighs the nets.
+The utilization is counted on the cells and sizes of the first placement and the port buffers, and
+stays at 51.9%.
 
 Wire parasitics before detailed routing come from per-layer values fitted to a routed partition
 (``scripts/fit_layer_rc.py``, written to ``flow/ntff_part/layer_rc.tcl``). Against run r23's routed
@@ -803,8 +808,8 @@ clock, or a flop or scan pin left out.
      - Per chain
    * - 0 to 23
      - ``clk``, six in each partition, ``u_part0`` first
-     - 4,179 a partition, 160 of them spares
-     - 696 or 697
+     - 4,183 a partition, 164 of them spares
+     - 697 or 698
    * - 24 to 28
      - ``clk``, top
      - 4,957, 146 of them spares
@@ -889,8 +894,8 @@ enable. Two buffers repair the new nets.
 
 The gates' 23 inputs and the flops' data pins are tied low, at most 7 pins to a ``sg13g2_tielo``, and
 the flops' reset pins high on the ``sg13g2_tiehi``, so no tie net reaches the library's default fanout
-limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2, packed into four rows about 24 um
-wide, and leaks about 4.2 nW in the typical Liberty.
+limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2, packed into four rows of up to
+27 um, and leaks about 4.2 nW in the typical Liberty.
 
 The spare flops are scan flops on ``clk`` like every other flop, so the tree reaches them and the chains
 take them in. In capture they load 0 and in shift they pass the chain's data. A change that uses one
@@ -899,9 +904,12 @@ gates, ties and tie nets are held against every repair (``dont_touch``). The flo
 tree builder stops on a held flop.
 
 ``flow/common/spares.tcl`` puts the groups in after global placement, ahead of the chain stitching. It
-takes the points of a square grid, offset by half a pitch from the core's corner, and drops each point
-whose group would come within 2 um of a macro's halo, or within 20 um of the core's edge, where the pins
-and their access lie. Detailed placement then legalizes the groups with the rest.
+takes the points of a square grid, offset by half a pitch from the core's corner. A group that would
+reach into the 20 um band along the core's edge, where the pins and their access lie, slides back
+inside it by up to a quarter pitch, and a point whose group would come within 2 um of a macro's halo is
+dropped. Each row of a group has its own ``sg13g2_tielo``, so no tie net leaves its row. Detailed
+placement legalizes the groups with the rest, and then they are fixed, since the tree's and the
+repairs' later legalizations would scatter them.
 
 .. list-table::
    :header-rows: 1
@@ -914,10 +922,10 @@ and their access lie. Detailed placement then legalizes the groups with the rest
      - Share of the free core
    * - Partition
      - 100 um
-     - 80
-     - 160
-     - 24,676 um2
-     - 2.9%
+     - 82
+     - 164
+     - 25,293 um2
+     - 3.0%
    * - Top
      - 150 um
      - 73

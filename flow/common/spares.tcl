@@ -31,39 +31,57 @@ foreach {name count} $spare_mix {
 set tielo_master [$spare_db findMaster sg13g2_tielo]
 set tiehi_master [$spare_db findMaster sg13g2_tiehi]
 
-# Rows of the group: widest cells first, each into the emptiest row
-set spare_width 0
-set spare_row_used [lrepeat $spare_rows 0]
-set spare_slots {}
-set spare_low_pins 0
-foreach entry [lsort -decreasing -command {apply {{a b} {
-    expr {[[lindex $a 2] getWidth] - [[lindex $b 2] getWidth]}}}} $spare_masters] {
-  set master [lindex $entry 2]
-  set row 0
-  for {set r 1} {$r < $spare_rows} {incr r} {
-    if {[lindex $spare_row_used $r] < [lindex $spare_row_used $row]} {
-      set row $r
-    }
-  }
-  lappend spare_slots [list {*}$entry $row [lindex $spare_row_used $row]]
-  lset spare_row_used $row [expr {[lindex $spare_row_used $row] + [$master getWidth]}]
+# Rows of the group: cells with the most tied pins first, each into the row with the fewest, so
+# that one tie cell in each row serves that row alone and no tie net crosses the group
+proc spare_low_pins {master} {
+  set count 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
         && [$mterm getName] ni {CLK SCD SCE RESET_B}} {
-      incr spare_low_pins
+      incr count
     }
   }
+  return $count
 }
-set tielo_count [expr {($spare_low_pins + $spare_tie_loads - 1) / $spare_tie_loads}]
-for {set k 0} {$k < $tielo_count} {incr k} {
-  set row [expr {$k % $spare_rows}]
-  lappend spare_slots [list tielo $k $tielo_master $row [lindex $spare_row_used $row]]
-  lset spare_row_used $row [expr {[lindex $spare_row_used $row] + [$tielo_master getWidth]}]
+
+set spare_entries {}
+foreach entry $spare_masters {
+  set master [lindex $entry 2]
+  lappend spare_entries [list {*}$entry [spare_low_pins $master] [$master getWidth]]
 }
-set row [expr {$tielo_count % $spare_rows}]
-lappend spare_slots [list tiehi 0 $tiehi_master $row [lindex $spare_row_used $row]]
-lset spare_row_used $row [expr {[lindex $spare_row_used $row] + [$tiehi_master getWidth]}]
-set spare_width [tcl::mathfunc::max {*}$spare_row_used]
+set spare_entries [lsort -decreasing -integer -index 4 $spare_entries]
+# lsort is stable, so the width order holds within each pin count
+set spare_entries [lsort -decreasing -integer -index 3 $spare_entries]
+set row_pins [lrepeat $spare_rows 0]
+set row_used [lrepeat $spare_rows 0]
+set spare_slots {}
+set tiehi_row ""
+foreach entry $spare_entries {
+  lassign $entry name k master pins width
+  set row 0
+  for {set r 1} {$r < $spare_rows} {incr r} {
+    if {[lindex $row_pins $r] < [lindex $row_pins $row]
+        || ([lindex $row_pins $r] == [lindex $row_pins $row] && [lindex $row_used $r] < [lindex $row_used $row])} {
+      set row $r
+    }
+  }
+  lappend spare_slots [list $name $k $master $row [lindex $row_used $row]]
+  lset row_pins $row [expr {[lindex $row_pins $row] + $pins}]
+  lset row_used $row [expr {[lindex $row_used $row] + $width}]
+  if {$tiehi_row eq "" && [$master findMTerm RESET_B] ne "NULL"} {
+    set tiehi_row $row
+  }
+}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  if {[lindex $row_pins $row] > $spare_tie_loads} {
+    error "spares: row $row of a group has [lindex $row_pins $row] tied pins, over $spare_tie_loads"
+  }
+  lappend spare_slots [list tielo $row $tielo_master $row [lindex $row_used $row]]
+  lset row_used $row [expr {[lindex $row_used $row] + [$tielo_master getWidth]}]
+}
+lappend spare_slots [list tiehi 0 $tiehi_master $tiehi_row [lindex $row_used $tiehi_row]]
+lset row_used $tiehi_row [expr {[lindex $row_used $tiehi_row] + [$tiehi_master getWidth]}]
+set spare_width [tcl::mathfunc::max {*}$row_used]
 
 # Keep-outs: macros with their halos, hard blockages, and a band along the core edge for the pins
 set core [$spare_block getCoreArea]
@@ -122,9 +140,19 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     set row_index [expr {int(round(($y - $spare_height / 2.0 - [$core yMin]) / double($row_height)))}]
     set y0 [expr {[$core yMin] + $row_index * $row_height}]
     set x0 [expr {[$core xMin] + ($x - $spare_width / 2 - [$core xMin]) / $site_width * $site_width}]
+    # A box over the edge band slides back inside it, by whole sites and rows.
+    if {$x0 < [lindex $inner 0]} {
+      set x0 [expr {$x0 + ([lindex $inner 0] - $x0 + $site_width - 1) / $site_width * $site_width}]
+    } elseif {$x0 + $spare_width > [lindex $inner 2]} {
+      set x0 [expr {$x0 - ($x0 + $spare_width - [lindex $inner 2] + $site_width - 1) / $site_width * $site_width}]
+    }
+    if {$y0 < [lindex $inner 1]} {
+      set y0 [expr {$y0 + ([lindex $inner 1] - $y0 + $row_height - 1) / $row_height * $row_height}]
+    } elseif {$y0 + $spare_height > [lindex $inner 3]} {
+      set y0 [expr {$y0 - ($y0 + $spare_height - [lindex $inner 3] + $row_height - 1) / $row_height * $row_height}]
+    }
     set box [list $x0 $y0 [expr {$x0 + $spare_width}] [expr {$y0 + $spare_height}]]
-    if {[lindex $box 0] < [lindex $inner 0] || [lindex $box 1] < [lindex $inner 1]
-        || [lindex $box 2] > [lindex $inner 2] || [lindex $box 3] > [lindex $inner 3]} {
+    if {abs($x0 + $spare_width / 2 - $x) > $pitch / 4 || abs($y0 + $spare_height / 2 - $y) > $pitch / 4} {
       continue
     }
     set clear 1
@@ -164,18 +192,18 @@ foreach box $groups {
   }
   global_connect
 
-  # Ties: gate inputs and flop data low, flop resets high
+  # Ties: gate inputs and flop data low on their row's tie, flop resets high
   set low_nets {}
-  for {set k 0} {$k < $tielo_count} {incr k} {
-    set net [odb::dbNet_create $spare_block "${prefix}_low_$k"]
-    [[dict get $cells tielo,$k] findITerm L_LO] connect $net
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set net [odb::dbNet_create $spare_block "${prefix}_low_$row"]
+    [[dict get $cells tielo,$row] findITerm L_LO] connect $net
     lappend low_nets $net
   }
   set high_net [odb::dbNet_create $spare_block "${prefix}_high"]
   [[dict get $cells tiehi,0] findITerm L_HI] connect $high_net
-  set pin_index 0
-  dict for {key inst} $cells {
-    set name [lindex [split $key ,] 0]
+  foreach slot $spare_slots {
+    lassign $slot name k master row
+    set inst [dict get $cells $name,$k]
     if {$name in {tielo tiehi}} {
       $inst setDoNotTouch 1
       continue
@@ -189,10 +217,7 @@ foreach box $groups {
         CLK { $iterm connect $spare_clock_net }
         RESET_B { $iterm connect $high_net }
         SCD - SCE {}
-        default {
-          $iterm connect [lindex $low_nets [expr {$pin_index / $spare_tie_loads}]]
-          incr pin_index
-        }
+        default { $iterm connect [lindex $low_nets $row] }
       }
     }
     # The tree builder stops on a flop that cannot be touched, so only the gates are held.

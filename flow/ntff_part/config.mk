@@ -80,11 +80,15 @@ export SCAN_CHAINS = clk:0-5
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The phasor unit is fenced between the lanes for global placement (global_place.tcl). Buffers
+# that the placer's own repair adds would join no group, so its timing rounds only weigh nets.
+export PRE_GLOBAL_PLACE_TCL = $(NTFF_PART_FLOW)/global_place.tcl
+export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 # Repairs aim 20% under the slew and capacitance limits, so that routed wires stay within them.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export PRE_RESIZE_TCL = $(NTFF_ROOT)/flow/common/sram_outputs.tcl
+export PRE_RESIZE_TCL = $(NTFF_PART_FLOW)/pre_resize.tcl
 export SRAM_OUTPUT_MASTER = $(NTFF_SRAM)
 export SRAM_OUTPUT_PINS = 128
 export SRAM_OUTPUT_HALO = $(NTFF_PART_HALO)

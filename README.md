@@ -11,17 +11,12 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Release 1.1 is the current release. It makes a core reset during memory BIST safe (Interface, Test
-ports) by a functional ECO on the routed layout of release 1.0: the SRAM wrappers' BIST select
-registers lose their reset, which in the layout ties the reset pins of four flops in each partition and
-two in the top to the nearest tie cell, in metal only. Nothing else of 1.0 changed. The RTL, bench and
-flow of 1.0 stay in the repository as they were, and the change lives in `eco/` as patches that make
-applies to a copy (`eco/rtl.patch`, `eco/tb.patch`). `make signoff` rebuilds release 1.0's layout of
-both levels from a clean checkout, checks that its final DEFs equal run r29's, patches both levels, and
-signs them off with their own configurations (`signoff/ntff_part_patch.toml`,
-`signoff/ntff_top_patch.toml`), which hold each level to 1.0's database with `[frozen]` and prove the
-patched netlists against the new RTL's with `equiv`. Run r30 records it, and `runs/signoff.csv` holds
-its figures.
+Main carries release 2.0, a new base layout of both levels. Its RTL is release 1.1's, with the SRAM
+wrappers' BIST select registers taken out of reset in `rtl/` itself, and its layout adds groups of spare
+cells at both levels (Specification, Spare cells) and fences the phasor unit to the middle of the
+partition's channel during global placement (Specification, Floorplan). The outline, pins and pin order of
+both levels are release 1.1's, which `make pin-check` compares with the tables in `tests/cases`. Release
+2.0 is not signed off yet; the section Releases says where its whole run stands.
 
 Release 1.0 was signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
 PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
@@ -61,6 +56,14 @@ adds a row.
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
+
+Each release is rebuilt from a clean checkout of its own build commit, with that commit's `make
+signoff`. For release 1.0 that is commit c7e7192 (`make signoff SIGNOFF_RUN_FLAGS=--record
+PART_CORES=6`, as in run r29). For release 1.1 it is commit 9452d10, whose `make signoff` rebuilds
+release 1.0's layout, checks its final DEFs against run r29's digests, patches both levels in metal and
+signs off the patched levels. No whole run has yet started from 9452d10 alone, since run r30's clone
+moved there from 7adc07e during release 1.0's partition ECO stage. Main no longer holds release 1.1's
+patch flow (`eco/`), the patched levels' configurations or their targets; those commits do.
 
 Release 1.1 was built from commit 9452d10 and is recorded in commit 754b2de; the commit after it only
 names that commit here. It comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
@@ -130,10 +133,9 @@ The figures come from run r30, the whole run of release 1.1, which gave run r29'
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
-| `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `scripts/` | floorplan generators, floorplan check, latency script, layout picture, wire-value fit, clock pad choice |
-| `signoff/` | sign-off configurations of release 1.0 (`NAME.toml`) and of release 1.1's patched levels (`NAME_patch.toml`), their shared parts (`NAME.common.toml`), the locked limits and the pending list |
-| `eco/` | release 1.1's ECO: the RTL and bench patches, the make targets, the register-cone comparison, the metal patch script, and release 1.0's final DEF digests |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of the signed-off final DEFs (`flow/release.sha1`) |
+| `scripts/` | floorplan generators, floorplan and spare checks, latency script, layout picture, wire-value fit, clock pad choice |
+| `signoff/` | sign-off configurations of both levels (`NAME.toml`, with their macros, modes and budgets in `NAME.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
 
@@ -147,15 +149,14 @@ sign-off: only its SIGNOFF PASS signs the design off.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model
-tests, the testbench with coverage and mutants through `signoff` on the current release's RTL (1.0's
-with `eco/rtl.patch` and `eco/tb.patch` applied), the four-state check on that RTL, the step-marker
-check, both levels of release 1.0 through placement with their early constraint checks, and the
-floorplan check with its planted faults.
+tests, the testbench with coverage and mutants through `signoff`, the four-state check, the step-marker
+check, both levels through placement (spare groups and scan chains included) with their early
+constraint checks, and the floorplan checks with their planted faults.
 
 | Target | What it does |
 |---|---|
 | `make test` | reference-model and script tests |
-| `make bench`, `make mutants` | `signoff` function checks on release 1.0's RTL and bench |
+| `make bench`, `make mutants` | `signoff` function checks on the RTL and bench |
 | `make latency` | update latency at every bank, by hierarchical probes |
 | `make model` | the Murphi models, outside CI |
 | `make part-place`, `part-cts`, `part-route` | the partition through ORFS |
@@ -172,14 +173,12 @@ floorplan check with its planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | release 1.0's layout of both levels from a clean build, `make start-check`, release 1.1's patch of both levels, `signoff` on each patched level (the partition's beside the top's patch, the top's at `JOBS_TOP`=6), and the own checks on the patched levels; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes the figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
-| `make release-part`, `make release-top` | each patched level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
-| `make signoff-part`, `make signoff-top` | sign-off of release 1.0's levels (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
-| `make eco-src` | copies the RTL and bench into `build/eco/src` and applies `eco/rtl.patch` and `eco/tb.patch` |
-| `make bench-patch`, `make mutants-patch`, `make xprop-patch` | the testbench, coverage and mutants, and the four-state check, on the patched RTL |
-| `make start-check`, `make start-check-bad` | release 1.0's final DEFs of both levels against run r29's by sha1, and the check failing on a DEF with one cell moved |
-| `make part-patch`, `make top-patch-views`, `make top-patch` | synthesis of the patched RTL, its register cones against 1.0's, and the patch in metal on 1.0's final database, then the final report and GDS (flow variant `patch`); the partition's views from the patched database, whose LEF must equal 1.0's |
-| `make signoff-part-patch`, `make signoff-top-patch`, `make handoff-patch` | sign-off of the patched levels, and their hand-off |
+| `make signoff` | both levels from a clean build to GDS with their ECO stages, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), the final DEFs' digests, and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes the figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
+| `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
+| `make signoff-part`, `make signoff-top` | sign-off of one level (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
+| `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
+| `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
+| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`), and the check failing on a DEF with one cell moved |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -219,15 +218,15 @@ machine; CI starts with an empty one.
   survivors change only the partition's reset release, a gated phasor load, a configuration write's
   cycle, a register while reset is held, or the BIST engine's start edge, which the top's registers and
   controller mask (Specification, section Verification). They stay listed, since a bench at the partition's pins would not count at a release.
-- Release 1.1's `test=bist_reset` places its five resets by cycle counts from the start, at the
+- `test=bist_reset` places its five resets by cycle counts from the start, at the
   minimum reset length, so a change of latency would move its first-cycle and last-cycle points unseen.
   The row buffers' shorter test is reset only in its first and fourth elements. Sign-off drew no mutant
   in the SRAM wrapper; of eight faults planted there by hand, `bist_changed` without its reset and
   reset to 1 survive, since they change only a cycle in which every enable is already low.
-- The patched flops keep their release 1.0 instance names, whose suffix `$_DFF_PN0_` names a flop with
-  a reset. `eco/register_cones.py` and `eco/patch.tcl` handle only a register pin whose cone became a
-  constant, and stop on any other change; a later functional ECO that changes logic needs spare cells
-  or free sites, which the layout of 1.0 does not set aside.
+- Release 1.1's metal patch left the patched flops with their release 1.0 instance names, whose suffix
+  `$_DFF_PN0_` names a flop with a reset, and its scripts handled only a register pin whose cone became a
+  constant. Release 2.0 builds the change from the RTL, and its spare groups are there for a later change
+  of logic; no script yet patches logic into them.
 - The bench is two-state, so an unknown or partial `apb_rdata` across a core reset cannot show in
   simulation; sign-off's crossing check covers the structure.
 - The reference model is untimed, and the Murphi models use cut-down path lengths; their headers say what

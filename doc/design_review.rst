@@ -411,3 +411,16 @@ through from the requirements and the plan alone, with the figures of the last w
      - The whole run writes the digests of both levels' final DEFs (``make start-digests``), and
        ``flow/release.sha1`` holds those of the release.
      - ``make start-check``, and ``make start-check-bad`` failing on a DEF with one cell moved
+   * - 38
+     - The channel's inner end had 564 gcells over 90% of their tracks at the final global route (run
+       r29), the worst slew and the thinnest hold. The phasor unit sat there, 97% of the north arm's
+       cells, with all 51 clock gates in the arm and each gated tree across the corner. A spare group
+       there could not have been wired, and adding the groups without a change gave 1,016 such gcells
+       and -3.1 ns of setup at global route.
+     - Serious
+     - The phasor unit is fenced to the middle of the channel, x = 600 to 1,210 um, for global
+       placement only (Specification, Floorplan). The neck has no hot gcell left. With the spare
+       groups the partition has 622 such gcells, over the bar of 282, in the phasor's own block and
+       the inner edge's pin band, and 9 groups sit in them (run r31, open).
+     - ``scripts/congestion_map.py`` on the final route guides, and ``make spare-check`` (each group's
+       gcells under 90%)

@@ -643,11 +643,19 @@ area and moves it from the strip into the channel. A strip of 170 um still holds
 From run r19 the partition is placed with timing weights. Left to them, the phasor unit took the
 channel's inner end and the north arm, where its tables' wires and gated clocks crowded the neck
 (564 gcells over 90% of their tracks at global route in run r29). For global placement it is now
-fenced to x = 600 to 1,210 um, its share of the channel's free area, between lane 0 with the
-feedthrough registers and lane 1 with the link registers. The fence is taken away before the repairs,
-whose cells join no group, and the placer's own repair inside global placement only weighs the nets.
-The utilization is counted on the cells and sizes of the first placement and the port buffers, and
-stays at 51.9%.
+fenced to the middle of the channel, between lane 0 with the feedthrough registers and lane 1 with the
+link registers. Its wiring per unit of cell area is about 1.6 times a lane's, so the fence, x = 550 to
+1,260 um, is wider than its share of the free area, and the placer spreads it over the fence at
+``PLACE_DENSITY`` (0.49) while it raises the rest of the core to its own utilization, about 0.62. A
+partial blockage holds the last 60 um of the inner edge beside the link pins (y = 455 to 815 um) to
+half the target density, since the 540 pins drew their port buffers and link registers there to a
+density of 0.7 to 0.9. Both go before the repairs, whose cells join no group, the placer's own repair
+inside global placement only weighs the nets, and the tie fanout is repaired again after global
+placement, since the fence left some of lane 1's SRAM tie cells 400 um from their pins. The
+utilization is counted on the cells and sizes of the first placement and the port buffers, and stays
+at 51.9%. In run r31 the first fence, x = 600 to 1,210 um at a density of 0.55, took the corner's
+count from 1,016 gcells over 90% (with the spare groups) to 622. The wider fence with the pin band
+gave 225 in a side run to global route, and no whole run has used it yet.
 
 Wire parasitics before detailed routing come from per-layer values fitted to a routed partition
 (``scripts/fit_layer_rc.py``, written to ``flow/ntff_part/layer_rc.tcl``). Against run r23's routed
@@ -660,7 +668,9 @@ counts 12 such pins (run r25) where it counted 179 (run r23). The top has its ow
 
 The channel's inner end, where the north arm meets lane 1's real SRAM pins, is the partition's
 narrowest routing: every net between the channel and the north arm crosses a neck of 170 um on
-Metal2 and Metal4, beside 80 clock nets of the phasor unit's gated registers. Global routing keeps
+Metal2 and Metal4. Until release 2.0 the phasor unit's gated clocks ran there too, and with the fence
+the neck has no gcell over 90% of its tracks left. The phasor unit's own block inside the fence and the
+inner edge's pin band are now the most crowded (run r31). Global routing keeps
 a reserve of 0.6 on Metal2 and 0.35 on Metal3 and none on Metal4 and Metal5, which carry about a
 quarter of their tracks (run r25: with 0.1 and 0.05 there, 19 gcells of the neck stayed over after 30
 extra iterations).

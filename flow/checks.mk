@@ -7,7 +7,7 @@ FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 
 .PHONY: release-part release-top top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
-  signoff signoff-part signoff-top start-digests start-check start-check-bad spare-check spare-check-bad pin-check pin-check-bad
+  signoff signoff-part signoff-top start-digests start-check start-check-bad spare-check spare-check-bad pin-check pin-check-bad split-nets split-nets-bad
 
 # flat timing, one session for each mode and corner
 flat-sta:
@@ -148,7 +148,7 @@ start-check-bad:
 # whose inputs come from a failed step is not run, and fails.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests \
   scan-sim xprop latency-netlist flat-sta current-density top-clock-skew top-drc-area part-check-floorplan \
-  top-check-floorplan spare-check pin-check
+  top-check-floorplan spare-check pin-check split-nets
 SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests
 JOBS_TOP ?= 6
 
@@ -261,3 +261,30 @@ spare-check-bad:
 		echo "$(fault): $$(grep -m1 '$(spare_fault_$(fault))' $$log)"; \
 	else tail -4 $$log; echo "spare-check-bad: $(fault) failed without its line, see $$log"; status=1; fi;) \
 	[ $$status -eq 0 ] && echo "spare-check-bad: PASS, every planted fault failed" || { echo "spare-check-bad: FAIL"; exit 1; }
+
+# Nets that sign-off's extraction splits. OpenRCX orders each net's wire before it extracts it, and
+# on some routed loops it drops the segment that joins two parts, so sign-off's parasitics check
+# finds the net partly extracted although routing and LVS pass (signoff/pending, the tool row of run
+# r31). This check stands in for that item: every split net must be a spare group's tie net, which
+# is constant and untimed, and no other net may be split.
+SPLIT_SPARE_TIE = ^spare_[0-9]*_\(low_[0-9]*\|high\)$$
+split_nets = status=0; for spef in $(1); do \
+	  python3 $(ROOT)/scripts/split_nets.py $$spef > $$spef.split || { echo "$$spef: not read"; status=1; continue; }; \
+	  echo "$$spef: $$(wc -l < $$spef.split) split nets $$(tr '\n' ' ' < $$spef.split)"; \
+	  if grep -v '$(SPLIT_SPARE_TIE)' $$spef.split > /dev/null; then echo "FAIL: not a spare tie: $$(grep -v '$(SPLIT_SPARE_TIE)' $$spef.split | tr '\n' ' ')"; status=1; fi; \
+	done
+
+split-nets:
+	@spefs="$$(ls $(SIGNOFF_PART)/parasitics/*.spef $(SIGNOFF_TOP)/parasitics/*.spef 2>/dev/null)"; \
+	[ $$(echo $$spefs | wc -w) -eq 6 ] || { echo "split-nets: FAIL, sign-off's three corners of both levels not found"; exit 1; }; \
+	$(call split_nets,$$spefs); \
+	[ $$status -eq 0 ] && echo "split-nets: PASS" || { echo "split-nets: FAIL"; exit 1; }
+
+# The check must fail on a case with a split net that is not a spare tie.
+split-nets-bad:
+	@mkdir -p $(CHECKS_WORK)/split_bad; cp $(ROOT)/tests/cases/split_nets_cases.spef $(CHECKS_WORK)/split_bad/; \
+	$(call split_nets,$(CHECKS_WORK)/split_bad/split_nets_cases.spef) > $(CHECKS_WORK)/split_bad/check.log; \
+	cat $(CHECKS_WORK)/split_bad/check.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL: not a spare tie: u_lane/net5 $$' $(CHECKS_WORK)/split_bad/check.log || \
+	  { echo "split-nets-bad: the split net passed"; exit 1; }; \
+	echo "split-nets-bad: PASS, the split ordinary net failed"

@@ -66,7 +66,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Spare groups go in once the cells have their first places, and the chains are stitched by
 # location after them, ahead of the repairs, so that the resizer buffers scan_en and the chain
 # wires with the rest. The spare plan is derived in the Specification (Spare cells).
-export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(NTFF_PART_FLOW)/post_global_place.tcl
 export SPARE_PITCH = 100
 export SPARE_EDGE = 20
 export SPARE_HALO = 12
@@ -77,7 +77,9 @@ export SCAN_CHAINS = clk:0-5
 # (run r19). At a density of 0.6 the timing weights packed the phasor unit and lane 1 into the
 # channel's inner end, and global routing overflowed by 114 where it meets the north arm; 0.55
 # routed.
-export PLACE_DENSITY = 0.55
+# Only the phasor unit's fence is placed at this density (global_place.tcl); the placer raises the
+# rest of the core to its own utilization.
+export PLACE_DENSITY = 0.49
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The phasor unit is fenced between the lanes for global placement (global_place.tcl). Buffers

@@ -25,6 +25,8 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
 SPARE = re.compile(r"spare_\d+_")
+# The partition repairs its tie fanout again after global placement, which renames every tie cell.
+TIE_CELLS = re.compile(r"sg13g2_tie(lo|hi)$")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 SYNC_FIRST_STAGE = re.compile(r"sync/stage1")
 MAX_CHAIN_LENGTH = 1000
@@ -207,7 +209,7 @@ def check_utilization(layout, report, keepouts, target, tolerance, before=None):
         report.miss(f"placement: {len(unplaced)} cells unplaced, first {unplaced[0]}")
     # The timing-driven placer repairs inside global placement. Its buffers are left out and
     # resized cells count at their size before it, so the figure stays that of the synthesized
-    # and scanned netlist with the port buffers.
+    # and scanned netlist with the port buffers and tie cells.
     masters = {}
     if before is not None:
         masters = {inst.getName(): inst.getMaster() for inst in before.cells()}
@@ -224,7 +226,7 @@ def check_utilization(layout, report, keepouts, target, tolerance, before=None):
         if before is not None:
             if inst.getName() in masters:
                 master = masters[inst.getName()]
-            elif not PORT_BUFFER.fullmatch(inst.getName()):
+            elif not PORT_BUFFER.fullmatch(inst.getName()) and not TIE_CELLS.match(master.getName()):
                 repaired += 1
                 continue
         area += master.getWidth() * master.getHeight()

@@ -418,9 +418,12 @@ through from the requirements and the plan alone, with the figures of the last w
        there could not have been wired, and adding the groups without a change gave 1,016 such gcells
        and -3.1 ns of setup at global route.
      - Serious
-     - The phasor unit is fenced to the middle of the channel, x = 600 to 1,210 um, for global
-       placement only (Specification, Floorplan). The neck has no hot gcell left. With the spare
-       groups the partition has 622 such gcells, over the bar of 282, in the phasor's own block and
-       the inner edge's pin band, and 9 groups sit in them (run r31, open).
+     - The phasor unit is fenced to the middle of the channel for global placement only
+       (Specification, Floorplan). At x = 600 to 1,210 um the neck had no hot gcell left, but with the
+       spare groups the partition still had 622 such gcells, in the phasor's own block and the inner
+       edge's pin band, and 9 groups sat in them (run r31). The fence is now x = 550 to 1,260 um at a
+       density of 0.49, with a half-density band beside the link pins: 225 gcells and 4 groups at
+       global route (run r32's global route). Still open: no whole run has finished with it, and 4
+       groups are over the bar.
      - ``scripts/congestion_map.py`` on the final route guides, and ``make spare-check`` (each group's
        gcells under 90%)

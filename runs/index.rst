@@ -310,6 +310,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 588,272
+   * - r31
+     - ``ntff_part``, release 2.0 on release 1.1's RTL with spare groups and the phasor fence, ``make signoff`` from a clean clone (commit 1e2bc92)
+     - sign-off, all but ``parasitics`` pass (one spare tie net split by extraction)
+     - +0.175 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 631,743
+   * - r31
+     - ``ntff_top``, the same run
+     - sign-off, all but ``levels`` pass; ``flat-sta`` and ``spare-check`` fail
+     - +0.613 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 617,778
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

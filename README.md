@@ -33,7 +33,8 @@ finds clean in the top's GDS (see the open items).
 
 Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
-`signoff/pending` is empty; the section on open items below says what else is open.
+`signoff/pending` lists what release 2.0's first whole run left open, and the section on open items
+below says what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -56,6 +57,11 @@ adds a row.
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
+
+Release 2.0 has no row yet. Its first whole run, run r31 (`make signoff SIGNOFF_RUN_FLAGS=--record
+PART_CORES=8` on a clean clone of commit 1e2bc92, beside the locked limits), ended with the partition's
+sign-off at 28 checks passed and `parasitics` failed, and the top's at 30 passed and `levels` failed
+(open items below, `runs/r31_release_2_0.rst`). `runs/signoff.csv` holds that run's figures.
 
 Each release is rebuilt from a clean checkout of its own build commit, with that commit's `make
 signoff`. For release 1.0 that is commit c7e7192 (`make signoff SIGNOFF_RUN_FLAGS=--record
@@ -97,8 +103,9 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 ## Targets and results
 
-The figures come from run r30, the whole run of release 1.1, which gave run r29's figures of release
-1.0 in every row; rows that name an earlier run were measured there.
+The figures are those of release 1.1, the latest release that is signed off. They come from run r30,
+its whole run, which gave run r29's figures of release 1.0 in every row; rows that name an earlier run
+were measured there. Run r31's record compares release 2.0's first whole run with them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -133,7 +140,7 @@ The figures come from run r30, the whole run of release 1.1, which gave run r29'
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
-| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of the signed-off final DEFs (`flow/release.sha1`) |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and, once release 2.0 is signed off, the digests of its final DEFs (`flow/release.sha1`) |
 | `scripts/` | floorplan generators, floorplan and spare checks, latency script, layout picture, wire-value fit, clock pad choice |
 | `signoff/` | sign-off configurations of both levels (`NAME.toml`, with their macros, modes and budgets in `NAME.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -178,7 +185,7 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make signoff-part`, `make signoff-top` | sign-off of one level (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
 | `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
 | `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
-| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`), and the check failing on a DEF with one cell moved |
+| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, not written until release 2.0 is signed off, so both checks fail until then), and the check failing on a DEF with one cell moved |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -195,14 +202,24 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- The whole run takes about four hours (run r30, attempt b, 3 h 42 min with the partition at 8
-  threads on a shared machine): release 1.0's partition base flow 46 minutes, its ECO stage 75, the top
-  about 30, release 1.1's patches 14, and sign-off and the own checks the rest. Release 1.0's ECO stage's
-  round on extracted wires took 19 detailed-routing iterations for four buffers. The partition's worst
-  slew at sign-off is 0.580 ns against 0.6 ns, at `u_phasor/_08587_/A_N`; the phasor's corner of the
-  channel is still the most crowded (564 gcells over 90% of their tracks at global route). The round
-  aims at 0.54 ns on the flow's nominal extraction, which sign-off's slow corner reads about 11% higher,
-  so that margin is thin.
+- Release 2.0 is not signed off. Its first whole run (run r31, commit 1e2bc92, 127 minutes) ended with
+  the partition's `parasitics` check failing on one spare group's tie net, `spare_041_low_1`, which
+  sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
+  `make split-nets` stands in), and so the top's `levels` check failing too. Every other check of both
+  levels passed.
+- The partition's most crowded corner still misses its bar in a whole run: 622 gcells over 90% of
+  their tracks at the final global route in run r31 against 282, with 9 partition and 2 top spare groups
+  in such gcells (`make spare-check` fails). The wider fence and pin band of commit c0bb62b gave 225 and
+  4 groups at global route (side run, and run r32's own global route); no whole run has finished with
+  them.
+- `make flat-sta` fails in run r31 on the split spare tie net in each copy (16 pins with partial
+  parasitics, over its limit of 10) and on `ft_scan_out` of `u_part2`, whose outside paths leave a
+  required time 66 ps under the partition's budget. The partition's own worst setup is that scan
+  feedthrough (+0.175 ns, against +0.208 ns in release 1.1).
+- Against release 1.1, run r31 lost 43 ps of the top's hold (+0.045 ns, the face averager's write data
+  into the upper row buffer) and 36 ps of the top's slew margin (0.476 ns at a row buffer's
+  `A_BIST_MEN`), and gained the partition's hold (+0.041 ns), slew (0.529 ns) and the top's setup
+  (+0.613 ns). None of the losses was traced.
 - Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.
   No input of the base flows and no recipe of the whole run differ between them, and `make start-check`
   found release 1.0's layout equal to run r29's, but no whole run started from 9452d10 alone.

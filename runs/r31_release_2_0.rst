@@ -248,6 +248,8 @@ again after it. A side run to global route gave 225 gcells over 90% and 4 groups
 -0.031 ns after the stage's repairs. Run r32, a whole run of that commit, had reached the same 225 at
 its global route when this record was written, and its partition's ECO stage had ended with two other
 spare tie nets split by the flow's own extraction (``spare_027_low_1`` and ``spare_021_low_0``), so the
-extraction's split is not a one-off and the groups' tie wiring needs a look:
+extraction's split is not a one-off. In ``spare_021_low_0`` too, the router wrote two collinear Metal2
+paths that meet at a ``Via1_YY`` down to a pin (at x = 1,343.04 um), the same shape as in
+``spare_041_low_1``, so that shape is the first lead for the next run:
 
 .. image:: r32_part_grt_congestion.png

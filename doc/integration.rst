@@ -546,4 +546,5 @@ of both levels, the SDCs and the partition's budget files. In run r31 the mean c
 slow corner moved by 0.11 ns in the partition and 0.18 ns at the top, and the top's hold slack fell to
 +0.045 ns, so a chip timed with release 1.1's views must be timed again. Release 2.0 has not been
 signed off (run r31 left the partition's ``parasitics`` check open), and no hand-off of it is
-delivered.
+delivered. ``make handoff HANDOFF_RUN=r31`` ran on that run's databases as a trial, and its GDS cell
+and budget checks passed.

@@ -54,8 +54,9 @@ part-route: part-fresh
 part-final: part-fresh
 	$(PART_ORFS) finish
 
-# ECO on the routed database: repairs with the routed wires' parasitics, then the stock final
-# report and GDS of the flow variant eco
+# ECO on the routed database: repairs with the routed wires' parasitics, the bridges for nets that
+# extraction splits (run r31: spare tie nets whose parasitics sign-off found partial), then the stock
+# final report and GDS of the flow variant eco
 # After its routing, a round on the extracted wires buffers each driver still over a limit, and on
 # slew over 0.54 ns: sign-off's slow-corner extraction reads about 11% more than the flow's nominal
 # one, and run r27's worst sign-off slew was 0.578 ns against the 0.6 ns limit.
@@ -74,6 +75,7 @@ part-eco: $(PART_RESULTS)/6_final.odb
 	  ECO_EXTRACTED_ROUND=1 ECO_EXTRACTED_SLEW_NS=0.54 ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads $(PART_CORES) -log $(PART_ECO)/eco.log flow/common/eco.tcl
+	cd $(NTFF_ROOT) && bash scripts/bridge_split_nets.sh $(PART_ECO)/6_1_fill.odb $(PART_ECO)/bridges
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session

@@ -94,6 +94,7 @@ top-eco: $(TOP_RESULTS)/6_final.odb
 	  ECO_LAYER_ADJUST="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ECO_LAYER_RC=$(ROOT)/flow/ntff_top/layer_rc.tcl ECO_SETUP_MARGIN=0.5 ECO_DESIGN_MARGIN=20 \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -exit -threads 8 -log $(TOP_ECO)/eco.log flow/common/eco.tcl
+	cd $(ROOT) && bash scripts/bridge_split_nets.sh $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/bridges
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # outline, macro sites, pin groups and Metal1 rails against scripts/floorplan_top.py

@@ -427,3 +427,14 @@ through from the requirements and the plan alone, with the figures of the last w
        groups are over the bar.
      - ``scripts/congestion_map.py`` on the final route guides, and ``make spare-check`` (each group's
        gcells under 90%)
+   * - 39
+     - Sign-off's extraction split a spare group's tie net in two (``spare_041_low_1``, run r31), so its
+       ``parasitics`` check failed although routing and LVS passed. The router had written two
+       collinear Metal2 paths that meet end to end at a ``Via1_YY``, and the extractor lost the join.
+       Run r32's partition had two more such nets.
+     - Serious
+     - Both ECO stages extract their result, find the split nets, and lay a path over each pair of
+       collinear segments that meet end to end, which adds no metal (``scripts/bridge_split_nets.sh``).
+       Until a whole run shows it, ``make split-nets`` stands in for the item (``signoff/pending``).
+     - ``make split-nets`` on sign-off's SPEF, and ``make split-nets-bad`` failing on a split net that
+       is not a spare tie

@@ -250,6 +250,9 @@ its global route when this record was written, and its partition's ECO stage had
 spare tie nets split by the flow's own extraction (``spare_027_low_1`` and ``spare_021_low_0``), so the
 extraction's split is not a one-off. In ``spare_021_low_0`` too, the router wrote two collinear Metal2
 paths that meet at a ``Via1_YY`` down to a pin (at x = 1,343.04 um), the same shape as in
-``spare_041_low_1``, so that shape is the first lead for the next run:
+``spare_041_low_1``. Commit f277b22 bridges such pairs in both ECO stages
+(``scripts/bridge_split_nets.sh``). A path over both segments, on the same layer, adds no metal, and on a
+copy of run r32's partition both nets came out whole in the flow's extraction. No whole run has used it
+yet.
 
 .. image:: r32_part_grt_congestion.png

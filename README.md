@@ -206,7 +206,8 @@ machine; CI starts with an empty one.
   the partition's `parasitics` check failing on one spare group's tie net, `spare_041_low_1`, which
   sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
   `make split-nets` stands in), and so the top's `levels` check failing too. Every other check of both
-  levels passed.
+  levels passed. Both ECO stages now bridge such nets (`scripts/bridge_split_nets.sh`, commit f277b22),
+  which joined run r32's two split nets in a side session; no whole run has used it yet.
 - The partition's most crowded corner still misses its bar in a whole run: 622 gcells over 90% of
   their tracks at the final global route in run r31 against 282, with 9 partition and 2 top spare groups
   in such gcells (`make spare-check` fails). The wider fence and pin band of commit c0bb62b gave 225 and

@@ -184,6 +184,7 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
 | `make signoff-part`, `make signoff-top` | sign-off of one level (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
 | `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
+| `make split-nets`, `make split-nets-bad` | the nets that sign-off's extraction splits, which must all be spare tie nets (standing in for the partition's `parasitics` item in `signoff/pending`), and the check failing on a split ordinary net |
 | `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
 | `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, not written until release 2.0 is signed off, so both checks fail until then), and the check failing on a DEF with one cell moved |
 

@@ -11,8 +11,8 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Main carries release 2.0, a new base layout of both levels. Its RTL is release 1.1's, with the SRAM
-wrappers' BIST select registers taken out of reset in `rtl/` itself, and its layout adds groups of spare
+Main carries release 2.0, a new base layout of both levels. Its RTL is release 1.1's, whose SRAM
+wrapper BIST select registers have no reset, now in `rtl/` itself, and its layout adds groups of spare
 cells at both levels (Specification, Spare cells) and fences the phasor unit to the middle of the
 partition's channel during global placement (Specification, Floorplan). The outline, pins and pin order of
 both levels are release 1.1's, which `make pin-check` compares with the tables in `tests/cases`. Release

@@ -423,8 +423,7 @@ through from the requirements and the plan alone, with the figures of the last w
        spare groups the partition still had 622 such gcells, in the phasor's own block and the inner
        edge's pin band, and 9 groups sat in them (run r31). The fence is now x = 550 to 1,260 um at a
        density of 0.49, with a half-density band beside the link pins: 225 gcells and 4 groups at
-       global route (run r32's global route). Still open: no whole run has finished with it, and 4
-       groups are over the bar.
+       the final global route (run r32). Still open: those 4 groups, and 2 at the top.
      - ``scripts/congestion_map.py`` on the final route guides, and ``make spare-check`` (each group's
        gcells under 90%)
    * - 39

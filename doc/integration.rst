@@ -537,14 +537,14 @@ Release 2.0
 Release 2.0 is a new base layout of both levels on release 1.1's RTL, with spare cell groups at both
 levels (Specification, Spare cells). Its outline, pins and pin order are release 1.1's: ``make
 pin-check`` compares every pin's side, layer, position and width and the die of both levels with the
-tables of release 1.1 in ``tests/cases``, and it passed on run r31's final databases. In that run the
-partition's LEF abstract was byte-equal to release 1.1's, so the floorplan and the top's pin assignment
-stand.
+tables of release 1.1 in ``tests/cases``, and it passed on the final databases of runs r31 and r32. In
+both runs the partition's LEF abstract was byte-equal to release 1.1's, so the floorplan and the top's
+pin assignment stand.
 
 Everything else must be taken again once release 2.0 is signed off: the GDS, netlists, SPEF and Liberty
 of both levels, the SDCs and the partition's budget files. In run r31 the mean clock arrival at the
 slow corner moved by 0.11 ns in the partition and 0.18 ns at the top, and the top's hold slack fell to
 +0.045 ns, so a chip timed with release 1.1's views must be timed again. Release 2.0 has not been
-signed off (run r31 left the partition's ``parasitics`` check open), and no hand-off of it is
+signed off (runs r31 and r32 left the partition's ``parasitics`` check open), and no hand-off of it is
 delivered. ``make handoff HANDOFF_RUN=r31`` ran on that run's databases as a trial, and its GDS cell
 and budget checks passed.

@@ -655,7 +655,7 @@ placement, since the fence left some of lane 1's SRAM tie cells 400 um from thei
 utilization is counted on the cells and sizes of the first placement and the port buffers, and stays
 at 51.9%. In run r31 the first fence, x = 600 to 1,210 um at a density of 0.55, took the corner's
 count from 1,016 gcells over 90% (with the spare groups) to 622. The wider fence with the pin band
-gave 225 in a side run to global route, and no whole run has used it yet.
+gave 225 in run r32.
 
 Wire parasitics before detailed routing come from per-layer values fitted to a routed partition
 (``scripts/fit_layer_rc.py``, written to ``flow/ntff_part/layer_rc.tcl``). Against run r23's routed
@@ -670,7 +670,7 @@ The channel's inner end, where the north arm meets lane 1's real SRAM pins, is t
 narrowest routing: every net between the channel and the north arm crosses a neck of 170 um on
 Metal2 and Metal4. Until release 2.0 the phasor unit's gated clocks ran there too, and with the fence
 the neck has no gcell over 90% of its tracks left. The phasor unit's own block inside the fence and the
-inner edge's pin band are now the most crowded (run r31). Global routing keeps
+inner edge's pin band are now the most crowded (runs r31 and r32). Global routing keeps
 a reserve of 0.6 on Metal2 and 0.35 on Metal3 and none on Metal4 and Metal5, which carry about a
 quarter of their tracks (run r25: with 0.1 and 0.05 there, 19 gcells of the neck stayed over after 30
 extra iterations).
@@ -947,8 +947,8 @@ On a square grid of pitch P every point lies within P of the nearest grid point,
 Beside a halo or the core's edge band a point is dropped, which adds up to half a pitch, and the cells
 of a group spread over about 25 um. Every register must therefore have a spare of each type within
 2 P: 200 um in a partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
-limit. ``make spare-check`` holds each level's final database to this plan. In run r31 the farthest
-register was 161 um from a spare of some type in the partition and 229 um at the top.
+limit. ``make spare-check`` holds each level's final database to this plan. In run r32 the farthest
+register was 162 um from a spare of some type in the partition and 228 um at the top.
 
 Verification
 ------------

@@ -328,6 +328,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 617,778
+   * - r32
+     - ``ntff_part``, release 2.0 with the wider phasor fence and the link-pin band, ``make signoff`` from a clean clone (commit c0bb62b)
+     - sign-off, all but ``parasitics`` pass (two spare tie nets split by extraction)
+     - +0.170 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 632,333
+   * - r32
+     - ``ntff_top``, the same run
+     - sign-off, all but ``levels`` pass; ``flat-sta``, ``spare-check`` and ``part-check-floorplan`` fail
+     - +0.480 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 616,894
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

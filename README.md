@@ -58,10 +58,11 @@ adds a row.
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 
-Release 2.0 has no row yet. Its first whole run, run r31 (`make signoff SIGNOFF_RUN_FLAGS=--record
-PART_CORES=8` on a clean clone of commit 1e2bc92, beside the locked limits), ended with the partition's
+Release 2.0 has no row yet. Its whole runs, r31 and r32 (`make signoff SIGNOFF_RUN_FLAGS=--record` on
+clean clones of commits 1e2bc92 and c0bb62b, beside the locked limits), each ended with the partition's
 sign-off at 28 checks passed and `parasitics` failed, and the top's at 30 passed and `levels` failed
-(open items below, `runs/r31_release_2_0.rst`). `runs/signoff.csv` holds that run's figures.
+(open items below, `runs/r31_release_2_0.rst`, `runs/r32_wider_fence.rst`). `runs/signoff.csv` holds
+run r32's figures.
 
 Each release is rebuilt from a clean checkout of its own build commit, with that commit's `make
 signoff`. For release 1.0 that is commit c7e7192 (`make signoff SIGNOFF_RUN_FLAGS=--record
@@ -203,25 +204,26 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- Release 2.0 is not signed off. Its first whole run (run r31, commit 1e2bc92, 127 minutes) ended with
-  the partition's `parasitics` check failing on one spare group's tie net, `spare_041_low_1`, which
-  sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
+- Release 2.0 is not signed off. Its whole runs r31 (commit 1e2bc92, 127 minutes) and r32 (commit
+  c0bb62b, 113 minutes) ended with the partition's `parasitics` check failing on spare groups' tie nets
+  that sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
   `make split-nets` stands in), and so the top's `levels` check failing too. Every other check of both
   levels passed. Both ECO stages now bridge such nets (`scripts/bridge_split_nets.sh`, commit f277b22),
-  which joined run r32's two split nets in a side session; no whole run has used it yet.
-- The partition's most crowded corner still misses its bar in a whole run: 622 gcells over 90% of
-  their tracks at the final global route in run r31 against 282, with 9 partition and 2 top spare groups
-  in such gcells (`make spare-check` fails). The wider fence and pin band of commit c0bb62b gave 225 and
-  4 groups at global route (side run, and run r32's own global route); no whole run has finished with
-  them.
-- `make flat-sta` fails in run r31 on the split spare tie net in each copy (16 pins with partial
-  parasitics, over its limit of 10) and on `ft_scan_out` of `u_part2`, whose outside paths leave a
-  required time 66 ps under the partition's budget. The partition's own worst setup is that scan
-  feedthrough (+0.175 ns, against +0.208 ns in release 1.1).
-- Against release 1.1, run r31 lost 43 ps of the top's hold (+0.045 ns, the face averager's write data
-  into the upper row buffer) and 36 ps of the top's slew margin (0.476 ns at a row buffer's
-  `A_BIST_MEN`), and gained the partition's hold (+0.041 ns), slew (0.529 ns) and the top's setup
-  (+0.613 ns). None of the losses was traced.
+  which joined run r32's two split nets in a side session; no whole run has finished with it.
+- The partition's crowded corner meets its bar in run r32, 225 gcells over 90% of their tracks at the
+  final global route against 282 (564 in release 1.1, 622 in run r31), with the phasor unit fenced to
+  x = 550 to 1,260 um and a half-density band beside the link pins. Four partition groups and two top
+  groups still sit in such gcells, each at a single gcell (`make spare-check` fails).
+- `make flat-sta` fails in run r32 only on the split spare tie nets, 48 pins with partial parasitics
+  against its limit of 10; every budget and slack passes. In run r31 the outside paths of `u_part2`'s
+  `ft_scan_out` had also left a required time 66 ps under the partition's budget.
+- `make part-check-floorplan` failed in run r32 on a fault of the check: the second tie repair renames
+  every tie cell, which it then left out of the utilization (51.3%). Commit da6f4fb counts them, and the
+  check passes on run r32's placed database (51.9%).
+- Against release 1.1, run r32 lost 38 ps of the partition's setup (+0.170 ns, a scan return wire
+  through the partition), 40 ps of the top's hold (+0.048 ns, the face averager's write data into a row
+  buffer) and 12 ps of the top's slew margin (0.452 ns), and gained the partition's hold (+0.037 ns),
+  slew (0.522 ns) and clock slew (72 ps) and the top's setup (+0.480 ns). None of the losses was traced.
 - Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.
   No input of the base flows and no recipe of the whole run differ between them, and `make start-check`
   found release 1.0's layout equal to run r29's, but no whole run started from 9452d10 alone.

@@ -106,7 +106,7 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 The figures are those of release 1.1, the latest release that is signed off. They come from run r30,
 its whole run, which gave run r29's figures of release 1.0 in every row; rows that name an earlier run
-were measured there. Run r31's record compares release 2.0's first whole run with them.
+were measured there. The records of runs r31 and r32 compare release 2.0's whole runs with them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -346,6 +346,15 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 616,894
+   * - r33
+     - ``ntff_part``, release 2.0 with the split-net bridges, ``make signoff`` from a clean clone (commit a135e9e); the top and own checks unrecorded
+     - sign-off, SIGNOFF PASS
+     - +0.170 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 632,333
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

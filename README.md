@@ -62,7 +62,8 @@ Release 2.0 has no row yet. Its whole runs, r31 and r32 (`make signoff SIGNOFF_R
 clean clones of commits 1e2bc92 and c0bb62b, beside the locked limits), each ended with the partition's
 sign-off at 28 checks passed and `parasitics` failed, and the top's at 30 passed and `levels` failed
 (open items below, `runs/r31_release_2_0.rst`, `runs/r32_wider_fence.rst`). `runs/signoff.csv` holds
-run r32's figures.
+run r32's figures. Run r33 (commit a135e9e) brought the partition to SIGNOFF PASS
+(`runs/r33_split_net_bridges.rst`); the rest of that run had not finished when this was written.
 
 Each release is rebuilt from a clean checkout of its own build commit, with that commit's `make
 signoff`. For release 1.0 that is commit c7e7192 (`make signoff SIGNOFF_RUN_FLAGS=--record
@@ -208,8 +209,10 @@ machine; CI starts with an empty one.
   c0bb62b, 113 minutes) ended with the partition's `parasitics` check failing on spare groups' tie nets
   that sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
   `make split-nets` stands in), and so the top's `levels` check failing too. Every other check of both
-  levels passed. Both ECO stages now bridge such nets (`scripts/bridge_split_nets.sh`, commit f277b22),
-  which joined run r32's two split nets in a side session; no whole run has finished with it.
+  levels passed. Both ECO stages now bridge such nets (`scripts/bridge_split_nets.sh`, commit f277b22).
+  In run r33 (commit a135e9e) the partition's sign-off then ended SIGNOFF PASS with 29 checks; the
+  run's top, its sign-off and the own checks had not finished when this was written, so release 2.0
+  still has no whole run that passed.
 - The partition's crowded corner meets its bar in run r32, 225 gcells over 90% of their tracks at the
   final global route against 282 (564 in release 1.1, 622 in run r31), with the phasor unit fenced to
   x = 550 to 1,260 um and a half-density band beside the link pins. Four partition groups and two top

@@ -434,6 +434,6 @@ through from the requirements and the plan alone, with the figures of the last w
      - Serious
      - Both ECO stages extract their result, find the split nets, and lay a path over each pair of
        collinear segments that meet end to end, which adds no metal (``scripts/bridge_split_nets.sh``).
-       Until a whole run shows it, ``make split-nets`` stands in for the item (``signoff/pending``).
+       In run r33 the partition's ``parasitics`` check passed with them.
      - ``make split-nets`` on sign-off's SPEF, and ``make split-nets-bad`` failing on a split net that
        is not a spare tie

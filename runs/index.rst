@@ -347,7 +347,7 @@ Runs
      - 0 (KLayout main rule set and router)
      - 616,894
    * - r33
-     - ``ntff_part``, release 2.0 with the split-net bridges, ``make signoff`` from a clean clone (commit a135e9e); the top and own checks unrecorded
+     - ``ntff_part``, release 2.0 with the split-net bridges, ``make signoff`` from a clean clone (commit a135e9e)
      - sign-off, SIGNOFF PASS
      - +0.170 (sign-off)
      - 0
@@ -355,6 +355,15 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 632,333
+   * - r33
+     - ``ntff_top`` of the same run; its sign-off finished after a session break, in the same clone
+     - sign-off, every check passed; ``levels`` failed on a stale pending row
+     - +0.480 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 616,894
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

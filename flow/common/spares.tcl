@@ -132,46 +132,136 @@ dict for {name count} $clock_counts {
 }
 set spare_clock_net [$spare_block findNet $spare_clock]
 
-# Grid points whose group box stays clear of every keep-out
+# Routing demand of the placed logic
+# A group is wired through the gcells it touches, so among the places near a grid point it takes the
+# one whose gcells carry the least routing. A global route of the cells as global placement left them
+# gives the demand: its guides on Metal2 to Metal5 in each gcell, as the spare check counts them on
+# the final route. In run r33's partition, with the grid alone, the row of groups along the channel's
+# south edge reached into the phasor fence's first rows, the channel's most crowded band.
+source $::env(FASTROUTE_TCL)
+set spare_guide $::env(RESULTS_DIR)/3_spares_place.guide
+global_route -allow_congestion
+write_guides $spare_guide
+grt::clear_route_guides
+set spare_gcell [expr {int(round($::env(SPARE_GCELL) * $spare_unit))}]
+set spare_die [$spare_block getDieArea]
+set die_x [$spare_die xMin]
+set die_y [$spare_die yMin]
+array unset spare_demand
+set stream [open $spare_guide]
+while {[gets $stream line] >= 0} {
+  if {[llength $line] != 5 || [lindex $line 4] ni {Metal2 Metal3 Metal4 Metal5}} {
+    continue
+  }
+  lassign $line gx0 gy0 gx1 gy1
+  set row1 [expr {($gy1 - 1 - $die_y) / $spare_gcell}]
+  set column1 [expr {($gx1 - 1 - $die_x) / $spare_gcell}]
+  for {set row [expr {($gy0 - $die_y) / $spare_gcell}]} {$row <= $row1} {incr row} {
+    for {set column [expr {($gx0 - $die_x) / $spare_gcell}]} {$column <= $column1} {incr column} {
+      if {[info exists spare_demand($column,$row)]} {
+        incr spare_demand($column,$row)
+      } else {
+        set spare_demand($column,$row) 1
+      }
+    }
+  }
+}
+close $stream
+file delete $spare_guide
+
+# demand of the busiest gcell that a box touches
+proc spare_box_demand {box} {
+  upvar 1 spare_demand demand spare_gcell gcell die_x die_x die_y die_y
+  lassign $box x0 y0 x1 y1
+  set peak 0
+  for {set row [expr {($y0 - $die_y) / $gcell}]} {$row <= ($y1 - 1 - $die_y) / $gcell} {incr row} {
+    for {set column [expr {($x0 - $die_x) / $gcell}]} {$column <= ($x1 - 1 - $die_x) / $gcell} {incr column} {
+      if {[info exists demand($column,$row)] && $demand($column,$row) > $peak} {
+        set peak $demand($column,$row)
+      }
+    }
+  }
+  return $peak
+}
+
+# Grid points, and the group's place near each
+# A grid point whose own box, slid out of the edge band, is clear of every keep-out takes a group, as
+# the spare plan counts them. It then offers the boxes within a quarter pitch of it, in steps of a gcell
+# across and a row up or down, that stay inside the edge band and clear of every keep-out. The box with
+# the least demand wins, and of equal ones the nearest to the point.
 set groups {}
 set pitch [expr {int(round($spare_pitch * $spare_unit))}]
+set step_x [expr {$spare_gcell / $site_width * $site_width}]
+set reach_x [expr {$pitch / 4 / $step_x}]
+set reach_y [expr {$pitch / 4 / $row_height}]
+set offsets [list {0 0}]
+for {set dy [expr {-$reach_y}]} {$dy <= $reach_y} {incr dy} {
+  for {set dx [expr {-$reach_x}]} {$dx <= $reach_x} {incr dx} {
+    if {$dx != 0 || $dy != 0} {
+      lappend offsets [list $dx $dy]
+    }
+  }
+}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     set row_index [expr {int(round(($y - $spare_height / 2.0 - [$core yMin]) / double($row_height)))}]
-    set y0 [expr {[$core yMin] + $row_index * $row_height}]
-    set x0 [expr {[$core xMin] + ($x - $spare_width / 2 - [$core xMin]) / $site_width * $site_width}]
-    # A box over the edge band slides back inside it, by whole sites and rows.
-    if {$x0 < [lindex $inner 0]} {
-      set x0 [expr {$x0 + ([lindex $inner 0] - $x0 + $site_width - 1) / $site_width * $site_width}]
-    } elseif {$x0 + $spare_width > [lindex $inner 2]} {
-      set x0 [expr {$x0 - ($x0 + $spare_width - [lindex $inner 2] + $site_width - 1) / $site_width * $site_width}]
-    }
-    if {$y0 < [lindex $inner 1]} {
-      set y0 [expr {$y0 + ([lindex $inner 1] - $y0 + $row_height - 1) / $row_height * $row_height}]
-    } elseif {$y0 + $spare_height > [lindex $inner 3]} {
-      set y0 [expr {$y0 - ($y0 + $spare_height - [lindex $inner 3] + $row_height - 1) / $row_height * $row_height}]
-    }
-    set box [list $x0 $y0 [expr {$x0 + $spare_width}] [expr {$y0 + $spare_height}]]
-    if {abs($x0 + $spare_width / 2 - $x) > $pitch / 4 || abs($y0 + $spare_height / 2 - $y) > $pitch / 4} {
-      continue
-    }
-    set clear 1
-    foreach keepout $keepouts {
-      if {[lindex $box 0] < [lindex $keepout 2] && [lindex $keepout 0] < [lindex $box 2]
-          && [lindex $box 1] < [lindex $keepout 3] && [lindex $keepout 1] < [lindex $box 3]} {
-        set clear 0
-        break
+    set best {}
+    foreach offset $offsets {
+      lassign $offset dx dy
+      set y0 [expr {[$core yMin] + ($row_index + $dy) * $row_height}]
+      set x0 [expr {[$core xMin] + ($x - $spare_width / 2 - [$core xMin]) / $site_width * $site_width + $dx * $step_x}]
+      # A box over the edge band slides back inside it, by whole sites and rows.
+      if {$x0 < [lindex $inner 0]} {
+        set x0 [expr {$x0 + ([lindex $inner 0] - $x0 + $site_width - 1) / $site_width * $site_width}]
+      } elseif {$x0 + $spare_width > [lindex $inner 2]} {
+        set x0 [expr {$x0 - ($x0 + $spare_width - [lindex $inner 2] + $site_width - 1) / $site_width * $site_width}]
+      }
+      if {$y0 < [lindex $inner 1]} {
+        set y0 [expr {$y0 + ([lindex $inner 1] - $y0 + $row_height - 1) / $row_height * $row_height}]
+      } elseif {$y0 + $spare_height > [lindex $inner 3]} {
+        set y0 [expr {$y0 - ($y0 + $spare_height - [lindex $inner 3] + $row_height - 1) / $row_height * $row_height}]
+      }
+      set box [list $x0 $y0 [expr {$x0 + $spare_width}] [expr {$y0 + $spare_height}]]
+      set off_x [expr {abs($x0 + $spare_width / 2 - $x)}]
+      set off_y [expr {abs($y0 + $spare_height / 2 - $y)}]
+      if {$off_x > $pitch / 4 || $off_y > $pitch / 4} {
+        if {$best eq ""} {
+          break
+        }
+        continue
+      }
+      set clear 1
+      foreach keepout $keepouts {
+        if {[lindex $box 0] < [lindex $keepout 2] && [lindex $keepout 0] < [lindex $box 2]
+            && [lindex $box 1] < [lindex $keepout 3] && [lindex $keepout 1] < [lindex $box 3]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear || ![dict exists $spare_row_orient $y0]
+          || ![dict exists $spare_row_orient [expr {$y0 + ($spare_rows - 1) * $row_height}]]} {
+        if {$best eq ""} {
+          break
+        }
+        continue
+      }
+      set candidate [list [spare_box_demand $box] [expr {$off_x + $off_y}] $box]
+      if {$best eq "" || [lindex $candidate 0] < [lindex $best 0]
+          || ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
       }
     }
-    if {$clear && [dict exists $spare_row_orient $y0]
-        && [dict exists $spare_row_orient [expr {$y0 + ($spare_rows - 1) * $row_height}]]} {
-      lappend groups $box
+    if {$best ne ""} {
+      lappend groups [lindex $best 2]
     }
   }
 }
 if {[llength $groups] == 0} {
   error "spares: no grid point clear of the keep-outs at a pitch of $spare_pitch um"
 }
+
+# Routing room: the rest of each gcell that a group touches stays free of other cells
+source [file join [file dirname [info script]] spare_room.tcl]
 
 # Groups
 set report [open $::env(REPORTS_DIR)/3_spares.rpt w]
@@ -187,10 +277,21 @@ foreach box $groups {
     set y [expr {$y0 + $row * $row_height}]
     $inst setOrient [dict get $spare_row_orient $y]
     $inst setLocation [expr {$x0 + $offset}] $y
-    $inst setPlacementStatus PLACED
+    # Fixed from the start: left PLACED, the legalizations after global placement moved run r33's
+    # spare cells up to 25 um out of their group into the crowded logic around it.
+    $inst setPlacementStatus FIRM
     dict set cells $name,$k $inst
   }
   global_connect
+  # the row ends that the group's shorter rows leave inside its box
+  set gaps {}
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    if {[lindex $row_used $row] < $spare_width} {
+      lappend gaps [list [expr {$x0 + [lindex $row_used $row]}] [expr {$y0 + $row * $row_height}] \
+                      [expr {$x0 + $spare_width}] [expr {$y0 + ($row + 1) * $row_height}]]
+    }
+  }
+  spare_room_block $box $gaps
 
   # Ties: gate inputs and flop data low on their row's tie, flop resets high
   set low_nets {}

@@ -70,6 +70,12 @@ export POST_GLOBAL_PLACE_TCL = $(NTFF_PART_FLOW)/post_global_place.tcl
 export SPARE_PITCH = 100
 export SPARE_EDGE = 20
 export SPARE_HALO = 12
+# the router's gcell, whose rest round each group stays free of other cells until the filler cells
+# (flow/common/spare_room.tcl)
+export SPARE_GCELL = 7.2
+# the row ends inside each group alone: blocking the rest of its gcells crowded the channel
+export SPARE_ROOM_GCELLS = 0
+export PRE_FILLCELL_TCL = $(NTFF_ROOT)/flow/common/pre_fillcell.tcl
 export SCAN_CHAINS = clk:0-5
 # Without timing weights the placer put the phasor unit over lane 1's macros and split lane 1
 # between the channel and the strip's south arm, and lane 1's forward-and-add cycle missed

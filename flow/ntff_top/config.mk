@@ -88,6 +88,12 @@ export POST_GLOBAL_PLACE_TCL = $(NTFF_ROOT)/flow/common/post_global_place.tcl
 export SPARE_PITCH = 150
 export SPARE_EDGE = 20
 export SPARE_HALO = 12
+# the router's gcell, whose rest round each group stays free of other cells until the filler cells
+# (flow/common/spare_room.tcl)
+export SPARE_GCELL = 7.2
+# the row ends inside each group and the rest of every gcell that it touches
+export SPARE_ROOM_GCELLS = 1
+export PRE_FILLCELL_TCL = $(NTFF_ROOT)/flow/common/pre_fillcell.tcl
 export SCAN_CHAINS = clk:24-28 pclk:29
 
 # clock tree

@@ -437,3 +437,18 @@ through from the requirements and the plan alone, with the figures of the last w
        In run r33 the partition's ``parasitics`` check passed with them.
      - ``make split-nets`` on sign-off's SPEF, and ``make split-nets-bad`` failing on a split net that
        is not a spare tie
+   * - 40
+     - Spare groups sat in gcells over 90% of their tracks at the final global route: 4 in the partition
+       and 2 at the top (run r33). The legalizations after global placement had moved spare cells up to
+       25 um out of their groups into the logic round them, other cells filled the free ends of a
+       group's shorter rows, and a group's top row reached into the first rows of the phasor fence,
+       the channel's most crowded band.
+     - Moderate
+     - The spare cells are fixed as they go in. Each group takes, within a quarter pitch of its grid
+       point, the place whose gcells carry the least demand in a global route of the globally placed
+       cells. Hard blockages keep other cells out of the row ends inside each group and, at the top,
+       out of the rest of its gcells until the filler cells (Specification, Spare cells). At the top no
+       group is left in such a gcell (run r34). In the partition, where the gcell blockages crowded the
+       channel, three of 82 groups still touch one, two of them by a single site at their left end
+       (run r34): still open.
+     - ``make spare-check`` (each group's gcells under 90%), and the check's planted faults

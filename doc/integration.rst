@@ -535,16 +535,19 @@ Release 2.0
 -----------
 
 Release 2.0 is a new base layout of both levels on release 1.1's RTL, with spare cell groups at both
-levels (Specification, Spare cells). Its outline, pins and pin order are release 1.1's: ``make
-pin-check`` compares every pin's side, layer, position and width and the die of both levels with the
-tables of release 1.1 in ``tests/cases``, and it passed on the final databases of runs r31 and r32. In
-both runs the partition's LEF abstract was byte-equal to release 1.1's, so the floorplan and the top's
-pin assignment stand.
+levels (Specification, Spare cells). It comes from run r34, signed off at both levels. Its outline, pins
+and pin order are release 1.1's: ``make pin-check`` compares every pin's side, layer, position and width
+and the die of both levels with the tables of release 1.1 in ``tests/cases``, and it passed on the final
+databases of runs r31 to r34. The partition's LEF abstract of run r34 is byte-equal to release 1.1's, so
+the floorplan and the top's pin assignment stand.
 
-Everything else must be taken again once release 2.0 is signed off: the GDS, netlists, SPEF and Liberty
-of both levels, the SDCs and the partition's budget files. In run r31 the mean clock arrival at the
-slow corner moved by 0.11 ns in the partition and 0.18 ns at the top, and the top's hold slack fell to
-+0.045 ns, so a chip timed with release 1.1's views must be timed again. Release 2.0 has not been
-signed off (runs r31 and r32 left the partition's ``parasitics`` check open), and no hand-off of it is
-delivered. ``make handoff HANDOFF_RUN=r31`` ran on that run's databases as a trial, and its GDS cell
-and budget checks passed.
+Everything else must be taken again: the GDS, netlists, SPEF and Liberty of both levels, the SDCs and
+the partition's budget files, from ``make handoff HANDOFF_RUN=r34``. The layout under the pins is new,
+so clock arrivals and every path's slack moved; in run r34 the top's setup is +0.393 ns and its hold
++0.051 ns, against +0.412 ns and +0.088 ns in release 1.1, and a chip timed with release 1.1's views must
+be timed again with release 2.0's.
+
+The spare groups are fixed cells with tied inputs and open outputs, and their tie nets and gates are
+``dont_touch``; a chip flow that reads the netlists must keep them. Their flops are in the scan chains
+like any other flop: in run r34 the partition's six chains hold 697 or 698 flops and the top's five
+clock chains 991 or 992.

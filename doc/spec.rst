@@ -905,7 +905,7 @@ enable. Two buffers repair the new nets.
 The gates' 23 inputs and the flops' data pins are tied low, at most 7 pins to a ``sg13g2_tielo``, and
 the flops' reset pins high on the ``sg13g2_tiehi``, so no tie net reaches the library's default fanout
 limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2, packed into four rows of up to
-27 um, and leaks about 4.2 nW in the typical Liberty.
+29.3 um with their ties, and leaks about 4.2 nW in the typical Liberty.
 
 The spare flops are scan flops on ``clk`` like every other flop, so the tree reaches them and the chains
 take them in. In capture they load 0 and in shift they pass the chain's data. A change that uses one
@@ -917,9 +917,20 @@ tree builder stops on a held flop.
 takes the points of a square grid, offset by half a pitch from the core's corner. A group that would
 reach into the 20 um band along the core's edge, where the pins and their access lie, slides back
 inside it by up to a quarter pitch, and a point whose group would come within 2 um of a macro's halo is
-dropped. Each row of a group has its own ``sg13g2_tielo``, so no tie net leaves its row. Detailed
-placement legalizes the groups with the rest, and then they are fixed, since the tree's and the
-repairs' later legalizations would scatter them.
+dropped. Each row of a group has its own ``sg13g2_tielo``, so no tie net leaves its row.
+
+An ECO wires a spare through the gcells over its group, so each group goes where those gcells carry the
+least routing. A global route of the globally placed cells gives each gcell's demand, counted as the
+spare check counts it on the final route (route guides on Metal2 to Metal5). A grid point that keeps a
+group offers the places within a quarter pitch of it, in steps of a gcell (7.2 um) across and a row up
+or down, that stay inside the edge band and clear of the keep-outs. The group takes the one whose
+busiest gcell carries the least, and of equal ones the nearest to the point. The spare cells are fixed
+as they go in, since the later legalizations would move them out into the logic round the group. Hard
+placement blockages keep other cells out of the free ends of the group's shorter rows, and at the top
+out of the rest of every gcell that the group touches; they come off before the filler cells. In the
+partition's channel the gcell blockages crowded the logic (352 gcells over 90% of their tracks at
+global route in a side run, against 242 without them and the bar of 282), so the partition blocks only
+the row ends.
 
 .. list-table::
    :header-rows: 1
@@ -944,11 +955,14 @@ repairs' later legalizations would scatter them.
      - 1.2% of the centre
 
 On a square grid of pitch P every point lies within P of the nearest grid point, counted along x and y.
-Beside a halo or the core's edge band a point is dropped, which adds up to half a pitch, and the cells
-of a group spread over about 25 um. Every register must therefore have a spare of each type within
-2 P: 200 um in a partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
-limit. ``make spare-check`` holds each level's final database to this plan. In run r32 the farthest
-register was 162 um from a spare of some type in the partition and 228 um at the top.
+Beside a halo or the core's edge band a point is dropped, which adds up to half a pitch, a group may
+sit up to a quarter pitch from its point where the routing is lightest, and the cells of a group spread
+over about 25 um. Every register must therefore have a spare of each type within 2 P: 200 um in a
+partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
+limit. ``make spare-check`` holds each level's final database to this plan. In run r34 the farthest
+register was 168 um from a spare of some type in the partition and 245 um at the top. In that run no top
+group touched a gcell over 90% of its tracks at the final global route, but three partition groups did
+(90.2 to 115.1%), two of them by a single site at the group's left end; that item is open.
 
 Verification
 ------------

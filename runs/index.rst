@@ -364,6 +364,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 616,894
+   * - r34
+     - ``ntff_part``, release 2.0 with room round the spare groups, ``make signoff`` from a clean clone (commit 6707aaa)
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.181 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 640,695
+   * - r34
+     - ``ntff_top`` of the same run
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.393 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 618,273
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -16,7 +16,9 @@ wrapper BIST select registers have no reset, now in `rtl/` itself, and its layou
 cells at both levels (Specification, Spare cells) and fences the phasor unit to the middle of the
 partition's channel during global placement (Specification, Floorplan). The outline, pins and pin order of
 both levels are release 1.1's, which `make pin-check` compares with the tables in `tests/cases`. Release
-2.0 is not signed off yet; the section Releases says where its whole run stands.
+2.0 is signed off at both levels from a clean build (run r34, section Releases). One own check still
+fails: `make spare-check` finds three of the partition's 82 spare groups in gcells over 90% of their
+tracks at the final global route (open items below).
 
 Release 1.0 was signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
 PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
@@ -33,8 +35,8 @@ finds clean in the top's GDS (see the open items).
 
 Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
-`signoff/pending` lists what release 2.0's first whole run left open, and the section on open items
-below says what else is open.
+`signoff/pending` lists the own check that release 2.0's whole run left open, and the section on open
+items below says what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -57,13 +59,22 @@ adds a row.
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
+| 2.0 | 6707aaa | the commit that adds this row | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
 
-Release 2.0 has no row yet. Its whole runs, r31 and r32 (`make signoff SIGNOFF_RUN_FLAGS=--record` on
-clean clones of commits 1e2bc92 and c0bb62b, beside the locked limits), each ended with the partition's
-sign-off at 28 checks passed and `parasitics` failed, and the top's at 30 passed and `levels` failed
-(open items below, `runs/r31_release_2_0.rst`, `runs/r32_wider_fence.rst`). `runs/signoff.csv` holds
-run r32's figures. Run r33 (commit a135e9e) brought the partition to SIGNOFF PASS
-(`runs/r33_split_net_bridges.rst`); the rest of that run had not finished when this was written.
+Release 2.0 was built from commit 6707aaa and is recorded in the commit that adds this paragraph; the commit after it only
+names that commit here. It comes from run r34: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
+a clean clone of 6707aaa beside the locked limits, 123 minutes (`runs/r34_spare_room.rst`). Both levels'
+sign-off runs with `--record` passed, with `lock` compared, and every own check passed except `make
+spare-check`. Commit 427decf adds only the run's `runs/signoff.csv` to the build commit. In the same
+clone, at that commit, `make release-part` and `make release-top` ended:
+
+    SIGNOFF PASS ntff_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ntff_top: 32 passed; not applicable: frozen, rebuilt
+
+and `make handoff HANDOFF_RUN=r34` built the hand-off of both levels on a clean tree (Integration notes,
+Release 2.0). The digests of both levels' final DEFs are in `flow/release.sha1`, copied from the run's
+`make start-digests`. Runs r31 to r33 were release 2.0's earlier whole runs; their records say what
+each left open.
 
 Each release is rebuilt from a clean checkout of its own build commit, with that commit's `make
 signoff`. For release 1.0 that is commit c7e7192 (`make signoff SIGNOFF_RUN_FLAGS=--record
@@ -71,7 +82,9 @@ PART_CORES=6`, as in run r29). For release 1.1 it is commit 9452d10, whose `make
 release 1.0's layout, checks its final DEFs against run r29's digests, patches both levels in metal and
 signs off the patched levels. No whole run has yet started from 9452d10 alone, since run r30's clone
 moved there from 7adc07e during release 1.0's partition ECO stage. Main no longer holds release 1.1's
-patch flow (`eco/`), the patched levels' configurations or their targets; those commits do.
+patch flow (`eco/`), the patched levels' configurations or their targets; those commits do. For
+release 2.0 it is commit 6707aaa (`make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6`, as in run
+r34); `make start-check` then compares the rebuilt final DEFs with `flow/release.sha1`.
 
 Release 1.1 was built from commit 9452d10 and is recorded in commit 754b2de; the commit after it only
 names that commit here. It comes from run r30, attempt b: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=8` on a
@@ -105,33 +118,35 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 ## Targets and results
 
-The figures are those of release 1.1, the latest release that is signed off. They come from run r30,
-its whole run, which gave run r29's figures of release 1.0 in every row; rows that name an earlier run
-were measured there. The records of runs r31 and r32 compare release 2.0's whole runs with them.
+The figures are those of release 2.0, the latest release that is signed off. They come from run r34,
+its whole run; rows that name an earlier run were measured there, on an outline that has not changed
+since. `runs/r34_spare_room.rst` compares them with release 1.1's (run r30).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r30 at both levels |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r34 at both levels |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r30) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r30 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r30 |
-| Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19 |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r30 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r34) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r34 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r34 |
+| Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19; 51.9% in r34 with the spare groups |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r34 |
 | Channels between partitions | 40 um | 20.16 um | r30 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.208 ns (slow), hold +0.025 ns (fast) | r30 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.580 ns, slow) | r30 |
-| Partition clock slew, typical corner | 150 ps | 83.2 ps worst of 4,019 clock pins | r30 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.412 ns (slow), hold +0.088 ns (fast) | r30 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.440 ns, slow) | r30 |
-| Top routing | clean | clean | r30 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.412 ns (func, slow), hold +0.025 ns (fast), every partition budget kept in every copy and mode | r30, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.031%, top 0.31% fed at its TopMetal2 pins | r30 |
-| Current density, LEF DC limits | 100% | partition worst 13.9%, top worst 21.5% of the limit (Metal1) | r30, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains, top 5 x about 960 and 1 x 90; all 30 chains shift in `make scan-sim` on the final netlists | r30 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.092 ns slow, 0.062 ns fast | r30, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r30 |
-| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r30 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.181 ns (slow), hold +0.062 ns (fast) | r34 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.520 ns, slow) | r34 |
+| Partition clock slew, typical corner | 150 ps | 74.5 ps worst of 4,183 clock pins | r34 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.393 ns (slow), hold +0.051 ns (fast) | r34 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.434 ns, slow) | r34 |
+| Top routing | clean | clean | r34 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.393 ns (func, slow), hold +0.051 ns (fast), every partition budget kept in every copy and mode | r34, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.026%, top 0.34% fed at its TopMetal2 pins | r34 |
+| Current density, LEF DC limits | 100% | partition worst 15.2%, top worst 16.2% of the limit (Metal1) | r34, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains of 697 or 698, top 5 of 991 or 992 and 1 of 90; all 30 chains shift in `make scan-sim` on the final netlists | r34 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.084 ns slow, 0.106 ns fast | r34, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r34 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r34 |
+| Spare groups | none in a gcell over 90% of its tracks | top none of 73; partition 3 of 82 (90.2 to 115.1%), `make spare-check` fails | r34 |
+| Partition gcells over 90% at the final global route | at most 282 (half of release 1.0's) | 263 | r34 |
 
 ## Layout of the repository
 
@@ -142,7 +157,7 @@ were measured there. The records of runs r31 and r32 compare release 2.0's whole
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
-| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and, once release 2.0 is signed off, the digests of its final DEFs (`flow/release.sha1`) |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of release 2.0's final DEFs (`flow/release.sha1`, written by `make start-digests` in run r34) |
 | `scripts/` | floorplan generators, floorplan and spare checks, latency script, layout picture, wire-value fit, clock pad choice |
 | `signoff/` | sign-off configurations of both levels (`NAME.toml`, with their macros, modes and budgets in `NAME.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -186,9 +201,9 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
 | `make signoff-part`, `make signoff-top` | sign-off of one level (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
 | `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
-| `make split-nets`, `make split-nets-bad` | the nets that sign-off's extraction splits, which must all be spare tie nets (standing in for the partition's `parasitics` item in `signoff/pending`), and the check failing on a split ordinary net |
+| `make split-nets`, `make split-nets-bad` | the nets that sign-off's extraction splits, which must all be spare tie nets (runs r31 and r32 failed the partition's `parasitics` check on such nets; the ECO stages now bridge them, and in runs r33 and r34 none was left), and the check failing on a split ordinary net |
 | `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
-| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, not written until release 2.0 is signed off, so both checks fail until then), and the check failing on a DEF with one cell moved |
+| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, release 2.0's from run r34), and the check failing on a DEF with one cell moved |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -205,28 +220,29 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- Release 2.0 is not signed off. Its whole runs r31 (commit 1e2bc92, 127 minutes) and r32 (commit
-  c0bb62b, 113 minutes) ended with the partition's `parasitics` check failing on spare groups' tie nets
-  that sign-off's extraction splits although routing and LVS pass (a `tool:` row in `signoff/pending`;
-  `make split-nets` stands in), and so the top's `levels` check failing too. Every other check of both
-  levels passed. Both ECO stages now bridge such nets (`scripts/bridge_split_nets.sh`, commit f277b22).
-  In run r33 (commit a135e9e) the partition's sign-off then ended SIGNOFF PASS with 29 checks; the
-  run's top, its sign-off and the own checks had not finished when this was written, so release 2.0
-  still has no whole run that passed.
-- The partition's crowded corner meets its bar in run r32, 225 gcells over 90% of their tracks at the
-  final global route against 282 (564 in release 1.1, 622 in run r31), with the phasor unit fenced to
-  x = 550 to 1,260 um and a half-density band beside the link pins. Four partition groups and two top
-  groups still sit in such gcells, each at a single gcell (`make spare-check` fails).
-- `make flat-sta` fails in run r32 only on the split spare tie nets, 48 pins with partial parasitics
-  against its limit of 10; every budget and slack passes. In run r31 the outside paths of `u_part2`'s
-  `ft_scan_out` had also left a required time 66 ps under the partition's budget.
-- `make part-check-floorplan` failed in run r32 on a fault of the check: the second tie repair renames
-  every tie cell, which it then left out of the utilization (51.3%). Commit da6f4fb counts them, and the
-  check passes on run r32's placed database (51.9%).
-- Against release 1.1, run r32 lost 38 ps of the partition's setup (+0.170 ns, a scan return wire
-  through the partition), 40 ps of the top's hold (+0.048 ns, the face averager's write data into a row
-  buffer) and 12 ps of the top's slew margin (0.452 ns), and gained the partition's hold (+0.037 ns),
-  slew (0.522 ns) and clock slew (72 ps) and the top's setup (+0.480 ns). None of the losses was traced.
+- `make spare-check` fails in run r34, release 2.0's whole run, on three of the partition's 82 spare
+  groups: `spare_031`, `spare_050` and `spare_034` touch gcells at 90.2%, 99.6% and 115.1% of their
+  tracks at the final global route. The last two touch such a gcell by one site at their left end; the
+  first reaches 5.3 um into one. No top group does, and the partition's 263 gcells over 90% meet the
+  bar of 282 (564 in release 1.1). Each group now takes, within a quarter pitch of its grid point, the
+  place with the least routing demand at placement, its cells are fixed as they go in, and blockages
+  keep other cells out of its row ends (and at the top out of the rest of its gcells). Blocking the
+  rest of the gcells in the partition too raised its hot gcells to 352 and more in side runs. A side
+  run with every group starting on a gcell's edge (branch `spare-align`, not a whole run) still left
+  two groups in such gcells, one of them at 94.9% in a gcell inside its own box with no other cell in
+  it, so the fix is not known yet. A spare in such a gcell can still be wired, with a detour.
+- Against release 1.1, run r34 lost 27 ps of the partition's setup (+0.181 ns, the scan feedthrough
+  `ft_scan_in[1]` to `ft_scan_out[1]`), 19 ps of the top's setup (+0.393 ns, an APB path that the top's
+  flow repairs only to its 0.4 ns margin), 37 ps of the top's hold (+0.051 ns, the face averager's write
+  data into a row buffer, left at the ECO stage's 0.05 ns hold margin) and 44 ps of the top's fast-corner
+  clock skew margin (0.106 ns against 0.062 ns, not traced). It gained the partition's hold (+0.062 ns),
+  slew (0.520 ns) and clock slew (74.5 ps) and the top's slew (0.434 ns). The run record gives each
+  cause as far as it was traced. In run r33 the partition's worst path was a scan return wire of the
+  same length as in release 1.1 but routed on Metal5, with a quarter more capacitance.
+- The ECO stage's last incremental global route (`flow/common/eco.tcl`, the round after the extracted
+  repair) names no congestion report, and in run r34 OpenROAD wrote a congestion report into the
+  clone's root under a garbled file name. The file was moved out of the tree before the hand-off;
+  the stage's results are not affected. It is not fixed.
 - Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.
   No input of the base flows and no recipe of the whole run differ between them, and `make start-check`
   found release 1.0's layout equal to run r29's, but no whole run started from 9452d10 alone.

@@ -59,9 +59,9 @@ adds a row.
 |---|---|---|---|---|---|
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
-| 2.0 | 6707aaa | the commit that adds this row | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
+| 2.0 | 6707aaa | 9f959fb | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
 
-Release 2.0 was built from commit 6707aaa and is recorded in the commit that adds this paragraph; the commit after it only
+Release 2.0 was built from commit 6707aaa and is recorded in commit 9f959fb; the commit after it only
 names that commit here. It comes from run r34: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
 a clean clone of 6707aaa beside the locked limits, 123 minutes (`runs/r34_spare_room.rst`). Both levels'
 sign-off runs with `--record` passed, with `lock` compared, and every own check passed except `make

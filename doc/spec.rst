@@ -929,8 +929,8 @@ as they go in, since the later legalizations would move them out into the logic 
 placement blockages keep other cells out of the free ends of the group's shorter rows, and at the top
 out of the rest of every gcell that the group touches; they come off before the filler cells. In the
 partition's channel the gcell blockages crowded the logic (352 gcells over 90% of their tracks at
-global route in a side run, against 242 without them and the bar of 282), so the partition blocks only
-the row ends.
+global route, against 242 without them and the bar of 282, in side runs recorded with run r34), so the
+partition blocks only the row ends.
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,10 @@ against run r33's 48, and no group in them; without the row ends blocked, one gr
 gcell through another cell in its row end. In the partition they cost too much of the channel, so the partition blocks only the row ends.
 An earlier try reserved tracks over each group with ``set_global_routing_region_adjustment`` (0.8, 0.7,
 0.5 and 0.5 on Metal2 to Metal5) on run r33's database: the gcells over 90% rose from 199 to 313 at the
-first global route and the groups in them stayed at 11, so it was dropped.
+first global route and the groups in them stayed at 11, so it was dropped. Tried again after run r34
+on the ``spare-align`` side run's database below, over each group's whole gcells on every layer, it
+gave 759 and 354 such gcells at adjustments of 0.3 and 0.6 against 230 without, at the first global
+route: the router's region adjustment does not spread the load there.
 
 ``make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6`` ran on a clean clone of 6707aaa beside the locked
 limits and took 123 minutes:

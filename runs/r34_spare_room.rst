@@ -95,7 +95,11 @@ logic's; ``spare_031`` reaches 5.3 um into such a gcell. A later side run (branc
 a whole run) starts every group on a gcell's edge and packs the widest cells first, which makes a group
 26.4 um wide, four gcells; at its global route two groups were still in gcells over 90%. One of them,
 ``spare_008`` near the west pins, sat in a gcell inside its own box, with no other cell in it, at 94.9%,
-so neither the choice of place nor blockages reach every case. That item stays open.
+so neither the choice of place nor blockages reach every case. A third side run on that branch also
+blocked the rest of each group's gcells above and below it, across its four gcells, and preferred places
+whose four rows span three gcells upright: no group was left in a gcell over 90% at the final global
+route, but the partition had 313 such gcells, over the bar of 282, with setup at -0.251 ns there. That
+item stays open.
 
 ``make release-part`` and ``make release-top`` then ran in the clone on the recorded figures:
 

@@ -230,7 +230,9 @@ machine; CI starts with an empty one.
   rest of the gcells in the partition too raised its hot gcells to 352 and more in side runs. A side
   run with every group starting on a gcell's edge (branch `spare-align`, not a whole run) still left
   two groups in such gcells, one of them at 94.9% in a gcell inside its own box with no other cell in
-  it, so the fix is not known yet. A spare in such a gcell can still be wired, with a detour.
+  it. Blocking the rest of each group's gcells above and below it as well cleared every group in a
+  further side run, but raised the partition's gcells over 90% to 313, over the bar. The fix is not
+  known yet. A spare in such a gcell can still be wired, with a detour.
 - Against release 1.1, run r34 lost 27 ps of the partition's setup (+0.181 ns, the scan feedthrough
   `ft_scan_in[1]` to `ft_scan_out[1]`), 19 ps of the top's setup (+0.393 ns, an APB path that the top's
   flow repairs only to its 0.4 ns margin), 37 ps of the top's hold (+0.051 ns, the face averager's write

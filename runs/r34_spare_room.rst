@@ -55,7 +55,7 @@ gcell through another cell in its row end. In the partition they cost too much o
 An earlier try reserved tracks over each group with ``set_global_routing_region_adjustment`` (0.8, 0.7,
 0.5 and 0.5 on Metal2 to Metal5) on run r33's database: the gcells over 90% rose from 199 to 313 at the
 first global route and the groups in them stayed at 11, so it was dropped. Tried again after run r34
-on the ``spare-align`` side run's database below, over each group's whole gcells on every layer, it
+on the database of the aligned side run below, over each group's whole gcells on every layer, it
 gave 759 and 354 such gcells at adjustments of 0.3 and 0.6 against 230 without, at the first global
 route: the router's region adjustment does not spread the load there.
 
@@ -91,15 +91,18 @@ The whole run did not repeat the side run's result exactly: 263 gcells over 90% 
 same slack at global route. The side run had started from run r33's floorplan at seven threads, and
 the difference was not traced further. ``spare_034`` and ``spare_050`` begin one
 site (0.48 um) short of a gcell's edge, so their leftmost cell touches a gcell that is otherwise the
-logic's; ``spare_031`` reaches 5.3 um into such a gcell. A later side run (branch ``spare-align``, not
-a whole run) starts every group on a gcell's edge and packs the widest cells first, which makes a group
+logic's; ``spare_031`` reaches 5.3 um into such a gcell. A later side run (a change not on main, and in no
+whole run) starts every group on a gcell's edge and packs the widest cells first, which makes a group
 26.4 um wide, four gcells; at its global route two groups were still in gcells over 90%. One of them,
 ``spare_008`` near the west pins, sat in a gcell inside its own box, with no other cell in it, at 94.9%,
-so neither the choice of place nor blockages reach every case. A third side run on that branch also
+so neither the choice of place nor blockages reach every case. A third side run with that change also
 blocked the rest of each group's gcells above and below it, across its four gcells, and preferred places
 whose four rows span three gcells upright: no group was left in a gcell over 90% at the final global
 route, but the partition had 313 such gcells, over the bar of 282, with setup at -0.251 ns there. That
-item stays open.
+item stays open. The changes of these two side runs are kept as ``r34_side_aligned.patch`` and
+``r34_side_rows_blocked.patch`` beside this record, to apply to commit 6707aaa. The side runs before
+run r34 (the table above) ran intermediate versions of commit 6707aaa's change that are not kept; only
+their figures are.
 
 ``make release-part`` and ``make release-top`` then ran in the clone on the recorded figures:
 

@@ -228,7 +228,7 @@ machine; CI starts with an empty one.
   place with the least routing demand at placement, its cells are fixed as they go in, and blockages
   keep other cells out of its row ends (and at the top out of the rest of its gcells). Blocking the
   rest of the gcells in the partition too raised its hot gcells to 352 and more in side runs. A side
-  run with every group starting on a gcell's edge (branch `spare-align`, not a whole run) still left
+  run with every group starting on a gcell's edge (a change not on main, and in no whole run) still left
   two groups in such gcells, one of them at 94.9% in a gcell inside its own box with no other cell in
   it. Blocking the rest of each group's gcells above and below it as well cleared every group in a
   further side run, but raised the partition's gcells over 90% to 313, over the bar. The fix is not

@@ -4,7 +4,7 @@ Run r34: release 2.0 with room round the spare groups
 Run r33 left four partition groups and two top groups in gcells over 90% of their tracks at the final
 global route (``make spare-check``). Read against the group centres of the placement report, the spare
 cells in those gcells were of three kinds: cells that the legalizations after global placement had
-moved 9 to 25 um out of their group into the logic round it, cells in place in a group's top row whose
+moved out of their group's box into the logic round it (9 to 25 um from the group's centre), cells in place in a group's top row whose
 gcell reached into the first rows of the phasor fence (y = 460 to 490 um, the channel's most crowded
 band), and, in side runs, other cells that sat in the free ends of a group's shorter rows inside its box.
 
@@ -51,7 +51,8 @@ Side runs to global route, each from run r33's placed floorplan with the base fl
 
 At the top, with the row ends blocked as well, the gcell blockages left 56 and 57 gcells over 90%
 against run r33's 48, and no group in them; without the row ends blocked, one group touched such a
-gcell through another cell in its row end. In the partition they cost too much of the channel, so the partition blocks only the row ends.
+gcell through another cell in its row end. In the partition they cost too much of the channel, so the
+partition blocks only the row ends.
 An earlier try reserved tracks over each group with ``set_global_routing_region_adjustment`` (0.8, 0.7,
 0.5 and 0.5 on Metal2 to Metal5) on run r33's database: the gcells over 90% rose from 199 to 313 at the
 first global route and the groups in them stayed at 11, so it was dropped. Tried again after run r34

@@ -904,8 +904,10 @@ enable. Two buffers repair the new nets.
 
 The gates' 23 inputs and the flops' data pins are tied low, at most 7 pins to a ``sg13g2_tielo``, and
 the flops' reset pins high on the ``sg13g2_tiehi``, so no tie net reaches the library's default fanout
-limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2, packed into four rows of up to
-29.3 um with their ties, and leaks about 4.2 nW in the typical Liberty.
+limit of 8. Outputs stay open. A group is 81.6 um of row, 308.4 um2. Its cells go widest first, each
+into the narrowest row that its tied pins still fit, so that with their ties its four rows are 26.4,
+24.0, 15.8 and 15.4 um long, and the group spans four gcells across. It leaks about 4.2 nW in the
+typical Liberty.
 
 The spare flops are scan flops on ``clk`` like every other flop, so the tree reaches them and the chains
 take them in. In capture they load 0 and in shift they pass the chain's data. A change that uses one
@@ -922,15 +924,33 @@ dropped. Each row of a group has its own ``sg13g2_tielo``, so no tie net leaves 
 An ECO wires a spare through the gcells over its group, so each group goes where those gcells carry the
 least routing. A global route of the globally placed cells gives each gcell's demand, counted as the
 spare check counts it on the final route (route guides on Metal2 to Metal5). A grid point that keeps a
-group offers the places within a quarter pitch of it, in steps of a gcell (7.2 um) across and a row up
-or down, that stay inside the edge band and clear of the keep-outs. The group takes the one whose
-busiest gcell carries the least, and of equal ones the nearest to the point. The spare cells are fixed
-as they go in, since the later legalizations would move them out into the logic round the group. Hard
-placement blockages keep other cells out of the free ends of the group's shorter rows, and at the top
-out of the rest of every gcell that the group touches; they come off before the filler cells. In the
-partition's channel the gcell blockages crowded the logic (352 gcells over 90% of their tracks at
-global route, against 242 without them and the bar of 282, in side runs recorded with run r34), so the
-partition blocks only the row ends.
+group offers the places within a quarter pitch of it that start on a gcell's edge (7.2 um), in steps of
+a gcell across and a row up or down, and that stay inside the edge band and clear of the keep-outs. A
+place costs the share of the tracks used in the busiest gcell under it, or in the busiest gcell of the
+ring round it less 0.1, whichever is more, since a crowded ring sends its through wires over the group.
+A place that spans a fourth gcell upright, and so touches one by a single row, costs more than any that
+does not. The group takes the place of least cost, and of equal ones the nearest to the point. The
+spare cells are fixed as they go in, since the later legalizations would move them out into the logic
+round the group. Hard placement blockages keep other cells out of the free ends of the group's shorter
+rows, up to the edge of its last gcell, and at the top out of the rest of every gcell that the group
+touches; they come off before the filler cells. In the partition's channel the gcell blockages crowded
+the logic (352 gcells over 90% of their tracks at global route, against 242 without them and the bar
+of 282, in side runs recorded with run r34), so the partition blocks only the row ends.
+
+That first route sees the cells before the scan chains, the repairs and the tree, which add about a
+third to the demand. On run r34's databases it matched the final global route gcell by gcell with a
+correlation of 0.91, against 0.98 for a route of the database after the tree, and run r34 left three
+partition groups in gcells that the final route filled past 90%. In the partition, therefore, once the
+tree is built and its timing repaired, a second global route reads the demand again
+(``flow/common/spare_move.tcl``), and each group whose busiest gcell is at 70% of its tracks or more
+moves, with its blockages, to the place of least cost near its grid point when that costs less. The
+legalization that follows moves the cells in its way. The repairs and legalizations after the tree
+can still fill a group's gcell: in a side run of that move, one group sat in a gcell at 96.4% at global
+route, by cells packed into the rows above it. So at the end of the global route stage, each group whose
+cells touch a gcell over 90% on the stage's own routes moves in the same way, judged on those routes;
+the legalization makes room and the changed nets are routed again, in two passes at most
+(``flow/ntff_part/post_global_route.tcl``). A group stays within a quarter pitch of its grid point
+throughout, and its flops keep their clock and scan nets.
 
 .. list-table::
    :header-rows: 1

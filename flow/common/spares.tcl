@@ -31,8 +31,10 @@ foreach {name count} $spare_mix {
 set tielo_master [$spare_db findMaster sg13g2_tielo]
 set tiehi_master [$spare_db findMaster sg13g2_tiehi]
 
-# Rows of the group: cells with the most tied pins first, each into the row with the fewest, so
-# that one tie cell in each row serves that row alone and no tie net crosses the group
+# Rows of the group: the widest cells first, each into the narrowest row that its tied pins still fit,
+# so that one tie cell in each row serves that row alone, no tie net crosses the group, and the group
+# stays narrow. Run r34's first layout packed by pins alone; its rows were 13.9 to 29.3 um, and a group
+# 29.3 um wide reaches one site into a fifth gcell.
 proc spare_low_pins {master} {
   set count 0
   foreach mterm [$master getMTerms] {
@@ -49,21 +51,27 @@ foreach entry $spare_masters {
   set master [lindex $entry 2]
   lappend spare_entries [list {*}$entry [spare_low_pins $master] [$master getWidth]]
 }
-set spare_entries [lsort -decreasing -integer -index 4 $spare_entries]
-# lsort is stable, so the width order holds within each pin count
 set spare_entries [lsort -decreasing -integer -index 3 $spare_entries]
+# lsort is stable, so the pin order holds within each width
+set spare_entries [lsort -decreasing -integer -index 4 $spare_entries]
 set row_pins [lrepeat $spare_rows 0]
 set row_used [lrepeat $spare_rows 0]
 set spare_slots {}
 set tiehi_row ""
 foreach entry $spare_entries {
   lassign $entry name k master pins width
-  set row 0
-  for {set r 1} {$r < $spare_rows} {incr r} {
-    if {[lindex $row_pins $r] < [lindex $row_pins $row]
-        || ([lindex $row_pins $r] == [lindex $row_pins $row] && [lindex $row_used $r] < [lindex $row_used $row])} {
+  set row ""
+  for {set r 0} {$r < $spare_rows} {incr r} {
+    if {[lindex $row_pins $r] + $pins > $spare_tie_loads} {
+      continue
+    }
+    if {$row eq "" || [lindex $row_used $r] < [lindex $row_used $row]
+        || ([lindex $row_used $r] == [lindex $row_used $row] && [lindex $row_pins $r] < [lindex $row_pins $row])} {
       set row $r
     }
+  }
+  if {$row eq ""} {
+    error "spares: no row of a group has room for the $pins tied pins of $name, at $spare_tie_loads a row"
   }
   lappend spare_slots [list $name $k $master $row [lindex $row_used $row]]
   lset row_pins $row [expr {[lindex $row_pins $row] + $pins}]
@@ -83,35 +91,20 @@ lappend spare_slots [list tiehi 0 $tiehi_master $tiehi_row [lindex $row_used $ti
 lset row_used $tiehi_row [expr {[lindex $row_used $tiehi_row] + [$tiehi_master getWidth]}]
 set spare_width [tcl::mathfunc::max {*}$row_used]
 
-# Keep-outs: macros with their halos, hard blockages, and a band along the core edge for the pins
+# Keep-outs: macros with their halos and hard blockages (spare_room.tcl); the places of a group also
+# stay out of a band along the core edge for the pins
+source [file join [file dirname [info script]] spare_room.tcl]
 set core [$spare_block getCoreArea]
 set row_height [[lindex [$spare_block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set spare_height [expr {$spare_rows * $row_height}]
-set keepouts {}
-foreach inst [$spare_block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-foreach blockage [$spare_block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set inner [list [expr {[$core xMin] + $edge}] [expr {[$core yMin] + $edge}] \
-             [expr {[$core xMax] - $edge}] [expr {[$core yMax] - $edge}]]
+set keepouts [spare::keepouts $halo]
 
 # Rows by their lower edge, for orientation
 set spare_row_orient {}
 foreach row [$spare_block getRows] {
   dict set spare_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
-set site_width [[[lindex [$spare_block getRows] 0] getSite] getWidth]
-
 # Clock root: the net that clocks the most flops directly
 set clock_counts {}
 foreach inst [$spare_block getInsts] {
@@ -139,120 +132,29 @@ set spare_clock_net [$spare_block findNet $spare_clock]
 # the final route. In run r33's partition, with the grid alone, the row of groups along the channel's
 # south edge reached into the phasor fence's first rows, the channel's most crowded band.
 source $::env(FASTROUTE_TCL)
-set spare_guide $::env(RESULTS_DIR)/3_spares_place.guide
-global_route -allow_congestion
-write_guides $spare_guide
-grt::clear_route_guides
-set spare_gcell [expr {int(round($::env(SPARE_GCELL) * $spare_unit))}]
-set spare_die [$spare_block getDieArea]
-set die_x [$spare_die xMin]
-set die_y [$spare_die yMin]
-array unset spare_demand
-set stream [open $spare_guide]
-while {[gets $stream line] >= 0} {
-  if {[llength $line] != 5 || [lindex $line 4] ni {Metal2 Metal3 Metal4 Metal5}} {
-    continue
-  }
-  lassign $line gx0 gy0 gx1 gy1
-  set row1 [expr {($gy1 - 1 - $die_y) / $spare_gcell}]
-  set column1 [expr {($gx1 - 1 - $die_x) / $spare_gcell}]
-  for {set row [expr {($gy0 - $die_y) / $spare_gcell}]} {$row <= $row1} {incr row} {
-    for {set column [expr {($gx0 - $die_x) / $spare_gcell}]} {$column <= $column1} {incr column} {
-      if {[info exists spare_demand($column,$row)]} {
-        incr spare_demand($column,$row)
-      } else {
-        set spare_demand($column,$row) 1
-      }
-    }
-  }
-}
-close $stream
-file delete $spare_guide
-
-# demand of the busiest gcell that a box touches
-proc spare_box_demand {box} {
-  upvar 1 spare_demand demand spare_gcell gcell die_x die_x die_y die_y
-  lassign $box x0 y0 x1 y1
-  set peak 0
-  for {set row [expr {($y0 - $die_y) / $gcell}]} {$row <= ($y1 - 1 - $die_y) / $gcell} {incr row} {
-    for {set column [expr {($x0 - $die_x) / $gcell}]} {$column <= ($x1 - 1 - $die_x) / $gcell} {incr column} {
-      if {[info exists demand($column,$row)] && $demand($column,$row) > $peak} {
-        set peak $demand($column,$row)
-      }
-    }
-  }
-  return $peak
-}
+spare::route_demand $::env(RESULTS_DIR)/3_spares_place.guide
+set spare_gcell [spare::gcell]
+set die_x [[$spare_block getDieArea] xMin]
 
 # Grid points, and the group's place near each
 # A grid point whose own box, slid out of the edge band, is clear of every keep-out takes a group, as
-# the spare plan counts them. It then offers the boxes within a quarter pitch of it, in steps of a gcell
-# across and a row up or down, that stay inside the edge band and clear of every keep-out. The box with
-# the least demand wins, and of equal ones the nearest to the point.
+# the spare plan counts them. It then offers the places within a quarter pitch of it (spare_room.tcl).
+# The place of least cost wins, and of equal ones the nearest to the point.
 set groups {}
 set pitch [expr {int(round($spare_pitch * $spare_unit))}]
-set step_x [expr {$spare_gcell / $site_width * $site_width}]
-set reach_x [expr {$pitch / 4 / $step_x}]
-set reach_y [expr {$pitch / 4 / $row_height}]
-set offsets [list {0 0}]
-for {set dy [expr {-$reach_y}]} {$dy <= $reach_y} {incr dy} {
-  for {set dx [expr {-$reach_x}]} {$dx <= $reach_x} {incr dx} {
-    if {$dx != 0 || $dy != 0} {
-      lappend offsets [list $dx $dy]
-    }
-  }
-}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set row_index [expr {int(round(($y - $spare_height / 2.0 - [$core yMin]) / double($row_height)))}]
     set best {}
-    foreach offset $offsets {
-      lassign $offset dx dy
-      set y0 [expr {[$core yMin] + ($row_index + $dy) * $row_height}]
-      set x0 [expr {[$core xMin] + ($x - $spare_width / 2 - [$core xMin]) / $site_width * $site_width + $dx * $step_x}]
-      # A box over the edge band slides back inside it, by whole sites and rows.
-      if {$x0 < [lindex $inner 0]} {
-        set x0 [expr {$x0 + ([lindex $inner 0] - $x0 + $site_width - 1) / $site_width * $site_width}]
-      } elseif {$x0 + $spare_width > [lindex $inner 2]} {
-        set x0 [expr {$x0 - ($x0 + $spare_width - [lindex $inner 2] + $site_width - 1) / $site_width * $site_width}]
-      }
-      if {$y0 < [lindex $inner 1]} {
-        set y0 [expr {$y0 + ([lindex $inner 1] - $y0 + $row_height - 1) / $row_height * $row_height}]
-      } elseif {$y0 + $spare_height > [lindex $inner 3]} {
-        set y0 [expr {$y0 - ($y0 + $spare_height - [lindex $inner 3] + $row_height - 1) / $row_height * $row_height}]
-      }
-      set box [list $x0 $y0 [expr {$x0 + $spare_width}] [expr {$y0 + $spare_height}]]
-      set off_x [expr {abs($x0 + $spare_width / 2 - $x)}]
-      set off_y [expr {abs($y0 + $spare_height / 2 - $y)}]
-      if {$off_x > $pitch / 4 || $off_y > $pitch / 4} {
-        if {$best eq ""} {
-          break
-        }
-        continue
-      }
-      set clear 1
-      foreach keepout $keepouts {
-        if {[lindex $box 0] < [lindex $keepout 2] && [lindex $keepout 0] < [lindex $box 2]
-            && [lindex $box 1] < [lindex $keepout 3] && [lindex $keepout 1] < [lindex $box 3]} {
-          set clear 0
-          break
-        }
-      }
-      if {!$clear || ![dict exists $spare_row_orient $y0]
-          || ![dict exists $spare_row_orient [expr {$y0 + ($spare_rows - 1) * $row_height}]]} {
-        if {$best eq ""} {
-          break
-        }
-        continue
-      }
-      set candidate [list [spare_box_demand $box] [expr {$off_x + $off_y}] $box]
+    foreach place [spare::places $x $y $spare_width $spare_rows $pitch $edge $keepouts] {
+      lassign $place box off
+      set candidate [list [spare::cost $box] $off $box]
       if {$best eq "" || [lindex $candidate 0] < [lindex $best 0]
           || ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
         set best $candidate
       }
     }
     if {$best ne ""} {
-      lappend groups [lindex $best 2]
+      lappend groups [list [lindex $best 2] $x $y]
     }
   }
 }
@@ -260,16 +162,17 @@ if {[llength $groups] == 0} {
   error "spares: no grid point clear of the keep-outs at a pitch of $spare_pitch um"
 }
 
-# Routing room: the rest of each gcell that a group touches stays free of other cells
-source [file join [file dirname [info script]] spare_room.tcl]
-
 # Groups
 set report [open $::env(REPORTS_DIR)/3_spares.rpt w]
 puts $report [format "%-10s %10s %10s" group x_um y_um]
 set index 0
-foreach box $groups {
+foreach group $groups {
+  lassign $group box grid_x grid_y
   set prefix [format "spare_%03d" $index]
   lassign $box x0 y0
+  # the grid point, for spare_move.tcl
+  odb::dbIntProperty_create $spare_block ${prefix}_grid_x $grid_x
+  odb::dbIntProperty_create $spare_block ${prefix}_grid_y $grid_y
   set cells {}
   foreach slot $spare_slots {
     lassign $slot name k master row offset
@@ -283,15 +186,16 @@ foreach box $groups {
     dict set cells $name,$k $inst
   }
   global_connect
-  # the row ends that the group's shorter rows leave inside its box
+  # the row ends that the group's shorter rows leave, up to the edge of its last gcell
   set gaps {}
+  set gcell_end [expr {$die_x + ($x0 + $spare_width - $die_x + $spare_gcell - 1) / $spare_gcell * $spare_gcell}]
   for {set row 0} {$row < $spare_rows} {incr row} {
-    if {[lindex $row_used $row] < $spare_width} {
+    if {$x0 + [lindex $row_used $row] < $gcell_end} {
       lappend gaps [list [expr {$x0 + [lindex $row_used $row]}] [expr {$y0 + $row * $row_height}] \
-                      [expr {$x0 + $spare_width}] [expr {$y0 + ($row + 1) * $row_height}]]
+                      $gcell_end [expr {$y0 + ($row + 1) * $row_height}]]
     }
   }
-  spare_room_block $box $gaps
+  spare::room_block $index $box $gaps
 
   # Ties: gate inputs and flop data low on their row's tie, flop resets high
   set low_nets {}

@@ -75,6 +75,9 @@ export SPARE_HALO = 12
 export SPARE_GCELL = 7.2
 # the row ends inside each group alone: blocking the rest of its gcells crowded the channel
 export SPARE_ROOM_GCELLS = 0
+# once the tree is built, groups whose busiest gcell is at this share of its tracks or more move to the
+# place near their grid point of least cost (flow/common/spare_move.tcl, from cts.tcl)
+export SPARE_MOVE_ABOVE = 0.7
 export PRE_FILLCELL_TCL = $(NTFF_ROOT)/flow/common/pre_fillcell.tcl
 export SCAN_CHAINS = clk:0-5
 # Without timing weights the placer put the phasor unit over lane 1's macros and split lane 1

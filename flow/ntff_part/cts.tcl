@@ -21,6 +21,12 @@ estimate_parasitics -placement
 # long (2.1 ns of slew after routing in run r09), so slew and wire length are repaired again.
 repair_design -max_wire_length 600 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
+
+# Spare groups off crowded gcells, judged by a global route with the router's own layer adjustments
+# (spare_move.tcl), ahead of the legalization. This stage has no MIN_ROUTING_LAYER or MAX_ROUTING_LAYER.
+set_routing_layers -signal Metal2-Metal5
+source [file join [file dirname [info script]] layer_adjust.tcl]
+source [file join [file dirname [info script]] .. common spare_move.tcl]
 detailed_placement
 check_placement -verbose
 

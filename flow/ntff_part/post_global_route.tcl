@@ -65,6 +65,28 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   puts "post global route after timing repair: $slew slew and $cap capacitance pins over their limits"
 }
 
+# Spare groups still in gcells over 90% of their tracks
+# The move after the tree (flow/common/spare_move.tcl) reads a route of that stage's database, and the
+# repairs and legalizations since can still fill a group's gcell: in the side run of that move, one
+# partition group sat in a gcell at 96.4% here, by cells packed into the rows above it. So each group
+# whose cells touch such a gcell on these routes moves to its place of least cost on them, the
+# legalization makes room, and the changed nets are routed again, in two passes at most.
+source [file join [file dirname [info script]] .. common spare_room.tcl]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  spare::guide_demand $::env(RESULTS_DIR)/5_spares_grt.guide
+  global_route -start_incremental -allow_congestion
+  set moved [spare::move_groups cells 0.9 $::env(REPORTS_DIR)/5_spares_moved_$pass.rpt]
+  puts "post global route spares pass $pass: $moved groups moved"
+  if {$moved > 0} {
+    detailed_placement
+    global_connect
+  }
+  ::ntff_reroute spares$pass
+  if {$moved == 0} {
+    break
+  }
+}
+
 # Antennas on the new wires are left to the repair after detailed routing. In the clean rebuild of
 # run r29 a repair here, with the router allowed over capacity, stalled for over ten minutes
 # rerouting the diodes' nets among the phasor's gated clocks.

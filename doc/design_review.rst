@@ -450,5 +450,20 @@ through from the requirements and the plan alone, with the figures of the last w
        out of the rest of its gcells until the filler cells (Specification, Spare cells). At the top no
        group is left in such a gcell (run r34). In the partition, where the gcell blockages crowded the
        channel, three of 82 groups still touch one, two of them by a single site at their left end
-       (run r34): still open.
+       (run r34); row 41 closes that.
+     - ``make spare-check`` (each group's gcells under 90%), and the check's planted faults
+   * - 41
+     - Three of the partition's 82 spare groups sat in gcells over 90% of their tracks at the final
+       global route (run r34, 90.2 to 115.1%). Each group had taken its place from a global route of
+       the globally placed cells, which misses the scan chains, the repairs and the tree: on run r34's
+       databases it matched the final route gcell by gcell with a correlation of 0.91 and read 51 to 62%
+       in the three failing groups, where a route after the tree matched with 0.98 and read 92 to 107%.
+       Two groups also began a site short of a gcell's edge.
+     - Moderate
+     - Groups start on a gcell's edge, four gcells wide, and a place costs its busiest gcell or its
+       ring's less 0.1. In the partition, every group at 70% or more moves after the tree's timing
+       repair to its place of least cost on a route of that database, and every group still touching
+       a gcell over 90% at the end of global route moves again on the stage's own routes (Specification,
+       Spare cells). In run r35 no group at either level touches such a gcell (worst 80.9% and 54.4%),
+       and the partition has 271 gcells over 90%, inside the bar of 282.
      - ``make spare-check`` (each group's gcells under 90%), and the check's planted faults

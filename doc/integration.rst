@@ -10,8 +10,8 @@ specified in Interface, and the design in the Specification.
 
 The figures below belong to release 1.0, the 6:1 strip built and signed off in run r29, and each names
 the run it comes from. Release 1.1 changed six registers' reset pins in metal on that layout (run r30),
-which moves none of these figures. Release 2.0, a new layout with the same outline and pins, is not
-signed off yet; the last sections say which views changed.
+which moves none of these figures. Releases 2.0 and 2.1, new layouts with the same outline and pins,
+are signed off (runs r34 and r35); the last sections say which views changed.
 
 Outline and placement in the strip
 ----------------------------------
@@ -551,3 +551,21 @@ The spare groups are fixed cells with tied inputs and open outputs, and their ti
 ``dont_touch``; a chip flow that reads the netlists must keep them. Their flops are in the scan chains
 like any other flop: in run r34 the partition's six chains hold 697 or 698 flops and the top's five
 clock chains 991 or 992.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new base layout of both levels on the same RTL as release 2.0 (Specification, Spare
+cells). Its spare groups start on gcell edges, and the partition's groups move off crowded gcells once
+the clock tree is built and again at global route, so that no group at either level sits in a gcell over
+90% of its tracks. It comes from run r35, signed off at both levels. Its outline, pins and pin order are
+release 1.1's (``make pin-check`` passed on run r35's final databases).
+
+Everything else must be taken again, as for release 2.0: the GDS, netlists, SPEF and Liberty of both
+levels, the SDCs and the partition's budget files, from ``make handoff HANDOFF_RUN=r35``. In run r35 the
+top's setup is +0.475 ns and its hold +0.057 ns, and flat timing across both levels is +0.475 ns and
++0.034 ns. The top's side of two partition outputs at ``u_part1`` uses more than the partition's budget
+(``ft_rsp_data`` by 63 ps, ``ft_scan_out`` by 6 ps; README, open items): a partition rebuilt to use its
+whole budget on those ports would need the top retimed. The spare groups and scan chains are as in
+release 2.0.
+

@@ -945,8 +945,8 @@ tree is built and its timing repaired, a second global route reads the demand ag
 (``flow/common/spare_move.tcl``), and each group whose busiest gcell is at 70% of its tracks or more
 moves, with its blockages, to the place of least cost near its grid point when that costs less. The
 legalization that follows moves the cells in its way. The repairs and legalizations after the tree
-can still fill a group's gcell: in a side run of that move, one group sat in a gcell at 96.4% at global
-route, by cells packed into the rows above it. So at the end of the global route stage, each group whose
+can still fill a group's gcell: in a side run of that move, recorded with run r35, one group sat in a
+gcell at 96.4% at global route, by cells packed into the rows above it. So at the end of the global route stage, each group whose
 cells touch a gcell over 90% on the stage's own routes moves in the same way, judged on those routes;
 the legalization makes room and the changed nets are routed again, in two passes at most
 (``flow/ntff_part/post_global_route.tcl``). A group stays within a quarter pitch of its grid point
@@ -979,10 +979,11 @@ Beside a halo or the core's edge band a point is dropped, which adds up to half 
 sit up to a quarter pitch from its point where the routing is lightest, and the cells of a group spread
 over about 25 um. Every register must therefore have a spare of each type within 2 P: 200 um in a
 partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
-limit. ``make spare-check`` holds each level's final database to this plan. In run r34 the farthest
-register was 168 um from a spare of some type in the partition and 245 um at the top. In that run no top
-group touched a gcell over 90% of its tracks at the final global route, but three partition groups did
-(90.2 to 115.1%), two of them by a single site at the group's left end; that item is open.
+limit. ``make spare-check`` holds each level's final database to this plan. In run r35 the farthest
+register was 163 um from a spare of some type in the partition and 256 um at the top. No group at either
+level touched a gcell over 90% of its tracks at the final global route: the busiest gcell under a group
+was at 80.9% in the partition and 54.4% at the top (run r34, before the moves, had three partition
+groups in such gcells, at 90.2 to 115.1%).
 
 Verification
 ------------

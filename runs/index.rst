@@ -382,6 +382,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 618,273
+   * - r35
+     - ``ntff_part``, release 2.1 with the spare groups moved off crowded gcells, ``make signoff`` from a clean clone (commit 4c55976)
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.168 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 631,451
+   * - r35
+     - ``ntff_top`` of the same run; ``make flat-sta`` failed on two partition budgets
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.475 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 617,968
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -62,10 +62,10 @@ adds a row.
 | 1.0 | c7e7192 | bcafc94 | First release: both levels from a clean build, with their hand-off views | SIGNOFF PASS, run r29 (`--release`, 29 passed) | SIGNOFF PASS, run r29 (`--release`, 31 passed) |
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 | 2.0 | 6707aaa | 9f959fb | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
-| 2.1 | 4c55976 | the commit that adds this row | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
+| 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
 
-Release 2.1 was built from commit 4c55976 and is recorded in the commit that adds this paragraph. It
-comes from run r35: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a clean clone of 4c55976
+Release 2.1 was built from commit 4c55976 and is recorded in commit eb7874f; the commit after it only
+names that commit here. It comes from run r35: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a clean clone of 4c55976
 beside the locked limits, 122 minutes (`runs/r35_spare_move.rst`). Both levels' sign-off runs with `--record` passed, with
 `lock` compared, and every own check passed except `make flat-sta`, which failed on two budgets (open
 items below). Commit 41dc460 adds only the run's `runs/signoff.csv` to the build commit. In the same

@@ -158,9 +158,27 @@ budgets, so nothing in the top's flow holds the top's side of these ports to the
 the same figure was 3.368 ns, 268 ps inside the budget, by the layout alone. ``ft_scan_out`` misses by
 6 ps. In a quick timing session on the top's final database with its own parasitics, an input delay of
 the budget (3.1 ns from the top's mean clock arrival) on ``u_part*/ft_rsp_data`` gave this path +0.363
-ns, so a repair that reads the budgets at the partitions' pins is within reach; the flat check counts
-from the partition's own reference register, which arrives later. That repair is not written; the item
-is open.
+ns on the flow's own parasitics; the flat check reads sign-off's extraction and counts from the
+partition's own reference register.
+
+Two side runs after run r35 tried the fix; neither is on main or in a whole run:
+
+- The top's ECO stage on run r35's routed base, with each partition's ``ft_rsp_data`` and
+  ``ft_scan_out`` started at its budget (an input delay on the partition instances' output pins, from
+  the partition's clock pin plus its view's clock tree path) ahead of the repairs: the setup repair on
+  extracted parasitics found 13 endpoints under its 0.5 ns margin, made one resize and moved none of
+  them. A routed database leaves too little to the repair, so the budgets have to reach the top's flow.
+- The top rebuilt from synthesis with every budgeted partition output started at its budget from the
+  top's mean clock arrival, in the flow's constraints alone (``r35_side_top_budgets.patch`` beside this
+  record), on run r35's partition, then its ECO stage, ``make signoff-top`` and ``make flat-sta``. The top
+  was SIGNOFF PASS (setup +0.612 ns, hold +0.053 ns, clock slew 142.2 ps), flat setup rose to +0.612 ns
+  with hold at +0.034 ns, and ``ft_rsp_data`` at ``u_part1`` left the partition 3.655 ns after the
+  reference edge, 555 ps inside its budget. ``ft_scan_out`` still missed by 7 ps (7.843 ns against
+  7.850 ns). Its worst path runs from the top's ``scan_in[0]`` through ``u_part1``'s feedthrough wires
+  straight into ``u_part0``'s ``scan_in``, where a 1.06 ns hold delay cell
+  (``g_bank[0].u_lane/hold25659``) ahead of ``second_im[31]`` takes the time: the top's side of that
+  output is a bare wire, and the budget that it overruns is spent inside the neighbouring copy. That
+  part of the item needs the scan feedthrough's budgets looked at again, and stays open.
 
 ``make release-part`` and ``make release-top`` then ran in the clone on the recorded figures (commit
 41dc460, the build commit with the run's ``runs/signoff.csv``):

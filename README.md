@@ -245,9 +245,13 @@ machine; CI starts with an empty one.
   readout's select tree to `rd_data[63]`, has +1.49 ns of flat slack. The top's flow times the
   partitions by their Liberty views, whose output arcs carry the partition's actual delays rather than
   its budgets, so nothing holds the top's side of a partition output to its share; in run r34 the same
-  figure was 268 ps inside the budget by the layout alone. A repair that reads the budgets at the
-  partitions' pins (an input delay of the budget on the partition instances' output pins,
-  which OpenSTA accepts) is not written yet. The run record gives the path.
+  figure was 268 ps inside the budget by the layout alone. In a side run after run r35 (a change not on
+  main, kept as `runs/r35_side_top_budgets.patch`), the top rebuilt with every budgeted partition output
+  started at its budget in the flow's constraints passed sign-off with setup +0.612 ns, and
+  `ft_rsp_data` came 555 ps inside its budget; `ft_scan_out` still missed by 7 ps, on a path whose top
+  side is a bare wire and whose time goes into a 1.06 ns hold delay cell at the neighbouring copy's
+  `scan_in`. The change needs a new top layout and a look at the scan feedthrough's budgets; the run
+  record gives both side runs.
 - Release 2.0's `make spare-check` failure (three partition groups in gcells over 90% in run r34) is
   fixed in release 2.1: a route after the global placement foretold the final demand poorly
   (correlation 0.91 gcell by gcell, against 0.98 for a route after the tree), so the partition's groups

@@ -91,3 +91,56 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # skip the removal check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# partition budgets (the flow alone)
+# The top times each partition by its Liberty view, whose arcs carry the copy's actual delays, not its
+# budgets, so the top's repairs could use more than the top's share at a partition pin: run r35's flat
+# timing found ft_rsp_data at u_part1 leaving the partition 3.037 ns after the reference edge where its
+# budget is 3.1 ns, and ft_scan_in reaching u_part2 at 6.695 ns of 6.7. In the flow each budgeted
+# partition output starts at its budget from the top's mean clock arrival (period, less setup
+# uncertainty, less the output delay of constraints/ntff_part_ports.sdc), and each budgeted input ends
+# there (period, less setup uncertainty, less its input delay), so every repair holds the top's side to
+# its share. From one copy's budget straight into a neighbour's, only the difference of the two budgets
+# is left for the wire across the channel (0.1 ns from ft_scan_out to scan_in, 0.2 ns from scan_out to
+# ret_scan_in, 0.5 ns on the links), which the repairs can't widen and leave as it is. The static test
+# controls and the reset are left out, as they have no budgeted path. The modes leave all of this out;
+# make flat-sta judges the budgets there.
+if {![info exists ::ntff_case]} {
+  set part_setup_uncertainty 0.3
+  foreach {ports budget} {
+    {rsp_* ovf bist_done bist_fail ft_ovf ft_bist_done ft_bist_fail far_upd_* far_step_cmd far_cfg_* far_scale far_bist_start} 3.6
+    {ft_rsp_*} 3.1
+    {far_rdq_*} 2.6
+    {scan_out*} 1.8
+    {ft_scan_out*} 7.65
+    {ret_scan_out*} 3.2
+  } {
+    set pins {}
+    foreach part {u_part0 u_part1 u_part2 u_part3} {
+      foreach port $ports {
+        set pins [concat $pins [get_pins -quiet $part/$port]]
+      }
+    }
+    if {[llength $pins]} {
+      set_input_delay {*}$outside -max $budget $pins
+    }
+  }
+  foreach {ports budget} {
+    {upd_* step_cmd cfg_* scale bist_start ft_upd_* ft_step_cmd ft_rdq_* ft_cfg_* ft_scale ft_bist_start
+     far_rsp_* far_ovf far_bist_done far_bist_fail} 4.1
+    {rdq_*} 3.1
+    {scan_in*} 7.75
+    {ft_scan_in*} 6.7
+    {ret_scan_in*} 2.0
+  } {
+    set pins {}
+    foreach part {u_part0 u_part1 u_part2 u_part3} {
+      foreach port $ports {
+        set pins [concat $pins [get_pins -quiet $part/$port]]
+      }
+    }
+    if {[llength $pins]} {
+      set_output_delay {*}$outside -max [expr {10.0 - $part_setup_uncertainty - $budget}] $pins
+    }
+  }
+}

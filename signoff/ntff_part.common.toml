@@ -38,7 +38,8 @@ load_ff = 15
 # In func and bist the scan chains' feedthroughs are a 1.0 ns segment of a chain wire that runs from
 # copy to copy through the top, and no scan data is captured (scan_en is 0). The period is split as
 # that wire needs it (Specification, Clocks and modes), which leaves the inward return and the onward
-# feedthrough less than the link ports' 4.0 ns.
+# feedthrough less than the link ports' 4.0 ns. The feedthrough's output delay leaves the outer copy's
+# scan_in budget 0.1 ns for the wire between them.
 [[timing.port]]
 name = "ret_scan_in*"
 modes = ["func", "bist"]
@@ -49,7 +50,7 @@ load_ff = 15
 [[timing.port]]
 name = "ft_scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 1.85]
+output_ns = [0.0, 2.05]
 driver = "sg13g2_buf_2"
 load_ff = 15
 

@@ -412,8 +412,8 @@ registers.
      - 4.0 ns
      -
    * - Scan, func and bist modes: ``scan_*``, ``ft_scan_*``, ``ret_scan_*``
-     - 7.5, 6.7 and 2.0 ns
-     - 7.5, 1.85 and 6.5 ns
+     - 7.75, 6.7 and 2.0 ns
+     - 7.9, 2.05 and 6.5 ns
    * - Scan, shift mode
      - 16 ns
      - 16 ns
@@ -431,8 +431,22 @@ leave the pin within 3.1 ns (output delay 6.6 ns). In func and bist the scan por
 (``scan_en`` is 0), but the flops' scan-data checks are timed at the functional period, so the period is
 split as the top's chain wires need it: up to 7.9 mm between copies, which deliver ``scan_in`` by 7.14 ns
 and want ``ret_scan_out`` 3.52 ns after the edge at the slow corner (flat timing of runs r25 and r26).
-Inside, each feedthrough takes 1.0 ns and the last flop of a chain drives ``scan_out`` 1.1 ns after its
-edge.
+Where one copy's scan output meets a neighbour's scan input across the channel, the output's budget
+leaves the input's a margin for that wire and for the OCV of the two copies' clocks: the inner copy
+drives ``ft_scan_out`` by 7.65 ns for the outer copy's ``scan_in`` at 7.75 ns, and the outer copy
+drives ``scan_out`` by 1.8 ns for the inner copy's ``ret_scan_in`` at 2.0 ns. Each copy's budget then
+holds whenever its neighbour keeps its own. Until release 2.1 ``ft_scan_out`` was due by 7.85 ns and
+``scan_in`` allowed 7.5 ns, and run r35's flat timing found ``ft_scan_out`` 7 ps short once the outer
+copy's first flop sat behind a 0.98 ns hold delay cell. Inside, in run r35's partition at the slow
+corner, ``scan_in`` reaches its first flop in 1.80 ns of its 1.95, the feedthrough takes 0.85 ns of
+0.95, the last flop of a chain drives ``scan_out`` in 1.18 ns of 1.8, and the return takes 1.0 ns of
+1.2.
+
+The top's flow constraints (not its modes) carry the partition's budgets at the copies' pins: each
+budgeted output starts at its budget and each budgeted input ends at its budget, counted from the top's
+mean clock arrival, so that the top's repairs keep the top's side of every partition port to its share.
+The top otherwise times the copies by their Liberty views, whose arcs carry the copy's actual delays, and
+in run r35 it used 63 ps of the partition's budget on ``ft_rsp_data``.
 
 ``rdq_*`` gets one more nanosecond inside the partition because the lane's address register can be up to
 1.3 mm from the pin. The inner copy gives that nanosecond back by driving ``far_rdq_*`` within 2.6 ns.

@@ -82,7 +82,7 @@ set_input_delay {*}$outside -min 0.0 $test_inputs
 # scan at the functional period
 # Shift mode gives the scan ports budgets of its own. In func and bist, scan_en is 0 and no scan
 # data is captured, but the flops' scan-data checks are still timed at 10 ns. The chains run
-# through the top from copy to copy on wires of up to 7.9 mm: the top delivers ft_scan_in by 6.7 ns,
+# through the top from copy to copy on wires of up to 7.9 mm: the top delivers ft_scan_in by 6.5 ns,
 # the inner copy passes it on ft_scan_out to the outer copy's scan_in, and the outer copy's scan_out
 # comes back on the inner copy's ret_scan_in and leaves on ret_scan_out for the top's scan_out port.
 # Where one copy's output meets a neighbour's input, the output's budget leaves the input's 0.1 ns
@@ -90,12 +90,15 @@ set_input_delay {*}$outside -min 0.0 $test_inputs
 # ft_scan_out's 7.65, ret_scan_in 2.0 ns after scan_out's 1.8), so each copy's check at that pin
 # holds when both copies keep their own budgets. Run r35's flat timing found ft_scan_out at 7.844 ns
 # against the 7.85 ns that an output delay of 1.85 ns gave, since scan_in then allowed only 7.5 ns and
-# the outer copy's first flop sits behind a 0.98 ns hold delay cell. The split inside (run r35's
-# partition, slow corner): scan_in to its first flop 1.80 ns of 1.95, the feedthrough 0.85 ns of 0.95,
-# the last flop to scan_out 1.18 ns of 1.8, and ret_scan_in to ret_scan_out 1.0 ns of 1.2.
+# the outer copy's first flop sits behind a 0.98 ns hold delay cell. With ft_scan_in at 6.7 ns the
+# feedthrough kept 0.95 ns and met it by 19 ps at sign-off (run r36, 0.93 ns), while the top, held to its
+# share in its flow, delivered ft_scan_in 0.55 ns early, so the top gives 0.2 ns of it back. The split
+# inside (slow corner, runs r35 and r36): scan_in to its first flop 1.67 to 1.80 ns of 1.95, the
+# feedthrough 0.85 to 0.93 ns of 1.15, the last flop to scan_out 1.1 to 1.2 ns of 1.8, and ret_scan_in to
+# ret_scan_out 1.0 ns of 1.2.
 set_input_delay {*}$outside -max 7.75 [get_ports scan_in]
 set_output_delay {*}$outside -max 7.9 [get_ports scan_out]
-set_input_delay {*}$outside -max 6.7 [get_ports ft_scan_in]
+set_input_delay {*}$outside -max 6.5 [get_ports ft_scan_in]
 set_output_delay {*}$outside -max 2.05 [get_ports ft_scan_out]
 set_input_delay {*}$outside -max 2.0 [get_ports ret_scan_in]
 set_output_delay {*}$outside -max 6.5 [get_ports ret_scan_out]

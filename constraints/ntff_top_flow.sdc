@@ -130,7 +130,7 @@ if {![info exists ::ntff_case]} {
      far_rsp_* far_ovf far_bist_done far_bist_fail} 4.1
     {rdq_*} 3.1
     {scan_in*} 7.75
-    {ft_scan_in*} 6.7
+    {ft_scan_in*} 6.5
     {ret_scan_in*} 2.0
   } {
     set pins {}

@@ -412,7 +412,7 @@ registers.
      - 4.0 ns
      -
    * - Scan, func and bist modes: ``scan_*``, ``ft_scan_*``, ``ret_scan_*``
-     - 7.75, 6.7 and 2.0 ns
+     - 7.75, 6.5 and 2.0 ns
      - 7.9, 2.05 and 6.5 ns
    * - Scan, shift mode
      - 16 ns
@@ -437,10 +437,12 @@ drives ``ft_scan_out`` by 7.65 ns for the outer copy's ``scan_in`` at 7.75 ns, a
 drives ``scan_out`` by 1.8 ns for the inner copy's ``ret_scan_in`` at 2.0 ns. Each copy's budget then
 holds whenever its neighbour keeps its own. Until release 2.1 ``ft_scan_out`` was due by 7.85 ns and
 ``scan_in`` allowed 7.5 ns, and run r35's flat timing found ``ft_scan_out`` 7 ps short once the outer
-copy's first flop sat behind a 0.98 ns hold delay cell. Inside, in run r35's partition at the slow
-corner, ``scan_in`` reaches its first flop in 1.80 ns of its 1.95, the feedthrough takes 0.85 ns of
-0.95, the last flop of a chain drives ``scan_out`` in 1.18 ns of 1.8, and the return takes 1.0 ns of
-1.2.
+copy's first flop sat behind a 0.98 ns hold delay cell. The top delivers ``ft_scan_in`` by 6.5 ns: with
+6.7 ns the feedthrough kept 0.95 ns and met it by 19 ps at sign-off (run r36), while the top, held to its
+share in its flow, delivered ``ft_scan_in`` 0.55 ns early. Inside, in runs r35 and r36 at the slow
+corner, ``scan_in`` reaches its first flop in 1.67 to 1.80 ns of its 1.95, the feedthrough takes 0.85 to
+0.93 ns of 1.15, the last flop of a chain drives ``scan_out`` in 1.1 to 1.2 ns of 1.8, and the return
+takes 1.0 ns of 1.2.
 
 The top's flow constraints (not its modes) carry the partition's budgets at the copies' pins: each
 budgeted output starts at its budget and each budgeted input ends at its budget, counted from the top's

@@ -1,6 +1,9 @@
 # Partition clock trunk
 source $::env(NTFF_ROOT)/flow/ntff_top/clock_trunk.tcl
 
+# Registers left on the tree's last branch nets, onto leaf buffers
+source $::env(NTFF_ROOT)/flow/ntff_top/clock_sinks.tcl
+
 # Clock nets over the kit's fanout limit of 8
 # The tree builder leaves the root of the small pclk tree driving 16 leaf buffers. Each group of
 # eight loads gets a buffer of its own, so every branch gains the same stage.

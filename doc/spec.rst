@@ -387,6 +387,13 @@ top runs the trunk along the corridor at the south edge of the strip and balance
 clock pins. The copies are identical and their internal latencies match, which lets a link between two
 partitions be timed like a path inside one.
 
+The top's own tree is built by the flow's tree builder, which leaves a register or two straight on many
+of its last branch nets beside the leaf buffers that those nets drive, up to 440 um from the branch
+buffer. Such a clock pin reached 166 ps of slew at the typical corner in run r36, against the 150 ps
+limit. Once the tree is built, each such register moves onto the nearest leaf buffer of its own branch
+that has room under the fanout limit of 8 within 100 um, or onto a leaf buffer of its own placed beside
+it (``flow/ntff_top/clock_sinks.tcl``), so that it has as many tree stages as the registers round it.
+
 Every partition port is registered on both sides (Interface, Partition ports), except ``rdq_*``, which
 runs straight to the lane's SRAM address register. Budgets count from the mean clock arrival at the port
 registers, and one set serves all four placements. A link is split as 3.6 ns from the sending register

@@ -58,10 +58,13 @@ proc ntff_distance_um {a b} {
 
 proc ntff_move_clock_sinks {reach buffer report} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set out [open $report w]
   puts $out [format "%-36s %-56s %9s %-28s %9s %s" net sink from_um leaf to_um result]
-  set moved 0
-  set added 0
+  # first the plan, with the leaves' loads counted as sinks are given to them
+  set loads {}
+  set moves {}
+  set inserts {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -94,7 +97,11 @@ proc ntff_move_clock_sinks {reach buffer report} {
       set best ""
       set best_distance 0
       foreach leaf $leaves {
-        if {[ntff_input_loads [ntff_output_net $leaf]] >= 8} continue
+        set name [$leaf getName]
+        if {![dict exists $loads $name]} {
+          dict set loads $name [ntff_input_loads [ntff_output_net $leaf]]
+        }
+        if {[dict get $loads $name] >= 8} continue
         set distance [ntff_distance_um $leaf $inst]
         if {$best eq "" || $distance < $best_distance} {
           set best $leaf
@@ -102,25 +109,37 @@ proc ntff_move_clock_sinks {reach buffer report} {
         }
       }
       set from [ntff_distance_um $driver $inst]
+      set pin [$inst getName]/[[$sink getMTerm] getName]
       if {$best eq "" || $best_distance > $reach} {
         # no leaf of the branch with room within reach: a leaf buffer of its own, beside the sink
         lassign [ntff_centre $inst] x y
-        set units [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $buffer -net [$net getName] \
-          -load_pins [list [$inst getName]/[[$sink getMTerm] getName]] \
-          -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name ntff_sink_leaf_$added
-        incr added
+        lappend inserts [list [$net getName] $pin [expr {$x / $units}] [expr {$y / $units}]]
         puts $out [format "%-36s %-56s %9.1f %-28s %9s %s" [$net getName] [$inst getName] $from "(new) $buffer" - \
           "own leaf[expr {$best eq "" ? ", every leaf full" : [format ", nearest leaf with room %.1f um" $best_distance]}]"]
-        continue
+      } else {
+        dict incr loads [$best getName]
+        lappend moves [list [$net getName] $pin [[ntff_output_net $best] getName]]
+        puts $out [format "%-36s %-56s %9.1f %-28s %9.1f %s" [$net getName] [$inst getName] $from \
+          [$best getName] $best_distance moved]
       }
-      set target [ntff_output_net $best]
-      $sink disconnect
-      $sink connect $target
-      incr moved
-      puts $out [format "%-36s %-56s %9.1f %-28s %9.1f %s" [$net getName] [$inst getName] $from \
-        [$best getName] $best_distance moved]
     }
+  }
+  # The resizer's insertions go first: it stops on parasitics that a changed connection left stale.
+  set added 0
+  foreach insert $inserts {
+    lassign $insert net pin x y
+    insert_buffer -buffer_cell $buffer -net $net -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name ntff_sink_leaf_$added
+    incr added
+  }
+  foreach move $moves {
+    lassign $move net pin target
+    disconnect_pin $net [get_pins $pin]
+    connect_pin $target [get_pins $pin]
+  }
+  set moved [llength $moves]
+  if {$moved} {
+    estimate_parasitics -placement
   }
   puts $out "moved onto a leaf $moved, given a leaf of their own $added"
   close $out

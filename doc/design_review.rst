@@ -467,3 +467,33 @@ through from the requirements and the plan alone, with the figures of the last w
        Spare cells). In run r35 no group at either level touches such a gcell (worst 80.9% and 54.4%),
        and the partition has 271 gcells over 90%, inside the bar of 282.
      - ``make spare-check`` (each group's gcells under 90%), and the check's planted faults
+   * - 42
+     - The scan budgets did not fit together from copy to copy. The inner copy's ``ft_scan_out`` runs
+       straight into the outer copy's ``scan_in``, but its output delay (1.85 ns) asked for the data by
+       7.85 ns after the edge while ``scan_in`` promised to take it up to 7.5 ns, and ``scan_out``
+       (due by 2.2 ns) against ``ret_scan_in`` (2.0 ns) had the same fault. Each check held only while
+       the neighbouring copy had time to spare: in run r35 the outer copy's first flop sat behind a 0.98
+       ns hold delay cell, and ``make flat-sta`` found ``ft_scan_out`` 7 ps short. The top's flow also
+       timed the copies by their views, not their budgets, and used 63 ps of ``ft_rsp_data``'s.
+     - Moderate
+     - Where one copy's output meets a neighbour's input, the output's budget leaves the input's 0.1 ns
+       for the wire and the OCV of the two copies' clocks (``ft_scan_out`` 7.65 ns for ``scan_in`` at
+       7.75 ns, ``scan_out`` 1.8 ns for ``ret_scan_in`` at 2.0 ns), and the top delivers ``ft_scan_in``
+       by 6.5 ns. The top's flow constraints start each budgeted partition output at its budget and end
+       each budgeted input there (Specification, Clocks and modes). In run r37
+       every budget holds at all four copies (``ft_scan_out`` due 7.943 ns against 7.65, ``ft_rsp_data``
+       leaving at 3.601 ns against 3.1, ``ft_scan_in`` arriving at 5.925 ns against 6.5).
+     - ``make flat-sta`` (each budget at all four copies, every mode and corner)
+   * - 43
+     - The top's tree builder left registers straight on its last branch nets, beside the leaf buffers
+       that those nets drive and up to 440 um from the branch buffer. In run r36 one such clock pin
+       (``u_march/captured[48]``, 320 um from its buffer) reached 166 ps of slew at the typical corner,
+       and the top failed sign-off's ``clocks`` check (limit 150 ps); run r35's worst pin, at 145.0 ps,
+       hung on such a net too.
+     - Serious
+     - After the tree is built, each such register moves onto the nearest leaf buffer of its own branch
+       with room under the fanout limit of 8 within 100 um, or onto a new leaf buffer beside it
+       (``flow/ntff_top/clock_sinks.tcl``). On run r36's placement 20 moved and 14 got a leaf of their
+       own, and the worst clock pin slew estimated at global route fell from 286 ps to 43 ps. In run r37
+       the top's worst clock pin slew at sign-off is 37.7 ps.
+     - Sign-off's ``clocks`` check (slew at every register clock pin), and ``4_clock_sinks.rpt``

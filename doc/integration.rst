@@ -324,8 +324,11 @@ with -0.35 ns.
 
 The scan ports have budgets of their own: 16 ns on either side in shift, and in func and bist, where
 ``scan_en`` is 0 but the flops' scan-data checks are still timed at 10 ns, a split of the period that
-the top's chain wires between the copies need (Specification, Clocks and modes). In run r29 every copy
-keeps every budget in every mode at the slow and fast corners (``make flat-sta``).
+the top's chain wires between the copies need (Specification, Clocks and modes). From release 2.2 the
+budgets of two copies' scan pins that face each other fit together: ``ft_scan_out`` is due by 7.65 ns for
+the outer copy's ``scan_in`` at 7.75 ns, ``scan_out`` by 1.8 ns for the inner copy's ``ret_scan_in`` at
+2.0 ns, and ``ft_scan_in`` is wanted by 6.5 ns. In run r37 every copy keeps every budget in every mode at
+the slow and fast corners (``make flat-sta``).
 
 The partition's own sign-off of run r29 met its budgets with the slack below, the worst of the func and
 bist modes at the three corners. Against the slow corner's 0.40 ns, the responses hold with +0.486 ns
@@ -569,3 +572,29 @@ top's setup is +0.475 ns and its hold +0.057 ns, and flat timing across both lev
 whole budget on those ports would need the top retimed. The spare groups and scan chains are as in
 release 2.0.
 
+
+Release 2.2
+-----------
+
+Release 2.2 is a new base layout of both levels on the same RTL as releases 2.0 and 2.1 (Specification,
+Clocks and modes). It comes from run r37, signed off at both levels with every own check passing. Its
+outline, pins and pin order are release 1.1's (``make pin-check`` passed on run r37's final databases).
+
+Three things changed:
+
+- The partition's scan budgets in func and bist mode: ``scan_in`` 7.75 ns (was 7.5), ``ft_scan_in``
+  6.5 ns (was 6.7), ``ft_scan_out`` an output delay of 2.05 ns (was 1.85) and ``scan_out`` 7.9 ns (was
+  7.5). The other ports' budgets and every budget in shift mode are unchanged. A chip that times the
+  block hierarchically must take the new budget files, and its own side of ``ft_scan_in`` now has
+  0.2 ns less.
+- The top's flow times every budgeted partition pin against its budget. In run r37 ``ft_rsp_data``
+  leaves ``u_part1`` 3.601 ns after the reference edge against its 3.1 ns budget, which release 2.1
+  overran by 63 ps.
+- The top's registers that its tree builder had left on the tree's last branch nets are on leaf buffers
+  (34 in run r37), and the top's worst clock pin slew is 37.7 ps at the typical corner (145.0 ps in
+  release 2.1).
+
+Everything else must be taken again, as for release 2.1: the GDS, netlists, SPEF and Liberty of both
+levels, the SDCs and the partition's budget files, from ``make handoff HANDOFF_RUN=r37``. In run r37 the
+top's setup is +0.508 ns and its hold +0.055 ns, and flat timing across both levels is +0.508 ns and
++0.031 ns. The spare groups and scan chains are as in release 2.0.

@@ -1002,11 +1002,11 @@ Beside a halo or the core's edge band a point is dropped, which adds up to half 
 sit up to a quarter pitch from its point where the routing is lightest, and the cells of a group spread
 over about 25 um. Every register must therefore have a spare of each type within 2 P: 200 um in a
 partition and 300 um at the top. A 200 um wire adds about 40 fF to a net. The top's pitch is wider because its 146 spare flops already bring its chains within 9 flops of the
-limit. ``make spare-check`` holds each level's final database to this plan. In run r35 the farthest
-register was 163 um from a spare of some type in the partition and 256 um at the top. No group at either
+limit. ``make spare-check`` holds each level's final database to this plan. In run r37 the farthest
+register was 166 um from a spare of some type in the partition and 256 um at the top. No group at either
 level touched a gcell over 90% of its tracks at the final global route: the busiest gcell under a group
-was at 80.9% in the partition and 54.4% at the top (run r34, before the moves, had three partition
-groups in such gcells, at 90.2 to 115.1%).
+was at 80.9% in the partition and 51.3% at the top (run r35: 80.9% and 54.4%; run r34, before the moves,
+had three partition groups in such gcells, at 90.2 to 115.1%).
 
 Verification
 ------------

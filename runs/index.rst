@@ -400,6 +400,42 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 617,968
+   * - r36
+     - ``ntff_part``, partition budgets that fit from copy to copy and the top's flow held to them, ``make signoff`` from a clean clone (commit 227d0c5); record in ``r37_scan_budgets.rst``
+     - sign-off, SIGNOFF PASS
+     - +0.019 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 632,362
+   * - r36
+     - ``ntff_top`` of the same run; ``make flat-sta`` passed
+     - sign-off, SIGNOFF FAIL on ``clocks`` (166.2 ps of clock slew, typical)
+     - +0.450 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 617,279
+   * - r37
+     - ``ntff_part``, release 2.2: the feedthrough's budget and the top's registers moved off the tree's last branch nets, ``make signoff`` from a clean clone (commit c216f33)
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.189 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 632,362
+   * - r37
+     - ``ntff_top`` of the same run; every own check passed
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.508 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 618,010
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

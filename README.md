@@ -11,16 +11,18 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Main carries release 2.1, the second base layout of both levels with spare cells. Its RTL is release
+Main carries release 2.2, the third base layout of both levels with spare cells. Its RTL is release
 1.1's, whose SRAM wrapper BIST select registers have no reset, now in `rtl/` itself, and its layout adds
 groups of spare cells at both levels (Specification, Spare cells) and fences the phasor unit to the
 middle of the partition's channel during global placement (Specification, Floorplan). Release 2.1 moves
 the partition's spare groups off crowded gcells once the clock tree is built and again at global route,
 so that no group at either level sits in a gcell over 90% of its tracks (`make spare-check` passes). The
 outline, pins and pin order of both levels are release 1.1's, which `make pin-check` compares with the
-tables in `tests/cases`. Release 2.1 is signed off at both levels from a clean build (run r35, section
-Releases). One own check fails: `make flat-sta` finds the top's side of two partition outputs over their
-budgets by 63 ps and 6 ps, with flat setup and hold met (open items below).
+tables in `tests/cases`. Release 2.2 makes the partition's scan budgets fit together from copy to copy,
+holds the top's flow to the partition's budgets at every copy's pins, and moves the registers that the
+top's tree builder left on its last branch nets onto leaf buffers (Specification, Clocks and modes). It
+is signed off at both levels from a clean build, with every own check passing (run r37, section
+Releases).
 
 Release 1.0 was signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
 PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
@@ -37,8 +39,8 @@ finds clean in the top's GDS (see the open items).
 
 Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
-`signoff/pending` lists the own check that release 2.1's whole run left open, and the section on open
-items below says what else is open.
+`signoff/pending` is empty: release 2.2's whole run left no own check open. The section on open items
+below says what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -63,6 +65,24 @@ adds a row.
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 | 2.0 | 6707aaa | 9f959fb | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
 | 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
+| 2.2 | c216f33 | RECORDS | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
+
+Release 2.2 was built from commit c216f33 and is recorded in commit RECORDS; the commit after it only
+names that commit here. It comes from run r37: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a
+clean clone beside the locked limits, 137 minutes (`runs/r37_scan_budgets.rst`). The clone started at
+58761a5 and was fast-forwarded to c216f33 during the partition's stages, before the top's synthesis; the
+commits between change only the top's flow and the Specification, so no partition input and no recipe
+of the whole run differ. Both levels' sign-off runs with `--record` passed, with `lock` compared, and
+every own check passed. Commit 537ebdf adds only the run's `runs/signoff.csv` to the build commit. In the
+same clone, at that commit, `make release-part` and `make release-top` ended:
+
+    SIGNOFF PASS ntff_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ntff_top: 32 passed; not applicable: frozen, rebuilt
+
+and `make handoff HANDOFF_RUN=r37` built the hand-off of both levels on a clean tree (Integration notes,
+Release 2.2). The digests of both levels' final DEFs are in `flow/release.sha1`, copied from the run's
+`make start-digests`. Run r36, the whole run of 227d0c5 before the feedthrough's and the tree's changes,
+failed the top's clock slew check; its record is in the same file.
 
 Release 2.1 was built from commit 4c55976 and is recorded in commit eb7874f; the commit after it only
 names that commit here. It comes from run r35: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a clean clone of 4c55976
@@ -75,8 +95,9 @@ clone, at that commit, `make release-part` and `make release-top` ended:
     SIGNOFF PASS ntff_top: 32 passed; not applicable: frozen, rebuilt
 
 and `make handoff HANDOFF_RUN=r35` built the hand-off of both levels on a clean tree (Integration notes,
-Release 2.1). The digests of both levels' final DEFs are in `flow/release.sha1`, copied from the run's
-`make start-digests`.
+Release 2.1). The digests of both levels' final DEFs, copied from the run's `make start-digests`, were in
+`flow/release.sha1` at eb7874f (99596fbb for the partition, 714b9939 for the top). Its `make flat-sta`
+failure on two partition budgets is fixed in release 2.2.
 
 Release 2.0 was built from commit 6707aaa and is recorded in commit 9f959fb; the commit after it only
 names that commit here. It comes from run r34: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
@@ -101,7 +122,9 @@ signs off the patched levels. No whole run has yet started from 9452d10 alone, s
 moved there from 7adc07e during release 1.0's partition ECO stage. Main no longer holds release 1.1's
 patch flow (`eco/`), the patched levels' configurations or their targets; those commits do. For
 release 2.0 it is commit 6707aaa (`make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6`, as in run
-r34), and for release 2.1 commit 4c55976 (the same command, as in run r35); `make start-check` then
+r34), for release 2.1 commit 4c55976 (the same command, as in run r35), and for release 2.2 commit
+c216f33 (the same command, as in run r37; no whole run has yet started from c216f33 alone, since run
+r37's clone moved there from 58761a5 before the top's stages began); `make start-check` then
 compares the rebuilt final DEFs with that commit's `flow/release.sha1`.
 
 Release 1.1 was built from commit 9452d10 and is recorded in commit 754b2de; the commit after it only
@@ -136,35 +159,35 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 ## Targets and results
 
-The figures are those of release 2.1, the latest release that is signed off. They come from run r35,
+The figures are those of release 2.2, the latest release that is signed off. They come from run r37,
 its whole run; rows that name an earlier run were measured there, on an outline that has not changed
-since. `runs/r35_spare_move.rst` compares them with releases 1.1 (run r30) and 2.0 (run r34).
+since. `runs/r37_scan_budgets.rst` compares them with releases 1.1 (run r30) and 2.1 (run r35).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r35 at both levels |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r37 at both levels |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r35) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r35 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r35 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r37) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r37 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,304 synthesized cells | r37 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19; 51.9% in r34 with the spare groups |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r35 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r37 |
 | Channels between partitions | 40 um | 20.16 um | r30 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.168 ns (slow), hold +0.034 ns (fast) | r35 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.526 ns, slow) | r35 |
-| Partition clock slew, typical corner | 150 ps | 98.9 ps worst of 4,183 clock pins | r35 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.475 ns (slow), hold +0.057 ns (fast) | r35 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.474 ns, slow); clock slew 145.0 ps against 150 ps (typical) | r35 |
-| Top routing | clean | clean | r35 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.475 ns (func, slow), hold +0.034 ns (fast); two budgets not kept at `u_part1`: `ft_rsp_data` 3.037 ns against 3.100 ns and `ft_scan_out` 7.844 ns against 7.850 ns (func and bist, slow), `make flat-sta` fails | r35, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.026%, top 0.35% fed at its TopMetal2 pins | r35 |
-| Current density, LEF DC limits | 100% | partition worst 13.3%, top worst 25.7% of the limit (Metal1) | r35, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains of 697 or 698, top 5 of 991 or 992 and 1 of 90; all 30 chains shift in `make scan-sim` on the final netlists | r35 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.031 ns slow, 0.082 ns fast | r35, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r35 |
-| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r35 |
-| Spare groups | none in a gcell over 90% of its tracks | none of 73 at the top (worst 54.4%) and none of 82 in the partition (worst 80.9%), `make spare-check` passes | r35 |
-| Partition gcells over 90% at the final global route | at most 282 (half of release 1.0's) | 271 | r35 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.189 ns (slow), hold +0.031 ns (fast) | r37 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.524 ns, slow) | r37 |
+| Partition clock slew, typical corner | 150 ps | 73.1 ps worst of 4,183 clock pins | r37 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.508 ns (slow), hold +0.055 ns (fast) | r37 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.484 ns, slow); clock slew 37.7 ps against 150 ps (typical) | r37 |
+| Top routing | clean | clean | r37 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.508 ns (func, slow), hold +0.031 ns (fast); every partition budget kept at all four copies, `make flat-sta` passes | r37, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.027%, top 0.31% fed at its TopMetal2 pins | r37 |
+| Current density, LEF DC limits | 100% | partition worst 14.1%, top worst 24.2% of the limit (Metal1) | r37, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains of 697 or 698, top 5 of 991 or 992 and 1 of 90; all 30 chains shift in `make scan-sim` on the final netlists | r37 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.046 ns slow, 0.077 ns fast | r37, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r37 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r37 |
+| Spare groups | none in a gcell over 90% of its tracks | none of 73 at the top (worst 51.3%) and none of 82 in the partition (worst 80.9%), `make spare-check` passes | r37 |
+| Partition gcells over 90% at the final global route | at most 282 (half of release 1.0's) | 264 | r37 |
 
 ## Layout of the repository
 
@@ -175,7 +198,7 @@ since. `runs/r35_spare_move.rst` compares them with releases 1.1 (run r30) and 2
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
-| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of release 2.1's final DEFs (`flow/release.sha1`, written by `make start-digests` in run r35) |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of release 2.2's final DEFs (`flow/release.sha1`, written by `make start-digests` in run r37) |
 | `scripts/` | floorplan generators, floorplan and spare checks, latency script, layout picture, wire-value fit, clock pad choice |
 | `signoff/` | sign-off configurations of both levels (`NAME.toml`, with their macros, modes and budgets in `NAME.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
@@ -221,7 +244,7 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
 | `make split-nets`, `make split-nets-bad` | the nets that sign-off's extraction splits, which must all be spare tie nets (runs r31 and r32 failed the partition's `parasitics` check on such nets; the ECO stages now bridge them, and in runs r33 to r35 none was left), and the check failing on a split ordinary net |
 | `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
-| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, release 2.1's from run r35), and the check failing on a DEF with one cell moved |
+| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, release 2.2's from run r37), and the check failing on a DEF with one cell moved |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -238,35 +261,31 @@ machine; CI starts with an empty one.
   (`make top-drc-area`, which `make top-drc-area-bad` shows failing on sign-off's copy), and the
   partition's own DRC, which runs the extra set on the same GDS with its vias, passes. The main rule
   set runs in full at the top and passes.
-- `make flat-sta` fails in run r35, release 2.1's whole run, on two partition budgets at `u_part1`, in
-  the functional and BIST modes at the slow corner: the top's side of `ft_rsp_data` leaves the
-  partition 3.037 ns where its budget is 3.100 ns, and that of `ft_scan_out` 7.844 ns against 7.850 ns.
-  Flat setup (+0.475 ns) and hold (+0.034 ns) are met, and the worst `ft_rsp_data` path, through the
-  readout's select tree to `rd_data[63]`, has +1.49 ns of flat slack. The top's flow times the
-  partitions by their Liberty views, whose output arcs carry the partition's actual delays rather than
-  its budgets, so nothing holds the top's side of a partition output to its share; in run r34 the same
-  figure was 268 ps inside the budget by the layout alone. In a side run after run r35 (a change not on
-  main, kept as `runs/r35_side_top_budgets.patch`), the top rebuilt with every budgeted partition output
-  started at its budget in the flow's constraints passed sign-off with setup +0.612 ns, and
-  `ft_rsp_data` came 555 ps inside its budget; `ft_scan_out` still missed by 7 ps, on a path whose top
-  side is a bare wire and whose time goes into a 1.06 ns hold delay cell at the neighbouring copy's
-  `scan_in`. The change needs a new top layout and a look at the scan feedthrough's budgets; the run
-  record gives both side runs.
+- Release 2.1's `make flat-sta` failure (run r35: `ft_rsp_data` 63 ps and `ft_scan_out` 6 ps over
+  their budgets at `u_part1`) is fixed in release 2.2. The scan budgets of two neighbouring copies now
+  fit together, with 0.1 ns between an output's and the input that it feeds, and the top's flow times
+  every budgeted partition pin against its budget (Specification, Clocks and modes). In run r37 every
+  budget holds at all four copies. The partition's scan budgets changed in func and bist mode, so an
+  integrator takes its budget files again (Integration notes, Release 2.2).
+- The top's clock check failed in run r36 (166.2 ps of slew at typical against 150 ps) on a register
+  that the tree builder left straight on a last branch net, 320 um from its buffer; run r35's worst
+  pin (145.0 ps) hung on such a net too. Those registers now move onto leaf buffers once the tree is
+  built, and run r37's worst top clock pin is at 37.7 ps. The partition's tree has the same habit: read with
+  the same step on run r37's final partition, 17 registers sit on its last branch nets, up to 175 um from
+  their branch buffer, and its worst clock pin is at 73.1 ps. The step runs at the top only.
 - Release 2.0's `make spare-check` failure (three partition groups in gcells over 90% in run r34) is
   fixed in release 2.1: a route after the global placement foretold the final demand poorly
   (correlation 0.91 gcell by gcell, against 0.98 for a route after the tree), so the partition's groups
   now move off crowded gcells once the tree is built and again at the end of global route. The
   partition's gcells over 90% rose from 263 to 271, inside the bar of 282.
-- Against release 1.1, run r35 lost 40 ps of the partition's setup (+0.168 ns, the scan return
-  feedthrough `ret_scan_in[4]` to `ret_scan_out[4]`, a port-to-port chain of four buffers), 31 ps of the
-  top's hold (+0.057 ns, the face averager's write data into a row buffer, left at the ECO stage's
-  0.05 ns hold margin) and 34 ps of the top's slew (0.474 ns). Clock slew rose to 98.9 ps in the
-  partition and 145.0 ps at the top, against the limit of 150 ps: at both levels the worst pin hangs on
-  a mid-level net of the tree that drives flops over 200 to 400 um, where the tree builder's clustering
-  put it. It kept the partition's hold and slew and the top's setup (+0.475 ns) and flat timing. The run
-  record gives each cause as far as it was traced.
+- Against release 1.1, run r37 lost 19 ps of the partition's setup (+0.189 ns, the scan return
+  feedthrough `ret_scan_in[3]` to `ret_scan_out[3]`, a port-to-port chain of buffers, as in run r35),
+  33 ps of the top's hold (+0.055 ns, the BIST read address into a row buffer, left at the ECO stage's
+  0.05 ns hold margin) and 44 ps of the top's slew margin (0.484 ns against the 0.595 ns limit, at a row
+  buffer's `B_WEN`). It kept or bettered the partition's hold and slew, the top's setup (+0.508 ns) and
+  flat timing (+0.508 / +0.031 ns). The run record gives each cause as far as it was traced.
 - The ECO stage's last incremental global route (`flow/common/eco.tcl`, the round after the extracted
-  repair) names no congestion report, and in runs r34 and r35 OpenROAD wrote a congestion report into
+  repair) names no congestion report, and in runs r34, r35 and r37 OpenROAD wrote a congestion report into
   the clone's root under a garbled file name. The file was moved out of the tree before the hand-off;
   the stage's results are not affected. It is not fixed.
 - Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.

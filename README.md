@@ -65,9 +65,9 @@ adds a row.
 | 1.1 | 9452d10 | 754b2de | A core reset may come at any cycle of a March test; metal-only ECO on 1.0's layout, six flops' reset pins tied high, no cell added, removed, resized or moved | SIGNOFF PASS, run r30 (`--release`, 30 passed) | SIGNOFF PASS, run r30 (`--release`, 32 passed) |
 | 2.0 | 6707aaa | 9f959fb | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
 | 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
-| 2.2 | c216f33 | RECORDS | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
+| 2.2 | c216f33 | dcd48be | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
 
-Release 2.2 was built from commit c216f33 and is recorded in commit RECORDS; the commit after it only
+Release 2.2 was built from commit c216f33 and is recorded in commit dcd48be; the commit after it only
 names that commit here. It comes from run r37: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on a
 clean clone beside the locked limits, 137 minutes (`runs/r37_scan_budgets.rst`). The clone started at
 58761a5 and was fast-forwarded to c216f33 during the partition's stages, before the top's synthesis; the

@@ -561,9 +561,12 @@ Resets
 ``rst_n`` at the top and one in each partition, and one for ``presetn`` at the APB side of the bridge.
 The APB side also keeps its own copy of ``rst_n``, synchronized to ``pclk`` and asserted asynchronously.
 That copy passes two more ``pclk`` flops before it reaches any register of the APB side, and while it is
-low there every access is answered with ``apb_slverr``. Every flop but the bridge's core-side response
+low there every access is answered with ``apb_slverr``. Every flop but the bridge's request and response
 words and the SRAM wrappers' BIST selects has an asynchronous reset, so assertion clears every pipeline
-and FIFO at once. In ``test_mode`` the synchronizers are bypassed and the tester drives the resets
+and FIFO at once. The request words (``req_addr``, ``req_write``, ``req_wdata``) are loaded with each
+request and hold until the next one, because the core side can still take them for two ``clk`` cycles
+after ``presetn`` has raised ``req_n``. The response words hold through a core reset for the same reason
+(below). In ``test_mode`` the synchronizers are bypassed and the tester drives the resets
 directly.
 
 The core reset drops every SRAM enable at whatever point of the cycle it comes. Each wrapper's BIST
@@ -823,7 +826,7 @@ Design for test
 ---------------
 
 Every flop is a scan flop with asynchronous reset from the floorplan on (``sg13g2_sdfrbpq_1`` and
-``sg13g2_sdfrbp_1``), with the reset pin tied high on the 18 BIST selects. Chains stay within one clock domain and hold about 1,000 flops or fewer, which
+``sg13g2_sdfrbp_1``), with the reset pin tied high on the flops that have no reset (Resets): the 18 BIST selects and the bridge's 43 request and 33 response bits. Chains stay within one clock domain and hold about 1,000 flops or fewer, which
 load in 40 us at 25 MHz. ``flow/common/scan_stitch.tcl`` stitches them after global placement, at both
 levels, before the repairs, so that the resizer buffers ``scan_en`` and the chain wires like any other
 net. It cuts each domain's flops into bands across the edge that holds the scan pins, one band a

@@ -133,13 +133,11 @@ module ntff_apb_bridge (
     end
   end
 
-  // request data, held while req_n is low
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      req_addr <= '0;
-      req_write <= 1'b0;
-      req_wdata <= '0;
-    end else if (apb_state == APB_IDLE && apb_sel && core_ready) begin
+  // Request words, held while req_n is low. They have no reset, because an APB reset raises req_n
+  // at once while the core side may still see it low for two clk cycles and take these words. They
+  // are loaded with every request, so their start value is never read.
+  always_ff @(posedge pclk) begin
+    if (apb_state == APB_IDLE && apb_sel && core_ready) begin
       req_addr <= apb_addr;
       req_write <= apb_write;
       req_wdata <= apb_wdata;

@@ -36,7 +36,7 @@ reason = "four-phase handshake of the APB bridge, one two-flop synchronizer each
 scheme = "qualified"
 from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write"]
 to = ["u_apb_bridge.bus_addr", "u_apb_bridge.bus_wdata", "u_apb_bridge.bus_write"]
-reason = "request words held by the pclk side until ack_n returns; clk loads them after the synchronized req_n"
+reason = "request words loaded by the pclk side with each request and never reset, so they hold until the next request, through an APB reset too; clk loads them after the synchronized req_n"
 
 [[crossing]]
 scheme = "qualified"

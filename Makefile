@@ -4,10 +4,10 @@ ROOT := $(abspath .)
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: help ci test model bench mutants latency xprop markers bench-bounds scan-sim pictures clean
+.PHONY: help ci test model bench mutants latency xprop bridge markers bench-bounds scan-sim pictures clean
 
 help:
-	@echo "targets: ci test model bench mutants latency part-place part-check-floorplan part-early"
+	@echo "targets: ci test model bench mutants latency xprop bridge part-place part-check-floorplan part-early"
 	@echo "         top-part-views top-place top-check-floorplan top-early pictures"
 	@echo "         signoff release-part release-top spare-check pin-check start-check start-digests"
 
@@ -27,9 +27,9 @@ mutants:
 	signoff run signoff/ntff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(JOBS)
 
 # What CI runs on every landing: model tests, the testbench with coverage and mutants, the four-state
-# reset check, both levels placed with their early constraint checks, and the floorplan checks with
-# their planted faults.
-ci: test mutants xprop markers bench-bounds part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-check-floorplan top-check-floorplan-bad top-early
+# reset check, the bridge's APB reset check, both levels placed with their early constraint checks,
+# and the floorplan checks with their planted faults.
+ci: test mutants xprop bridge markers bench-bounds part-place part-check-floorplan part-check-floorplan-bad part-early top-part-views top-place top-check-floorplan top-check-floorplan-bad top-early
 
 latency:
 	bash scripts/latency.sh
@@ -39,6 +39,12 @@ xprop:
 	bash scripts/xprop.sh
 	! bash scripts/xprop.sh --fault tests/cases/apb_ready_without_reset.patch > build/xprop_fault.log 2>&1
 	grep -q "XPROP FAIL" build/xprop_fault.log
+
+# APB reset against a write in flight at the bridge, and the same with the request words reset by presetn
+bridge:
+	bash scripts/bridge_sim.sh
+	! bash scripts/bridge_sim.sh --fault tests/cases/apb_request_reset.patch > build/bridge_fault.log 2>&1
+	grep -q "^FAIL: case" build/bridge_fault.log
 
 # scan shift through every chain of the latest layout netlists, and once through a cut chain
 scan-sim:

@@ -230,6 +230,7 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make part-check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets on the placed partition, and the top's outline, macro sites, pin groups and Metal1 rails |
 | `make bench-bounds` | the bench's step and readout limits, each failing once on a lowered limit |
 | `make xprop`, `make markers` | four-state reset check in Icarus, step-marker spacing at every partition |
+| `make bridge` | APB reset at every nanosecond around a write in flight, at the bridge's ports in Icarus, and the check failing on request words that `presetn` clears |
 | `make part-final`, `make part-eco` | the partition to GDS, and the ECO stage on its routed database |
 | `make top-final`, `make top-eco` | the top to GDS, and the ECO stage on its routed database, with clock pads chosen from its own skew |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDCs, the partition's budgets per corner, pin tables and a manifest of both levels (`PART_VARIANT=base` for a partition without its ECO stage) |

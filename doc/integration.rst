@@ -396,7 +396,7 @@ Memory BIST
 
 For memory BIST, ``mbist_en`` is set while the block is idle and held. A high level on ``mbist_start``
 for at least one ``clk`` cycle, no sooner than 8 cycles after ``mbist_en`` rises, then runs a March C-
-test of all 18 SRAMs. It takes 6,156 cycles (about 62 us) in sign-off's bench of run r29, and
+test of all 18 SRAMs. It takes about 62 us (Interface, Test ports gives the cycle count), and
 ``mbist_fail`` is valid once ``mbist_done`` is high. The test destroys the SRAM contents. The APB port
 works as usual during BIST, and the face and readout ports are idle.
 

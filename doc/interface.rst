@@ -35,8 +35,9 @@ left reset.
 
 The core reset reaches the APB side through two ``pclk`` flops, as does the core's answer to an access,
 so the APB side acts on the reset from the third rising edge of ``pclk`` after ``rst_n`` falls. From then
-on, an APB access made while the core is in reset completes at once with ``apb_slverr`` and
-``apb_rdata`` of zero. An access in progress when the core reset starts ends in one of three ways:
+on, an APB access made while the core is in reset completes in its access phase, with no wait state
+(back to back too), with ``apb_slverr`` and ``apb_rdata`` of zero. An access in progress when the core
+reset starts ends in one of three ways:
 
 - If ``apb_ready`` was already high, the access keeps its response.
 - If the core had answered the access before the reset, it completes with its normal response, and
@@ -52,6 +53,10 @@ cleared it.
 
 After ``rst_n`` rises, the APB side refuses accesses with ``apb_slverr`` and ``apb_rdata`` of zero
 until it has seen the core leave reset, at most 6 ``pclk`` cycles (120 ns).
+
+When ``presetn`` rises while ``rst_n`` is low, no access completes before the seventh rising edge of
+``pclk`` after ``presetn`` rises. While the core is still in reset, the access then ends with
+``apb_slverr`` and ``apb_rdata`` of zero.
 
 An APB reset (``presetn`` alone) clears only the APB side of the bridge. The core keeps running and its
 registers keep their values. An access that the core side had already started is finished there (a write
@@ -94,11 +99,13 @@ Each time step the field-update array sends the six faces of the box, in any ord
 once. A face of ``C`` columns and ``R`` rows of samples (``GEOM`` register of that face) is sent row by
 row, ``C`` beats a row, ``C x R`` beats in all, the first with ``fs_sof`` high. ``fs_ready`` is high only
 while a run is in progress and the block can take the beat. It may fall at any time, for example while
-the point FIFO is full.
+the point FIFO is full. ``fs_valid`` may fall before its beat is taken.
 
 A beat with ``fs_sof`` while a face is still open, or a beat without ``fs_sof`` while no face is open,
 sets ``ERROR.FRAMING``. In the first case the open face is abandoned and the new one starts; in the
-second the beat is dropped. A face numbered 6 or 7 sets ``ERROR.FRAMING`` once, on its first beat, and its
+second the beat is dropped. The abandoned face does not count as one of the step's six faces. The points
+that it has already given are issued with its own ``BASE`` and ``MAP``, and a last odd point is issued as
+a pair of one. A face numbered 6 or 7 sets ``ERROR.FRAMING`` once, on its first beat, and its
 other beats are dropped without further errors until the next beat with ``fs_sof``. Such beats do not
 count as taken for ``STOP``.
 
@@ -186,16 +193,21 @@ the same pipeline slot, with ``rd_req_ready`` low meanwhile. Exactly 16 requests
 
 ``rd_req_ready`` is also low during a clear sweep, in memory BIST mode and in and just after a core reset.
 
+Once ``rd_valid`` is high, it stays high, with ``rd_data`` and ``rd_addr`` unchanged, until the response is
+taken. ``rd_req_valid`` may fall before its request is taken.
+
 APB port
 --------
 
 APB3 on ``pclk``: ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]`` (byte address, word
 aligned; bits [1:0] are ignored), ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
 ``apb_slverr``. The bridge starts an access in its setup phase and raises ``apb_ready`` no earlier than
-the access phase, so ``apb_enable`` is not read. Every register lives in the ``clk`` domain, so every access has wait states: about 2
-``pclk`` and 3 ``clk`` cycles. ``apb_slverr`` marks a refused access: a write that is refused leaves
-every register as it was. A read of an unmapped address, or of a write-only register, returns zero; a
-write to an unmapped address, or to a read-only register, is refused. A write to ``CTRL`` within
+the access phase, so ``apb_enable`` is not read. Every register lives in the ``clk`` domain, so every
+access has wait states. An access that follows three or more idle cycles completes at the fifth rising
+edge of ``pclk`` after its setup edge, and one that follows two idle cycles at the sixth. ``apb_slverr`` marks a refused access: a write that is
+refused leaves every register as it was, but for the ``ERROR`` bit that a refused ``START`` or ``ARM``
+sets. A read of an unmapped address, or of a write-only register, returns zero without ``apb_slverr``.
+A write to an unmapped address, or to a read-only register, is refused. A write to ``CTRL`` within
 100 ``clk`` cycles of a write to ``GEOM``, ``BASE`` or ``NFREQ_ACT`` can take up to 100 more ``clk``
 cycles, because the start range check is recomputed serially after such a write.
 
@@ -206,8 +218,9 @@ effect of every transfer completed before it, so a read right after a write to t
 returns the new value, and a refused write changes nothing for the transfers after it. The address,
 direction and write data are taken in the setup phase and must stay as they are until ``apb_ready`` is
 high, as APB3 requires. The bridge takes a new transfer only once the handshake of the previous one has
-returned to idle, so a transfer that follows back to back has the same wait states as one that follows
-idle cycles.
+returned to idle, so one that follows a single idle cycle completes at the seventh edge, and one that
+follows back to back at the eighth. An ``ARM`` takes one ``pclk`` cycle more. Where the two clocks'
+edges meet, a synchronizer can take a cycle more, so any of these can come one edge later.
 
 Registers
 ---------
@@ -241,7 +254,8 @@ Registers
      - ``STEP``
      - RO
      - 0
-     - Steps completed since the last start.
+     - Steps completed since the last start. A step counts when its step marker is sent, 13 cycles
+       before ``IRQ_STATUS.STEP_DONE`` is set.
    * - 0x010
      - ``ERROR``
      - RW1C
@@ -328,7 +342,8 @@ Write rules. ``NFREQ_ACT``, ``SCALE``, ``GEOM``, ``BASE``, ``MAP`` and ``STEP_*`
 ``RUNNING`` and ``SWEEP`` are both low; a write at another time is refused. A ``NFREQ_ACT`` outside 1 to
 ``NFREQ``, a ``GEOM`` field outside 2 to 256, and a ``MAP`` whose eight fields are not a permutation of
 the banks 0 to 7 are refused. ``STEP_*`` and ``SEED_*`` of a frequency ``k >= NFREQ`` are refused.
-``SEED_*`` writes are refused while ``ARMED`` is high. Bits above a field's width are ignored.
+``SEED_*`` writes are refused while ``ARMED`` is high. Bits above a field are ignored on writes and read
+as zero.
 
 Commands. A write to ``CTRL`` with more than one of bits [3:0] set is refused. One with none of them set
 is taken and does nothing. Bits [15:4] are ignored, and so are bits [31:16] of every command but
@@ -352,7 +367,7 @@ is taken and does nothing. Bits [15:4] are ignored, and so are bits [31:16] of e
 - ``CLEAR``, taken only while ``RUNNING`` and ``SWEEP`` are low. It waits until every readout already
   taken has read its sum (the responses may still wait in the response FIFO), then sets every sum of
   every bank to zero in 1,024 cycles, with ``SWEEP`` high. Overflow flags are not changed. In memory BIST mode
-  a ``CLEAR`` is taken but changes no sum.
+  a ``CLEAR`` is taken but changes no sum, and ``SWEEP`` is high for its 1,024 cycles as usual.
 - ``ARM``, with ``SEED_STEP = n``. While ``RUNNING`` is low it is taken only for ``n = 0``, the seeds
   of a start, and replaces any ``n`` armed before. While ``RUNNING`` is high it is refused while
   ``ARMED`` is high, and otherwise taken only if the step marker that ends step ``n x 1024 - 1`` has not
@@ -360,7 +375,9 @@ is taken and does nothing. Bits [15:4] are ignored, and so are bits [31:16] of e
   issued, a few cycles before its step done, and an ``ARM`` taken in the same cycle as the marker is
   late. A late ``ARM`` is refused and sets ``ERROR.ARM_LATE``, and the seeds stay unarmed and writable,
   so the host can write the seeds of a later reseed and arm them for it. A taken ``ARM`` sets ``ARMED``
-  and records ``n``. The other refusals set no error bit.
+  and records ``n``.
+
+Refusals other than those above set no error bit.
 
 A step marker, and the load of a start, goes at least ``8 x NFREQ + 8`` cycles after the previous
 one, and the next step's updates wait behind it with ``fs_ready`` low, so a step takes at least that
@@ -381,7 +398,9 @@ H seeds are those of the time half a step later than E, so both rotate by the sa
 
 Interrupt. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``STEP_DONE`` is set when
 the last update of a step has been written, ``OVERFLOW`` when a bank's overflow flag goes from 0 to 1,
-``ERROR`` when any ``ERROR`` bit goes from 0 to 1.
+``ERROR`` when any ``ERROR`` bit goes from 0 to 1. An event in the cycle of a W1C of its bit wins, and
+the bit stays set. For ``ERROR`` and ``OVERFLOW`` that is no change from 0 to 1, so ``IRQ_STATUS`` is
+not set again.
 
 Arithmetic
 ----------
@@ -426,9 +445,8 @@ Ordering where requests meet
    * - Read and clear and update of one sum
      - As a readout, and the updates after it add to zero. No update is lost or counted twice.
    * - Clear sweep and readout
-     - Readouts taken before ``CLEAR`` are answered first, with the old sums. ``rd_req_ready`` is low
-       from the cycle after ``CLEAR`` is taken until the sweep ends, so no readout is taken in
-       between.
+     - Readouts taken before the ``CLEAR``'s access completes are answered first, with the old sums,
+       and ``rd_req_ready`` is low from then until the sweep ends.
    * - Seed writes and reseed
      - A reseed uses the armed seeds of every frequency at once. Seeds cannot change while armed, so
        a reseed never mixes old and new values.
@@ -450,10 +468,12 @@ Test ports
      - Function
    * - ``test_mode``
      - in
-     - Static, high in scan modes. Opens the clock gates and bypasses reset synchronizers.
+     - Static, high in scan modes. Opens the clock gates of the top's configuration registers and
+       readout queue, and bypasses the reset synchronizers.
    * - ``scan_en``
      - in
-     - Scan shift enable.
+     - Scan shift enable. Also opens the clock gates of the partitions' phasor units, which follow
+       their functional enables in capture.
    * - ``scan_in[29:0]``, ``scan_out[29:0]``
      - in, out
      - Scan chains: 0 to 23 through the partitions (six each, ``u_part0`` first), 24 to 28 on the top's
@@ -467,10 +487,13 @@ Test ports
      - In BIST mode, a rising ``mbist_start`` held high for at least one ``clk`` cycle starts a March C-
        test of all 18 SRAMs. It is taken no sooner than 8 ``clk`` cycles after ``mbist_en`` rises, since
        the SRAM enables are held low around the change of mode, and no sooner than 8 ``clk`` cycles after
-       ``rst_n`` rises. The test takes about 6,200 cycles and destroys the SRAM contents.
+       ``rst_n`` rises. The test takes 6,159 ``clk`` cycles: ``mbist_done`` is first sampled high at the 6,159th edge after
+       the one that samples ``mbist_start`` high. It destroys the SRAM contents. Ignored outside BIST
+       mode.
    * - ``mbist_done``
      - out
-     - High once every SRAM has been tested, until the next start or until ``mbist_en`` falls.
+     - High once every SRAM has been tested, until the next start or until ``mbist_en`` falls. After a
+       start it is still sampled high at the next two edges.
    * - ``mbist_fail``
      - out
      - Valid with ``mbist_done``: high if any SRAM failed.

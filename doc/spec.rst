@@ -460,8 +460,10 @@ in run r35 it used 63 ps of the partition's budget on ``ft_rsp_data``.
 ``rdq_*`` gets one more nanosecond inside the partition because the lane's address register can be up to
 1.3 mm from the pin. The inner copy gives that nanosecond back by driving ``far_rdq_*`` within 2.6 ns.
 
-Clock gates are ``sg13g2_slgcp_1`` behind the project's wrapper, on the phasor tables, the seeds, the
-configuration registers and idle lanes. ``test_mode`` forces them open.
+Clock gates are ``sg13g2_slgcp_1`` behind the project's wrapper. Each partition's phasor unit has 51,
+on its step phasors, seeds, next and current phasors, and they take ``scan_en`` as their test enable, so
+they open in shift and follow their functional enables in capture. The gates of the top's configuration
+registers and readout queue take ``test_mode`` and stay open in every scan mode.
 
 Run r29 built the trees below, rise edge. The views are release 1.0's Liberty views, written on the
 flow's extraction from the clock pin. Sign-off's figures are the midpoints of early and late arrival at
@@ -861,14 +863,14 @@ levels' layout netlists in Verilator, with cell models built from the kit's Libe
 ``scan_out`` at the chain's length. It must fail with one chain cut.
 
 At ``NFREQ = 16`` the phasor tables grow by 11 x 252 flops and a partition chain to about 1,100 flops.
-We accept that rather than change the port count. ``test_mode`` opens every clock gate and bypasses the
-reset synchronizers.
+We accept that rather than change the port count. ``test_mode`` bypasses the reset synchronizers and opens the
+top's clock gates, and ``scan_en`` opens the phasor units' (Clocks and modes).
 
 Memory BIST runs a March C- test on all 18 macros. Each partition has an engine for its four macros, and
 a controller at the top tests the row buffers, starts the partition engines and collects their results.
 March C- has six elements. The engine reads a word on port A and writes it on port B in the same cycle,
 so each element takes one cycle a word and a bank macro takes 6 x 1,024 = 6,144 cycles plus the
-pipeline. Every macro runs at once, and ``test=bist`` measures 6,156 cycles, about 62 us at 100 MHz.
+pipeline. Every macro runs at once, so the whole test takes about 62 us at 100 MHz (Interface, Test ports).
 
 A core reset may come at any cycle of a test. It clears the engines and the controller, so the test ends
 with ``mbist_done`` and ``mbist_fail`` low, while the BIST selects stay set for as long as ``mbist_en`` is

@@ -16,16 +16,16 @@ ntff_part,timed_endpoints,35344
 ntff_part,wire_length_um,2.19863e+06
 ntff_top,bench_readout_latency,9
 ntff_top,bench_step_cycles,1019
-ntff_top,cell_area_um2,618010
+ntff_top,cell_area_um2,618152
 ntff_top,core_area_um2,1.03101e+07
 ntff_top,die_area_um2,1.03823e+07
 ntff_top,excepted_endpoints,536
 ntff_top,exceptions,15
-ntff_top,hold_slack_ns,0.054848
+ntff_top,hold_slack_ns,0.043769
 ntff_top,max_delays_ns,10
 ntff_top,period_ns,10
-ntff_top,power_mw,168.638
-ntff_top,setup_slack_ns,0.508418
-ntff_top,synth_cells,21304
-ntff_top,timed_endpoints,42911
-ntff_top,wire_length_um,2.25894e+06
+ntff_top,power_mw,168.297
+ntff_top,setup_slack_ns,0.542167
+ntff_top,synth_cells,21321
+ntff_top,timed_endpoints,42825
+ntff_top,wire_length_um,2.25712e+06

@@ -497,3 +497,21 @@ through from the requirements and the plan alone, with the figures of the last w
        own, and the worst clock pin slew estimated at global route fell from 286 ps to 43 ps. In run r37
        the top's worst clock pin slew at sign-off is 37.7 ps.
      - Sign-off's ``clocks`` check (slew at every register clock pin), and ``4_clock_sinks.rpt``
+   * - 44
+     - The APB side's request words (``req_addr``, ``req_write``, ``req_wdata``) were cleared by
+       ``presetn``, while the core side loads them at the ``clk`` edge after its synchronized ``req_n``
+       falls, up to two ``clk`` cycles after ``presetn`` has raised ``req_n``. A write of ``0xDEADBEEF``
+       to word 0x123, with ``presetn`` falling 2 or 12 ns after the synchronizer's first stage took
+       ``req_n`` low, became a read of word 0 on the core side, and the write was lost. In silicon the
+       43 flops clear at different moments, so the load could take a mix of old and cleared bits: a write
+       of ``STEP_IM[0]`` could land on ``CTRL`` and start a ``CLEAR``.
+     - Serious
+     - The request words have no reset (Specification, Resets). They are loaded with every request and
+       hold until the next, so the core side always takes the issued access. ``req_n`` itself is still
+       reset. No other crossing clears its source words with the sending side's reset: the response
+       words already had none, and the handshake bits and the core-reset copy pass synchronizers. Release
+       2.3 (run r38) is laid out with the change.
+     - ``make bridge``: 365 cases at the bridge's ports, ``presetn`` falling at every nanosecond from 10 ns
+       before the synchronizer's first stage to 109 ns after it, with three register-file response
+       delays. It fails on the RTL with the request-word reset (62 misses, a read of word 0) and passes on
+       the mended RTL.

@@ -598,3 +598,18 @@ Everything else must be taken again, as for release 2.1: the GDS, netlists, SPEF
 levels, the SDCs and the partition's budget files, from ``make handoff HANDOFF_RUN=r37``. In run r37 the
 top's setup is +0.508 ns and its hold +0.055 ns, and flat timing across both levels is +0.508 ns and
 +0.031 ns. The spare groups and scan chains are as in release 2.0.
+
+Release 2.3
+-----------
+
+Release 2.3 changes one thing in the RTL: the APB bridge's request words take no reset, so an APB reset
+during a write no longer changes the access that the core side is loading (Specification, Resets). It
+is a new layout of the top, built from a clean checkout in run r38 and signed off at both levels with
+every own check passing. The partition's RTL and flow did not change, and its final DEF is byte-equal to
+release 2.2's (``flow/release.sha1``), so the partition's views are release 2.2's. Outline, pins and pin
+order of both levels are release 1.1's (``make pin-check`` passed on run r38's final databases).
+
+The top's GDS, netlist, SPEF, Liberty and SDCs must be taken again, from ``make handoff HANDOFF_RUN=r38``.
+In run r38 the top's setup is +0.542 ns and its hold +0.044 ns, and flat timing across both levels is
++0.542 ns and +0.031 ns with every partition budget kept. The 43 request flops are scan flops with their
+reset pins tied high, like the response words. The spare groups and scan chains are as in release 2.0.

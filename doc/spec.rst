@@ -1241,6 +1241,10 @@ What is weak or missing:
   FIFO of two, and leaves out resets, the APB bridge and overflow. The lane model has two indices and
   sums from -1 to 1, and leaves out the phasor, multiply and scale stages, the product clamp and the
   second SRAM of the pair.
+- ``test=reset_apb`` allows a write cut by ``presetn`` to be lost, and a stray read changes nothing
+  that the bench sees, so it passed while the bridge cleared its request words under the core side's
+  load. ``make bridge`` checks that case at the bridge's ports alone, in Icarus, with ``presetn`` falling
+  at every nanosecond around a write in flight, and fails on the RTL with that reset.
 - The scan shift simulation has run on the final netlists of both levels (run r29, 30 chains).
   The four-state reset check runs on the RTL only.
 - Flat timing across the levels (``make flat-sta``, run r29) is met in every mode at the slow

@@ -436,6 +436,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 618,010
+   * - r38
+     - ``ntff_part``, release 2.3: the APB bridge's request words without a reset, ``make signoff`` from a clean clone (commit 1f04c24); final DEF byte-equal to run r37's; record in ``r38_apb_request_words.rst``
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.189 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 632,362
+   * - r38
+     - ``ntff_top`` of the same run; every own check passed
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.542 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 618,152
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

@@ -71,9 +71,9 @@ adds a row.
 | 2.0 | 6707aaa | 9f959fb | New base layout of both levels on 1.1's RTL, with spare cell groups at both levels; outline, pins and pin order unchanged | SIGNOFF PASS, run r34 (`--release`, 30 passed) | SIGNOFF PASS, run r34 (`--release`, 32 passed) |
 | 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
 | 2.2 | c216f33 | dcd48be | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
-| 2.3 | 1f04c24 | RECORDS | The APB bridge's request words without a reset, so that an APB reset cannot change an access that the core side is loading; new layout of the top, the partition's layout byte-equal to 2.2's; outline, pins and pin order unchanged | SIGNOFF PASS, run r38 (`--release`, 30 passed) | SIGNOFF PASS, run r38 (`--release`, 32 passed) |
+| 2.3 | 1f04c24 | d9ad961 | The APB bridge's request words without a reset, so that an APB reset cannot change an access that the core side is loading; new layout of the top, the partition's layout byte-equal to 2.2's; outline, pins and pin order unchanged | SIGNOFF PASS, run r38 (`--release`, 30 passed) | SIGNOFF PASS, run r38 (`--release`, 32 passed) |
 
-Release 2.3 was built from commit 1f04c24 and is recorded in commit RECORDS; the commit after it only
+Release 2.3 was built from commit 1f04c24 and is recorded in commit d9ad961; the commit after it only
 names that commit here. It comes from run r38: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
 a clean clone of 1f04c24 beside the locked limits, 132 minutes, on a build machine with an empty build
 folder (`runs/r38_apb_request_words.rst`). Both levels' sign-off runs with `--record` passed, with `lock`

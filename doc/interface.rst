@@ -220,7 +220,8 @@ direction and write data are taken in the setup phase and must stay as they are 
 high, as APB3 requires. The bridge takes a new transfer only once the handshake of the previous one has
 returned to idle, so one that follows a single idle cycle completes at the seventh edge, and one that
 follows back to back at the eighth. An ``ARM`` takes one ``pclk`` cycle more. Where the two clocks'
-edges meet, a synchronizer can take a cycle more, so any of these can come one edge later.
+edges meet, a synchronizer can take a cycle more or less, so any of these can come one edge later, and
+one that follows fewer than three idle cycles one edge earlier.
 
 Registers
 ---------

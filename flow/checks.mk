@@ -6,7 +6,7 @@ SIGNOFF_TOP = $(ROOT)/build/signoff/ntff_top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 
-.PHONY: release-part release-top top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
+.PHONY: antenna-part antenna-top antenna-check-bad release-part release-top top-drc-area top-drc-area-bad flat-sta flat-sta-bad current-density current-density-bad latency-netlist latency-netlist-bad \
   signoff signoff-part signoff-top start-digests start-check start-check-bad spare-check spare-check-bad pin-check pin-check-bad split-nets split-nets-bad
 
 # flat timing, one session for each mode and corner
@@ -94,6 +94,30 @@ top-drc-area-bad:
 	  { grep -v '^Warning' $(CHECKS_WORK)/drc_area_bad.log | tail -6; echo "top-drc-area-bad: not the five small polygons"; exit 1; }; \
 	echo "top-drc-area-bad: PASS, the five markers are too small on sign-off's copy of the GDS"
 
+# The kit's antenna rule on each level's final GDS, macros merged in, with a driver or a diode
+# counted only from the metal level that joins it to the gate (scripts/antenna_check.sh). The ECO
+# stage's check_antennas sees neither the metal nor the gates inside a macro.
+ANTENNA_WORK = $(CHECKS_WORK)/antenna
+antenna-part:
+	cd $(ROOT) && bash scripts/antenna_check.sh $(PART_FINAL)/6_final.gds ntff_part $(PART_FINAL)/6_final.odb \
+	  $(ANTENNA_WORK)/ntff_part
+
+antenna-top:
+	cd $(ROOT) && bash scripts/antenna_check.sh $(TOP_ECO)/6_final.gds ntff_top $(TOP_ECO)/6_final.odb \
+	  $(ANTENNA_WORK)/ntff_top
+
+# The check must mark the gate of tests/cases/antenna_case.py that has no diode, at its ratio of 346
+# on Metal1, and not the one beside it that a diode joins on Metal1.
+antenna-check-bad:
+	@mkdir -p $(ANTENNA_WORK)/bad; \
+	cd $(ROOT) && $(PYTHON_EXE) tests/cases/antenna_case.py $(ANTENNA_WORK)/bad/case.gds || exit 1; \
+	bash scripts/antenna_check.sh $(ANTENNA_WORK)/bad/case.gds antenna_case - $(ANTENNA_WORK)/bad/run \
+	  > $(ANTENNA_WORK)/bad/check.log 2>&1 && { echo "antenna-check-bad: the bare gate passed"; exit 1; }; \
+	grep -q '^FAIL: .* gate at (1.0, 0.5) .*: 346 on Metal1' $(ANTENNA_WORK)/bad/check.log && \
+	  grep -q '^ANTENNA FAIL: 1 gates marked' $(ANTENNA_WORK)/bad/check.log || \
+	  { cat $(ANTENNA_WORK)/bad/check.log; echo "antenna-check-bad: not the bare gate alone"; exit 1; }; \
+	echo "antenna-check-bad: PASS, the gate without a diode failed and the one with a diode passed"
+
 # sign-off runs of both levels into their own folders; only SIGNOFF PASS counts (SIGNOFF_RUN_FLAGS=--record
 # writes the figures of a rebuilt design to runs/signoff.csv; signoff takes it only without --release)
 SIGNOFF_RUN_FLAGS ?=
@@ -144,12 +168,14 @@ start-check-bad:
 # Whole sign-off from a clean build: both levels to GDS with their ECO stages, sign-off of each, and
 # the project's own checks. The list shows every step's result, and any failure fails the target. The
 # partition's sign-off runs beside the top's flow, which reads only its views; the top's sign-off,
-# whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs. A step
-# whose inputs come from a failed step is not run, and fails.
+# whose levels check reads the partition's, waits for it and runs alone at JOBS_TOP jobs. Each
+# level's strict antenna check starts as soon as its GDS is written and runs beside the later steps.
+# A step whose inputs come from a failed step is not run, and fails.
 SIGNOFF_STEPS = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests \
-  scan-sim xprop latency-netlist flat-sta current-density top-clock-skew top-drc-area part-check-floorplan \
+  antenna-part antenna-top scan-sim xprop latency-netlist flat-sta current-density top-clock-skew top-drc-area part-check-floorplan \
   top-check-floorplan spare-check pin-check split-nets
-SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests
+SIGNOFF_CHAIN = part-final part-eco top-part-views top-final top-eco signoff-part signoff-top start-digests \
+  antenna-part antenna-top
 JOBS_TOP ?= 6
 
 signoff:
@@ -164,14 +190,17 @@ signoff:
 		if grep -q "^$$before *PASS" $(CHECKS_WORK)/signoff.txt; then step "$$@"; \
 		else printf '%-22s FAIL  not run, since %s failed\n' $$1 $$before | tee -a $(CHECKS_WORK)/signoff.txt; fi; }; \
 	step part-final; after part-final part-eco; \
-	after part-eco signoff-part & \
+	after part-eco signoff-part & part_signoff=$$!; \
+	after part-eco antenna-part & \
 	after part-eco top-part-views; after top-part-views top-final; after top-final top-eco; \
-	wait; \
+	after top-eco antenna-top & \
+	wait $$part_signoff; \
 	after top-eco signoff-top JOBS=$(JOBS_TOP); \
 	after top-eco start-digests; \
 	for name in $(filter-out $(SIGNOFF_CHAIN),$(SIGNOFF_STEPS)); do \
 		step $$name; \
 	done; \
+	wait; \
 	for name in $(SIGNOFF_STEPS); do \
 		grep -q "^$$name " $(CHECKS_WORK)/signoff.txt || { echo "$$name did not run"; exit 1; }; \
 	done; \

@@ -189,6 +189,11 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
+# A buffer that the repairs put on a block's or an input port's net can take the gates away from
+# their diode, so each place without one gets one (flow/common/diodes.tcl).
+source [file join [file dirname [info script]] diodes.tcl]
+ntff_diodes eco_diode
+
 # Only new and resized cells move: the others are locked while they are legalized, so that
 # few routed nets lose their wires.
 proc eco_legalize {} {
@@ -294,6 +299,7 @@ if {[info exists ::env(ECO_EXTRACTED_ROUND)] && $::env(ECO_EXTRACTED_ROUND) == 1
   # driver alone a long resistive wire to the far loads.
   set extracted_buffers [eco_buffer_drivers both]
   puts "extracted round: buffers for drivers over a limit: $extracted_buffers"
+  incr extracted_buffers [ntff_diodes eco_diode]
   if {[info exists ::env(ECO_EXTRACTED_SLEW_NS)]} {
     set_max_transition [lindex $design_slew 1] [current_design]
   }

@@ -12,28 +12,14 @@
 #   - beside every standard-cell gate that an input port of the level drives.
 # Each diode goes to its spot, and the caller's legalization moves it to the nearest free sites. Where
 # the cells are dense, as by the partition's response inputs and its west SRAM's pins, that can be
-# over 100 um away. ntff_diodes adds only the diodes that are missing: a place counts as served by a
-# diode on the same net within reach_um of it, so that the procedure can run again after a stage that
-# buffers cells and finds the nets that a new buffer has left without a diode. It returns the number
-# of diodes added.
+# over 100 um away. ntff_diodes adds only the diodes that are missing: each place is served by one
+# diode of its own on the same net within reach_um of it, so that the procedure can run again after a
+# stage that buffers cells and finds the places that a new buffer has left without a diode. It returns
+# the number of diodes added.
 
 proc ntff_diode_tied {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc ntff_diode_near {net x y reach} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-      continue
-    }
-    lassign [$inst getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
       return 1
     }
   }
@@ -158,10 +144,28 @@ proc ntff_diodes {prefix {reach_um 150}} {
     }
   }
 
+  # Each place is matched with the nearest diode of its net within reach that no other place has
+  # taken, in the order found; a place left without one gets a new diode.
+  set taken [dict create]
   set serial 0
   foreach spot $spots {
     lassign $spot net x y kind
-    if {[ntff_diode_near $net $x $y $reach]} {
+    set nearest ""
+    set best ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $taken [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < $best)} {
+        set best $distance
+        set nearest [$inst getName]
+      }
+    }
+    if {$nearest ne ""} {
+      dict set taken $nearest 1
       continue
     }
     while {[$block findInst ${prefix}_$serial] ne "NULL"} {
@@ -171,6 +175,7 @@ proc ntff_diodes {prefix {reach_um 150}} {
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    dict set taken ${prefix}_$serial 1
     dict incr counts $kind
     incr added
   }

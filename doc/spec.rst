@@ -782,6 +782,32 @@ readout pins to the west and the APB pins to the east.
 centre width, every macro site, both pin groups within 40 um of the middle and no Metal1 rail over a
 partition.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The kit's antenna rule holds the metal that a gate sees, summed up the levels, to 200 times the gate's
+area unless a diode or a driver protects it. A diffusion protects a gate only from the metal level that
+joins it to the gate, since the levels below are etched before it joins them; the kit's own deck counts
+it on every level. The router's check (``check_antennas``, which sign-off runs) reads neither the metal
+nor the gates inside a macro: an SRAM input's own wire takes up to 82.4 of the 200 (41%, the largest
+``ANTENNAMAXAREACAR`` in the SRAMs' LEF), and the top sees a partition only through an abstract without
+antenna figures. Nor does a level see the wire that the level above routes to its inputs. So both levels
+put an ``sg13g2_antennanp`` diode
+
+- beside every input pin of an SRAM, and at the top of a partition, that no tie cell drives, in the
+  first row outside the macro's keep-out;
+- beside every gate that an SRAM or a partition output drives;
+- beside every gate that an input port of the level drives.
+
+Each pin or gate has a diode of its own. They go in before global route (``flow/common/diodes.tcl``)
+and are legalized with the other cells; where the cells are dense, as by the partition's response
+inputs, a diode can land over 100 um from its place. The ECO stage gives a diode to each place that its
+buffers have left without one.
+
+``make antenna-part`` and ``make antenna-top`` run the kit's antenna deck on each level's final GDS,
+with the macros merged in and rewritten so that a driver or a diode counts only from the metal that joins
+it. Every marker fails.
+
 Power
 -----
 

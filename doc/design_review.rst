@@ -515,3 +515,19 @@ through from the requirements and the plan alone, with the figures of the last w
        before the synchronizer's first stage to 109 ns after it, with three register-file response
        delays. It fails on the RTL with the request-word reset (62 misses, a read of word 0) and passes on
        the mended RTL.
+   * - 45
+     - Release 2.3's partition breaks the kit's antenna rule on six SRAM inputs once a driver or a diode
+       counts only from the metal that joins it to the gate: 12 gates inside ``g_bank[0]``'s SRAMs, up to
+       a ratio of 257 on Metal4 against 200 (the antenna check below, on a side rebuild of release 2.3's
+       partition whose final DEF is byte-equal to it; run r39's record). Sign-off's ``antenna`` check and the router's repair missed them,
+       since ``check_antennas`` reads neither the SRAM's own wire, up to 82.4 of the 200, nor its gates,
+       and counts a driver on every level. Only the first gate behind each partition input had a diode.
+     - Serious
+     - A diode beside every input pin of an SRAM or a partition, beside every gate that one of them
+       drives and beside every gate that a level's input port drives, one for each pin or gate, before
+       global route and again after the ECO stage's buffers (Specification, Floorplan, Antenna diodes).
+       In run r39 the partition has no gate over the limit. The top has one, the input of
+       ``u_regs/fanout2005`` at 200.1 on Metal4, on a net that no diode rule covers (README, open items).
+     - ``make antenna-part`` and ``make antenna-top``: the kit's antenna deck, rewritten so that a driver
+       or a diode counts only from the metal that joins it, on each level's GDS with the macros merged
+       in; ``make antenna-check-bad`` shows it failing on a gate without a diode

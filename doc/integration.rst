@@ -613,3 +613,21 @@ The top's GDS, netlist, SPEF, Liberty and SDCs must be taken again, from ``make 
 In run r38 the top's setup is +0.542 ns and its hold +0.044 ns, and flat timing across both levels is
 +0.542 ns and +0.031 ns with every partition budget kept. The 43 request flops are scan flops with their
 reset pins tied high, like the response words. The spare groups and scan chains are as in release 2.0.
+
+Release 2.4
+-----------
+
+Release 2.4 changes no RTL, outline, pin or pin order. It is a new layout of both levels, built from a
+clean checkout in run r39, with an antenna diode beside every input of an SRAM or a partition, beside
+every gate that one of them drives, and beside every gate that a level's input port drives
+(Specification, Floorplan, Antenna diodes). For the chip this means that each of the top's inputs has a
+diode beside each gate that it drives inside the top, so the chip's wire into a top input is protected
+from the level that joins it to that diode; the top's outputs are driven by its own cells, as before.
+
+Both levels' GDS, netlists, SPEF, Liberty and SDCs must be taken again, from ``make handoff
+HANDOFF_RUN=r39``. In run r39 the partition's setup is +0.151 ns and its hold +0.025 ns, the top's setup
++0.588 ns and its hold +0.038 ns, and flat timing across both levels is +0.588 ns and +0.025 ns with every
+partition budget kept. ``make pin-check`` passed on run r39's final databases. On the GDS, the kit's
+antenna rule with a driver or a diode counted only from the metal that joins it finds no gate of the
+partition over its limit and one gate of the top, at 200.1 against 200 (README, open items). The spare
+groups and scan chains are as in release 2.0.

@@ -454,6 +454,24 @@ Runs
      - 0
      - 0 (KLayout main rule set and router)
      - 618,152
+   * - r39
+     - ``ntff_part``, release 2.4: an antenna diode beside every SRAM input, every gate that an SRAM drives and every gate that an input drives, ``make signoff`` from a clean clone (commit 10f5e3b); ``make antenna-part`` finds no gate over the kit's 200, where release 2.3's partition had 12; record in ``r39_antenna_diodes.rst``
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.151 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 636,212
+   * - r39
+     - ``ntff_top`` of the same run, with diodes at the partitions' and row buffers' pins; every own check passed but ``make antenna-top`` (one gate at 200.1 against 200)
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +0.588 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0 (KLayout main rule set and router)
+     - 618,297
 
 Slack is at the slow corner with placement parasitics and hold at the fast corner, except where the
 row says sign-off.

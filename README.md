@@ -11,10 +11,10 @@ behind APB. It is built as a top level, `ntff_top`, with four copies of one hard
 
 ![ntff_top routed (run r29): the 6:1 strip with four partitions and the centre region between the inner two](runs/r29_top_final.png)
 
-Main carries release 2.3. Its RTL is release 1.1's, whose SRAM wrapper BIST select registers have no
+Main carries release 2.4. Its RTL is release 1.1's, whose SRAM wrapper BIST select registers have no
 reset, with one change: the APB bridge's request words have no reset either, so that an APB reset
 during a write cannot change the access that the core side is loading (Specification, Resets). The
-layout of releases 2.0 to 2.3 adds groups of spare cells at both levels (Specification, Spare cells)
+layout of releases 2.0 to 2.4 adds groups of spare cells at both levels (Specification, Spare cells)
 and fences the phasor unit to the middle of the partition's channel during global placement
 (Specification, Floorplan). Release 2.1 moves
 the partition's spare groups off crowded gcells once the clock tree is built and again at global route,
@@ -24,8 +24,13 @@ tables in `tests/cases`. Release 2.2 makes the partition's scan budgets fit toge
 holds the top's flow to the partition's budgets at every copy's pins, and moves the registers that the
 top's tree builder left on its last branch nets onto leaf buffers (Specification, Clocks and modes).
 Release 2.3 is a new layout of the top with that RTL change; the partition's layout is release 2.2's,
-byte for byte. It is signed off at both levels from a clean build, with every own check passing (run
-r38, section Releases).
+byte for byte. Release 2.4 is a new layout of both levels with an antenna diode beside every input of
+an SRAM or a partition, beside every gate that one of them drives and beside every gate that a level's
+input port drives (Specification, Floorplan, Antenna diodes), and the kit's antenna rule, with drivers
+and diodes counted only from the metal that joins them, checked on each level's GDS (`make
+antenna-part`, `make antenna-top`). It is signed off at both levels from a clean build (run r39, section
+Releases); every own check passed but `make antenna-top`, which marks one gate of the top's register
+block at a ratio of 200.1 against 200 (open items).
 
 Release 1.0 was signed off from a clean build. In run r29, `make signoff SIGNOFF_RUN_FLAGS=--record
 PART_CORES=6` on a clean clone of commit c7e7192 rebuilt the partition to GDS with its ECO stage, the top to GDS
@@ -42,8 +47,8 @@ finds clean in the top's GDS (see the open items).
 
 Release 1.0 was built from commit c7e7192 and is recorded in commit bcafc94 (see Releases below).
 
-`signoff/pending` is empty: release 2.3's whole run left no own check open. The section on open items
-below says what else is open.
+`signoff/pending` holds one row, for `make antenna-top` (run r39). The section on open items below says
+what else is open.
 
 The RTL is frozen at the commit that lands the scan return wires and the outline below. The partition
 outline at the freeze is 1,583.52 x 1,270.08 um (2,011,197 um2 die area), at 51.9% standard-cell
@@ -72,6 +77,25 @@ adds a row.
 | 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
 | 2.2 | c216f33 | dcd48be | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
 | 2.3 | 1f04c24 | d9ad961 | The APB bridge's request words without a reset, so that an APB reset cannot change an access that the core side is loading; new layout of the top, the partition's layout byte-equal to 2.2's; outline, pins and pin order unchanged | SIGNOFF PASS, run r38 (`--release`, 30 passed) | SIGNOFF PASS, run r38 (`--release`, 32 passed) |
+| 2.4 | 10f5e3b | RECORDS | An antenna diode beside every SRAM and partition input, beside every gate that they drive and beside every gate that a level's input drives, and the strict antenna check of both levels' GDS; new layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r39 (`--release`, 30 passed) | SIGNOFF PASS, run r39 (`--release`, 32 passed) |
+
+Release 2.4 was built from commit 10f5e3b and is recorded in commit RECORDS; the commit after it only
+names that commit here. It comes from run r39: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
+a clean clone of 10f5e3b beside the locked limits, 203 minutes, on a build machine with an empty build
+folder (`runs/r39_antenna_diodes.rst`). Both levels' sign-off runs with `--record` passed, with `lock`
+compared, and every own check passed but `make antenna-top`, which marks one gate of the top at a ratio of
+200.1 on Metal4 against 200 (open items). `make antenna-part` finds no gate of the partition over the
+limit, where release 2.3's partition has 12 gates over it on six SRAM inputs, up to 257 on Metal4. Commit 6417970 adds
+only the run's `runs/signoff.csv` to the build commit. In the same clone, at that commit, `make
+release-part` and `make release-top` ended:
+
+    SIGNOFF PASS ntff_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ntff_top: 32 passed; not applicable: frozen, rebuilt
+
+and `make handoff HANDOFF_RUN=r39` built the hand-off of both levels on a clean tree (Integration notes,
+Release 2.4). The digests of both levels' final DEFs are in `flow/release.sha1`, copied from the run's
+`make start-digests`. Commit d5693d5 (the Specification) follows the build commit and changes no design or
+flow file.
 
 Release 2.3 was built from commit 1f04c24 and is recorded in commit d9ad961; the commit after it only
 names that commit here. It comes from run r38: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
@@ -85,8 +109,8 @@ compared, and every own check passed. The partition's final DEF is byte-equal to
     SIGNOFF PASS ntff_top: 32 passed; not applicable: frozen, rebuilt
 
 and `make handoff HANDOFF_RUN=r38` built the hand-off of both levels on a clean tree (Integration notes,
-Release 2.3). The digests of both levels' final DEFs are in `flow/release.sha1`, copied from the run's
-`make start-digests`. Commits 3e1e073 (`make bridge`, the bridge's APB reset check) and b147a61 (the
+Release 2.3). The digests of both levels' final DEFs, copied from the run's `make start-digests`, were in
+`flow/release.sha1` at d9ad961 (bcd57ef5 for the partition, 91fce301 for the top). Commits 3e1e073 (`make bridge`, the bridge's APB reset check) and b147a61 (the
 Interface and Specification) follow the build commit and change no design or flow file.
 
 Release 2.2 was built from commit c216f33 and is recorded in commit dcd48be; the commit after it only
@@ -146,8 +170,9 @@ patch flow (`eco/`), the patched levels' configurations or their targets; those 
 release 2.0 it is commit 6707aaa (`make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6`, as in run
 r34), for release 2.1 commit 4c55976 (the same command, as in run r35), and for release 2.2 commit
 c216f33 (the same command, as in run r37; no whole run has yet started from c216f33 alone, since run
-r37's clone moved there from 58761a5 before the top's stages began), and for release 2.3 commit 1f04c24
-(the same command, as in run r38); `make start-check` then
+r37's clone moved there from 58761a5 before the top's stages began), for release 2.3 commit 1f04c24
+(the same command, as in run r38), and for release 2.4 commit 10f5e3b (the same command, as in run r39);
+`make start-check` then
 compares the rebuilt final DEFs with that commit's `flow/release.sha1`.
 
 Release 1.1 was built from commit 9452d10 and is recorded in commit 754b2de; the commit after it only
@@ -182,35 +207,36 @@ documents. `make handoff HANDOFF_RUN=r29` built the hand-off views of both level
 
 ## Targets and results
 
-The figures are those of release 2.3, the latest release that is signed off. They come from run r38,
+The figures are those of release 2.4, the latest release that is signed off. They come from run r39,
 its whole run; rows that name an earlier run were measured there, on an outline that has not changed
-since. `runs/r38_apb_request_words.rst` compares them with releases 1.1 (run r30) and 2.2 (run r37).
+since. `runs/r39_antenna_diodes.rst` compares them with releases 1.1 (run r30) and 2.3 (run r38).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r38 at both levels |
+| Step of the 8x8-cell box at 5 frequencies (7,680 updates) | 1,050 cycles | 1,019 cycles; the bench fails above 1,050 | testbench, test=workload; gate-level in r39 at both levels |
 | Readout latency, updates idle | 10 cycles | 9 cycles; the bench fails above 10 | testbench, every idle readout |
-| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r38) |
-| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r38 |
-| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,321 synthesized cells | r38 |
+| Update latency, crossbar issue to bank write | 12, same at every bank | 12 at all eight banks on the RTL and on the final netlists of both levels | `make latency`, `make latency-netlist` (r39) |
+| Partition cells (estimate) | 16,000 (ceiling 32,000) | 23,563 synthesized cells at NFREQ 5 (22,387 logic cells) | r39 |
+| Top cells (estimate) | 14,000 (ceiling 28,000) | 21,321 synthesized cells | r39 |
 | Partition standard-cell utilization at RTL freeze | 52% | 51.9% before the placer's repairs | r19; 51.9% in r34 with the spare groups |
-| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r38 |
+| Top outline | 6:1 strip, at most 10,450,000 um2 | 7,892.64 x 1,315.44 um, 10,382,294 um2, `make top-check-floorplan` passes | r39 |
 | Channels between partitions | 40 um | 20.16 um | r30 |
-| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.189 ns (slow), hold +0.031 ns (fast) | r38 |
-| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.524 ns, slow) | r38 |
-| Partition clock slew, typical corner | 150 ps | 73.1 ps worst of 4,183 clock pins | r38 |
-| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.542 ns (slow), hold +0.044 ns (fast) | r38 |
-| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.481 ns, slow); clock slew 36.4 ps against 150 ps (typical) | r38 |
-| Top routing | clean | clean | r38 |
-| Flat timing across both levels | slack >= 0, budgets kept | setup +0.542 ns (func, slow), hold +0.031 ns (fast); every partition budget kept at all four copies, `make flat-sta` passes | r38, `make flat-sta` |
-| Static IR drop | 1.25% partition + 1.25% top | partition 0.027%, top 0.32% fed at its TopMetal2 pins | r38 |
-| Current density, LEF DC limits | 100% | partition worst 14.1%, top worst 19.7% of the limit (Metal1) | r38, `make current-density` |
-| Scan chains | about 1,000 flops | partition 6 chains of 697 or 698, top 5 of 991 or 992 and 1 of 90; all 30 chains shift in `make scan-sim` on the final netlists | r38 |
-| Top clock skew, top against partition registers | 0.15 ns | 0.040 ns slow, 0.081 ns fast | r38, `make top-clock-skew` |
-| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r38 |
-| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r38 |
-| Spare groups | none in a gcell over 90% of its tracks | none of 73 at the top (worst 59.1%) and none of 82 in the partition (worst 80.9%), `make spare-check` passes | r38 |
-| Partition gcells over 90% at the final global route | at most 282 (half of release 1.0's) | 264 | r38 |
+| Partition setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.151 ns (slow), hold +0.025 ns (fast) | r39 |
+| Partition slew and capacitance (0.6 ns SDC, Liberty) | 0 pins over | 0 pins over at every corner (worst slew 0.522 ns, slow) | r39 |
+| Partition clock slew, typical corner | 150 ps | 76.3 ps worst of 4,183 clock pins | r39 |
+| Top setup and hold, sign-off, extracted, all modes | slack >= 0 | setup +0.588 ns (slow), hold +0.038 ns (fast) | r39 |
+| Top slew and capacitance (Liberty) | 0 pins over | 0 pins over (worst slew 0.567 ns, slow); clock slew 37.6 ps against 150 ps (typical) | r39 |
+| Top routing | clean | clean | r39 |
+| Flat timing across both levels | slack >= 0, budgets kept | setup +0.588 ns (func, slow), hold +0.025 ns (fast); every partition budget kept at all four copies, `make flat-sta` passes | r39, `make flat-sta` |
+| Static IR drop | 1.25% partition + 1.25% top | partition 0.026%, top 0.32% fed at its TopMetal2 pins | r39 |
+| Current density, LEF DC limits | 100% | partition worst 14.1%, top worst 23.5% of the limit (Metal1) | r39, `make current-density` |
+| Scan chains | about 1,000 flops | partition 6 chains of 697 or 698, top 5 of 991 or 992 and 1 of 90; all 30 chains shift in `make scan-sim` on the final netlists | r39 |
+| Top clock skew, top against partition registers | 0.15 ns | 0.032 ns slow, 0.078 ns fast | r39, `make top-clock-skew` |
+| Mutants | 85% and 70% | partition 27 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | r39 |
+| DRC and LVS | clean | both levels clean; the top without the kit's extra rule set, as at a release | r39 |
+| Antennas, the kit's rule on the GDS with a driver or a diode counted from the metal that joins it | ratio 200 | partition: no gate over; top: one gate over, 200.1 on Metal4 at `u_regs/fanout2005` (open items); sign-off's `antenna` check (`check_antennas` on the routed database) passes at both levels | r39, `make antenna-part`, `make antenna-top` |
+| Spare groups | none in a gcell over 90% of its tracks | none of 73 at the top (worst 65.3%) and none of 82 in the partition (worst 85.6%), `make spare-check` passes | r39 |
+| Partition gcells over 90% at the final global route | at most 282 (half of release 1.0's) | 262 | r39 |
 
 ## Layout of the repository
 
@@ -221,8 +247,8 @@ since. `runs/r38_apb_request_words.rst` compares them with releases 1.1 (run r30
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `tests/` | model and script tests, and the checks' planted faults |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's own) |
-| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of release 2.3's final DEFs (`flow/release.sha1`, written by `make start-digests` in run r38) |
-| `scripts/` | floorplan generators, floorplan and spare checks, latency script, layout picture, wire-value fit, clock pad choice |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, the spare-cell insertion, the own checks' make targets, and the digests of release 2.4's final DEFs (`flow/release.sha1`, written by `make start-digests` in run r39) |
+| `scripts/` | floorplan generators, floorplan, spare and antenna checks, latency script, layout picture, wire-value fit, clock pad choice |
 | `signoff/` | sign-off configurations of both levels (`NAME.toml`, with their macros, modes and budgets in `NAME.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
@@ -262,13 +288,14 @@ constraint checks, and the floorplan checks with their planted faults.
 | `make flat-sta`, `make current-density`, `make latency-netlist` | own checks across the levels on sign-off's outputs |
 | `make top-clock-skew` | clock arrival at the top's and the partitions' registers |
 | `make top-drc-area`, `make top-drc-area-bad` | each minimum-area marker of the top's DRC measured on the top's merged GDS, and the same markers failing on sign-off's black-box copy |
-| `make signoff` | both levels from a clean build to GDS with their ECO stages, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), the final DEFs' digests, and the own checks; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes the figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
+| `make antenna-part`, `make antenna-top`, `make antenna-check-bad` | the kit's antenna deck on each level's final GDS with the macros merged in, rewritten so that a driver or a diode counts only from the metal that joins it to the gate; every marked gate fails, with its ratio and instance; and the check failing on a gate without a diode (`tests/cases/antenna_case.py`) while the same gate with one passes |
+| `make signoff` | both levels from a clean build to GDS with their ECO stages, `signoff` on each (the partition's beside the top's flow, the top's at `JOBS_TOP`=6), the final DEFs' digests, and the own checks, each level's antenna check beside the later steps; no step runs after one that it depends on fails; `SIGNOFF_RUN_FLAGS=--record` writes the figures to `runs/signoff.csv`; `PART_CORES` (default 14) sets the partition's threads |
 | `make release-part`, `make release-top` | each level's sign-off with `--release`, on the figures that `runs/signoff.csv` holds, into folders of their own |
 | `make signoff-part`, `make signoff-top` | sign-off of one level (`signoff/ntff_part.toml`, `signoff/ntff_top.toml`) |
 | `make spare-check`, `make spare-check-bad` | each level's spare groups on its final database: cells, ties, open outputs, the spare flops' pins, tie fanout, the farthest register from each spare type, and global-route use under each group; and the check failing on a removed group, a loaded spare output and a tie net with 9 loads |
 | `make split-nets`, `make split-nets-bad` | the nets that sign-off's extraction splits, which must all be spare tie nets (runs r31 and r32 failed the partition's `parasitics` check on such nets; the ECO stages now bridge them, and in runs r33 to r35 none was left), and the check failing on a split ordinary net |
 | `make pin-check`, `make pin-check-bad` | each level's pins and outline against release 1.1's tables in `tests/cases`, and the check failing on one pin moved by a track |
-| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, release 2.3's from run r38), and the check failing on a DEF with one cell moved |
+| `make start-digests`, `make start-check`, `make start-check-bad` | the final DEFs' digests of a build, the same DEFs against the signed-off release's (`flow/release.sha1`, release 2.4's from run r39), and the check failing on a DEF with one cell moved |
 
 `build/` is a link to a folder outside the checkout (for example under /var/cache) on a developer's
 machine; CI starts with an empty one.
@@ -302,20 +329,38 @@ machine; CI starts with an empty one.
   (correlation 0.91 gcell by gcell, against 0.98 for a route after the tree), so the partition's groups
   now move off crowded gcells once the tree is built and again at the end of global route. The
   partition's gcells over 90% rose from 263 to 271, inside the bar of 282.
-- Against release 1.1, run r38 lost 19 ps of the partition's setup (+0.189 ns, the scan return
-  feedthrough `ret_scan_in[3]` to `ret_scan_out[3]`, a port-to-port chain of buffers, as in runs r35 and
-  r37), 44 ps of the top's hold (+0.044 ns, the face averager's write data into the upper row buffer,
-  6 ps under the ECO stage's 0.05 ns hold margin; +0.055 ns in run r37) and 41 ps of the top's slew
-  margin (0.481 ns against the 0.595 ns limit, at a row buffer's `B_WEN`). It kept or bettered the
-  partition's hold and slew, the top's setup (+0.542 ns) and flat timing (+0.542 / +0.031 ns). The
-  run records of runs r37 and r38 give each cause as far as it was traced.
+- `make antenna-top` fails in run r39 on one gate: the input of `u_regs/fanout2005`, a buffer of the
+  top's register block, at a ratio of 200.1 on Metal4 against the kit's 200 (the check lists its two
+  transistor gates and rounds the ratio to 200). Its net reaches its driver
+  (`u_regs/fanout2006`, 227 um away) only on Metal5, and 157 of the ratio is Metal3. The router's
+  antenna repair counts a driver on every level, as the kit's own deck does, so it saw nothing to mend,
+  and the diodes go only where a hardened block or a level's input is. It stays in `signoff/pending`. The
+  partition has no gate over the limit (`make antenna-part`), where release 2.3's had 12 on six SRAM
+  inputs, up to 257 on Metal4 (run r39's record).
+- Sign-off's `antenna` check runs `check_antennas` on the routed database, which reads neither the metal
+  nor the gates inside a macro and counts a driver on every level; it passed on release 2.3's partition
+  with those 12 gates over. `make antenna-part` and `make antenna-top` measure the rule on the GDS, but
+  take 12 and 46 minutes at four threads (run r39), so they run only in `make signoff`.
+- Where the cells are dense, the legalizer puts a diode far from its place: in run r39's partition up to
+  about 130 um, by the response inputs on the west edge and the west SRAMs' address pins. Such a diode
+  hangs on its net by a branch of that length. The strict check passes on both levels' SRAM inputs all
+  the same, but a diode that far does not sit where the gate's wire starts.
+- Against release 2.3 (run r38), run r39 lost 38 ps of the partition's setup (+0.151 ns, now from
+  `scan_in[1]` to a lane's response register's scan input), 6 ps of the partition's hold (+0.025 ns, a
+  lane's result into its SRAM's `B_DIN[10]`), 6 ps of the top's hold (+0.038 ns, the face averager's
+  write data into the lower row buffer's `B_DIN[5]`, 12 ps under the ECO stage's 0.05 ns hold margin) and
+  86 ps of the top's slew margin (0.567 ns against the 0.595 ns limit, at the upper row buffer's
+  `B_BIST_DIN[31]`: one `sg13g2_buf_1`, 120 um from that pin, drives four of the buffer's BIST data pins,
+  their four diodes and a buffer). It gained 46 ps of the top's setup (+0.588 ns). Only the slew was traced. Against
+  release 1.1 (run r30), the partition's setup is 57 ps and the top's hold 50 ps lower, and the top's
+  setup 176 ps higher.
 - A write cut by `presetn` is made by the core side if the core side's synchronizer took `req_n` low
   before the reset, and not made otherwise; in `make bridge` that edge is one `clk` cycle after the
   setup edge. The master cannot see which, since the completion is dropped either way, and the
   Interface (Clocks and resets) does not say that such a write may or may not take effect, as it does
   for a core reset.
 - The ECO stage's last incremental global route (`flow/common/eco.tcl`, the round after the extracted
-  repair) names no congestion report, and in runs r34, r35, r37 and r38 OpenROAD wrote a congestion report into
+  repair) names no congestion report, and in runs r34, r35, r37, r38 and r39 OpenROAD wrote a congestion report into
   the clone's root under a garbled file name. The file was moved out of the tree before the hand-off;
   the stage's results are not affected. It is not fixed.
 - Run r30's clone was moved from commit 7adc07e to 9452d10 while release 1.0's partition ECO stage ran.

@@ -77,9 +77,9 @@ adds a row.
 | 2.1 | 4c55976 | eb7874f | New base layout of both levels: spare groups on gcell edges, and the partition's groups moved off crowded gcells after the tree and at global route; RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r35 (`--release`, 30 passed) | SIGNOFF PASS, run r35 (`--release`, 32 passed) |
 | 2.2 | c216f33 | dcd48be | Partition scan budgets that fit from copy to copy (new budget files), the top's flow held to the partition's budgets, and the top's registers off the tree's last branch nets; new base layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r37 (`--release`, 30 passed) | SIGNOFF PASS, run r37 (`--release`, 32 passed) |
 | 2.3 | 1f04c24 | d9ad961 | The APB bridge's request words without a reset, so that an APB reset cannot change an access that the core side is loading; new layout of the top, the partition's layout byte-equal to 2.2's; outline, pins and pin order unchanged | SIGNOFF PASS, run r38 (`--release`, 30 passed) | SIGNOFF PASS, run r38 (`--release`, 32 passed) |
-| 2.4 | 10f5e3b | RECORDS | An antenna diode beside every SRAM and partition input, beside every gate that they drive and beside every gate that a level's input drives, and the strict antenna check of both levels' GDS; new layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r39 (`--release`, 30 passed) | SIGNOFF PASS, run r39 (`--release`, 32 passed) |
+| 2.4 | 10f5e3b | 45b5cdb | An antenna diode beside every SRAM and partition input, beside every gate that they drive and beside every gate that a level's input drives, and the strict antenna check of both levels' GDS; new layout of both levels, RTL, outline, pins and pin order unchanged | SIGNOFF PASS, run r39 (`--release`, 30 passed) | SIGNOFF PASS, run r39 (`--release`, 32 passed) |
 
-Release 2.4 was built from commit 10f5e3b and is recorded in commit RECORDS; the commit after it only
+Release 2.4 was built from commit 10f5e3b and is recorded in commit 45b5cdb; the commit after it only
 names that commit here. It comes from run r39: `make signoff SIGNOFF_RUN_FLAGS=--record PART_CORES=6` on
 a clean clone of 10f5e3b beside the locked limits, 203 minutes, on a build machine with an empty build
 folder (`runs/r39_antenna_diodes.rst`). Both levels' sign-off runs with `--record` passed, with `lock`
